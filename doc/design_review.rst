@@ -1,0 +1,158 @@
+=========================
+Blanes-CORR design review
+=========================
+
+The plan was reviewed twice, each time by working concrete cases through it
+and recomputing its budgets.
+Rows R1 to R8 come from the first review and rows S1 to S6 from the second.
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it.
+The testbench runs, unit benches and scripts are described in the
+Blanes-CORR specification, section Verification, and their results are in the
+README's table of targets and results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - After power-up the macros hold random words, about half of them with
+       an even syndrome. The scrubber's first sweep of the unused words raises
+       ``err_uncorr``, and a new channel starts from random state.
+     - high
+     - After each ``rst_n`` release the zero word is written to all state
+       and dump words, with the lanes, scrubber and SPI held until it ends.
+       A restart clears the lane-owned words at the channel's next swap.
+     - ``random_start``, which checks that no flag rises without injection
+       and the first dump of a new channel against the model
+   * - R2
+     - The scrubber takes a lane's idle state port one cycle before a swap
+       and holds it for its read, check and write-back. The state word then
+       reaches the copies after 9 cycles and the lane falls out of step with
+       the common sample stream.
+     - high
+     - The state port is closed to the scrubber and the SPI from five cycles
+       before each swap until the swap's last read request, so the swap never
+       waits.
+     - ``tests/cases/state_latency``, and ``workload`` with the scrubber
+       running
+   * - R3
+     - With ``spi_cs_n`` as a domain reset, a host raising it 25 ns after a
+       write clears the held word and flips the toggle back, so a zero word
+       is written as well. The next read can return stale data, and the
+       first frame after ``rst_n`` loses two bits.
+     - high
+     - ``spi_cs_n`` resets only the bit counter, shift register and MISO
+       enable. The held frame, toggles and synchronizers are reset by
+       ``rst_n`` alone, and the SPI side has no release synchronizer.
+     - ``spi_corner``, ``reset_spi``, ``reset_core`` and the sign-off
+       ``crossings`` check
+   * - R4
+     - A sample reset in the sample domain alone clears the write pointer
+       while the read pointer stands at 5. The core pops 11 stale words and
+       the writer splices new samples into the old block, which is marked
+       ready without a flag.
+     - high
+     - The reset is a sequence across both domains. The core holds the FIFO
+       read side and restarts the writer at word 0 of the half being filled,
+       and the lanes resume at the next whole block.
+     - ``reset_sample``
+   * - R5
+     - The rotated 64x64 macros' Metal4 supply stripes run east to west,
+       parallel to the Metal5 straps, which cross none of them.
+     - high
+     - Vertical TopMetal1 straps over the rotated macros reach the stripes
+       through stacked vias. The first floorplan shows this and the signal
+       pin access before placement.
+     - ``scripts/check_floorplan.tcl``, and the sign-off ``macros``,
+       ``grid`` and ``ir`` checks
+   * - R6
+     - MISO launched on the falling edge leaves 1.0 ns (25 - 22.5 - 1.5) for
+       the pads, tree and clock-to-output, while the tri-state pad alone
+       takes 4.35 to 4.64 ns into 10 pF.
+     - medium
+     - MISO is launched on the rising edge, a full period before the host
+       samples it, which leaves 26 ns.
+     - sign-off ``slack`` check on ``spi_miso`` in ``func`` and ``bist`` at
+       both corners, and ``spi_corner``
+   * - R7
+     - An upset in the voted address puts a valid word for address 30 into
+       address 31. Both words decode clean and the channel state is silently
+       wrong.
+     - medium
+     - Each state and dump word carries its own address as a tag, checked
+       on each read. A write lost at its intended address stays undetected,
+       as the specification states.
+     - ``inject`` with the address flip (kind 4)
+   * - R8
+     - The cell limit of 66,000 is twice the planned 33,000, so the size
+       check passes far above plan.
+     - medium
+     - No change. The limit is a ceiling, since synthesis settings alone move
+       the count by half. ``LANES`` is set at first synthesis to come nearest
+       33,000 cells.
+     - cell count of the first synthesis without buffers and ties, in the
+       run records and the README
+   * - S1
+     - An upset in the single core reset synchronizer resets all copies and
+       reinitializes all memories, so all channels are lost. An upset in the
+       scrubber's corrected word before encoding writes a valid codeword with
+       wrong data.
+     - high
+     - There are three core reset synchronizers, one per copy index, so an
+       upset resets one copy, which the vote repairs. The scrubber's word is
+       held in three copies with three encoders and a vote.
+     - ``scripts/copy_count.tcl`` and ``reset_core``
+   * - S2
+     - An upset FIFO write pointer makes the core read a stale entry and
+       every later sample two positions late. No overrun is flagged and every
+       L5 channel loses its prompt correlation with both flags low.
+     - high
+     - Both pointers and the pair select are triplicated with voted feedback.
+       Three Gray pointers cross each way through separate synchronizers and
+       are voted after them.
+     - ``scripts/copy_count.tcl``, ``reset_sample`` and the sign-off
+       ``crossings`` check
+   * - S3
+     - Placement pulls the three copies of a bit together, so one ion can
+       upset two of them and the voters write the wrong value into the
+       third.
+     - high
+     - Same-bit registers of different copies keep a minimum distance,
+       checked after every step that moves cells. The distance needs
+       radiation data for the process, which the project lacks, so it is
+       open.
+     - ``scripts/check_floorplan.tcl`` once the distance is set, open until
+       then
+   * - S4
+     - A held control bit behind a closed clock gate keeps an upset in one
+       copy until a second upset in another copy makes the majority wrong.
+     - medium
+     - Control registers are never clock-gated, and each lane copy's gate
+       opens at every swap, so voted feedback rewrites an upset copy within a
+       block.
+     - ``tests/cases/vote_add``, with two upsets in different copies
+       separated in time
+   * - S5
+     - After an uncorrectable state word the lane runs the block from the bad
+       state and writes it back as valid codewords, so the bad channel is
+       invisible once the host clears the flag.
+     - medium
+     - An uncorrectable swap-in read suspends the channel and sets
+       ``CH_ERR``, and write-back and dumps stop until a ``SETUP`` write
+       restarts it.
+     - ``suspend``
+   * - S6
+     - In scan capture one pad clocks all three trees, so the FIFO and SPI
+       crossings become synchronous paths that no mode times, and good parts
+       can fail their patterns.
+     - medium
+     - The ``shift`` mode times shift and capture with ``test_mode`` = 1 and
+       ``scan_en`` free, so the crossings are timed in capture at both
+       corners.
+     - sign-off ``slack`` check in ``shift`` at both corners

@@ -1,0 +1,1004 @@
+=========================
+Blanes-CORR specification
+=========================
+
+Blanes-CORR is a radiation-tolerant GNSS baseband correlator in IHP SG13G2.
+It takes a 12-bit sample stream from the RF front end at 20.46 MS/s,
+correlates it in ``LANES`` triplicated lanes of six time-shared channels each,
+and gives 1 ms early, prompt and late I/Q dumps to a host over SPI.
+``LANES`` is 4, so the part has 24 channels, and it may be set from 3 to 5 once
+synthesis gives the cell count.
+Channel ``ch`` is slot ``ch mod 6`` of lane ``ch / 6``.
+
+The design is one level, ``blanes_corr``, with a 64-pad ring around one flat
+core and ten SRAM macros.
+The core clock is 132.99 MHz.
+The pins, registers and memory word layouts are given in the Blanes-CORR
+interface, and the pad ring, bring-up and host procedures in the Blanes-CORR
+integration notes.
+
+Design
+======
+
+Data flow
+---------
+
+Samples enter on ``samp_clk``.
+The capture stage registers each 12-bit sample, pairs an even and an odd
+sample into a 24-bit word, adds six check bits of a (30,24) Hsiao code and
+writes the codeword into an eight-entry asynchronous FIFO.
+In the core domain the block writer pops the FIFO and writes 256 words, one
+block of 512 samples, into the half of a ping-pong sample buffer that is being
+filled.
+After word 255 it marks the block ready and switches halves.
+
+The block sequencer starts a block when one is ready and the lanes are idle.
+A block is processed in six passes, one per slot, with all lanes in
+lockstep.
+In a pass each lane loads the state of one channel from its state macro into
+three register copies, runs all 512 samples of the block through that channel
+at one sample a cycle, and writes the changed state words back.
+At each code epoch it writes the channel's three accumulator pairs into its
+dump macro.
+The sample distribution reads one sample word every second cycle at an address
+common to all lanes and delivers it through pipelines of equal depth to each
+lane copy.
+The sample codeword stays encoded until it reaches the lane, and each of the
+``3 * LANES`` lane copies decodes it separately, so no decoder feeds more than
+one copy.
+
+The host writes channel setup and frequency words into the state macros and
+reads dumps from the dump macros over SPI.
+A background scrubber reads all state and dump words and writes back the
+corrected codeword where it finds a single-bit error.
+A memory BIST controller drives the macros' BIST ports in the ``bist`` mode.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Clock
+     - Job
+   * - sample capture
+     - ``samp_clk``
+     - registers samples, pairs them, encodes (30,24), writes the FIFO
+   * - block writer
+     - ``core_clk``
+     - writes FIFO words into the sample buffer half being filled, marks a
+       block ready after word 255
+   * - sample buffer
+     - ``core_clk``
+     - two 256x32 macros, one read by the lanes while the writer fills the
+       other
+   * - sample distribution
+     - ``core_clk``
+     - one read every second cycle, equal pipeline depth to all lane copies
+   * - block sequencer
+     - ``core_clk``
+     - triplicated, one for all lanes, starts blocks and passes, measures
+       passes
+   * - lane (each of ``LANES``)
+     - ``core_clk``
+     - three copies of the channel datapath, its state and dump macros, the
+       port arbiters
+   * - scrubber
+     - ``core_clk``
+     - walks the state and dump words, writes back corrected words
+   * - SPI slave
+     - ``spi_sck``
+     - receives frames, holds the command, shows the stored response
+   * - register file
+     - ``core_clk``
+     - performs SPI commands, holds control, status, error and injection
+       registers
+   * - memory BIST
+     - ``core_clk``
+     - March C- through the macros' BIST ports
+
+Real-time behaviour
+-------------------
+
+The lanes process one block while the writer fills the next, so a dump is
+written within two block times (about 50 us) of the last sample it contains
+reaching the pins.
+A block overrun occurs if the writer completes a block while the lanes still
+process the previous one.
+It cannot happen at the specified clock rates (see `Block and pass timing`_).
+If it does, ``ERR.OVERRUN`` is set, the lanes finish their current block and
+then start the newest ready block.
+The writer has then begun to overwrite the buffer that the lanes are reading,
+so the dumps closed around an overrun cannot be trusted.
+
+Clocks
+======
+
+The three clocks are mutually asynchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Clock
+     - Frequency
+     - Period
+     - Source
+   * - ``core_clk``
+     - 132.99 MHz
+     - 7.519 ns
+     - pad, from the front end's synthesizer, 13 x 10.23 MHz
+   * - ``samp_clk``
+     - 20.46 MHz
+     - 48.876 ns
+     - pad, forwarded with the samples, 2 x 10.23 MHz
+   * - ``spi_sck``
+     - up to 20 MHz
+     - 50 ns or more
+     - pad, from the host, idle low
+
+Both ``core_clk`` and ``samp_clk`` come from one synthesizer, so a sample lasts
+exactly 13 / 2 = 6.5 core cycles and a block of 512 samples lasts exactly
+3,328 core cycles (25.02 us).
+Their phase is unknown, so they are timed as asynchronous and each transfer
+between them goes through a synchronizing structure.
+
+Setup uncertainty is 3% of each period (0.23 ns on ``core_clk``, 1.466 ns on
+``samp_clk``, 1.5 ns on ``spi_sck``) and hold uncertainty is 50 ps.
+All modes close timing at the slow corner (1.08 V, 125 C) and holds at the
+fast corner.
+
+With ``test_mode`` high, clock muxes put the ``core_clk`` pad on the sample and
+SPI clock trees.
+Each SRAM clock is given about 0.5 ns of early arrival by the tree, because the
+macros' read access is 5.2 ns at the slow corner (macro Liberty).
+The read data then has 7.519 + 0.5 - 0.23 - 5.2 = 2.59 ns for the wire and the
+setup of the capture register beside the macro.
+Clock gates stand behind the ``clock_gate`` wrapper, one for each register
+copy.
+
+Resets
+======
+
+Each clock domain has a reset of its own.
+No port accepts a transfer while the logic behind it is in reset or in the
+memory initialization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Scope
+     - Effect
+   * - ``rst_n`` low
+     - all domains
+     - asserted asynchronously, released through three core reset
+       synchronizers (one per copy index), one sample-domain synchronizer, and
+       directly in the SPI domain
+   * - ``CONTROL.SAMPLE_RESET`` = 1
+     - sample path in both domains
+     - holds capture, pair select and the FIFO write side in reset, and holds
+       the FIFO read side and block writer at word 0 of the buffer half being
+       filled
+   * - ``spi_cs_n`` high
+     - SPI bit counter, shift register and MISO enable
+     - asserted asynchronously, released by the falling edge of ``spi_cs_n``
+
+A core reset
+------------
+
+``rst_n`` low resets all registers of all domains.
+The macros keep their contents.
+The outputs ``irq``, ``err_corr``, ``err_uncorr``, ``bist_done`` and
+``bist_fail`` go low.
+When ``rst_n`` rises, each core copy leaves reset through a separate two-stage
+synchronizer, the sample domain through one more, and the SPI domain at once.
+
+The SPI domain needs no release synchronizer.
+Its registers under ``rst_n`` are the held command, the request toggle and the
+acknowledge synchronizer, and none of them changes at the release.
+The request toggle moves only on the 72nd edge of a frame, and the acknowledge
+toggle it follows is itself held by the core reset.
+
+After the release the memory initialization runs for 64 cycles (see
+`Memory initialization`_).
+Until it ends, SPI frames are discarded and reported with ``INIT`` set.
+The sample port takes samples as soon as the sample domain is released, and
+the writer fills the buffer, but no block starts before initialization ends.
+
+The core has three reset synchronizers, one per copy index, each driving the
+reset tree of one copy of each triplicated register.
+An upset in one synchronizer chain resets one copy only.
+The voters still see two good copies, and the reset copy takes the voted value
+at its first clock edge after release.
+Its initialization sequencer, also voted, follows the other two copies, so no
+initialization starts.
+With ``test_mode`` high the reset synchronizers are bypassed and ``rst_n``
+drives the resets directly.
+
+A sample-path reset
+-------------------
+
+Writing 1 to ``CONTROL.SAMPLE_RESET`` holds the sample domain in reset and
+stops the core side of the sample path at word 0 of the buffer half being
+filled.
+The partly written block is dropped and never marked ready.
+Samples presented meanwhile are dropped.
+The lanes, registers, memories and the SPI are not affected.
+The lanes finish any block in progress, and a block already marked ready is
+still processed.
+
+Writing 0 releases the core side first and the sample side two or three
+``samp_clk`` edges later.
+``STATUS.SAMPLE_RESET_ACTIVE`` reads 1 until the sample side has released.
+The first sample presented on the first rising ``samp_clk`` edge after the
+sample side's release is sample 0 (even) of a new block.
+The lanes resume at the first whole block.
+
+An SPI frame reset
+------------------
+
+``spi_cs_n`` high resets only the SPI bit counter, the shift register and the
+MISO enable, asynchronously, and the falling edge releases them.
+A frame with fewer than 72 rising ``spi_sck`` edges is dropped without effect.
+The held command, both toggles and their synchronizers are reset by ``rst_n``
+alone, so a write whose ``spi_cs_n`` rises before the core has taken the
+command is still performed once.
+
+Access in the first cycle after a reset
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset ending
+     - Access
+     - Outcome
+   * - ``rst_n``
+     - sample on the first rising ``samp_clk`` edge after the sample side's
+       release
+     - sample 0 (even) of the first block
+   * - ``rst_n``
+     - SPI frame with its first ``spi_sck`` edge in the first cycle after
+       ``rst_n`` rises
+     - All 72 bits are received.
+       The command is performed, because at 20 MHz the frame ends 3.6 us
+       later, after initialization (about 0.5 us).
+       A frame ending before then is discarded with ``INIT`` set.
+   * - ``SAMPLE_RESET``
+     - sample on the first rising ``samp_clk`` edge after the sample side's
+       release
+     - sample 0 (even) of a new block
+   * - ``spi_cs_n``
+     - first rising ``spi_sck`` edge 30 ns after the fall of ``spi_cs_n``
+     - taken as bit 71 of a new frame
+
+Clock-domain crossings
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Crossing
+     - Scheme
+   * - sample words into the core
+     - Asynchronous FIFO of eight 30-bit entries with Gray pointers.
+       Both pointers and the pair select are triplicated with voted feedback.
+       The three Gray pointers cross each way through separate two-stage
+       synchronizers and are voted after them.
+   * - SPI command into the core
+     - held frame qualified by a request toggle through a two-stage
+       synchronizer
+   * - response back to the SPI domain
+     - held response qualified by an acknowledge toggle
+   * - ``SAMPLE_RESET`` to the sample domain and its release back
+     - two-stage synchronizers each way
+   * - ``rst_n``
+     - three core reset synchronizers, one sample-domain reset synchronizer
+   * - ``test_mode``, ``scan_en``, ``bist_en``
+     - Static in functional and BIST operation, with ``bist_en`` set while
+       ``rst_n`` is low.
+       ``scan_en`` switches between shift and capture in scan only.
+
+Gray coding keeps the vote of three synchronized pointers valid.
+One pointer step changes one bit, so each voted bit is either the old or the
+new value and the vote is either the old or the new pointer.
+The FIFO receives a word every two ``samp_clk`` cycles (13 core cycles), and
+the writer pops each word a few core cycles after it arrives, so the FIFO
+holds no more than two words in normal operation.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Quantity
+     - Format
+     - Unit
+   * - sample value
+     - 3-bit two's complement
+     - -4 to 3
+   * - carrier phase
+     - 32-bit unsigned
+     - 2^-32 cycle
+   * - carrier frequency
+     - 32-bit, modulo 2^32
+     - 2^-32 cycle per sample (4.764 mHz)
+   * - code phase
+     - 32-bit unsigned
+     - 2^-32 chip
+   * - code frequency
+     - 32-bit unsigned
+     - 2^-32 chip per sample (4.764 mHz of chip rate)
+   * - chip index
+     - 14-bit unsigned
+     - chips from the code epoch, 0 to 1022 (C/A) or 10229 (L5)
+   * - epoch count
+     - 16-bit unsigned, wrapping
+     - code epochs since the channel's restart
+   * - accumulator
+     - 20-bit two's complement, wrapping
+     - sum of mixer products
+   * - time
+     - integer
+     - core cycles of 7.519 ns
+
+A frequency word is the frequency divided by 20.46 MHz, times 2^32.
+The nominal code frequency is ``0x0CCCCCCD`` for L1 C/A (1.023 Mchip/s) and
+``0x80000000`` for L5 (10.23 Mchip/s).
+
+The mixer outputs lie in -12 to 12, because ``|cos| + |sin|`` is 3 for each
+carrier index and a sample is at most 4 in magnitude.
+A 1 ms epoch holds 20,460 samples, so an accumulator reaches at most
+20,460 x 12 = 245,520, below the 2^19 - 1 = 524,287 that a 20-bit value holds.
+An epoch could last 43,690 samples (2.1 ms) before an accumulator wraps.
+
+Lane arithmetic
+===============
+
+This section is bit-exact.
+The reference model implements it, and the testbench compares each dump
+against it.
+
+Per sample
+----------
+
+A channel with ``system`` = 0 uses the L1 I and Q samples, and one with
+``system`` = 1 the L5 I and Q samples.
+For each sample (``sI``, ``sQ``) the lane performs these steps:
+
+1. Carrier index ``c = carrier_phase[31:29]``.
+   ``cos = [2, 1, -1, -2, -2, -1, 1, 2][c]`` and
+   ``sin = [1, 2, 2, 1, -1, -2, -2, -1][c]``.
+2. Mixer: ``mI = sI*cos + sQ*sin`` and ``mQ = sQ*cos - sI*sin``.
+3. Chips, where bit value 0 stands for +1 and 1 for -1.
+   ``prompt`` is the output of the current code generator state, ``next`` is
+   the output of the state the generator would step to (including the resets
+   of `Code generators`_), and ``prev`` is the stored previous chip bit.
+   With ``half = code_phase[31]``, ``early = half ? next : prompt`` and
+   ``late = half ? prompt : prev``.
+   Early and late thus sit half a chip either side of prompt.
+4. Products: ``E = (early ? -1 : +1) * (mI, mQ)``, and ``P`` and ``L``
+   likewise with ``prompt`` and ``late``.
+5. Accumulate: each of the six accumulators adds its product, 20-bit
+   two's complement, wrapping.
+6. Update: ``carrier_phase += carrier_freq`` modulo 2^32, and
+   ``{carry, code_phase} = code_phase + code_freq`` in 33 bits.
+   On ``carry``, ``prev`` takes ``prompt``, the generator steps to the next
+   chip, and the chip index increments, wrapping to 0 at the code length
+   (1023 for C/A, 10230 for L5).
+7. Epoch: if the chip index has wrapped to 0, the accumulator values after
+   step 5 are the dump of epoch ``epoch_count``.
+   They are written to bank ``epoch_count[0]`` of the lane's dump macro with
+   ``epoch_count[7:0]`` in the epoch field, the accumulators restart at 0 for
+   the next sample, ``epoch_count`` increments (16-bit, wrapping) and
+   ``IRQ_STATUS.EPOCH`` is set.
+
+Code generators
+---------------
+
+Register bit 0 is stage 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Code
+     - Output and step
+     - At the wrap to chip 0
+   * - L1 C/A
+     - Output ``G1[9] ^ G2[9]``, length 1023.
+
+       ``G1 <= {G1[8:0], G1[2]^G1[9]}``
+
+       ``G2 <= {G2[8:0], G2[1]^G2[2]^G2[5]^G2[7]^G2[8]^G2[9]}``
+     - ``G1`` all ones, ``G2`` = code init ``[11:2]`` of the setup word
+   * - L5 I
+     - Output ``XA[12] ^ XB[12]``, length 10230.
+
+       ``XA <= {XA[11:0], XA[8]^XA[9]^XA[11]^XA[12]}``
+
+       ``XB <= {XB[11:0], XB[0]^XB[2]^XB[3]^XB[5]^XB[6]^XB[7]^XB[11]^XB[12]}``
+
+       ``XA`` is set to all ones when the new chip index is 8190.
+     - ``XA`` all ones, ``XB`` = code init ``[14:2]`` of the setup word
+
+The state word ``CODE_STATE`` holds the C/A registers in ``A`` (``G1``) and
+``B`` (``G2``), and the L5 registers in ``A`` (``XA``) and ``B`` (``XB``).
+
+Channel restart, skip and suspension
+------------------------------------
+
+An SPI write of a channel's ``SETUP`` word sets its restart-pending bit.
+At the channel's next swap the lane ignores the stored lane-owned words and
+starts from ``carrier_phase`` 0, ``code_phase`` 0, ``epoch_count`` 0, ``A``
+all ones, ``B`` = code init, chip index 0, previous chip 0 and accumulators 0.
+It clears restart-pending and ``CH_ERR`` for the channel.
+
+A channel with ``enable`` = 0 is skipped.
+It accumulates nothing and writes no dumps and no state.
+
+A channel is suspended when its swap-in read finds an uncorrectable word among
+its SPI-owned words 0 to 2, or among its lane-owned words 3 to 8 when it is
+not restarting.
+The lane sets ``CH_ERR[ch]`` and ``ERR.STATE_UNCORR``, and from then on
+neither accumulates, writes dumps nor writes back for the channel.
+A suspended channel restarts only through a ``SETUP`` write.
+Without this rule the lane would run a block from the bad state and write it
+back as valid codewords with new check bits, and the scrubber and later reads
+would find nothing wrong.
+
+A pass processes all 512 samples of the block in order, and a restarted
+channel begins with sample 0 of a block.
+
+Error-correcting codes
+======================
+
+Sample code (30,24)
+-------------------
+
+The sample word ``data[23:0] = {odd[11:0], even[11:0]}`` carries six check
+bits.
+Data bit ``i`` has column ``col[i]``: the 20 weight-3 six-bit values in
+increasing order (7, 11, 13, 14, 19, 21, 22, 25, 26, 28, 35, 37, 38, 41, 42,
+44, 49, 50, 52, 56), then the first four weight-5 values (31, 47, 55, 59).
+Check bit ``j`` is the XOR of the data bits whose column has bit ``j`` set.
+The codeword is ``{check[5:0], data[23:0]}`` and the sample RAM word is
+``{2'b00, codeword[29:0]}``.
+
+The syndrome is the recomputed check XOR the stored check.
+A zero syndrome is clean.
+A syndrome equal to ``col[i]`` flips data bit ``i`` back.
+A weight-1 syndrome marks a check bit, leaves the data as read and counts as
+corrected.
+Any other syndrome is uncorrectable and the data is used as read.
+
+State and dump code (64,57)
+---------------------------
+
+Data bit ``i`` (0 to 56) has column ``col[i]``: the 35 weight-3 seven-bit
+values in increasing order, then the 21 weight-5 values in increasing order,
+then 127.
+Check bit ``j`` (0 to 6) is the XOR of the data bits whose column has bit
+``j`` set, and the codeword is ``{check[6:0], data[56:0]}``.
+Together with the seven weight-1 check columns these are all 64 odd-weight
+seven-bit values, so every odd syndrome names exactly one bit.
+
+A zero syndrome is clean.
+An odd syndrome is a single-bit error and is corrected (data bit ``i`` for
+``col[i]``, check bit ``j`` for ``1 << j``).
+An even nonzero syndrome is uncorrectable.
+
+The data field is ``{tag[5:0], 3'b000, payload[47:0]}``, where the tag in bits
+56 to 51 is the word's own six-bit macro address.
+After correction, a tag that differs from the address read makes the word
+uncorrectable.
+A word that an upset address or write-enable voter puts at the wrong address
+therefore reads as uncorrectable rather than clean.
+The zero word of address ``a`` has data ``{a, 51'b0}`` and its check bits.
+
+Block and pass timing
+=====================
+
+Budget
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Item
+     - Cycles
+     - Derivation
+   * - block
+     - 3,328
+     - 512 samples at 6.5 core cycles each
+   * - pass (``PASS_CYCLES``)
+     - 544
+     - 16 to the first sample, 512 samples, 8 to drain, 6 write-back,
+       2 to the next pass
+   * - six passes
+     - 3,264
+     - 6 x 544, leaving 64 cycles (1.9%) of each block
+   * - limit on one pass
+     - 550
+     - 6 x 550 = 3,300 still fits in 3,328
+   * - pass as ``PASS_MAX`` counts it
+     - 542
+     - pass start to the last lane's ``pass_done`` on cycle 541, both
+       counted
+   * - state word latency
+     - 5
+     - request, macro, capture, decode, copy
+
+The pass figure includes the state swap.
+``PASS_MAX`` keeps the longest measured pass since it was cleared, and the
+sustained workload reads it and reports ``FIGURE pass_cycles``.
+The limit of 550 leaves 8 cycles above the 542 that the schedule gives.
+The measured figure and its run are kept in the README's table of targets and
+results.
+
+Pass schedule
+-------------
+
+Cycle ``c`` counts from the pass start.
+The constants are those of the package ``blanes_pkg``.
+``SAMPLE_START`` and the internal pipeline may move, provided the pass stays
+within 550 cycles and the state word latency within 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Action
+   * - 0 to 8
+     - read requests of words 0 to 8 of the pass's slot (``READ_START``)
+   * - 13 at the latest
+     - the last state word is in all three copies
+   * - 16 to 527
+     - sample ``n`` is used by all lane copies at ``c = SAMPLE_START + n``
+       (``SAMPLE_START`` = 16)
+   * - 528 to 535
+     - pipeline drain and encoding
+   * - 536 to 541
+     - write-back of words 3 to 8 of the slot (``WRITE_START``), only if the
+       channel was processed and not suspended, with ``pass_done`` on 541
+   * - 544
+     - next pass start
+
+A channel's whole pass, swap included, lies inside its 544 cycles, so the
+last pass of a block needs nothing from the next block.
+Sample RAM word ``k`` is read so that its codeword stands at each lane copy's
+input during cycles ``SAMPLE_START + 2k`` and ``SAMPLE_START + 2k + 1``.
+The lane takes the even sample (``[11:0]``) in the first of these cycles and
+the odd sample (``[23:12]``) in the second.
+
+State word latency
+------------------
+
+A state word read is requested at ``c``, the macro is clocked at ``c + 1``,
+the capture register beside the macro holds the word at ``c + 2``, and it is
+decoded in each copy and loaded into all three copies by ``c + 5`` at the
+latest.
+The 5-cycle bound holds only because the swap never waits for the port.
+
+Swap window and arbitration
+---------------------------
+
+Each macro port has one arbiter.
+The priority is lane swap, then lane dump write, then SPI, then scrubber.
+A granted scrubber read, check and write-back holds the port until its write,
+or its decision not to write, is done.
+
+The state macro of each lane is closed to the SPI from five cycles before
+the write-back (``c`` = 531) until the last read request of the next pass
+(``c`` = 8), and after the last pass of a block until the block ends.
+The scrubber starts a read, check and write-back on a state macro only where
+it can finish before ``c`` = 531, and never during ``c`` = 0 to 8.
+Between blocks, while the lanes are idle, both may use the port.
+The swap also goes ahead of a scrubber that holds the port.
+At the first pass of a block a scrubber operation in progress is thus
+overtaken by the swap's reads and writes back after them, and no other write
+can reach its word in between, because the swap only reads and the SPI is
+shut out.
+The swap never waits, so all lanes swap in the same cycles.
+
+The dump macro is never closed.
+A dump write goes ahead of the SPI and of a waiting scrubber, but it waits for
+a scrubber that already holds the port.
+The outcome wherever requests meet is listed in the Blanes-CORR interface,
+section Requests that meet.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 12 32
+
+   * - Instance
+     - Macro
+     - Words
+     - Contents
+   * - ``sample_ram[0:1]``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 256 x 32
+     - one block, two samples and six check bits a word
+   * - ``lane[i].state_ram``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 64 x 64
+     - six channels of ten words
+   * - ``lane[i].dump_ram``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 64 x 64
+     - two banks of six channels of three words
+
+``A_DLY`` is tied high and the bit mask is all ones on functional writes.
+Read data goes into a capture register beside the macro with no logic before
+it.
+The wrappers ``sram_256x32`` and ``sram_64x64`` hold the macros and their
+capture registers.
+
+Memory initialization
+---------------------
+
+After each release of ``rst_n`` with ``bist_en`` low, each lane writes the
+zero word of address ``a`` to ``a`` = 0 to 63 of its state and dump macros.
+All macros are written in parallel, so initialization takes 64 cycles.
+Until all lanes have finished, the block sequencer, the scrubber and SPI
+accesses wait.
+Without it the scrubber's first sweep would find even syndromes in about half
+of the unused words of random power-up contents, and a new channel would start
+from random state.
+
+Scrubber
+--------
+
+The scrubber runs while ``CONTROL.SCRUB_ENABLE`` is 1, which is its reset
+value.
+It walks the macros in the order state 0, dump 0, state 1, dump 1 and so on,
+words 0 to 63 of each, and starts again.
+For each word it reads, decodes and acts:
+
+* A clean word needs no action.
+* For a single-bit error it writes back the corrected codeword, counts it and
+  sets ``ERR.SCRUB_CORR``.
+* For an uncorrectable word, including a tag mismatch, it logs and counts it,
+  sets ``ERR.SCRUB_UNCORR`` and writes nothing.
+
+The corrected word is held in three copies, each with a Hsiao encoder,
+and the three codewords are voted bit by bit before the macro.
+An upset in the scrubber's address between read and write-back puts a word
+with the wrong tag at another address, which then reads as uncorrectable.
+Clearing ``SCRUB_ENABLE`` lets a read, check and write-back in progress finish.
+The sample buffer is not scrubbed, since it is rewritten every two blocks.
+
+Protection
+==========
+
+Triplication
+------------
+
+All registers of a lane, the block sequencer, the control and status
+registers of the register file (among them ``ERR``, ``IRQ_STATUS``, the
+counters and the restart-pending bits), the FIFO pointers and pair select, and
+the scrubber's corrected word are triplicated.
+Each copy has a majority voter in its feedback, so an upset copy is
+rewritten with the voted value at its next clock edge.
+Each NCO and accumulator loop passes through its voters in the same cycle as
+its add.
+
+State and dump words leave each copy through a (64,57) encoder of that copy,
+and the three codewords are voted bit by bit just before the macro.
+An upset in an encoder or a voter therefore reaches memory as a correctable
+error.
+Synthesis keeps the three copies apart with kept hierarchy and kept registers,
+and the copy count of each netlist is checked.
+
+Held registers and clock gating
+-------------------------------
+
+Voted feedback repairs a register only when it is clocked.
+The control and status registers are never clock-gated.
+The lane copies have one clock gate per copy, and each gate opens at every
+swap, at least once a block.
+A single upset is thus rewritten within a block at the latest, long before a
+second upset is likely in another copy of the same bit.
+
+Uncorrectable state
+-------------------
+
+An uncorrectable state word suspends its channel (see
+`Channel restart, skip and suspension`_), so the lane never turns it into a
+valid codeword.
+The host sees the channel in ``CH_ERR`` and restarts it with a ``SETUP``
+write.
+
+Copy separation in placement
+----------------------------
+
+A single heavy ion can upset two neighbouring flops.
+If these hold the same bit in two copies, the voters take the wrong value and
+write it into the third copy.
+Registers of the same bit in different copies must therefore stand at least a
+minimum distance apart.
+The rule applies from the first placement and is checked after every step
+that moves cells.
+The distance must come from radiation data for SG13G2, and no such data is in
+the project, so the distance is an open item.
+
+What is not covered
+-------------------
+
+* A write lost at its intended address, for example through an upset
+  write-enable voter, is not detected.
+* The SPI shift register and held frame are single.
+  The host checks a transfer by reading it back.
+* The FIFO entries, the sample buffer and the capture registers beside the
+  macros are single, but their words are coded.
+* The last stage before an output pin carries a voted value, and an upset
+  there is not covered.
+* The BIST controller is single, since it runs only in test.
+* A word with three or more bit errors may decode as clean or correctable.
+* Two upsets in one strike across copies, until the placement distance is set.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is set for 53% utilization, counted as standard-cell and macro
+area over the core area less the keep-out.
+The figures below rest on the first estimate (33,000 cells with 6,000 scan
+flops, 0.69 mm2 of cells) and are replaced at RTL freeze by the synthesized
+area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Item
+     - Value
+     - Derivation
+   * - 64x64 macros
+     - 0.404 mm2
+     - 8 x 784.48 x 64.36 um
+   * - 256x32 macros
+     - 0.099 mm2
+     - 2 x 416.64 x 118.78 um
+   * - standard cells (estimate)
+     - 0.69 mm2
+     -
+   * - area at 53%
+     - 2.251 mm2
+     - (0.69 + 0.503) / 0.53
+   * - keep-out
+     - 0.203 mm2
+     - 450 x 450 um
+   * - core
+     - 2.453 mm2, about 1,570 um square
+     - 2.251 + 0.203
+   * - die
+     - about 2,220 um square
+     - core + 2 x 325 um
+
+The 325 um on each side of the core hold the 180 um pads and 145 um for the
+core ring and the pad connections.
+Sixteen 80 um pads and two 180 um corners need only 1,640 um of edge, so the
+die is set by the core, not by the pads.
+
+Macro placement
+---------------
+
+The eight 64x64 macros stand in a row along the south edge of the core.
+Each is rotated a quarter turn, so that its 784.48 um side runs north to south
+and its 64.36 um side east to west.
+Each lane owns a column.
+Its state macro stands on the west side of the column, rotated so that its
+pins face east (R90), and its dump macro on the east side with its pins facing
+west (R270).
+The lane's logic fills the column between and above its two macros.
+Neighbouring lanes' macros stand back to back.
+
+Channels of 60 um along the west and east core edges carry the pad nets past
+the macros.
+That leaves 1,570 - 2 x 60 = 1,450 um for four columns of 362.5 um, of which
+2 x 64.36 = 128.7 um are macros and 233.8 um are logic at the macros' height.
+
+The two 256x32 macros keep their orientation (R0) and stand along the north
+edge of the core west of the keep-out, with their pins facing south.
+They take 2 x 416.64 = 833.3 um of the 1,060 um between the west channel and
+the keep-out.
+From there the sample bus reaches the north ends of the four lane columns over
+equal distances.
+
+The FIFO write side sits near the sample pads on the west edge.
+The SPI slave and the error and IRQ logic sit near the east pads below the
+keep-out.
+The test pins enter from the south.
+
+The first floorplan must show the rotated macros' signal pins reached by the
+router and their supply pins tied to the grid before placement goes on.
+If either fails, the floorplan is redone around unrotated macros.
+
+Keep-out
+--------
+
+The northeast 450 x 450 um of the core is kept for the dose monitor and ESD
+clamp that the analog group adds.
+It is a blockage for placement, routing and power straps.
+The pads beside it, at the east end of the north edge and the north end of
+the east edge, are supply pads only, since no signal may cross the keep-out.
+
+Power grid
+==========
+
+The Metal1 rails are tied to horizontal Metal5 straps, vertical TopMetal1
+straps and horizontal TopMetal2 straps.
+A core ring on TopMetal1 and TopMetal2 is fed by the twelve core pads (six
+``VDD``, six ``VSS``).
+
+The supply pins of a 64x64 macro are about 200 Metal4 stripes across its
+short side.
+Rotated, they run east to west, parallel to Metal5, which would cross none of
+them.
+Vertical TopMetal1 straps over the rotated macros therefore cross the stripes
+and reach them through stacked vias.
+Over these macros Metal5 is used only under the via stacks, which leaves the
+other Metal5 tracks to the lane buses.
+The 256x32 macros keep their orientation and take short Metal5 straps across
+their stripes.
+Straps stop at the keep-out, and the ring carries the current of the two pads
+beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Item
+     - Limit
+     - Derivation
+   * - static drop per rail at 1.25 x peak power
+     - 2% (24 mV)
+     - of 1.2 V
+   * - static drop at the workload's own power
+     - 1.6% (19.2 mV)
+     - 2% / 1.25, since the drop is linear in current
+   * - electromigration of straps, vias and pad connections at 1.25 x peak
+       power
+     - 70% of the LEF DC limits
+     -
+   * - core power (estimate)
+     - 70 mW
+     - first estimate
+   * - current per core pad at 1.25 x 70 mW (estimate)
+     - about 12 mA
+     - 87.5 mW / 1.2 V = 73 mA over six pads
+
+The peak workload is all channels tracking noise-like samples while the
+scrubber and dump reads run.
+Its power is measured by sign-off from the workload's activity, and the drop
+and electromigration figures are kept in the README's table of targets and
+results.
+
+Test
+====
+
+Scan
+----
+
+The design has full scan on four chains balanced to within one flop.
+At the first estimate of 6,000 scan flops a chain holds about 1,500 flops and
+one load takes 75 us.
+The chains shift at 20 MHz from the ``core_clk`` pad with ``test_mode`` high,
+which puts ``core_clk`` on the sample and SPI trees and bypasses the reset
+synchronizers.
+Lockup latches stand where a chain changes clock tree.
+No chain ends on the first stage of a synchronizer.
+Each clock gate takes ``scan_en`` as its test enable, and ``scan_en`` is
+buffered as a tree.
+
+The ``shift`` mode times both shift and capture.
+Its constraints set ``test_mode`` = 1 and leave ``scan_en`` free, with the
+50 ns clock on all three trees.
+In capture the FIFO and SPI crossings are then paths between trees on one
+clock edge, and they are timed as synchronous paths at both corners.
+In ``func`` and ``bist`` they stay asynchronous.
+
+Memory BIST
+-----------
+
+With ``bist_en`` high from reset, the BIST controller runs March C- on all ten
+macros through their BIST ports, in parallel, on ``core_clk``.
+The sequence is up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
+up(r0), with all-zeros and all-ones data.
+That is ten operations a word, so the 256-word macros set the length at
+2,560 operations.
+``bist_done`` rises at the end and holds, and ``bist_fail`` rises on any
+mismatch and holds.
+The result is readable over SPI (see the Blanes-CORR interface, section BIST
+results).
+In the ``bist`` mode the lanes, scrubber and initialization do not run, and
+leaving it needs ``rst_n``.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 12 48
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_en``
+     - Clocks and budgets
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - three clocks as in `Clocks`_, all port budgets
+   * - ``shift``
+     - 1
+     - 1 in shift, 0 in capture
+     - 0
+     - ``core_clk`` at 20 MHz on all three trees, scan ports 20 ns in and out
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - as ``func``, since the host reads BIST status over SPI
+
+Verification
+============
+
+The reference model implements `Lane arithmetic`_, the codes and the block
+and pass sequencing, and produces the testbench's vectors.
+The top-level testbench is written from this specification and the
+Blanes-CORR interface and drives only the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - all channels tracking noise-like samples with the scrubber and dump
+       reads running, each dump against the model, ``FIGURE pass_cycles``
+   * - ``reset_core``
+     - ``rst_n`` in mid-traffic, an SPI frame and a sample in the first cycle
+       after it ends
+   * - ``reset_sample``
+     - ``SAMPLE_RESET`` in mid-traffic at several clock phases, the next
+       block against the model, a sample in the first ``samp_clk`` cycle
+       after release
+   * - ``reset_spi``
+     - ``spi_cs_n`` raised in mid-frame and straight after the 72nd edge, a
+       frame started at once after
+   * - ``inject``
+     - each injection kind, flags, ``ERR_LOG`` and ``irq``
+   * - ``random_start``
+     - random macro and register start, no flag without injection
+   * - ``spi_corner``
+     - back-to-back frames, read-back, MISO sampled 22.5 ns before each edge
+   * - ``bist``
+     - BIST pass, result on pins and over SPI
+   * - ``overrun``
+     - ``ERR.OVERRUN`` and recovery
+   * - ``suspend``
+     - uncorrectable state word, ``CH_ERR``, no dumps, restart by ``SETUP``
+
+The unit benches ``tests/cases/state_latency`` and ``tests/cases/vote_add``
+check the 5-cycle state word latency and the one-cycle vote-and-add.
+The project's scripts check the copy count, the floorplan and scan rules,
+utilization, IR drop and electromigration at 1.25 x peak power, the scan
+shift of each chain, and a four-state simulation in which no control output
+is unknown after reset.
+Their results are in the README's table of targets and results.
