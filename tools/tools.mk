@@ -1,0 +1,76 @@
+THREADS ?= 4
+LANES ?= 3
+PDK_ROOT ?= /opt/pdk
+
+SYNTH = gatesyn tools/synth.tcl
+PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+SIM = poppy sim --threads $(THREADS)
+EQUIV = eqcheck
+
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+            $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+            $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesis
+SYNTH_DIR = build/synth
+SYNTH_INPUTS = tools/synth.tcl $(wildcard design.json) $(wildcard rtl/*.sv) \
+               constraints/func.sdc constraints/mission.sdc
+
+.PHONY: synth equiv
+
+synth: $(SYNTH_DIR)/blanes_corr.v $(SYNTH_DIR)/blanes_corr.sdc
+	cat $(SYNTH_DIR)/counts.txt
+
+STAMP_INPUTS_synth = $(SYNTH_INPUTS)
+
+$(SYNTH_DIR)/blanes_corr.v: build/stamp/synth.sha
+	mkdir -p $(SYNTH_DIR)
+	PDK_ROOT=$(PDK_ROOT) $(SYNTH) $(SYNTH_DIR) $(LANES) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# the flow's copy of the functional constraints, with the shared file written in
+STAMP_INPUTS_synth_sdc = constraints/func.sdc constraints/mission.sdc
+
+$(SYNTH_DIR)/blanes_corr.sdc: build/stamp/synth_sdc.sha
+	mkdir -p $(SYNTH_DIR)
+	sed -e '/^source .*mission\.sdc/{' -e 'r constraints/mission.sdc' -e 'd' -e '}' constraints/func.sdc > $@
+
+# equivalence of a netlist with the RTL; EQUIV_SCAN=1 for a netlist with stitched chains
+EQUIV_NETLIST ?= $(SYNTH_DIR)/blanes_corr.v
+EQUIV_DIR = build/equiv
+EQUIV_SCAN ?= 0
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/blanes_corr.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	set -e; \
+	work=$$(realpath $(EQUIV_DIR)); \
+	remove=""; constants=""; ignored=""; \
+	if [ "$(EQUIV_SCAN)" = 1 ]; then \
+	  remove="--remove-port scan_out"; constants="scan_en: 0"; \
+	  ignored="'sg13g2_fill_1', 'sg13g2_fill_2', 'sg13g2_decap_4', 'sg13g2_decap_8', 'sg13g2_antennanp'"; \
+	  sed -E -e '/^module blanes_corr/,/\);/ s/(\bscan_out\b *,|, *\bscan_out\b)//' \
+	         -e 's/^( *)output +(\[3:0\] +)?scan_out *;/\1wire \2scan_out;/' $(EQUIV_NETLIST) > $$work/in/net.v; \
+	else \
+	  cp $(EQUIV_NETLIST) $$work/in/net.v; \
+	fi; \
+	gatesyn ref --top blanes_corr $(SLOW_LIBS:%=--lib %) -G LANES=$(LANES) --ignore-assertions --all-boxes $$remove \
+	  -o $$work/in/ref.v --findings $$work/in/ref.found -f $(SYNTH_DIR)/sources.f 2> $$work/ref.log; \
+	liberty=$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//'); \
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $$work/in/ref.found; then golden_x=dont_care; fi; \
+	sed -e "s|@LIBERTY@|$$liberty|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@CONSTANTS@|$$constants|" \
+	    -e "s|@IGNORED@|$$ignored|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/job.yaml > $$work/job.yaml; \
+	cd $$work && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }; \
+	grep 'Verdict' run.log
+
+# the tools every step needs
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck openroad verilator; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
