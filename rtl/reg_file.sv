@@ -104,6 +104,7 @@ module reg_file #(
   logic [2:0][CHANNELS-1:0] channel_error_all;
   logic [2:0][18:0]         inject_all;
   logic [2:0][4:0]          levels_all;
+  logic [2:0]               level_phase_all;
 
   logic [1:0]               control;
   logic [8:0]               error;
@@ -189,6 +190,8 @@ module reg_file #(
       .channel_error_all(channel_error_all),
       .restart_pending_all(restart_pending),
       .inject_all(inject_all),
+      .levels_all(levels_all),
+      .level_phase_all(level_phase_all),
       .write(write),
       .address(address),
       .write_data(write_data),
@@ -217,7 +220,8 @@ module reg_file #(
       .channel_error(channel_error_all[i]),
       .restart_pending(restart_pending[i]),
       .inject(inject_all[i]),
-      .levels(levels_all[i])
+      .levels(levels_all[i]),
+      .level_phase(level_phase_all[i])
     );
   end
 

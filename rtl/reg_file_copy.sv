@@ -16,6 +16,8 @@ module reg_file_copy #(
   input  logic [2:0][CHANNELS-1:0] channel_error_all,
   input  logic [2:0][CHANNELS-1:0] restart_pending_all,
   input  logic [2:0][18:0]         inject_all,
+  input  logic [2:0][4:0]          levels_all,
+  input  logic [2:0]               level_phase_all,
 
   // host write
   input  logic                     write,
@@ -50,7 +52,8 @@ module reg_file_copy #(
   output logic [CHANNELS-1:0]      channel_error,
   output logic [CHANNELS-1:0]      restart_pending,
   output logic [18:0]              inject,
-  output logic [4:0]               levels
+  output logic [4:0]               levels,
+  output logic                     level_phase
 );
 
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
@@ -67,6 +70,8 @@ module reg_file_copy #(
   localparam logic [8:0] UNCORR_BITS = 9'b1_1010_1010;
 
   logic [1:0]          control_voted;
+  logic [4:0]          levels_voted;
+  logic                level_phase_voted;
   logic [8:0]          error_voted;
   logic [2:0]          irq_status_voted;
   logic [2:0]          irq_enable_voted;
@@ -81,6 +86,20 @@ module reg_file_copy #(
   logic                uncorr_seen;
 
   // voters
+  vote3 #(.WIDTH(5)) u_vote_levels (
+    .a(levels_all[0]),
+    .b(levels_all[1]),
+    .c(levels_all[2]),
+    .y(levels_voted)
+  );
+
+  vote3 #(.WIDTH(1)) u_vote_level_phase (
+    .a(level_phase_all[0]),
+    .b(level_phase_all[1]),
+    .c(level_phase_all[2]),
+    .y(level_phase_voted)
+  );
+
   vote3 #(.WIDTH(2)) u_vote_control (
     .a(control_all[0]),
     .b(control_all[1]),
@@ -173,6 +192,7 @@ module reg_file_copy #(
       restart_pending <= '0;
       inject <= '0;
       levels <= '0;
+      level_phase <= 1'b0;
       corr_seen <= 1'b0;
       uncorr_seen <= 1'b0;
     end else begin
@@ -248,11 +268,17 @@ module reg_file_copy #(
       end
 
       // pin levels: irq, err_corr, err_uncorr, bist_done, bist_fail
-      levels[0] <= |(irq_status_voted & irq_enable_voted);
-      levels[1] <= |(error_voted & CORR_BITS);
-      levels[2] <= |(error_voted & UNCORR_BITS);
-      levels[3] <= bist_done;
-      levels[4] <= bist_fail;
+      // They change only on every second cycle, which makes their two-cycle path to the pins true.
+      level_phase <= !level_phase_voted;
+      if (level_phase_voted) begin
+        levels[0] <= |(irq_status_voted & irq_enable_voted);
+        levels[1] <= |(error_voted & CORR_BITS);
+        levels[2] <= |(error_voted & UNCORR_BITS);
+        levels[3] <= bist_done;
+        levels[4] <= bist_fail;
+      end else begin
+        levels <= levels_voted;
+      end
     end
   end
 

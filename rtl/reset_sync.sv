@@ -18,7 +18,12 @@ module reset_sync (
     end
   end
 
-  // scan test drives the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n : stage2;
+  // scan test drives the reset straight from the pin; a mux cell keeps the bypass glitch-free
+  sg13g2_mux2_2 u_bypass (
+    .X(rst_n_out),
+    .A0(stage2),
+    .A1(rst_n),
+    .S(test_mode)
+  );
 
 endmodule
