@@ -1,0 +1,35 @@
+# kit files shared by every stage
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2"}]
+set sram_dir [expr {[info exists ::env(SRAM_DIR)] ? $::env(SRAM_DIR) : "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram"}]
+set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/flow"}]
+set reports_dir [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "$results_dir/reports"}]
+file mkdir $results_dir $reports_dir
+
+set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+proc read_kit_lefs {} {
+  global platform_dir sram_dir sram_masters
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  read_lef $platform_dir/lef/sg13g2_io.lef
+  read_lef $platform_dir/lef/bondpad_70x70.lef
+  foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+  }
+}
+
+# slow corner only: placement is judged there
+proc read_kit_liberty {} {
+  global platform_dir sram_dir sram_masters
+  read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  foreach master $sram_masters {
+    read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  }
+}
+
+proc write_stage {name} {
+  global results_dir
+  write_db $results_dir/$name.odb
+  write_def $results_dir/$name.def
+}
