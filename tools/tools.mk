@@ -74,3 +74,15 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck openroad verilator; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# unit benches of the lane's own targets
+UNIT_BENCHES = state_latency vote_add
+
+.PHONY: unit
+unit:
+	@for bench in $(UNIT_BENCHES); do \
+	  echo "== $$bench"; \
+	  PDK_ROOT=$(PDK_ROOT) $(SIM) -f tests/cases/$$bench/files.f --top $${bench}_tb > build/unit_$$bench.log 2>&1 \
+	    || { tail -n 20 build/unit_$$bench.log; exit 1; }; \
+	  grep -E '^[0-9]+ passed, 0 failed$$' build/unit_$$bench.log || { echo "no summary line"; exit 1; }; \
+	done
