@@ -1,7 +1,7 @@
 module control
   import blanes_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                      clk,
   input  logic [2:0]                rst_n,

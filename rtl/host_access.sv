@@ -1,7 +1,7 @@
 module host_access
   import blanes_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,5 +1,5 @@
 module reg_file #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                        clk,
   input  logic [2:0]                  rst_n,

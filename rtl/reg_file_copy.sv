@@ -1,5 +1,5 @@
 module reg_file_copy #(
-  parameter int CHANNELS = 24
+  parameter int CHANNELS = 18
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
