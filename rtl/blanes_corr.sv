@@ -151,598 +151,310 @@ module blanes_corr
   logic [31:0]             sample_bist_din;
 
   // every pad is kept, because scan_in has no reader until the scan chains are stitched
-  // the floorplan connects the pad supply pins
-  /* verilator lint_off PINCONNECTEMPTY */
   /* verilator lint_off ASSIGNIN */
   // west edge
   (* keep *)
   sg13g2_IOPadIn pad_w_core_clk (
     .pad(core_clk),
-    .p2c(core_clk_pad),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(core_clk_pad)
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_clk (
     .pad(samp_clk),
-    .p2c(samp_clk_pad),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_clk_pad)
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_0 (
     .pad(samp_data[0]),
-    .p2c(samp_data_pad[0]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[0])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_1 (
     .pad(samp_data[1]),
-    .p2c(samp_data_pad[1]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[1])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_2 (
     .pad(samp_data[2]),
-    .p2c(samp_data_pad[2]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[2])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_3 (
     .pad(samp_data[3]),
-    .p2c(samp_data_pad[3]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[3])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_4 (
     .pad(samp_data[4]),
-    .p2c(samp_data_pad[4]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[4])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_5 (
     .pad(samp_data[5]),
-    .p2c(samp_data_pad[5]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[5])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_6 (
     .pad(samp_data[6]),
-    .p2c(samp_data_pad[6]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[6])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_7 (
     .pad(samp_data[7]),
-    .p2c(samp_data_pad[7]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[7])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_8 (
     .pad(samp_data[8]),
-    .p2c(samp_data_pad[8]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[8])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_9 (
     .pad(samp_data[9]),
-    .p2c(samp_data_pad[9]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[9])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_10 (
     .pad(samp_data[10]),
-    .p2c(samp_data_pad[10]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[10])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_w_samp_data_11 (
     .pad(samp_data[11]),
-    .p2c(samp_data_pad[11]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(samp_data_pad[11])
   );
 
   (* keep *)
-  sg13g2_IOPadVdd pad_w_vdd_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVdd pad_w_vdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss pad_w_vss_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVss pad_w_vss_0 ();
 
   // east edge
   (* keep *)
   sg13g2_IOPadIn pad_e_spi_sck (
     .pad(spi_sck),
-    .p2c(spi_sck_pad),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(spi_sck_pad)
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_e_spi_cs_n (
     .pad(spi_cs_n),
-    .p2c(spi_cs_n_pad),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(spi_cs_n_pad)
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_e_spi_mosi (
     .pad(spi_mosi),
-    .p2c(spi_mosi_pad),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(spi_mosi_pad)
   );
 
   (* keep *)
   sg13g2_IOPadTriOut16mA pad_e_spi_miso (
     .pad(spi_miso),
     .c2p(spi_miso_core),
-    .c2p_en(spi_miso_en),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .c2p_en(spi_miso_en)
   );
 
   (* keep *)
   sg13g2_IOPadOut16mA pad_e_irq (
     .pad(irq),
-    .c2p(irq_core),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .c2p(irq_core)
   );
 
   (* keep *)
   sg13g2_IOPadOut16mA pad_e_err_corr (
     .pad(err_corr),
-    .c2p(err_corr_core),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .c2p(err_corr_core)
   );
 
   (* keep *)
   sg13g2_IOPadOut16mA pad_e_err_uncorr (
     .pad(err_uncorr),
-    .c2p(err_uncorr_core),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .c2p(err_uncorr_core)
   );
 
   (* keep *)
-  sg13g2_IOPadVdd pad_e_vdd_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVdd pad_e_vdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadVdd pad_e_vdd_1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVdd pad_e_vdd_1 ();
 
   (* keep *)
-  sg13g2_IOPadVss pad_e_vss_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVss pad_e_vss_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss pad_e_vss_1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVss pad_e_vss_1 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_e_iovdd_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVdd pad_e_iovdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_e_iovdd_1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVdd pad_e_iovdd_1 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_e_iovdd_2 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVdd pad_e_iovdd_2 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_e_iovss_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVss pad_e_iovss_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_e_iovss_1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVss pad_e_iovss_1 ();
 
   // south edge
   (* keep *)
   sg13g2_IOPadIn pad_s_rst_n (
     .pad(rst_n),
-    .p2c(rst_n_pad),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(rst_n_pad)
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_s_test_mode (
     .pad(test_mode),
-    .p2c(test_mode_pad),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(test_mode_pad)
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_s_scan_en (
     .pad(scan_en),
-    .p2c(scan_en_pad),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(scan_en_pad)
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_s_bist_en (
     .pad(bist_en),
-    .p2c(bist_en_pad),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(bist_en_pad)
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_s_scan_in_0 (
     .pad(scan_in[0]),
-    .p2c(scan_in_pad[0]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(scan_in_pad[0])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_s_scan_in_1 (
     .pad(scan_in[1]),
-    .p2c(scan_in_pad[1]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(scan_in_pad[1])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_s_scan_in_2 (
     .pad(scan_in[2]),
-    .p2c(scan_in_pad[2]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(scan_in_pad[2])
   );
 
   (* keep *)
   sg13g2_IOPadIn pad_s_scan_in_3 (
     .pad(scan_in[3]),
-    .p2c(scan_in_pad[3]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .p2c(scan_in_pad[3])
   );
 
   (* keep *)
   sg13g2_IOPadOut16mA pad_s_scan_out_0 (
     .pad(scan_out[0]),
-    .c2p(scan_out_core[0]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .c2p(scan_out_core[0])
   );
 
   (* keep *)
   sg13g2_IOPadOut16mA pad_s_scan_out_1 (
     .pad(scan_out[1]),
-    .c2p(scan_out_core[1]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .c2p(scan_out_core[1])
   );
 
   (* keep *)
   sg13g2_IOPadOut16mA pad_s_scan_out_2 (
     .pad(scan_out[2]),
-    .c2p(scan_out_core[2]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .c2p(scan_out_core[2])
   );
 
   (* keep *)
   sg13g2_IOPadOut16mA pad_s_scan_out_3 (
     .pad(scan_out[3]),
-    .c2p(scan_out_core[3]),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .c2p(scan_out_core[3])
   );
 
   (* keep *)
   sg13g2_IOPadOut16mA pad_s_bist_done (
     .pad(bist_done),
-    .c2p(bist_done_core),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .c2p(bist_done_core)
   );
 
   (* keep *)
   sg13g2_IOPadOut16mA pad_s_bist_fail (
     .pad(bist_fail),
-    .c2p(bist_fail_core),
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
+    .c2p(bist_fail_core)
   );
 
   (* keep *)
-  sg13g2_IOPadVdd pad_s_vdd_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVdd pad_s_vdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss pad_s_vss_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVss pad_s_vss_0 ();
 
   // north edge
   (* keep *)
-  sg13g2_IOPadVdd pad_n_vdd_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVdd pad_n_vdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadVdd pad_n_vdd_1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVdd pad_n_vdd_1 ();
 
   (* keep *)
-  sg13g2_IOPadVss pad_n_vss_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVss pad_n_vss_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss pad_n_vss_1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVss pad_n_vss_1 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_n_iovdd_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVdd pad_n_iovdd_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_n_iovdd_1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVdd pad_n_iovdd_1 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_n_iovdd_2 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVdd pad_n_iovdd_2 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_n_iovdd_3 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVdd pad_n_iovdd_3 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_n_iovdd_4 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVdd pad_n_iovdd_4 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd pad_n_iovdd_5 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVdd pad_n_iovdd_5 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_n_iovss_0 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVss pad_n_iovss_0 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_n_iovss_1 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVss pad_n_iovss_1 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_n_iovss_2 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVss pad_n_iovss_2 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_n_iovss_3 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVss pad_n_iovss_3 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_n_iovss_4 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVss pad_n_iovss_4 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss pad_n_iovss_5 (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVss pad_n_iovss_5 ();
 
   /* verilator lint_on ASSIGNIN */
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // scan chains are stitched after synthesis
   assign scan_out_core = '0;
