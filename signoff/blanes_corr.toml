@@ -1,0 +1,137 @@
+include = "signoff/blanes_corr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/blanes_corr.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# status levels, read by the host as slow levels or over SPI
+[[timing.port]]
+name = "irq"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "err_corr"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "err_uncorr"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "bist_done"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "bist_fail"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+# scan pins outside shift: the tester's budget, on paths that rest while scan_en is low
+[[timing.port]]
+name = "scan_in"
+modes = ["func", "bist"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func", "bist"]
+output_ns = [0.0, 20.0]
+
+# shift: every other pin is driven and strobed by the tester as the scan pins are
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "samp_data"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "err_corr"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "err_uncorr"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "bist_done"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "bist_fail"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[power]
+mode = "func"
