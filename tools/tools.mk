@@ -43,6 +43,13 @@ EQUIV_NETLIST ?= $(SYNTH_DIR)/blanes_corr.v
 EQUIV_DIR = build/equiv
 EQUIV_SCAN ?= 0
 
+# The pads are boxes to the checker, so scan_en's pad is made a wire in both designs, or the constant on
+# the port would not reach the scan enables. Open scan data inputs of unstitched chains are tied low.
+EQUIV_SCAN_EN_PAD = s{\bsg13g2_IOPadIn\s+pad_s_scan_en\s*\(([^;]*)\);}{my $$c = $$1; $$c =~ /\.p2c\(\s*(\S+)\s*\)/; "assign $$1 = scan_en;"}e;
+EQUIV_SCAN_OUT = s{^(module\s+blanes_corr\s*\()([^)]*)\)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ")"}me; \
+  s{^(\s*)output\s+(\[3:0\]\s+)?scan_out\s*;}{$$1wire $$2scan_out;}m;
+EQUIV_SCAN_DATA = s{(\n *sg13g2_sdf\w+ +\S+ *\()([^;]*)\);}{index($$2, ".SCD(") < 0 ? "$$1$$2,\n    .SCD(1\x27b0));" : "$$1$$2);"}ge;
+
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/blanes_corr.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
@@ -53,13 +60,13 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/blanes_corr.v
 	if [ "$(EQUIV_SCAN)" = 1 ]; then \
 	  remove="--remove-port scan_out"; constants="scan_en: 0"; \
 	  ignored="'sg13g2_fill_1', 'sg13g2_fill_2', 'sg13g2_decap_4', 'sg13g2_decap_8', 'sg13g2_antennanp'"; \
-	  sed -E -e '/^module blanes_corr/,/\);/ s/(\bscan_out\b *,|, *\bscan_out\b)//' \
-	         -e 's/^( *)output +(\[3:0\] +)?scan_out *;/\1wire \2scan_out;/' $(EQUIV_NETLIST) > $$work/in/net.v; \
+	  perl -0777 -p -e '$(EQUIV_SCAN_OUT) $(EQUIV_SCAN_DATA) $(EQUIV_SCAN_EN_PAD)' $(EQUIV_NETLIST) > $$work/in/net.v; \
 	else \
 	  cp $(EQUIV_NETLIST) $$work/in/net.v; \
 	fi; \
 	gatesyn ref --top blanes_corr $(SLOW_LIBS:%=--lib %) -G LANES=$(LANES) --ignore-assertions --all-boxes $$remove \
 	  -o $$work/in/ref.v --findings $$work/in/ref.found -f $(SYNTH_DIR)/sources.f 2> $$work/ref.log; \
+	if [ "$(EQUIV_SCAN)" = 1 ]; then perl -0777 -pi -e '$(EQUIV_SCAN_EN_PAD)' $$work/in/ref.v; fi; \
 	liberty=$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//'); \
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $$work/in/ref.found; then golden_x=dont_care; fi; \
