@@ -101,7 +101,7 @@ proc pad_bit {name} {
 
 # order from south to north (west, east) and from west to east (north, south)
 set pad_order(w) {core_clk {samp_data 0 5} VDD VSS samp_clk {samp_data 6 11}}
-set pad_order(e) {err_uncorr err_corr irq VDD VSS spi_miso spi_mosi spi_cs_n spi_sck VDD VSS
+set pad_order(e) {err_uncorr err_corr irq VDD VSS spi_sck spi_mosi spi_miso spi_cs_n VDD VSS
   IOVDD IOVSS IOVDD IOVSS IOVDD}
 set pad_order(n) {IOVDD IOVSS IOVDD IOVSS VDD VSS IOVDD IOVSS IOVDD VDD VSS
   IOVSS IOVDD IOVSS IOVDD IOVSS}

@@ -23,6 +23,34 @@ if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
 }
 global_placement {*}$placement_options
 
+# tri-state enables next to their pads
+# The spi_miso enable is spi_cs_n inverted, and the two pads take most of that port-to-port budget. So the
+# inverter is moved to the core edge between the two pad pins, and after both repairs it is wired straight
+# from the input pad and straight to the enable, with the buffers that repair adds serving only the other loads.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set enable_paths {}
+foreach pad [$block getInsts] {
+  if {[[$pad getMaster] getName] ne "sg13g2_IOPadTriOut16mA"} {
+    continue
+  }
+  set enable [$pad findITerm c2p_en]
+  set inverter [[[$enable getNet] getFirstOutput] getInst]
+  set input [lsearch -inline -all -not [lmap iterm [$inverter getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+  set source [expr {[llength $input] == 1 ? [[[lindex $input 0] getNet] getFirstOutput] : "NULL"}]
+  if {$source eq "NULL" || ![string match PAD* [[[$source getInst] getMaster] getType]]} {
+    puts "enable of [$pad getName]: [$inverter getName] is not fed by an input pad, left to the placer"
+    continue
+  }
+  lassign [$enable getAvgXY] _ enable_x enable_y
+  lassign [$source getAvgXY] _ source_x source_y
+  set x [expr {min(max(($enable_x + $source_x) / 2, [$core xMin]), [$core xMax] - [[$inverter getMaster] getWidth])}]
+  set y [expr {min(max(($enable_y + $source_y) / 2, [$core yMin]), [$core yMax] - [[$inverter getMaster] getHeight])}]
+  $inverter setLocation $x $y
+  lappend enable_paths $pad [$inverter getName] $source
+  puts "enable of [$pad getName]: [$inverter getName] moved to ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
@@ -34,9 +62,50 @@ if {![info exists ::env(REPAIR_TIMING)] || $::env(REPAIR_TIMING)} {
   repair_timing -setup
 }
 
+# enable inverters wired straight again
+proc move_load {load net} {
+  set old_net [$load getNet]
+  if {$old_net eq $net} {
+    return
+  }
+  $load disconnect
+  $load connect $net
+  if {[llength [$old_net getITerms]] == 1} {
+    odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
+    odb::dbNet_destroy $old_net
+  }
+}
+foreach {pad name source} $enable_paths {
+  set inverter [$block findInst $name]
+  if {$inverter eq "NULL"} {
+    puts "enable of [$pad getName]: $name was taken out by repair"
+    continue
+  }
+  foreach iterm [$inverter getITerms] {
+    if {[$iterm isInputSignal]} {
+      move_load $iterm [$source getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      move_load [$pad findITerm c2p_en] [$iterm getNet]
+    }
+  }
+}
+
 # legal placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 write_stage 4_place
+
+# netlist for equivalence, without the cells that are layout only
+# The pad fillers and corners have no Liberty cell, which write_verilog warns of, but it leaves them out.
+set layout_only {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {COVER PAD_SPACER CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+    lappend layout_only [$master getName]
+  }
+}
+suppress_message STA 101
+write_verilog -remove_cells [lsort -unique $layout_only] $results_dir/4_place.v
+unsuppress_message STA 101

@@ -3,26 +3,34 @@ source [file join [file dirname [info script]] platform.tcl]
 read_kit_lefs
 read_kit_liberty
 read_db [expr {[info exists ::env(REPORT_INPUT)] ? $::env(REPORT_INPUT) : "$results_dir/4_place.odb"}]
-read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "build/synth/blanes_corr.sdc"}]
 source $platform_dir/setRC.tcl
 
-# slow corner with 5% derates
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# every mode at the slow corner, each with its own scene
+# The constraints carry the 5% derates.
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set modes {func shift bist}
+set libraries [lmap library [get_libs *] {get_name $library}]
+foreach mode $modes {
+  read_sdc -mode $mode $sdc_dir/$mode.sdc
+  define_scene $mode -mode $mode -liberty $libraries
+}
 estimate_parasitics -placement
 
 set report [open $reports_dir/4_place.rpt w]
-set wns [sta::worst_slack -max]
-set tns [sta::total_negative_slack -max]
-set hold [sta::worst_slack -min]
-puts $report [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $wns $tns $hold]
+foreach mode $modes {
+  set wns [sta::worst_slack -max -scene $mode]
+  set tns [sta::total_negative_slack -max -scene $mode]
+  set hold [sta::worst_slack -min -scene $mode]
+  set line [format "%-5s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $mode $wns $tns $hold]
+  puts $report $line
+  puts $line
+  report_checks -path_delay max -scenes $mode -fields {slew cap fanout} -format full_clock_expanded > $reports_dir/4_place_setup_$mode.rpt
+  report_checks -path_delay max -scenes $mode -group_path_count 3 >> $reports_dir/4_place_setup_$mode.rpt
+  report_checks -path_delay min -scenes $mode -fields {slew cap fanout} > $reports_dir/4_place_hold_$mode.rpt
+}
 close $report
-report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expanded > $reports_dir/4_place_setup.rpt
-report_checks -path_delay max -group_path_count 3 >> $reports_dir/4_place_setup.rpt
-report_checks -path_delay min -fields {slew cap fanout} > $reports_dir/4_place_hold.rpt
 report_design_area
 report_design_area > $reports_dir/4_place_area.rpt
-puts [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $wns $tns $hold]
 
 # supply connections of the placed cells
 foreach net {VDD VSS} {

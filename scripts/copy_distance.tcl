@@ -1,0 +1,160 @@
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2"}]
+set sram_dir [expr {[info exists ::env(SRAM_DIR)] ? $::env(SRAM_DIR) : "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram"}]
+set design [expr {[info exists ::env(COPY_DISTANCE_DESIGN)] ? $::env(COPY_DISTANCE_DESIGN) : "build/flow/4_place.odb"}]
+set limit [expr {[info exists ::env(COPY_DISTANCE_LIMIT)] ? $::env(COPY_DISTANCE_LIMIT) : ""}]
+
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {[file extension $design] eq ".odb"} {
+  read_db $design
+} else {
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  read_lef $platform_dir/lef/sg13g2_io.lef
+  read_lef $platform_dir/lef/bondpad_70x70.lef
+  read_lef $sram_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+  read_lef $sram_dir/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+  read_def $design
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# flip-flops by copy
+# A copy is a path element copy[k], g_copy[k] or copyK, as the copy count takes it. The same register of the
+# other copies has the same name with only that index changed.
+set registers 0
+set copies {}
+foreach cell [all_registers -cells -edge_triggered] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set elements [split [string map {\\ ""} [$inst getName]] ./]
+  set in_copy 0
+  for {set position 0} {$position < [llength $elements]} {incr position} {
+    set element [lindex $elements $position]
+    if {![regexp {^((?:g_)?copy)(?:\[([0-9]+)\]|_?([0-9]+))$} $element -> stem bracket plain]} {
+      continue
+    }
+    set index [expr {$bracket ne "" ? $bracket : $plain}]
+    set key [join [lreplace $elements $position $position "$stem\[*\]"] /]
+    dict lappend copies $key $index $inst
+    dict set units $key [join [lrange $elements 0 [expr {$position - 1}]] .]
+    set in_copy 1
+  }
+  incr registers $in_copy
+}
+if {$registers == 0} {
+  puts "FAIL no registers under copy\[k\], g_copy\[k\] or copyK in $design"
+  exit 1
+}
+
+# gap between the outlines of same-bit registers of different copies
+# Abutting cells are 0 um apart. The sensitive nodes lie inside the cells, so the real spacing is larger.
+proc gap {a b} {
+  global dbu
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  set dx [expr {max(0, [$box_b xMin] - [$box_a xMax], [$box_a xMin] - [$box_b xMax])}]
+  set dy [expr {max(0, [$box_b yMin] - [$box_a yMax], [$box_a yMin] - [$box_b yMax])}]
+  return [expr {hypot($dx, $dy) / $dbu}]
+}
+
+set pairs {}
+set alone {}
+dict for {key members} $copies {
+  if {[llength $members] < 4} {
+    lappend alone $key
+    continue
+  }
+  foreach {index_a inst_a} $members {
+    foreach {index_b inst_b} $members {
+      if {$index_a < $index_b} {
+        lappend pairs [list [gap $inst_a $inst_b] [dict get $units $key] \
+          [string map {\\ ""} [$inst_a getName]] [string map {\\ ""} [$inst_b getName]]]
+      }
+    }
+  }
+}
+if {![llength $pairs]} {
+  puts "FAIL no register has a twin in another copy"
+  exit 1
+}
+set pairs [lsort -real -index 0 $pairs]
+set count [llength $pairs]
+set minimum [lindex $pairs 0 0]
+
+# distribution
+puts "copy distance: $registers registers in copies, $count same-bit pairs of different copies"
+set edges {1 2 5 10 20 50 100 200}
+set histogram [lrepeat [expr {[llength $edges] + 2}] 0]
+foreach pair $pairs {
+  set value [lindex $pair 0]
+  set bin [expr {[llength $edges] + 1}]
+  if {$value == 0} {
+    set bin 0
+  } else {
+    for {set edge 0} {$edge < [llength $edges]} {incr edge} {
+      if {$value < [lindex $edges $edge]} {
+        set bin [expr {$edge + 1}]
+        break
+      }
+    }
+  }
+  lset histogram $bin [expr {[lindex $histogram $bin] + 1}]
+}
+set labels [list "0 (abutting)" "under 1"]
+for {set edge 1} {$edge < [llength $edges]} {incr edge} {
+  lappend labels "[lindex $edges [expr {$edge - 1}]] to [lindex $edges $edge]"
+}
+lappend labels "[lindex $edges end] and over"
+puts [format "%-14s %8s %7s" "gap (um)" pairs share]
+foreach label $labels number $histogram {
+  puts [format "%-14s %8d %6.1f%%" $label $number [expr {100.0 * $number / $count}]]
+}
+foreach share {0.01 0.1 0.5} {
+  puts [format "%2.0f%% of pairs within %.2f um" [expr {100 * $share}] [lindex $pairs [expr {int($share * ($count - 1))}] 0]]
+}
+
+# by unit
+set unit_minimum {}
+set unit_pairs {}
+foreach pair $pairs {
+  lassign $pair value unit
+  if {![dict exists $unit_minimum $unit]} {
+    dict set unit_minimum $unit $value
+  }
+  dict incr unit_pairs $unit
+}
+puts [format "%-40s %8s %10s" unit pairs "min (um)"]
+foreach unit [lsort [dict keys $unit_minimum]] {
+  puts [format "%-40s %8d %10.2f" $unit [dict get $unit_pairs $unit] [dict get $unit_minimum $unit]]
+}
+
+puts "closest pairs:"
+foreach pair [lrange $pairs 0 9] {
+  lassign $pair value unit name_a name_b
+  puts [format "  %7.2f um  %s  %s" $value $name_a $name_b]
+}
+puts [format "FIGURE copy_min_distance_um %.3f" $minimum]
+
+# a register without a twin is not measured, so the figure would be too kind
+set failed 0
+if {[llength $alone]} {
+  puts "FAIL [llength $alone] registers have no twin in another copy, first [string map {\\ ""} [lindex $alone 0]]"
+  set failed 1
+}
+if {$limit ne ""} {
+  set below 0
+  foreach pair $pairs {
+    if {[lindex $pair 0] < $limit} {
+      incr below
+    }
+  }
+  if {$below} {
+    puts [format "FAIL %d pairs are closer than %.3f um, the closest %.3f um" $below $limit $minimum]
+    set failed 1
+  } else {
+    puts [format "PASS every pair at least %.3f um apart" $limit]
+  }
+}
+exit $failed
