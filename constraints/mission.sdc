@@ -43,8 +43,8 @@ set status_levels [get_ports {irq err_corr err_uncorr bist_done bist_fail}]
 set_output_delay -clock core_clk -max 0.0 $status_levels
 set_output_delay -clock core_clk -min 0.0 $status_levels
 # These pins are levels that hold until the host clears them over SPI, and the host reads them as slow
-# levels or in the SPI status byte. None changes in two successive core cycles (bench assertion
-# status_levels_held), so each has two core cycles to reach its pin.
+# levels or in the SPI status byte. None changes in two successive core cycles (the register file
+# updates them every second cycle; assertion levels_held), so each has two core cycles to reach its pin.
 set_multicycle_path 2 -setup -to $status_levels
 # hold stays at the launching edge
 set_multicycle_path 1 -hold -to $status_levels

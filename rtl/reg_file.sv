@@ -355,4 +355,7 @@ module reg_file #(
     endcase
   end
 
+  // the pins' two-cycle path is true only while a level never changes in two successive cycles
+  levels_held: assert property (@(posedge clk) disable iff (!rst_n[0]) $changed(levels) |=> $stable(levels));
+
 endmodule
