@@ -29,7 +29,8 @@ README's table of targets and results.
        and dump words, with the lanes, scrubber and SPI held until it ends.
        A restart clears the lane-owned words at the channel's next swap.
      - ``random_start``, which checks that no flag rises without injection
-       and the first dump of a new channel against the model
+       and the first dump of a new channel against the model, and the
+       sign-off ``gatesim`` check from random starts
    * - R2
      - The scrubber takes a lane's idle state port one cycle before a swap
        and holds it for its read, check and write-back. The state word then
@@ -38,9 +39,13 @@ README's table of targets and results.
      - high
      - The state port is closed to the scrubber and the SPI from five cycles
        before each swap until the swap's last read request, so the swap never
-       waits.
-     - ``tests/cases/state_latency``, and ``workload`` with the scrubber
-       running
+       waits. A scrub is granted only at ``c`` = 9 to 523 of a pass, so it
+       never holds the port when the window closes, and the swap also goes
+       ahead of a holding scrubber. Every copy holds a state word 3 cycles
+       after its request.
+     - ``tests/cases/state_latency`` (972 loads, all at 3 cycles, and
+       directed scrubs at ``c`` = 523, 524 and 530 and before the first
+       pass), and ``workload`` with the scrubber running
    * - R3
      - With ``spi_cs_n`` as a domain reset, a host raising it 25 ns after a
        write clears the held word and flips the toggle back, so a zero word
@@ -95,9 +100,12 @@ README's table of targets and results.
      - medium
      - No change. The limit is a ceiling, since synthesis settings alone move
        the count by half. ``LANES`` is set at first synthesis to come nearest
-       33,000 cells.
-     - cell count of the first synthesis without buffers and ties, in the
-       run records and the README
+       33,000 cells. The first synthesis gave 65,676 logic cells without
+       buffers and ties at ``LANES`` = 3, 84,073 at 4 and 103,305 at 5, so
+       ``LANES`` is 3 (18 channels). The planned 24 channels are not reached
+       at the planned size. ``LANES`` = 4 stays a parameter setting for a
+       larger die, within the ceiling of 99,000 cells.
+     - run ``synth-lanes``, and the sign-off ``size`` check
    * - S1
      - An upset in the single core reset synchronizer resets all copies and
        reinitializes all memories, so all channels are lost. An upset in the
@@ -107,7 +115,9 @@ README's table of targets and results.
      - There are three core reset synchronizers, one per copy index, so an
        upset resets one copy, which the vote repairs. The scrubber's word is
        held in three copies with three encoders and a vote.
-     - ``scripts/copy_count.tcl`` and ``reset_core``
+     - ``scripts/copy_count.py``, and an injected-upset simulation of the top
+       level that is not kept in the repository. The pin-level testbench
+       injects no such upset, so the test is open.
    * - S2
      - An upset FIFO write pointer makes the core read a stale entry and
        every later sample two positions late. No overrun is flagged and every
@@ -116,28 +126,34 @@ README's table of targets and results.
      - Both pointers and the pair select are triplicated with voted feedback.
        Three Gray pointers cross each way through separate synchronizers and
        are voted after them.
-     - ``scripts/copy_count.tcl``, ``reset_sample`` and the sign-off
-       ``crossings`` check
+     - ``scripts/copy_count.py``, ``reset_sample``, the sign-off
+       ``crossings`` check, and an injected-upset simulation of the top level
+       that is not kept in the repository. The pin-level testbench injects no
+       such upset, so the test is open.
    * - S3
      - Placement pulls the three copies of a bit together, so one ion can
        upset two of them and the voters write the wrong value into the
        third.
      - high
-     - Same-bit registers of different copies keep a minimum distance,
-       checked after every step that moves cells. The distance needs
-       radiation data for the process, which the project lacks, so it is
-       open.
-     - ``scripts/check_floorplan.tcl`` once the distance is set, open until
-       then
+     - Same-bit registers of different copies must keep a minimum distance.
+       The distance needs radiation data for the process, which the project
+       lacks, so no limit is set and the item is open.
+     - ``scripts/copy_distance.tcl``, which reports the minimum distance
+       after placement against no limit
    * - S4
      - A held control bit behind a closed clock gate keeps an upset in one
        copy until a second upset in another copy makes the majority wrong.
      - medium
-     - Control registers are never clock-gated, and each lane copy's gate
-       opens at every swap, so voted feedback rewrites an upset copy within a
-       block.
+     - Control registers are never clock-gated. Each lane copy's gate opens
+       at every swap, so voted feedback rewrites an upset copy within a
+       block. While no block arrives (for example while ``SAMPLE_RESET`` is
+       held) the lane gates stay shut, and two upsets can outvote the third
+       copy of a held lane register. This is harmless, because every gated
+       lane register is reloaded from the state macro at each swap before it
+       is used.
      - ``tests/cases/vote_add``, with two upsets in different copies
-       separated in time
+       separated in time, and two held upsets outvoting one copy while the
+       lane is idle
    * - S5
      - After an uncorrectable state word the lane runs the block from the bad
        state and writes it back as valid codewords, so the bad channel is

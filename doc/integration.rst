@@ -2,8 +2,11 @@
 Blanes-CORR integration notes
 =============================
 
-Blanes-CORR is a radiation-tolerant 24-channel GNSS correlator in IHP SG13G2
+Blanes-CORR is a radiation-tolerant 18-channel GNSS correlator in IHP SG13G2
 with a 64-pad ring that keeps the previous part's CQFP-64 pinout.
+It has three lanes of six channels.
+The planned 24 channels (four lanes) are not reached at the planned size, and
+four lanes remain a parameter setting for a larger die.
 It takes 3-bit I and Q samples of L1 and L5 from the RF front end and gives
 1 ms early, prompt and late I/Q dumps of each channel to a host over SPI.
 The pins, registers and word layouts are given in the Blanes-CORR interface,
@@ -69,8 +72,9 @@ Clocks
      - the host, idle low between frames
 
 ``core_clk`` and ``samp_clk`` must come from one reference.
-The lanes need 3,264 of the 3,328 core cycles of a block, so a core clock
-more than 1.9% slow against the sample clock makes the lanes overrun.
+The lanes need 3,265 of the 3,328 core cycles of a block (six passes and one
+idle cycle), so a core clock more than 1.9% slow against the sample clock
+makes the lanes overrun.
 Their phase relation is free.
 ``core_clk`` must run for the reset to be released and for each SPI command,
 and ``samp_clk`` must run for a sample-path reset to be released.
@@ -89,7 +93,8 @@ A typical bring-up takes these steps:
    The memories are initialized in about 0.5 us.
 2. Send a READ of ID, followed by a NOP, and repeat until the NOP's response
    has READY = 1 and INIT = 0.
-   ID reads ``0x0004_424C_4352`` with four lanes.
+   Frames must be at least 0.5 us apart.
+   ID reads ``0x0003_424C_4352`` with three lanes.
 3. Write ``0x3`` to CONTROL to set ``SAMPLE_RESET`` with the scrubber
    enabled, and read STATUS until BLOCK_ACTIVE is 0.
 4. For each channel to be used, write CARRIER_FREQ (word 1), CODE_FREQ
@@ -145,11 +150,11 @@ dump.
 
 The reads are pipelined, since each frame carries the next READ and returns
 the previous one's data.
-Reading the 24 x 3 = 72 dump words takes 73 frames of 72 bits.
-With the 0.5 us gap between frames, that is 73 x 4.1 us = 299 us of each
-millisecond at 20 MHz, about 30% of the link.
-Writing both frequency words of all channels each millisecond adds 48 frames
-(197 us), which leaves about half of the link free.
+Reading the 18 x 3 = 54 dump words takes 55 frames of 72 bits.
+With the 0.5 us gap between frames, that is 55 x 4.1 us = 226 us of each
+millisecond at 20 MHz, about 23% of the link.
+Writing both frequency words of all channels each millisecond adds 36 frames
+(148 us), which leaves about 60% of the link free.
 
 Errors and interrupts
 =====================
@@ -162,8 +167,11 @@ set in CH_ERR, which restarts them, then clears ERR and ERR_LOG, and last
 clears ``IRQ_STATUS.ERROR``.
 ``ERR.OVERRUN`` means the sample stream was broken, and the host discards the
 dumps closed in the blocks around it.
+A bad sample word is reported in every pass by every lane, so the error
+counters rise by several counts for one word.
 ``irq``, ``err_corr`` and ``err_uncorr`` are levels held until cleared over
 SPI, and the host can read them asynchronously.
+They change only on every second core cycle.
 
 Memory BIST
 ===========
@@ -171,16 +179,17 @@ Memory BIST
 1. Hold ``rst_n`` low, set ``bist_en`` high with ``test_mode`` and
    ``scan_en`` low, and run ``core_clk`` at 132.99 MHz.
 2. Release ``rst_n``.
-   March C- runs on all ten macros in parallel, 2,560 operations on the
+   March C- runs on all eight macros in parallel, 2,560 operations on the
    256-word macros.
 3. Wait for ``bist_done``, or poll the BIST register over SPI.
-   ``bist_fail`` and BIST bit 1 report a mismatch, and BIST bits 11 to 2
+   ``bist_fail`` and BIST bit 1 report a mismatch, and BIST bits 9 to 2
    name the failing macros.
 4. Hold ``rst_n`` low, clear ``bist_en`` and release ``rst_n`` to return to
    normal operation, which initializes the memories again.
 
 During BIST the registers can be read over SPI, and memory accesses are
 refused.
+Every response then has INIT set, and READY shows as usual.
 
 Scan
 ====

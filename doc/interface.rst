@@ -9,7 +9,8 @@ Three held output levels report interrupts and errors, and the test pins
 select scan and memory BIST.
 The arithmetic, the codes and the pass timing behind the pins are in the
 Blanes-CORR specification.
-The figures assume ``LANES`` = 4, which gives 24 channels.
+``LANES`` is 3, which gives 18 channels, and fields whose width follows it
+are given in terms of ``LANES``.
 Channel ``ch`` is slot ``ch mod 6`` of lane ``ch / 6``.
 
 Pins
@@ -150,6 +151,9 @@ Pins
      - I/O supply on the remaining positions, alternating, 17 pads
 
 ``scan_out`` is low in the RTL, where the chains are not yet inserted.
+The levels on ``irq``, ``err_corr``, ``err_uncorr``, ``bist_done`` and
+``bist_fail`` change only on every second core cycle, at a free-running
+phase, so a level follows its register bits within two cycles.
 The settings of ``test_mode``, ``scan_en`` and ``bist_en`` in each mode are
 given in the Blanes-CORR specification, section Modes.
 
@@ -262,8 +266,12 @@ the pins, with ``spi_miso`` loaded by 10 pF.
      - 22.5 ns
      -
 
-The 0.5 us between frames lets the previous command complete before the next
-frame starts.
+The status byte's READY bit comes from the comparison of the core's
+acknowledge toggle with the request toggle, as it stands at the first rising
+``spi_sck`` edge of the frame, and its INIT bit from the core's busy flag.
+The host must keep ``spi_cs_n`` high at least 0.5 us between frames, so that
+the previous command completes and an acknowledge arriving between frames is
+seen.
 A frame started earlier may show READY = 0 with the fields of the last
 command that completed.
 
@@ -279,7 +287,7 @@ Commands
      - Action
    * - ``0x00``
      - NOP
-     - none, the response carries the status and the NOP's address
+     - none
    * - ``0x01``
      - READ
      - reads the address, and the response carries the data
@@ -290,6 +298,7 @@ Commands
      - none
      - ignored, with ``REFUSED`` set in the response
 
+Every response carries its command's address.
 A read of a memory returns the corrected payload ``[47:0]``.
 The data field of the response to a NOP or a write is zero.
 
@@ -335,6 +344,7 @@ A frame that ends while the previous command is still pending, or while the
 core is in reset or initialization, is discarded.
 The next response then has READY = 0, INIT = 1 if the core was in reset or
 initialization, and the other fields of the last stored response.
+A frame that ends in BIST is performed.
 ``rst_n`` clears the stored response to zero.
 
 Address map
@@ -355,8 +365,9 @@ Address map
      - dump macro of the lane, words 0 to 63, read only
 
 A read outside the map, including register addresses ``0x0D`` to ``0xFF``
-and memory addresses of lanes beyond ``LANES``, returns zero, and a write
-there is refused.
+and memory addresses of lanes beyond ``LANES``, returns zero and is not
+refused.
+A write there is refused.
 A write to a read-only register, to a state word other than words 0 to 2 of a
 slot, or to a dump word, is refused.
 A memory access stalls while the lane's state macro is closed for a swap (see
@@ -382,7 +393,7 @@ A register marked "write clears" is cleared by any write.
    * - ``0x00``
      - ID
      - R
-     - ``0x0004_424C_4352``
+     - ``0x0003_424C_4352``
      - ``[31:0]`` "BLCR", ``[35:32]`` ``LANES``
    * - ``0x01``
      - CONTROL
@@ -433,7 +444,7 @@ A register marked "write clears" is cleared by any write.
      - CH_ERR
      - R
      - 0
-     - ``[29:0]`` suspended channels, bit ``ch``
+     - ``[6*LANES-1:0]`` suspended channels, bit ``ch``
    * - ``0x0B``
      - INJECT
      - RW
@@ -446,6 +457,9 @@ A register marked "write clears" is cleared by any write.
      - BIST result
 
 The ID reset value is ``0x0000_424C_4352 + (LANES << 32)``.
+CORR_COUNT and UNCORR_COUNT count cycles with at least one event, so several
+events in one cycle count once.
+An overrun is not counted in UNCORR_COUNT.
 
 CONTROL
 -------
@@ -477,7 +491,9 @@ STATUS
      - Meaning
    * - 0
      - SAMPLE_RESET_ACTIVE
-     - 1 until the sample side has left the sample-path reset
+     - 1 until the sample side has left the sample-path reset, as seen
+       through a synchronizer (see the Blanes-CORR specification, section
+       A sample-path reset)
    * - 1
      - BLOCK_ACTIVE
      - 1 while the lanes process a block
@@ -497,6 +513,9 @@ ERR
 The bits are sticky and are cleared by writing 1.
 ``err_corr`` is the OR of bits 0, 2, 4 and 6, and ``err_uncorr`` the OR of
 bits 1, 3, 5, 7 and 8.
+Each lane reports a bad sample word once in every pass, whether or not the
+pass's channel is enabled, so one bad word is reported six times per block
+(once per pass) by each lane.
 
 .. list-table::
    :header-rows: 1
@@ -507,10 +526,10 @@ bits 1, 3, 5, 7 and 8.
      - Set by
    * - 0
      - SAMPLE_CORR
-     - a lane decoder corrected a sample word
+     - a lane corrected a sample word
    * - 1
      - SAMPLE_UNCORR
-     - a lane decoder found a sample word uncorrectable
+     - a lane found a sample word uncorrectable
    * - 2
      - STATE_CORR
      - a swap-in read corrected a state word
@@ -550,7 +569,7 @@ IRQ_STATUS and IRQ_ENABLE
      - each dump write
    * - 1
      - ERROR
-     - each event that sets an ERR bit
+     - every error event, also one whose ERR bit is already set
    * - 2
      - BIST_DONE
      - the end of the BIST run
@@ -593,7 +612,8 @@ events until it is cleared.
 For a sample word the lane field names the lane whose decoders saw it, and
 the macro, address and syndrome fields are zero.
 Where several sources report in one cycle, one is logged, in the order
-scrubber, SPI read, lane state read, sample word.
+scrubber, SPI read, lane state read, lane sample word, and among lanes the
+lowest-numbered lane.
 
 INJECT
 ------
@@ -698,8 +718,8 @@ Error injection
 ===============
 
 The INJECT register arms one injection.
-It clears itself (kind 0) when the injection is applied, and a write replaces
-an injection that is still armed.
+It clears itself (kind 0) when the injection is applied, and a write
+replaces an injection that is still armed.
 
 .. list-table::
    :header-rows: 1
@@ -758,7 +778,7 @@ BIST results
 ============
 
 With ``bist_en`` high from reset, ``bist_done`` rises when March C- has
-finished on all ten macros and ``bist_fail`` rises on the first mismatch.
+finished on all eight macros and ``bist_fail`` rises on the first mismatch.
 Both hold until ``rst_n``.
 ``IRQ_STATUS.BIST_DONE`` is set at the end.
 Register reads and writes work in the ``bist`` mode, and memory accesses are
@@ -784,6 +804,8 @@ The status byte has ``INIT`` set throughout.
    * - ``5 + 2L``
      - dump macro of lane ``L`` failed
 
+The failing-macro field is ``[2*LANES+3:2]``, bits 9 to 2 with three lanes.
+
 Requests that meet
 ==================
 
@@ -805,8 +827,9 @@ and arbitration.
      - The swap always goes first and never waits.
        An SPI access or scrubber read in the closed window waits until the
        window opens.
-       A scrubber read, check and write-back started before the window
-       finishes before the write-back, and one still in progress at the
+       In a pass the scrubber is granted only at ``c`` = 9 to 523, so its
+       write is done before the window closes at ``c`` = 531.
+       A scrub granted while the lanes are idle and still in progress at the
        first pass of a block writes back after the swap's reads.
    * - lane dump write against SPI read and scrubber on a dump macro
      - The dump write goes ahead of a waiting SPI read or scrubber read.
@@ -825,6 +848,13 @@ and arbitration.
        give one restart.
        A channel with an uncorrectable word 1 or 2 is suspended again, so
        the host rewrites all three words.
+       Errors in the lane-owned words of a restarting channel are not
+       reported.
+   * - ``SETUP`` write in the cycle the lane clears restart-pending
+     - The set wins, and the channel restarts again at its next swap.
+   * - suspension and restart of one channel in one cycle
+     - The set of ``CH_ERR`` wins over the clear, and the channel stays
+       suspended.
    * - host read of a dump bank while the lane writes the other
      - The bank is given by the epoch count.
        After the ``EPOCH`` interrupt the host reads bank
@@ -843,8 +873,11 @@ and arbitration.
        The lanes finish a block in progress, a block already ready is still
        processed, and the lanes resume at the first whole block after the
        release.
-   * - frame during the memory initialization or with ``rst_n`` low
+   * - frame ending during the memory initialization
      - Discarded, and the next response has READY = 0 and INIT = 1.
+   * - frame with ``rst_n`` low
+     - Lost, since the SPI slave is held in reset whatever ``spi_cs_n``
+       does, and the next frame shows READY = 0.
    * - BIST against functional access
      - Memory accesses are refused, registers can be read and written.
        The lanes, scrubber and initialization do not run.
@@ -867,9 +900,13 @@ and arbitration.
      - The event is kept.
        The ERR or IRQ_STATUS bit stays set, a cleared counter reads 1, and a
        cleared ERR_LOG logs the event.
+   * - INJECT write and an applied injection in one cycle
+     - The write wins, and the new injection is armed.
    * - block writer against the lanes on the sample buffer
      - They use different halves.
-       An overrun sets ``ERR.OVERRUN`` and the lanes then start the newest
-       ready block.
+       On an overrun ``ERR.OVERRUN`` is set and the finished block stays
+       ready, and the lanes take it next after one idle cycle.
+       The writer drops words until the buffer being read is free, then
+       fills it from word 0.
    * - ``spi_cs_n`` rising while the core performs the command
      - The command completes and its response is shown in the next frame.

@@ -6,12 +6,13 @@ Blanes-CORR is a radiation-tolerant GNSS baseband correlator in IHP SG13G2.
 It takes a 12-bit sample stream from the RF front end at 20.46 MS/s,
 correlates it in ``LANES`` triplicated lanes of six time-shared channels each,
 and gives 1 ms early, prompt and late I/Q dumps to a host over SPI.
-``LANES`` is 4, so the part has 24 channels, and it may be set from 3 to 5 once
-synthesis gives the cell count.
+``LANES`` is 3, so the part has 18 channels.
+The value was set from the cell count of the first synthesis (see
+`Lane count`_).
 Channel ``ch`` is slot ``ch mod 6`` of lane ``ch / 6``.
 
 The design is one level, ``blanes_corr``, with a 64-pad ring around one flat
-core and ten SRAM macros.
+core and eight SRAM macros.
 The core clock is 132.99 MHz.
 The pins, registers and memory word layouts are given in the Blanes-CORR
 interface, and the pad ring, bring-up and host procedures in the Blanes-CORR
@@ -105,10 +106,47 @@ reaching the pins.
 A block overrun occurs if the writer completes a block while the lanes still
 process the previous one.
 It cannot happen at the specified clock rates (see `Block and pass timing`_).
-If it does, ``ERR.OVERRUN`` is set, the lanes finish their current block and
-then start the newest ready block.
-The writer has then begun to overwrite the buffer that the lanes are reading,
-so the dumps closed around an overrun cannot be trusted.
+If it does, ``ERR.OVERRUN`` is set and the finished block stays ready, and the
+lanes take it next, one idle cycle after their current block ends.
+The writer drops the sample words that arrive until the buffer being read is
+free, then fills it from word 0.
+The sample stream thus has a gap, and the dumps closed around an overrun
+cannot be trusted.
+
+Lane count
+----------
+
+``LANES`` sets the size of the part more than anything else.
+The plan fixed it at first synthesis as the value whose cell count comes
+nearest the planned 33,000 cells.
+The counts below are logic cells without buffers and ties, from synthesis at
+the slow corner (run ``synth-lanes``, synthesis script at commit ``ccca3b2``).
+The figures for 4 and 5 lanes come from the same script on the RTL one commit
+earlier, which differs only in the top-level sample path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ``LANES``
+     - Channels
+     - Logic cells
+   * - 3
+     - 18
+     - 65,676 (68,501 cells in all, 8,198 registers)
+   * - 4
+     - 24
+     - 84,073
+   * - 5
+     - 30
+     - 103,305
+
+Three lanes come nearest the plan, although they already take about twice
+the planned cells.
+The planned 24 channels are therefore not reached at the planned size.
+``LANES`` = 4 remains a parameter setting for a larger die, since its 84,073
+cells stay within the sign-off ceiling of 99,000 cells, and the outline then
+follows from the cell area as described in `Outline`_.
 
 Clocks
 ======
@@ -156,6 +194,12 @@ setup of the capture register beside the macro.
 Clock gates stand behind the ``clock_gate`` wrapper, one for each register
 copy.
 
+The levels on ``irq``, ``err_corr``, ``err_uncorr``, ``bist_done`` and
+``bist_fail`` change only on every second core cycle, at a free-running phase
+held in the register file.
+Their path from the level registers to the pins is therefore a true two-cycle
+path, and the constraints time it as one.
+
 Resets
 ======
 
@@ -188,6 +232,9 @@ A core reset
 ------------
 
 ``rst_n`` low resets all registers of all domains.
+It also holds the SPI bit counter and shift register in reset whatever
+``spi_cs_n`` does, so a frame sent while ``rst_n`` is low is lost and the next
+frame shows READY = 0.
 The macros keep their contents.
 The outputs ``irq``, ``err_corr``, ``err_uncorr``, ``bist_done`` and
 ``bist_fail`` go low.
@@ -228,9 +275,13 @@ The lanes, registers, memories and the SPI are not affected.
 The lanes finish any block in progress, and a block already marked ready is
 still processed.
 
+The core side follows the control bit one cycle after the write.
 Writing 0 releases the core side first and the sample side two or three
 ``samp_clk`` edges later.
-``STATUS.SAMPLE_RESET_ACTIVE`` reads 1 until the sample side has released.
+``STATUS.SAMPLE_RESET_ACTIVE`` comes from a flop of the sample domain,
+synchronized back to the core.
+It therefore falls no earlier than two ``samp_clk`` edges after the release,
+and it stays 1 while ``samp_clk`` is stopped.
 The first sample presented on the first rising ``samp_clk`` edge after the
 sample side's release is sample 0 (even) of a new block.
 The lanes resume at the first whole block.
@@ -447,7 +498,11 @@ its SPI-owned words 0 to 2, or among its lane-owned words 3 to 8 when it is
 not restarting.
 The lane sets ``CH_ERR[ch]`` and ``ERR.STATE_UNCORR``, and from then on
 neither accumulates, writes dumps nor writes back for the channel.
+The lane keeps the suspension in a voted bit for each slot and reports it
+once, at the swap that finds the word.
 A suspended channel restarts only through a ``SETUP`` write.
+The lane-owned words of a restarting channel are ignored, so errors in them
+are not reported.
 Without this rule the lane would run a block from the bad state and write it
 back as valid codewords with new check bits, and the scrubber and later reads
 would find nothing wrong.
@@ -476,6 +531,9 @@ A syndrome equal to ``col[i]`` flips data bit ``i`` back.
 A weight-1 syndrome marks a check bit, leaves the data as read and counts as
 corrected.
 Any other syndrome is uncorrectable and the data is used as read.
+
+Every lane decodes each sample word in every pass, and how often a bad word
+is reported is given in the Blanes-CORR interface, section ERR.
 
 State and dump code (64,57)
 ---------------------------
@@ -524,6 +582,9 @@ Budget
    * - six passes
      - 3,264
      - 6 x 544, leaving 64 cycles (1.9%) of each block
+   * - blocks back to back
+     - 3,265
+     - six passes and one idle cycle between blocks
    * - limit on one pass
      - 550
      - 6 x 550 = 3,300 still fits in 3,328
@@ -533,7 +594,8 @@ Budget
        counted
    * - state word latency
      - 5
-     - request, macro, capture, decode, copy
+     - limit from request to all three copies, 3 as built (see
+       `State word latency`_)
 
 The pass figure includes the state swap.
 ``PASS_MAX`` keeps the longest measured pass since it was cleared, and the
@@ -558,8 +620,9 @@ within 550 cycles and the state word latency within 5.
      - Action
    * - 0 to 8
      - read requests of words 0 to 8 of the pass's slot (``READ_START``)
-   * - 13 at the latest
-     - the last state word is in all three copies
+   * - 11
+     - the last state word is loaded into all three copies (13 at the
+       latest)
    * - 16 to 527
      - sample ``n`` is used by all lane copies at ``c = SAMPLE_START + n``
        (``SAMPLE_START`` = 16)
@@ -581,11 +644,15 @@ the odd sample (``[23:12]``) in the second.
 State word latency
 ------------------
 
-A state word read is requested at ``c``, the macro is clocked at ``c + 1``,
-the capture register beside the macro holds the word at ``c + 2``, and it is
-decoded in each copy and loaded into all three copies by ``c + 5`` at the
-latest.
-The 5-cycle bound holds only because the swap never waits for the port.
+A state word read is requested in cycle ``c``.
+The request reaches the macro pins in cycle ``c + 1``, and the capture
+register beside the macro puts the word on the read port in cycle ``c + 3``.
+Each copy decodes it in that cycle and loads it at the end of it.
+Every copy thus holds the word 3 cycles after its request, within the limit
+of 5.
+The unit bench ``tests/cases/state_latency`` measured 972 loads, all at
+3 cycles.
+The bound holds only because the swap never waits for the port.
 
 Swap window and arbitration
 ---------------------------
@@ -598,10 +665,12 @@ or its decision not to write, is done.
 The state macro of each lane is closed to the SPI from five cycles before
 the write-back (``c`` = 531) until the last read request of the next pass
 (``c`` = 8), and after the last pass of a block until the block ends.
-The scrubber starts a read, check and write-back on a state macro only where
-it can finish before ``c`` = 531, and never during ``c`` = 0 to 8.
+A read, check and write-back needs 8 cycles from its read grant to its write,
+so the scrubber is granted a state macro only at ``c`` = 9 to 523 of a pass.
+It never holds the port when the window closes at ``c`` = 531.
 Between blocks, while the lanes are idle, both may use the port.
-The swap also goes ahead of a scrubber that holds the port.
+The lane's own accesses always win, and the swap also goes ahead of a
+scrubber that holds the port.
 At the first pass of a block a scrubber operation in progress is thus
 overtaken by the swap's reads and writes back after them, and no other write
 can reach its word in between, because the swap only reads and the SPI is
@@ -706,9 +775,17 @@ Held registers and clock gating
 Voted feedback repairs a register only when it is clocked.
 The control and status registers are never clock-gated.
 The lane copies have one clock gate per copy, and each gate opens at every
-swap, at least once a block.
-A single upset is thus rewritten within a block at the latest, long before a
-second upset is likely in another copy of the same bit.
+swap, so while blocks arrive a single upset is rewritten within a block at the
+latest.
+
+The gates stay shut while no block arrives, for example while
+``SAMPLE_RESET`` is held.
+Two upsets in different copies of a held lane register in that time can then
+outvote the third copy.
+This is harmless, because every gated lane register is reloaded from the
+state macro at each swap before it is used.
+The unit bench ``tests/cases/vote_add`` shows two held upsets outvoting one
+copy while the lane is idle and the register reloaded at the next swap.
 
 Uncorrectable state
 -------------------
@@ -727,10 +804,10 @@ If these hold the same bit in two copies, the voters take the wrong value and
 write it into the third copy.
 Registers of the same bit in different copies must therefore stand at least a
 minimum distance apart.
-The rule applies from the first placement and is checked after every step
-that moves cells.
-The distance must come from radiation data for SG13G2, and no such data is in
-the project, so the distance is an open item.
+The minimum distance between such registers is measured and reported after
+placement.
+No limit is set, because it must come from radiation data for SG13G2 and the
+project has none, so the limit is an open item.
 
 What is not covered
 -------------------
@@ -755,48 +832,56 @@ Outline
 
 The outline is set for 53% utilization, counted as standard-cell and macro
 area over the core area less the keep-out.
-The figures below rest on the first estimate (33,000 cells with 6,000 scan
-flops, 0.69 mm2 of cells) and are replaced at RTL freeze by the synthesized
-area.
+The plan started from a first estimate for four lanes (33,000 cells with
+6,000 scan flops, 0.69 mm2 of cells, and 0.503 mm2 for ten macros).
+That gave (0.69 + 0.503) / 0.53 + 0.203 = 2.453 mm2, a core of about 1,570 um
+square and a die of about 2,220 um.
+
+The floorplan now derives the core from the cell area of the synthesized
+netlist.
+Flops count at the size of their scan version, since scan is swapped in after
+the floorplan.
+The figures below are those of run ``place-l3`` (the flow at commit
+``ccca3b2`` with the pad connection fix).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 32 30 38
 
    * - Item
      - Value
      - Derivation
-   * - 64x64 macros
-     - 0.404 mm2
-     - 8 x 784.48 x 64.36 um
-   * - 256x32 macros
-     - 0.099 mm2
-     - 2 x 416.64 x 118.78 um
-   * - standard cells (estimate)
-     - 0.69 mm2
-     -
-   * - area at 53%
-     - 2.251 mm2
-     - (0.69 + 0.503) / 0.53
+   * - standard cells
+     - 1,109,533 um2
+     - synthesized netlist, flops at scan size
+   * - macros
+     - 401,912 um2
+     - 6 x 784.48 x 64.36 um plus 2 x 416.64 x 118.78 um
    * - keep-out
-     - 0.203 mm2
+     - 202,500 um2
      - 450 x 450 um
+   * - core side
+     - 1,747.7 um
+     - sqrt((1,109,533 + 401,912) / 0.53 + 450^2)
    * - core
-     - 2.453 mm2, about 1,570 um square
-     - 2.251 + 0.203
+     - 1,747.68 x 1,750.14 um
+     - the side rounded up to whole sites (0.48 um) and rows (3.78 um)
    * - die
-     - about 2,220 um square
-     - core + 2 x 325 um
+     - 2,476 um square
+     - core + 2 x 362.88 um, rounded up to a whole micrometre
 
-The 325 um on each side of the core hold the 180 um pads and 145 um for the
-core ring and the pad connections.
+Rounding the core up to whole sites and rows leaves 52.9% utilization.
+The 362.88 um on each side of the core hold the seal ring (70 um), the bond
+pads (70 um), the 180 um pads and 40 um for the core ring.
+The 360 um are rounded up to a multiple of eight rows so that the core corner
+lies on the row and site grid.
 Sixteen 80 um pads and two 180 um corners need only 1,640 um of edge, so the
 die is set by the core, not by the pads.
 
 Macro placement
 ---------------
 
-The eight 64x64 macros stand in a row along the south edge of the core.
+The six 64x64 macros stand in a row along the south edge of the core.
 Each is rotated a quarter turn, so that its 784.48 um side runs north to south
 and its 64.36 um side east to west.
 Each lane owns a column.
@@ -808,15 +893,17 @@ Neighbouring lanes' macros stand back to back.
 
 Channels of 60 um along the west and east core edges carry the pad nets past
 the macros.
-That leaves 1,570 - 2 x 60 = 1,450 um for four columns of 362.5 um, of which
-2 x 64.36 = 128.7 um are macros and 233.8 um are logic at the macros' height.
+That leaves 1,747.68 - 2 x 60 = 1,627.68 um for three columns of 542.56 um,
+of which 2 x 64.36 = 128.7 um are macros and about 414 um are logic at the
+macros' height.
 
 The two 256x32 macros keep their orientation (R0) and stand along the north
 edge of the core west of the keep-out, with their pins facing south.
-They take 2 x 416.64 = 833.3 um of the 1,060 um between the west channel and
-the keep-out.
-From there the sample bus reaches the north ends of the four lane columns over
-equal distances.
+They stand as near the middle of the edge as the keep-out and its 10 um halo
+allow, and take 2 x 416.64 um and a 20 um gap of the 1,237.68 um between the
+west channel and the keep-out.
+The pair stands over the middle lane column, so the sample bus reaches the two
+outer columns over about equal distances.
 
 The FIFO write side sits near the sample pads on the west edge.
 The SPI slave and the error and IRQ logic sit near the east pads below the
@@ -894,8 +981,8 @@ Scan
 ----
 
 The design has full scan on four chains balanced to within one flop.
-At the first estimate of 6,000 scan flops a chain holds about 1,500 flops and
-one load takes 75 us.
+The first synthesis has 8,198 registers, so a chain holds about 2,050 flops
+and one load takes about 103 us.
 The chains shift at 20 MHz from the ``core_clk`` pad with ``test_mode`` high,
 which puts ``core_clk`` on the sample and SPI trees and bypasses the reset
 synchronizers.
@@ -914,8 +1001,9 @@ In ``func`` and ``bist`` they stay asynchronous.
 Memory BIST
 -----------
 
-With ``bist_en`` high from reset, the BIST controller runs March C- on all ten
-macros through their BIST ports, in parallel, on ``core_clk``.
+With ``bist_en`` high from reset, the BIST controller runs March C- on all
+eight macros (``2 * LANES + 2``) through their BIST ports, in parallel, on
+``core_clk``.
 The sequence is up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
 up(r0), with all-zeros and all-ones data.
 That is ten operations a word, so the 256-word macros set the length at
@@ -996,9 +1084,19 @@ Blanes-CORR interface and drives only the pins.
      - uncorrectable state word, ``CH_ERR``, no dumps, restart by ``SETUP``
 
 The unit benches ``tests/cases/state_latency`` and ``tests/cases/vote_add``
-check the 5-cycle state word latency and the one-cycle vote-and-add.
-The project's scripts check the copy count, the floorplan and scan rules,
-utilization, IR drop and electromigration at 1.25 x peak power, the scan
-shift of each chain, and a four-state simulation in which no control output
-is unknown after reset.
+check the 5-cycle state word latency, the scrubber and SPI around the swap
+window, the one-cycle vote-and-add and upsets in held lane registers.
+The project's scripts check the copy count (``scripts/copy_count.py``), the
+floorplan and scan rules (``scripts/check_floorplan.tcl``), utilization, IR
+drop and electromigration at 1.25 x peak power, the scan shift of each chain,
+and a four-state simulation in which no control output is unknown after
+reset.
+``scripts/copy_distance.tcl`` reports the minimum distance between same-bit
+registers of different copies after placement, against no limit (see
+`Copy separation in placement`_).
 Their results are in the README's table of targets and results.
+
+The testbench drives only the pins and injects no upset into the core reset
+synchronizers or the FIFO pointers.
+These upsets were simulated only in a top-level bench that is not kept in the
+repository, so their tests are open items.
