@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+PYTHON ?= python3
+FLOW = build/flow
+STAMP = build/stamp
+SIGNOFF_OUT = build/signoff
+
+.PHONY: all ci vectors vectors-check model-check bench mutants synth-checks \
+        floorplan scan pdn place report picture flow-checks check-floorplan \
+        copy-count copy-distance equiv-placed early signoff clean FORCE
+
+all: place report picture
+
+# content stamps: a stage is redone when the content of its inputs changes, not their dates
+$(STAMP)/%.sha: FORCE
+	@mkdir -p $(STAMP)
+	@cat $(STAMP_INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+STAMP_INPUTS_floorplan = flow/floorplan.tcl flow/platform.tcl $(SYNTH_DIR)/blanes_corr.v
+STAMP_INPUTS_scan = flow/scan.tcl flow/platform.tcl $(FLOW)/1_floorplan.odb
+STAMP_INPUTS_pdn = flow/pdn.tcl flow/platform.tcl $(FLOW)/2_scan.odb
+STAMP_INPUTS_place = flow/place.tcl flow/platform.tcl $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
+
+$(STAMP)/floorplan.sha: $(SYNTH_DIR)/blanes_corr.v
+$(STAMP)/scan.sha: $(FLOW)/1_floorplan.odb
+$(STAMP)/pdn.sha: $(FLOW)/2_scan.odb
+$(STAMP)/place.sha: $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
+
+# reference model and vectors
+model-check:
+	$(PYTHON) model/selftest.py
+
+vectors:
+	$(PYTHON) model/gen_vectors.py tb/vectors
+
+vectors-check:
+	rm -rf build/vectors
+	mkdir -p build/vectors
+	$(PYTHON) model/gen_vectors.py build/vectors
+	diff -r tb/vectors build/vectors
+
+# sign-off command, function checks
+bench:
+	signoff run signoff/blanes_corr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run signoff/blanes_corr.toml --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# layout stages, each with its checkpoint
+floorplan: $(FLOW)/1_floorplan.odb
+scan: $(FLOW)/2_scan.odb
+pdn: $(FLOW)/3_pdn.odb
+place: $(FLOW)/4_place.odb
+
+$(FLOW)/1_floorplan.odb: $(STAMP)/floorplan.sha
+	mkdir -p $(FLOW)
+	$(PNR) flow/floorplan.tcl > $(FLOW)/1_floorplan.log 2>&1 || { tail -n 20 $(FLOW)/1_floorplan.log; exit 1; }
+
+$(FLOW)/2_scan.odb: $(STAMP)/scan.sha
+	$(PNR) flow/scan.tcl > $(FLOW)/2_scan.log 2>&1 || { tail -n 20 $(FLOW)/2_scan.log; exit 1; }
+
+$(FLOW)/3_pdn.odb: $(STAMP)/pdn.sha
+	$(PNR) flow/pdn.tcl > $(FLOW)/3_pdn.log 2>&1 || { tail -n 20 $(FLOW)/3_pdn.log; exit 1; }
+
+$(FLOW)/4_place.odb: $(STAMP)/place.sha
+	$(PNR) flow/place.tcl > $(FLOW)/4_place.log 2>&1 || { tail -n 20 $(FLOW)/4_place.log; exit 1; }
+
+report: $(FLOW)/4_place.odb
+	$(PNR) flow/report.tcl > $(FLOW)/5_report.log 2>&1 || { tail -n 20 $(FLOW)/5_report.log; exit 1; }
+	cat $(FLOW)/reports/4_place.rpt
+
+picture: $(FLOW)/4_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/4_place.def IMAGE_FILE=$(FLOW)/4_place.png \
+	  openroad -exit -no_init flow/image.tcl > $(FLOW)/picture.log 2>&1
+
+# project checks
+copy-count: $(SYNTH_DIR)/blanes_corr.v
+	$(PYTHON) scripts/copy_count.py $(SYNTH_DIR)/blanes_corr.v
+
+check-floorplan: $(FLOW)/4_place.odb
+	CHECK_DESIGN=$(FLOW)/4_place.odb $(PNR) scripts/check_floorplan.tcl
+
+flow-checks: $(FLOW)/4_place.odb
+	$(PNR) flow/check.tcl
+
+equiv-placed: $(FLOW)/4_place.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/4_place.v EQUIV_SCAN=1
+
+# no limit until the process has radiation data: the figure is reported
+copy-distance: $(FLOW)/4_place.odb
+	COPY_DISTANCE_DESIGN=$(FLOW)/4_place.odb COPY_DISTANCE_LIMIT=$(COPY_DISTANCE_LIMIT) $(PNR) scripts/copy_distance.tcl
+
+early: $(FLOW)/4_place.odb
+	signoff run signoff/blanes_corr.toml --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early
+
+# continuous integration: every check, then a count of passes and failures
+CI_STEPS = model-check vectors-check unit bench synth copy-count place flow-checks check-floorplan copy-distance equiv-placed early
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf build/*
+
+FORCE:
