@@ -1,0 +1,1827 @@
+`timescale 1ns/1ps
+
+module tb_blanes_corr;
+
+  // vectors hold 30 channels for up to 5 lanes, and a run uses the first 6 * LANES
+  localparam int CHANNELS = 30;
+  localparam int SLOTS = 6;
+  localparam int PHASES = 2;
+  localparam int MAX_EPOCHS = 32;
+  localparam int BLOCK = 512;
+  localparam int STREAM_LENGTH = 96 * BLOCK;
+  localparam int PASS_LIMIT = 550;
+
+  localparam logic [7:0] CMD_NOP = 8'h00;
+  localparam logic [7:0] CMD_READ = 8'h01;
+  localparam logic [7:0] CMD_WRITE = 8'h02;
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CONTROL = 16'h0001;
+  localparam logic [15:0] REG_STATUS = 16'h0002;
+  localparam logic [15:0] REG_ERR = 16'h0003;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h0004;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h0005;
+  localparam logic [15:0] REG_CORR_COUNT = 16'h0006;
+  localparam logic [15:0] REG_UNCORR_COUNT = 16'h0007;
+  localparam logic [15:0] REG_ERR_LOG = 16'h0008;
+  localparam logic [15:0] REG_PASS_MAX = 16'h0009;
+  localparam logic [15:0] REG_CH_ERR = 16'h000A;
+  localparam logic [15:0] REG_INJECT = 16'h000B;
+  localparam logic [15:0] REG_BIST = 16'h000C;
+
+  localparam logic [31:0] ID_NAME = 32'h424C_4352;
+
+  localparam int PIN_IRQ = 0;
+  localparam int PIN_CORR = 1;
+  localparam int PIN_UNCORR = 2;
+  localparam int PIN_BIST_DONE = 3;
+
+  localparam int READY = 7;
+  localparam int INIT = 6;
+  localparam int REFUSED = 5;
+  localparam int CORRECTED = 4;
+  localparam int UNCORR = 3;
+
+  // chip pins
+  logic core_clk = 1'b0;
+  logic samp_clk = 1'b0;
+  logic [11:0] samp_data = 12'h000;
+  logic spi_sck = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  wire spi_miso;
+  wire irq;
+  wire err_corr;
+  wire err_uncorr;
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic bist_en = 1'b0;
+  logic [3:0] scan_in = 4'h0;
+  wire [3:0] scan_out;
+  wire bist_done;
+  wire bist_fail;
+
+  blanes_corr dut (
+    .core_clk(core_clk),
+    .samp_clk(samp_clk),
+    .samp_data(samp_data),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .irq(irq),
+    .err_corr(err_corr),
+    .err_uncorr(err_uncorr),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .bist_en(bist_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  string test_name;
+  int errors = 0;
+  bit verbose = 1'b0;
+
+  // LANES as the ID register gives it, and a loop bound the simulator cannot unroll
+  int lanes = 0;
+  int channel_total = CHANNELS;
+  logic [47:0] id_value;
+
+  // left unassigned, so it reads as x only in a four-state simulator
+  logic x_probe;
+  bit four_state;
+
+  // vectors
+  logic [11:0] stream [0:STREAM_LENGTH-1];
+  logic [31:0] plan [0:15];
+  logic [47:0] channel_config [0:CHANNELS*3-1];
+  logic [47:0] expected_dump [0:PHASES*CHANNELS*MAX_EPOCHS*3-1];
+  logic [15:0] expected_count [0:PHASES*CHANNELS-1];
+  logic [47:0] expected_state [0:79];
+  logic [31:0] expected_close [0:PHASES*CHANNELS*MAX_EPOCHS-1];
+
+  // result
+  task automatic finish_run();
+    $display("%s ended at %0.1f us", test_name, $realtime / 1000.0);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+    if (errors >= 12) begin
+      finish_run();
+    end
+  endtask
+
+  // core clock
+  real core_period = 7.519;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // sample clock and data, changed 10 ns after each rising edge
+  localparam real SAMP_NOMINAL = 48.876;
+  real samp_period = SAMP_NOMINAL;
+  real samp_delay = 10.0;
+  bit samp_run = 1'b0;
+  bit samp_stopped = 1'b1;
+  int stream_origin = 0;
+  int drive_position = -1000000;
+  int presented = -1000000;
+  int stop_position = -1;
+  real position_zero_time = 0.0;
+
+  function automatic logic [11:0] sample_at(input int position);
+    if (position < 0) begin
+      return 12'h000;
+    end
+    return stream[(stream_origin + position) % STREAM_LENGTH];
+  endfunction
+
+  initial begin
+    forever begin
+      if (!samp_run) begin
+        samp_stopped = 1'b1;
+        wait (samp_run);
+        samp_stopped = 1'b0;
+      end
+      samp_clk = 1'b1;
+      presented = drive_position;
+      if (presented == 0) begin
+        position_zero_time = $realtime;
+      end
+      if (stop_position >= 0 && presented >= stop_position - 1) begin
+        samp_run = 1'b0;
+        stop_position = -1;
+      end
+      #(samp_delay);
+      drive_position++;
+      samp_data = sample_at(drive_position);
+      #(samp_period / 2.0 - samp_delay);
+      samp_clk = 1'b0;
+      #(samp_period / 2.0);
+    end
+  end
+
+  task automatic stop_samples();
+    samp_run = 1'b0;
+    wait (samp_stopped);
+  endtask
+
+  // the rising edge after the samp side has released (two edges with the clock stopped) carries sample 0
+  task automatic start_stream(input int origin);
+    stream_origin = origin;
+    drive_position = -2;
+    samp_data = sample_at(drive_position);
+    samp_run = 1'b1;
+  endtask
+
+  task automatic start_filler();
+    drive_position = -1000000;
+    samp_data = sample_at(drive_position);
+    samp_run = 1'b1;
+  endtask
+
+  function automatic real position_time(input int position);
+    return position_zero_time + real'(position) * SAMP_NOMINAL;
+  endfunction
+
+  // spi master, mode 0, miso sampled 22.5 ns before each rising edge
+  real spi_half = 25.0;
+  real spi_lead = 50.0;
+  real spi_tail = 25.0;
+  real spi_gap = 500.0;
+  real spi_phase = -1.0;
+  real spi_setup = 22.5;
+  real cs_rise_time = 0.0;
+  logic [71:0] miso_word;
+  logic [71:0] miso_seen;
+
+  task automatic spi_wait_gap();
+    if ($realtime < cs_rise_time + spi_gap) begin
+      #(cs_rise_time + spi_gap - $realtime);
+    end
+  endtask
+
+  task automatic spi_frame_body(input logic [71:0] mosi_word, input int edges);
+    real start;
+    real rise;
+    spi_wait_gap();
+    if (spi_phase >= 0.0) begin
+      @(posedge core_clk);
+      #(spi_phase);
+    end
+    start = $realtime;
+    miso_word = 'x;
+    miso_seen = '0;
+    spi_cs_n = 1'b0;
+    spi_mosi = mosi_word[71];
+    for (int k = 0; k < edges; k++) begin
+      rise = start + spi_lead + 2.0 * spi_half * real'(k);
+      if (k < 72 && rise - spi_setup > start) begin
+        #(rise - spi_setup - $realtime);
+        miso_word[71 - k] = spi_miso;
+        miso_seen[71 - k] = 1'b1;
+      end
+      #(rise - $realtime);
+      spi_sck = 1'b1;
+      #(spi_half);
+      spi_sck = 1'b0;
+      spi_mosi = (k < 71) ? mosi_word[70 - k] : 1'b1;
+    end
+    if (spi_tail > spi_half) begin
+      #(spi_tail - spi_half);
+    end
+    spi_cs_n = 1'b1;
+    cs_rise_time = $realtime;
+    if (four_state) begin
+      #1;
+      if (spi_miso !== 1'bz) begin
+        fail("spi_miso is driven while spi_cs_n is high");
+      end
+    end
+  endtask
+
+  // each frame shows the response to the command before
+  logic [7:0] previous_command;
+  logic [15:0] previous_address;
+  bit previous_refused = 1'b0;
+  bit previous_check = 1'b0;
+  bit expect_init = 1'b0;
+  bit allow_ecc_flags = 1'b0;
+  bit lenient = 1'b0;
+  logic [7:0] response_status;
+  logic [15:0] response_address;
+  logic [47:0] response_data;
+
+  task automatic check_response();
+    if (response_status[READY] !== 1'b1) begin
+      if (!lenient) begin
+        fail($sformatf("response to command %02h at %04h not ready (status %02h)", previous_command,
+                       previous_address, response_status));
+      end
+    end else begin
+      if (response_status[INIT] !== expect_init) begin
+        fail($sformatf("status %02h: INIT is not %0d", response_status, expect_init));
+      end
+      if (response_status[REFUSED] !== previous_refused) begin
+        fail($sformatf("command %02h at %04h: REFUSED is %b, expected %0d", previous_command,
+                       previous_address, response_status[REFUSED], previous_refused));
+      end
+      if (response_address !== previous_address) begin
+        fail($sformatf("response address %04h, expected %04h", response_address, previous_address));
+      end
+      if (!allow_ecc_flags && (response_status[CORRECTED] !== 1'b0 || response_status[UNCORR] !== 1'b0)) begin
+        fail($sformatf("read of %04h flagged an error (status %02h)", previous_address, response_status));
+      end
+      if (previous_command != CMD_READ && response_data !== 48'h0) begin
+        fail($sformatf("response to command %02h carries data %012h", previous_command, response_data));
+      end
+    end
+  endtask
+
+  // one engine performs every frame, because the simulator copies a task into each place that calls it
+  logic [71:0] request_word;
+  int request_edges;
+  bit request_raw;
+  bit request_refused;
+  int spi_requests = 0;
+  int spi_served = 0;
+
+  initial begin
+    forever begin
+      wait (spi_requests != spi_served);
+      spi_frame_body(request_word, request_edges);
+      if (!request_raw) begin
+        spi_response(request_word[71:64], request_word[63:48], request_refused);
+      end
+      if (verbose) begin
+        $display("%0.1f ns: spi %018h (%0d edges), miso %018h", $realtime, request_word, request_edges, miso_word);
+      end
+      spi_served++;
+    end
+  end
+
+  task automatic spi_frame(input logic [71:0] mosi_word, input int edges);
+    request_word = mosi_word;
+    request_edges = edges;
+    request_raw = 1'b1;
+    spi_requests++;
+    wait (spi_served == spi_requests);
+  endtask
+
+  task automatic spi_command(input logic [7:0] command, input logic [15:0] address, input logic [47:0] data,
+                             input bit refused = 1'b0, input int edges = 72);
+    request_word = {command, address, data};
+    request_edges = edges;
+    request_raw = 1'b0;
+    request_refused = refused;
+    spi_requests++;
+    wait (spi_served == spi_requests);
+  endtask
+
+  task automatic spi_response(input logic [7:0] command, input logic [15:0] address, input bit refused);
+    {response_status, response_address, response_data} = miso_word;
+
+    // with the first edge close behind spi_cs_n, bit 71 is sampled before the frame
+    if (!miso_seen[71]) begin
+      response_status[READY] = 1'b1;
+    end
+    if (previous_check) begin
+      check_response();
+    end
+    previous_command = command;
+    previous_address = address;
+    previous_refused = refused;
+    previous_check = 1'b1;
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [47:0] data, input bit refused = 1'b0);
+    spi_command(CMD_WRITE, address, data, refused);
+  endtask
+
+  task automatic spi_flush();
+    spi_command(CMD_NOP, 16'h0000, 48'h0);
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, output logic [47:0] data);
+    spi_command(CMD_READ, address, 48'h0);
+    spi_flush();
+    data = response_data;
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [47:0] value,
+                                 input logic [47:0] mask = {48{1'b1}});
+    logic [47:0] data;
+    service();
+    spi_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register %02h reads %012h, expected %012h (mask %012h)", address, data, value, mask));
+    end
+  endtask
+
+  // addresses
+  function automatic logic [15:0] state_address(input int ch, input int word);
+    return 16'h1000 + 16'((ch / SLOTS) * 64 + (ch % SLOTS) * 10 + word);
+  endfunction
+
+  function automatic logic [15:0] dump_address(input int ch, input int bank, input int k);
+    return 16'h2000 + 16'((ch / SLOTS) * 64 + bank * 32 + (ch % SLOTS) * 3 + k);
+  endfunction
+
+  // error pin watch
+  bit quiet = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (quiet && (err_corr !== 1'b0 || err_uncorr !== 1'b0)) begin
+      fail($sformatf("error flag raised without injection (err_corr %b, err_uncorr %b)", err_corr, err_uncorr));
+      quiet = 1'b0;
+    end
+  end
+
+  function automatic logic pin_level(input int which);
+    case (which)
+      0: return irq;
+      1: return err_corr;
+      2: return err_uncorr;
+      default: return bist_done;
+    endcase
+  endfunction
+
+  // wait for a pin level while polling dumps
+  task automatic wait_pin(input int which, input logic level, input real limit, input string name);
+    real deadline;
+    deadline = $realtime + limit;
+    while (pin_level(which) !== level && $realtime < deadline) begin
+      service();
+      #(200.0);
+    end
+    if (pin_level(which) !== level) begin
+      fail($sformatf("%s did not go to %b", name, level));
+    end
+  endtask
+
+  // dump checker
+  bit ch_active [CHANNELS];
+  int ch_phase [CHANNELS];
+  int ch_next [CHANNELS];
+  int ch_first [CHANNELS];
+  logic [47:0] ch_bank [CHANNELS][2][3];
+  int ecc_channel = -1;
+  int ecc_mode = 0;
+  logic [47:0] ecc_mask = 48'h0;
+  int ecc_seen = 0;
+  bit irq_driven = 1'b0;
+  real poll_interval = 20000.0;
+  real last_poll = 0.0;
+  real poll_deadline = 1.0e12;
+  int verified = 0;
+
+  // runs that check every dump poll to the end of the listed epochs, the others stop at the required ones
+  bit check_all_epochs = 1'b0;
+
+  function automatic int available_epochs(input int ch);
+    if (!check_all_epochs) begin
+      return int'(expected_count[ch_phase[ch] * CHANNELS + ch][15:8]);
+    end
+    return int'(expected_count[ch_phase[ch] * CHANNELS + ch][7:0]);
+  endfunction
+
+  function automatic int required_epochs(input int ch);
+    return int'(expected_count[ch_phase[ch] * CHANNELS + ch][15:8]);
+  endfunction
+
+  function automatic logic [47:0] expected_word(input int ch, input int epoch, input int k);
+    return expected_dump[((ch_phase[ch] * CHANNELS + ch) * MAX_EPOCHS + epoch) * 3 + k];
+  endfunction
+
+  // channel samples taken before each stream segment of reset_sample
+  bit segmented = 1'b0;
+  int segment_now = 0;
+  int segment_total = 1;
+  int segment_first [16];
+
+  // time by which the lane has written the dump of the channel's next epoch
+  function automatic real dump_due(input int ch);
+    int taken;
+    int position;
+    int segment;
+    taken = int'(expected_close[(ch_phase[ch] * CHANNELS + ch) * MAX_EPOCHS + ch_next[ch]]);
+    position = ch_first[ch] + taken - 1;
+    if (segmented) begin
+      segment = 0;
+      while (segment + 1 < segment_total && taken - 1 >= segment_first[segment + 1]) begin
+        segment++;
+      end
+      if (segment < segment_now) begin
+        return 0.0;
+      end
+      if (segment > segment_now) begin
+        return 1.0e12;
+      end
+      position = taken - 1 - segment_first[segment];
+    end
+    return position_time((position / BLOCK) * BLOCK + BLOCK - 1) + 300.0 +
+           real'((ch % SLOTS) * 544 + 16 + position % BLOCK + 30) * core_period;
+  endfunction
+
+  task automatic start_channel(input int ch, input int phase, input int first = 0);
+    ch_active[ch] = 1'b1;
+    ch_phase[ch] = phase;
+    ch_next[ch] = 0;
+    ch_first[ch] = first;
+  endtask
+
+  task automatic clear_banks();
+    for (int ch = 0; ch < channel_total; ch++) begin
+      ch_active[ch] = 1'b0;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int k = 0; k < 3; k++) begin
+          ch_bank[ch][bank][k] = 48'h0;
+        end
+      end
+    end
+  endtask
+
+  function automatic bit all_done();
+    for (int ch = 0; ch < channel_total; ch++) begin
+      if (ch_active[ch] && ch_next[ch] < required_epochs(ch)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // dump polls run in an engine of their own for the same reason as the frames
+  int poll_requests = 0;
+  int poll_served = 0;
+
+  initial begin
+    forever begin
+      wait (poll_requests != poll_served);
+      poll_body();
+      poll_served++;
+    end
+  end
+
+  task automatic poll_dumps();
+    poll_requests++;
+    wait (poll_served == poll_requests);
+  endtask
+
+  task automatic poll_body();
+    real frame;
+    int list [CHANNELS];
+    int count;
+    logic [47:0] words [CHANNELS*3];
+    logic [7:0] flags [CHANNELS*3];
+    count = 0;
+    frame = spi_lead + 142.0 * spi_half + spi_tail + spi_gap + 100.0;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      if (ch_active[ch] && ch_next[ch] < available_epochs(ch) && $realtime >= dump_due(ch) &&
+          $realtime + real'(count * 3 + 4) * frame < poll_deadline) begin
+        list[count] = ch;
+        count++;
+      end
+    end
+    last_poll = $realtime;
+    if (verbose) begin
+      for (int ch = 0; ch < channel_total; ch++) begin
+        if (ch_active[ch] && ch_next[ch] < available_epochs(ch)) begin
+          $display("%0.1f ns: channel %0d epoch %0d due at %0.1f ns", $realtime, ch, ch_next[ch], dump_due(ch));
+        end
+      end
+    end
+    if (count == 0) begin
+      return;
+    end
+
+    // pipelined reads, three words a channel
+    allow_ecc_flags = 1'b1;
+    for (int n = 0; n <= count * 3; n++) begin
+      if (n < count * 3) begin
+        spi_command(CMD_READ, dump_address(list[n / 3], ch_next[list[n / 3]] & 1, n % 3), 48'h0);
+      end else begin
+        spi_flush();
+      end
+      if (n > 0) begin
+        words[n - 1] = response_data;
+        flags[n - 1] = response_status;
+      end
+    end
+    allow_ecc_flags = 1'b0;
+
+    for (int i = 0; i < count; i++) begin
+      int ch;
+      int epoch;
+      int bank;
+      int fresh;
+      ch = list[i];
+      epoch = ch_next[ch];
+      bank = epoch & 1;
+      fresh = 0;
+      for (int k = 0; k < 3; k++) begin
+        logic [47:0] got;
+        logic [47:0] want;
+        logic [47:0] old;
+        bit corrected;
+        bit uncorrectable;
+        bit injected;
+        got = words[i * 3 + k];
+        want = expected_word(ch, epoch, k);
+        old = ch_bank[ch][bank][k];
+        corrected = flags[i * 3 + k][CORRECTED];
+        uncorrectable = flags[i * 3 + k][UNCORR];
+
+        // a word with a two-bit injection reads back uncorrectable, as stored, until it is overwritten
+        injected = ch == ecc_channel && ecc_mode == 2 && uncorrectable === 1'b1;
+        if (injected && got === (want ^ ecc_mask)) begin
+          ecc_seen++;
+          fresh++;
+          ch_bank[ch][bank][k] = got;
+        end else if (injected && got !== old) begin
+          fail($sformatf("channel %0d epoch %0d word %0d: uncorrectable read %012h", ch, epoch, k, got));
+        end else if (!injected && (uncorrectable !== 1'b0 ||
+                                   (corrected !== 1'b0 && !(ch == ecc_channel && ecc_mode == 1)))) begin
+          fail($sformatf("channel %0d epoch %0d word %0d read with status %02h", ch, epoch, k, flags[i * 3 + k]));
+        end else if (!injected && got === want) begin
+          fresh++;
+          ch_bank[ch][bank][k] = got;
+          if (corrected === 1'b1) begin
+            ecc_seen++;
+          end
+        end else if (!injected && got !== old && got[47:40] == 8'(epoch + 2)) begin
+          fail($sformatf("channel %0d: epoch %0d overwritten before it was read", ch, epoch));
+        end else if (!injected && got !== old) begin
+          fail($sformatf("channel %0d epoch %0d word %0d: dump %012h, model %012h (bank held %012h)",
+                         ch, epoch, k, got, want, old));
+        end
+      end
+      if (verbose) begin
+        $display("%0.1f ns: channel %0d epoch %0d, %0d of 3 words new", $realtime, ch, epoch, fresh);
+      end
+      if (fresh == 3) begin
+        ch_next[ch]++;
+        verified++;
+      end
+    end
+  endtask
+
+  task automatic service();
+    if (irq_driven) begin
+      if (irq === 1'b1) begin
+        spi_write(REG_IRQ_STATUS, 48'h1);
+        poll_dumps();
+      end else if ($realtime - last_poll > poll_interval) begin
+        poll_dumps();
+      end
+    end else if ($realtime - last_poll > poll_interval) begin
+      poll_dumps();
+    end
+  endtask
+
+  // wait while polling dumps, a strict wait polling only what fits before its deadline
+  task automatic idle_until(input real deadline, input bit strict = 1'b0);
+    while ($realtime + 0.01 < deadline) begin
+      if (strict) begin
+        poll_deadline = deadline;
+      end
+      service();
+      poll_deadline = 1.0e12;
+      if (deadline - $realtime > 1000.0) begin
+        #(1000.0);
+      end else if ($realtime + 0.01 < deadline) begin
+        #(deadline - $realtime);
+      end
+    end
+  endtask
+
+  task automatic run_until_done(input real limit);
+    real deadline;
+    deadline = $realtime + limit;
+    while (!all_done()) begin
+      service();
+      if ($realtime > deadline) begin
+        for (int ch = 0; ch < channel_total; ch++) begin
+          if (ch_active[ch] && ch_next[ch] < required_epochs(ch)) begin
+            fail($sformatf("channel %0d phase %0d: %0d of %0d epochs seen", ch, ch_phase[ch], ch_next[ch],
+                           required_epochs(ch)));
+          end
+        end
+        return;
+      end
+      #(1000.0);
+    end
+  endtask
+
+  task automatic run_for(input real time_ns);
+    idle_until($realtime + time_ns);
+  endtask
+
+  task automatic snapshot(input int ch);
+    logic [47:0] data;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int k = 0; k < 3; k++) begin
+        spi_read(dump_address(ch, bank, k), data);
+        ch_bank[ch][bank][k] = data;
+      end
+    end
+  endtask
+
+  // bring-up and channel set-up
+
+  task automatic wait_ready();
+    previous_check = 1'b0;
+    spi_command(CMD_NOP, 16'h0000, 48'h0);
+    for (int n = 0; n < 6; n++) begin
+      previous_check = 1'b0;
+      spi_command(CMD_NOP, 16'h0000, 48'h0);
+      if (response_status[READY] === 1'b1 && response_status[INIT] === expect_init) begin
+        return;
+      end
+    end
+    fail($sformatf("no ready response after reset (status %02h)", response_status));
+  endtask
+
+  task automatic check_quiet_pins();
+    if (irq !== 1'b0 || err_corr !== 1'b0 || err_uncorr !== 1'b0) begin
+      fail($sformatf("irq %b err_corr %b err_uncorr %b after reset", irq, err_corr, err_uncorr));
+    end
+  endtask
+
+  task automatic bring_up();
+    clear_banks();
+    rst_n = 1'b0;
+    if (samp_stopped) begin
+      start_filler();
+    end
+    #(200.0);
+    rst_n = 1'b1;
+    wait_ready();
+    check_quiet_pins();
+    read_id();
+  endtask
+
+  task automatic read_id();
+    logic [47:0] data;
+    spi_read(REG_ID, data);
+    if (data[31:0] !== ID_NAME || data[47:36] !== 12'h0 || data[35:32] < 4'd3 || data[35:32] > 4'd5) begin
+      fail($sformatf("ID reads %012h", data));
+    end else if (lanes == 0) begin
+      lanes = int'(data[35:32]);
+      channel_total = 6 * lanes;
+      id_value = data;
+      $display("LANES %0d, %0d channels", lanes, channel_total);
+    end else if (int'(data[35:32]) != lanes) begin
+      fail($sformatf("ID reads %012h after a reset", data));
+    end
+  endtask
+
+  task automatic sample_reset_on();
+    spi_write(REG_CONTROL, 48'h3);
+    spi_flush();
+  endtask
+
+  task automatic configure(input int ch);
+    spi_write(state_address(ch, 1), channel_config[ch * 3 + 1]);
+    spi_write(state_address(ch, 2), channel_config[ch * 3 + 2]);
+    spi_write(state_address(ch, 0), channel_config[ch * 3]);
+  endtask
+
+  task automatic configure_all();
+    for (int ch = 0; ch < channel_total; ch++) begin
+      if (channel_config[ch * 3][0]) begin
+        configure(ch);
+      end
+    end
+    spi_flush();
+  endtask
+
+  task automatic start_all(input int phase);
+    for (int ch = 0; ch < channel_total; ch++) begin
+      if (channel_config[ch * 3][0]) begin
+        start_channel(ch, phase);
+      end
+    end
+  endtask
+
+  // release SAMPLE_RESET with the sample clock stopped, then start the stream
+  task automatic aligned_start(input int origin);
+    stop_samples();
+    spi_write(REG_CONTROL, 48'h2);
+    spi_flush();
+    #(500.0);
+    start_stream(origin);
+  endtask
+
+  // a channel word written halfway between the slot's swaps in blocks block-1 and block
+  task automatic timed_write(input int ch, input int word, input logic [47:0] value, input int block);
+    real ready;
+    real target;
+    real frame_start;
+    ready = position_time(block * BLOCK - 1) + 300.0;
+    target = ready + real'((ch % SLOTS) * 544) * core_period + real'(BLOCK) * SAMP_NOMINAL / 2.0;
+    frame_start = target - (spi_lead + 71.0 * 2.0 * spi_half + spi_tail) - 200.0;
+    if ($realtime > frame_start - spi_gap) begin
+      fail($sformatf("write to channel %0d for block %0d scheduled too late", ch, block));
+    end
+    idle_until(frame_start - spi_gap, 1'b1);
+    spi_write(state_address(ch, word), value);
+    spi_flush();
+  endtask
+
+  task automatic restart_in_block(input int ch, input int block, input int phase);
+    timed_write(ch, 0, channel_config[ch * 3], block);
+    start_channel(ch, phase, block * BLOCK);
+  endtask
+
+  task automatic load_vectors();
+    $readmemh("tb/vectors/samples.hex", stream);
+    $readmemh({"tb/vectors/", test_name, "_plan.hex"}, plan);
+    $readmemh({"tb/vectors/", test_name, "_config.hex"}, channel_config);
+    $readmemh({"tb/vectors/", test_name, "_dumps.hex"}, expected_dump);
+    $readmemh({"tb/vectors/", test_name, "_counts.hex"}, expected_count);
+    $readmemh({"tb/vectors/", test_name, "_closes.hex"}, expected_close);
+    if (test_name == "reset_sample") begin
+      $readmemh("tb/vectors/reset_sample_states.hex", expected_state);
+    end
+  endtask
+
+  // peak workload with every channel tracking, the scrubber on and dumps read after each EPOCH interrupt
+
+  task automatic test_workload();
+    logic [47:0] data;
+    bring_up();
+    sample_reset_on();
+    spi_write(REG_IRQ_ENABLE, 48'h1);
+    configure_all();
+    spi_write(REG_PASS_MAX, 48'h0);
+    spi_flush();
+    aligned_start(0);
+    start_all(0);
+    quiet = 1'b1;
+    irq_driven = 1'b1;
+    poll_interval = 200000.0;
+    run_until_done(real'(plan[0] + 6) * real'(BLOCK) * SAMP_NOMINAL);
+    irq_driven = 1'b0;
+
+    // the next epochs are a millisecond away, so W1C of EPOCH leaves irq low
+    spi_write(REG_IRQ_STATUS, 48'h1);
+    spi_flush();
+    run_for(500.0);
+    if (irq !== 1'b0) begin
+      fail("irq high after W1C of IRQ_STATUS.EPOCH");
+    end
+    expect_register(REG_IRQ_STATUS, 48'h0);
+
+    spi_read(REG_PASS_MAX, data);
+    $display("FIGURE pass_cycles %0d", data[15:0]);
+    if (data[15:0] == 16'd0 || int'(data[15:0]) > PASS_LIMIT) begin
+      fail($sformatf("longest pass %0d cycles, limit %0d", data[15:0], PASS_LIMIT));
+    end
+    expect_register(REG_ERR, 48'h0);
+    expect_register(REG_CH_ERR, 48'h0);
+    $display("%0d dumps match the model", verified);
+  endtask
+
+  // register values after rst_n and a run of the configured channels from sample 0
+
+  task automatic expect_reset_registers();
+    expect_register(REG_CONTROL, 48'h2);
+    expect_register(REG_ERR, 48'h0);
+    expect_register(REG_IRQ_STATUS, 48'h0, 48'h6);
+    expect_register(REG_IRQ_ENABLE, 48'h0);
+    expect_register(REG_CH_ERR, 48'h0);
+    expect_register(REG_INJECT, 48'h0);
+    check_quiet_pins();
+  endtask
+
+  task automatic run_configured(input int origin);
+    sample_reset_on();
+    configure_all();
+    aligned_start(origin);
+    start_all(0);
+    quiet = 1'b1;
+    run_until_done(real'(plan[0] + 6) * real'(BLOCK) * SAMP_NOMINAL);
+  endtask
+
+  task automatic test_reset_core();
+    poll_interval = 15000.0;
+    bring_up();
+    run_configured(0);
+
+    // rst_n low across a write frame whose last edge falls in the initialization
+    quiet = 1'b0;
+    spi_wait_gap();
+    fork
+      begin
+        #(1000.0);
+        rst_n = 1'b0;
+        #(2450.0);
+        rst_n = 1'b1;
+      end
+    join_none
+    previous_check = 1'b0;
+    spi_command(CMD_WRITE, REG_IRQ_ENABLE, 48'h5);
+    previous_check = 1'b0;
+    spi_command(CMD_READ, REG_IRQ_ENABLE, 48'h0);
+    if (miso_word[71] !== 1'b0 || miso_word[69:0] !== 70'h0) begin
+      fail($sformatf("frame cut by rst_n: next response %018h, expected not ready with the cleared fields",
+                     miso_word));
+    end
+    spi_flush();
+    if (response_data !== 48'h0) begin
+      fail($sformatf("write during the initialization took effect (IRQ_ENABLE %012h)", response_data));
+    end
+    clear_banks();
+    expect_reset_registers();
+    run_configured(0);
+
+    // rst_n pulse with the sample clock stopped, a write frame in the first cycle after the release
+    quiet = 1'b0;
+    stop_samples();
+    spi_wait_gap();
+    rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    #(1.0);
+    spi_gap = 0.0;
+    spi_lead = 30.0;
+    previous_check = 1'b0;
+    spi_command(CMD_WRITE, REG_IRQ_ENABLE, 48'h6);
+    if (miso_word !== 72'h0) begin
+      fail($sformatf("first frame after rst_n shows %018h, expected the cleared response", miso_word));
+    end
+    spi_gap = 500.0;
+    spi_lead = 50.0;
+    spi_command(CMD_READ, REG_IRQ_ENABLE, 48'h0);
+    spi_flush();
+    if (response_data !== 48'h6) begin
+      fail($sformatf("write in the first cycle after rst_n: IRQ_ENABLE %012h, expected 6", response_data));
+    end
+    spi_write(REG_IRQ_ENABLE, 48'h0);
+    clear_banks();
+    expect_register(REG_CONTROL, 48'h2);
+    expect_register(REG_ERR, 48'h0);
+    expect_register(REG_CH_ERR, 48'h0);
+
+    // the sample on the first edge after the sample side's release is sample 0 of the first block
+    configure_all();
+    #(1.3);
+    start_stream(0);
+    start_all(0);
+    quiet = 1'b1;
+    run_until_done(real'(plan[0] + 6) * real'(BLOCK) * SAMP_NOMINAL);
+    expect_register(REG_ERR, 48'h0);
+  endtask
+
+  // SAMPLE_RESET with the FIFO pointers at every position, the stream restarting at sample 0 each time
+
+  task automatic check_state(input int segment);
+    int ch;
+    logic [47:0] data;
+    ch = int'(expected_state[segment * 8]);
+    for (int w = 3; w <= 8; w++) begin
+      spi_read(state_address(ch, w), data);
+      if (data !== expected_state[segment * 8 + w - 2]) begin
+        fail($sformatf("segment %0d: channel %0d state word %0d is %012h, model %012h", segment, ch, w, data,
+                       expected_state[segment * 8 + w - 2]));
+      end
+    end
+  endtask
+
+  task automatic test_reset_sample();
+    logic [31:0] segment;
+    int segments;
+    int target;
+    poll_interval = 15000.0;
+    segments = int'(plan[0]);
+    segmented = 1'b1;
+    segment_total = segments;
+    segment_first[0] = 0;
+    for (int j = 1; j < segments; j++) begin
+      segment_first[j] = segment_first[j - 1] + int'(plan[j][19:16]) * BLOCK;
+    end
+    bring_up();
+    sample_reset_on();
+    configure_all();
+    aligned_start(int'(plan[1][15:0]));
+    start_all(0);
+    quiet = 1'b1;
+
+    for (int j = 0; j < segments - 1; j++) begin
+      segment = plan[1 + j];
+      target = int'(segment[19:16]) * BLOCK + int'(segment[28:20]);
+      if (segment[31]) begin
+        // clock stopped after exactly target samples, leaving the FIFO pointers at target / 2 modulo 8
+        stop_position = target;
+        while (samp_run) begin
+          service();
+          #(500.0);
+        end
+        wait (samp_stopped);
+        spi_write(REG_CONTROL, 48'h3);
+        spi_flush();
+        start_filler();
+        #(10.0 * SAMP_NOMINAL);
+        stop_samples();
+      end else begin
+        // reset written while samples arrive, landing inside the broken block
+        idle_until(position_time(target) - (spi_lead + 71.0 * 2.0 * spi_half + spi_tail) - 300.0, 1'b1);
+        spi_write(REG_CONTROL, 48'h3);
+        spi_flush();
+        #(10.0 * SAMP_NOMINAL);
+        stop_samples();
+      end
+      expect_register(REG_STATUS, 48'h1, 48'h1);
+      if (j % 3 == 0) begin
+        run_for(real'(BLOCK) * SAMP_NOMINAL);
+        expect_register(REG_STATUS, 48'h1, 48'h3);
+        check_state(j);
+      end
+
+      // released with the sample clock stopped, so the sample side stays in reset until its edges come
+      spi_write(REG_CONTROL, 48'h2);
+      spi_flush();
+      expect_register(REG_STATUS, 48'h1, 48'h1);
+      #(500.0 + 0.83 * real'(j));
+      start_stream(int'(plan[2 + j][15:0]));
+      segment_now = j + 1;
+      run_for(2000.0);
+      expect_register(REG_STATUS, 48'h0, 48'h1);
+    end
+    run_until_done(real'(int'(plan[segments][19:16]) + 6) * real'(BLOCK) * SAMP_NOMINAL);
+    expect_register(REG_ERR, 48'h0);
+  endtask
+
+  // spi_cs_n as the SPI reset, with aborted and back-to-back frames at several core clock phases
+
+  task automatic spi_sequence(input int round, input bit back_to_back);
+    logic [15:0] addresses [7];
+    logic [7:0] commands [7];
+    logic [47:0] values [7];
+    logic [47:0] irq_value;
+    logic [47:0] word_a;
+    logic [47:0] word_b;
+    irq_value = 48'(1 + (round % 7));
+    word_a = 48'h0000_1357_0000 | 48'(round * 'h111);
+    word_b = 48'h0000_2468_0000 | 48'(round * 'h222);
+    commands[0] = CMD_WRITE;
+    addresses[0] = REG_IRQ_ENABLE;
+    values[0] = irq_value;
+    commands[1] = CMD_WRITE;
+    addresses[1] = state_address(6, 1);
+    values[1] = word_a;
+    commands[2] = CMD_READ;
+    addresses[2] = REG_IRQ_ENABLE;
+    values[2] = irq_value;
+    commands[3] = CMD_WRITE;
+    addresses[3] = state_address(15, 2);
+    values[3] = word_b;
+    commands[4] = CMD_READ;
+    addresses[4] = state_address(15, 2);
+    values[4] = word_b;
+    commands[5] = CMD_READ;
+    addresses[5] = state_address(6, 1);
+    values[5] = word_a;
+    commands[6] = CMD_READ;
+    addresses[6] = REG_IRQ_ENABLE;
+    values[6] = irq_value;
+    spi_flush();
+
+    // frames spaced by half a period, where a response not ready yet must be an older one
+    if (back_to_back) begin
+      spi_gap = 25.0;
+      spi_lead = 30.0;
+      lenient = 1'b1;
+    end
+    for (int n = 0; n < 7; n++) begin
+      spi_command(commands[n], addresses[n], commands[n] == CMD_WRITE ? values[n] : 48'h0);
+      if (n > 0 && response_status[READY] === 1'b1) begin
+        if (commands[n - 1] == CMD_READ && response_data !== values[n - 1]) begin
+          fail($sformatf("round %0d: read of %04h gave %012h, expected %012h", round, addresses[n - 1],
+                         response_data, values[n - 1]));
+        end
+      end else if (n > 1 && response_status[READY] === 1'b0) begin
+        if ((response_address !== addresses[n - 2] ||
+             response_data !== (commands[n - 2] == CMD_READ ? values[n - 2] : 48'h0)) &&
+            (response_address !== addresses[n - 1] ||
+             response_data !== (commands[n - 1] == CMD_READ ? values[n - 1] : 48'h0))) begin
+          fail($sformatf("round %0d: unready response %018h is that of neither command %0d nor %0d", round,
+                         miso_word, n - 2, n - 1));
+        end
+      end
+    end
+    spi_gap = 500.0;
+    spi_lead = 50.0;
+    lenient = 1'b0;
+    spi_flush();
+    if (response_data !== irq_value) begin
+      fail($sformatf("round %0d: last read of IRQ_ENABLE gave %012h, expected %012h", round, response_data,
+                     irq_value));
+    end
+    expect_register(state_address(6, 1), word_a);
+    expect_register(state_address(15, 2), word_b);
+  endtask
+
+  task automatic test_reset_spi();
+    real phases [4];
+    logic [71:0] aborted;
+    logic [71:0] aborted_seen;
+    phases = '{0.0, 1.9, 3.8, 5.7};
+    poll_interval = 15000.0;
+    bring_up();
+    sample_reset_on();
+    configure_all();
+    aligned_start(0);
+    start_all(0);
+    quiet = 1'b1;
+
+    for (int round = 0; round < 4; round++) begin
+      spi_phase = phases[round];
+      if (round == 3) begin
+        spi_half = 50.0;
+      end
+      spi_write(REG_IRQ_ENABLE, 48'h0);
+
+      // write aborted after 40 edges, then a frame in the first cycle after spi_cs_n falls again
+      spi_flush();
+      spi_frame({CMD_WRITE, REG_IRQ_ENABLE, 48'h7}, 40);
+      aborted = miso_word;
+      aborted_seen = miso_seen;
+      spi_lead = 30.0;
+      spi_command(CMD_READ, REG_IRQ_ENABLE, 48'h0);
+      if ((aborted & aborted_seen) !== (miso_word & aborted_seen)) begin
+        fail($sformatf("round %0d: response changed by an aborted frame (%018h, then %018h)", round,
+                       aborted & aborted_seen, miso_word & aborted_seen));
+      end
+      spi_lead = 50.0;
+      spi_flush();
+      if (response_data !== 48'h0) begin
+        fail($sformatf("round %0d: aborted write took effect (IRQ_ENABLE %012h)", round, response_data));
+      end
+
+      // a read aborted one edge short leaves the response of the NOP
+      spi_frame({CMD_READ, REG_ID, 48'h0}, 71);
+      spi_flush();
+
+      // back-to-back frames with spi_cs_n high for half a period, then for the specified 0.5 us
+      spi_sequence(round, 1'b1);
+      spi_sequence(round + 8, 1'b0);
+
+      // spi_cs_n raised on the fall of the 72nd edge, first edge of the next frame 30 ns after spi_cs_n falls
+      spi_lead = 30.0;
+      spi_write(REG_IRQ_ENABLE, 48'h3);
+      spi_flush();
+      spi_lead = 50.0;
+      expect_register(REG_IRQ_ENABLE, 48'h3);
+      spi_half = 25.0;
+    end
+    spi_phase = -1.0;
+    spi_write(REG_IRQ_ENABLE, 48'h0);
+    run_until_done(real'(plan[0]) * real'(BLOCK) * SAMP_NOMINAL);
+    expect_register(REG_ERR, 48'h0);
+  endtask
+
+  // error injection through INJECT, with flags, log, counters and IRQ
+
+  task automatic clear_logs();
+    spi_write(REG_ERR_LOG, 48'h0);
+    spi_write(REG_CORR_COUNT, 48'h0);
+    spi_write(REG_UNCORR_COUNT, 48'h0);
+    spi_flush();
+  endtask
+
+  // macro -1 stands for a sample word, logged with macro, address and syndrome zero
+  task automatic expect_log(input string name, input bit uncorrectable, input logic [3:0] sources,
+                            input int macro, input int lane, input int word_low, input int word_high,
+                            input int syndrome);
+    logic [47:0] log;
+    spi_read(REG_ERR_LOG, log);
+    if (log[0] !== 1'b1 || log[1] !== uncorrectable || !sources[log[3:2]] || log[47:21] !== 27'd0) begin
+      fail($sformatf("%s: ERR_LOG %012h", name, log));
+    end else if (macro < 0) begin
+      if (log[4] !== 1'b0 || log[13:8] !== 6'd0 || log[20:14] !== 7'd0) begin
+        fail($sformatf("%s: ERR_LOG %012h, expected macro, address and syndrome zero", name, log));
+      end
+    end else begin
+      if (int'(log[4]) != macro || int'(log[7:5]) != lane || int'(log[13:8]) < word_low ||
+          int'(log[13:8]) > word_high) begin
+        fail($sformatf("%s: ERR_LOG %012h names the wrong word", name, log));
+      end
+      if (syndrome >= 0 && int'(log[20:14]) != syndrome) begin
+        fail($sformatf("%s: ERR_LOG syndrome %0d, expected %0d", name, log[20:14], syndrome));
+      end
+    end
+  endtask
+
+  task automatic expect_pin_bits(input logic [2:0] bits);
+    logic [47:0] data;
+    spi_read(REG_ID, data);
+    if (response_status[2:0] !== bits) begin
+      fail($sformatf("status pin bits %b, expected %b", response_status[2:0], bits));
+    end
+  endtask
+
+  task automatic clear_errors();
+    spi_write(REG_ERR, 48'h1FF);
+    spi_write(REG_IRQ_STATUS, 48'h7);
+    spi_flush();
+  endtask
+
+  task automatic test_inject();
+    logic [47:0] data;
+    logic [47:0] err;
+    int target;
+    poll_interval = 12000.0;
+    check_all_epochs = 1'b1;
+    bring_up();
+    run_configured(0);
+    quiet = 1'b0;
+    spi_write(REG_IRQ_ENABLE, 48'h2);
+    clear_logs();
+
+    // kind 1, one bit of a sample word
+    spi_write(REG_INJECT, 48'h1 | (48'd5 << 6));
+    wait_pin(PIN_CORR, 1'b1, 3.0 * BLOCK * SAMP_NOMINAL, "err_corr after a single sample error");
+    run_for(1000.0);
+    if (err_uncorr !== 1'b0 || irq !== 1'b1) begin
+      fail($sformatf("single sample error: err_uncorr %b irq %b", err_uncorr, irq));
+    end
+    expect_register(REG_ERR, 48'h001);
+    expect_log("single sample error", 1'b0, 4'b0001, -1, 0, 0, 0, 0);
+    spi_read(REG_CORR_COUNT, data);
+    if (data[15:0] == 16'd0) begin
+      fail("CORR_COUNT did not count the single sample error");
+    end
+    expect_register(REG_UNCORR_COUNT, 48'h0);
+    expect_register(REG_INJECT, 48'h0);
+    expect_register(REG_IRQ_STATUS, 48'h2, 48'h2);
+    expect_pin_bits(3'b011);
+    spi_write(REG_ERR, 48'h001);
+    spi_flush();
+    wait_pin(PIN_CORR, 1'b0, 2000.0, "err_corr after W1C");
+    spi_write(REG_IRQ_STATUS, 48'h2);
+    spi_flush();
+    wait_pin(PIN_IRQ, 1'b0, 2000.0, "irq after W1C");
+    expect_pin_bits(3'b000);
+    clear_logs();
+    expect_register(REG_CORR_COUNT, 48'h0);
+    expect_register(REG_ERR_LOG, 48'h0);
+
+    // kind 1, two check bits, uncorrectable with the data bits still right
+    spi_write(REG_INJECT, 48'h1 | (48'd24 << 6) | (48'd27 << 12) | (48'd1 << 18));
+    wait_pin(PIN_UNCORR, 1'b1, 3.0 * BLOCK * SAMP_NOMINAL, "err_uncorr after a double sample error");
+    run_for(1000.0);
+    expect_register(REG_ERR, 48'h002);
+    expect_log("double sample error", 1'b1, 4'b0001, -1, 0, 0, 0, 0);
+    spi_read(REG_UNCORR_COUNT, data);
+    if (data[15:0] == 16'd0) begin
+      fail("UNCORR_COUNT did not count the double sample error");
+    end
+    if (irq !== 1'b1) begin
+      fail("irq low after a double sample error with IRQ_ENABLE.ERROR");
+    end
+    expect_pin_bits(3'b101);
+    clear_errors();
+    wait_pin(PIN_UNCORR, 1'b0, 2000.0, "err_uncorr after W1C");
+    wait_pin(PIN_IRQ, 1'b0, 2000.0, "irq after W1C");
+    clear_logs();
+
+    // kind 2, one bit of a state write-back of lane 1 (channel 7 alone there)
+    spi_write(REG_INJECT, 48'h2 | (48'd1 << 3) | (48'd3 << 6));
+    wait_pin(PIN_CORR, 1'b1, 3.0 * BLOCK * SAMP_NOMINAL, "err_corr after a single state error");
+    run_for(2.0 * BLOCK * SAMP_NOMINAL);
+    spi_read(REG_ERR, err);
+    if (err[8:0] == 9'd0 || (err[8:0] & ~9'h014) != 9'd0) begin
+      fail($sformatf("single state error: ERR %012h", err));
+    end
+    expect_log("single state error", 1'b0, 4'b0110, 0, 1, 13, 18, 14);
+
+    // kind 3, one bit of a dump write of lane 2 (channel 14), flags left from kind 2
+    spi_write(REG_ERR_LOG, 48'h0);
+    ecc_channel = 14;
+    ecc_mode = 1;
+    target = ch_next[14] + 1;
+    spi_write(REG_INJECT, 48'h3 | (48'd2 << 3) | (48'd10 << 6));
+    spi_flush();
+    while (ch_next[14] < target + 1 && ch_next[14] < available_epochs(14)) begin
+      service();
+      #(1000.0);
+    end
+    run_for(2.0 * BLOCK * SAMP_NOMINAL);
+    ecc_mode = 0;
+    expect_log("single dump error", 1'b0, 4'b1100, 1, 2, 0, 63, 35);
+    spi_read(REG_ERR, err);
+    if ((err[8:0] & 9'h050) == 9'd0 || (err[8:0] & 9'h1AB) != 9'd0) begin
+      fail($sformatf("single dump error: ERR %012h", err));
+    end
+
+    // W1C one bit at a time
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      if (err[bit_index]) begin
+        err[bit_index] = 1'b0;
+        spi_write(REG_ERR, 48'h1 << bit_index);
+        spi_flush();
+        expect_register(REG_ERR, err);
+        run_for(200.0);
+        if (err_corr !== (err[8:0] != 9'd0)) begin
+          fail($sformatf("err_corr %b with ERR %012h", err_corr, err));
+        end
+      end
+    end
+    spi_write(REG_IRQ_STATUS, 48'h2);
+    spi_flush();
+    wait_pin(PIN_IRQ, 1'b0, 2000.0, "irq after W1C");
+
+    // kind 3, two data bits of a dump write of lane 2 (channel 14), read back as stored
+    clear_logs();
+    ecc_channel = 14;
+    ecc_mode = 2;
+    ecc_mask = 48'h3;
+    ecc_seen = 0;
+    spi_write(REG_INJECT, 48'h3 | (48'd2 << 3) | (48'd1 << 12) | (48'd1 << 18));
+    spi_flush();
+    target = ch_next[14] + 1;
+    while (ecc_seen == 0 && ch_next[14] < available_epochs(14) && ch_next[14] <= target) begin
+      service();
+      #(1000.0);
+    end
+    if (ecc_seen == 0) begin
+      fail("the double dump error was not read back as uncorrectable");
+    end
+    if (err_uncorr !== 1'b1) begin
+      fail("err_uncorr low after a double dump error");
+    end
+    expect_log("double dump error", 1'b1, 4'b1100, 1, 2, 0, 63, 12);
+
+    // once the word is overwritten, the flags clear for good
+    target = ch_next[14] + 2;
+    while (ch_next[14] < target && ch_next[14] < available_epochs(14)) begin
+      service();
+      #(1000.0);
+    end
+    ecc_mode = 0;
+    ecc_channel = -1;
+    run_for(2.0 * BLOCK * SAMP_NOMINAL);
+    clear_errors();
+    run_for(40000.0);
+    expect_register(REG_ERR, 48'h0);
+    check_quiet_pins();
+
+    // kind 4, the next write-back of lane 0 (channel 5, word 53) lands at 53 ^ 8 = 61
+    clear_logs();
+    ch_active[5] = 1'b0;
+    spi_write(REG_INJECT, 48'h4 | (48'd0 << 3) | (48'd3 << 6));
+    spi_flush();
+    run_for(2.0 * BLOCK * SAMP_NOMINAL);
+    allow_ecc_flags = 1'b1;
+    spi_read(16'h1000 + 16'd61, data);
+    allow_ecc_flags = 1'b0;
+    if (response_status[UNCORR] !== 1'b1) begin
+      fail($sformatf("read of the misplaced word 61 of lane 0: status %02h", response_status));
+    end
+    wait_pin(PIN_UNCORR, 1'b1, 1000.0, "err_uncorr after the misplaced write");
+    expect_log("misplaced write", 1'b1, 4'b1100, 0, 0, 61, 61, -1);
+    spi_read(16'h1000 + 16'd53, data);
+    wait_pin(PIN_IRQ, 1'b1, 1000.0, "irq with IRQ_ENABLE.ERROR");
+    run_until_done(real'(plan[0]) * real'(BLOCK) * SAMP_NOMINAL);
+  endtask
+
+  // memories from random starts raise no flag, and channels enabled in mid-traffic match the model
+
+  task automatic test_random_start();
+    logic [15:0] words [6];
+    logic [47:0] state [6];
+    int ch;
+    poll_interval = 12000.0;
+    words[0] = 16'h1089;
+    words[1] = 16'h10BB;
+    words[2] = 16'h10BF;
+    words[3] = 16'h2000;
+    words[4] = 16'h201F;
+    words[5] = 16'h203F;
+    bring_up();
+    quiet = 1'b1;
+    sample_reset_on();
+    for (int n = 0; n < 4; n++) begin
+      ch = int'(plan[2 + 2 * n]);
+      spi_write(state_address(ch, 1), channel_config[ch * 3 + 1]);
+      spi_write(state_address(ch, 2), channel_config[ch * 3 + 2]);
+    end
+    spi_flush();
+    aligned_start(0);
+    for (int n = 0; n < 6; n++) begin
+      expect_register(words[n], 48'h0);
+    end
+    expect_register(REG_ERR, 48'h0);
+    expect_register(REG_CORR_COUNT, 48'h0);
+    expect_register(REG_UNCORR_COUNT, 48'h0);
+    expect_register(REG_ERR_LOG, 48'h0);
+    for (int n = 0; n < 4; n++) begin
+      restart_in_block(int'(plan[2 + 2 * n]), int'(plan[3 + 2 * n]), 0);
+    end
+
+    // a frequency write to a running channel counts from its next swap
+    timed_write(int'(plan[8]), 1, {16'h0, plan[11]}, int'(plan[10]));
+    run_until_done(real'(plan[0]) * real'(BLOCK) * SAMP_NOMINAL);
+
+    // a SETUP write with enable 0 stops the channel's dumps and write-back
+    ch = int'(plan[2]);
+    ch_active[ch] = 1'b0;
+    spi_write(state_address(ch, 0), channel_config[ch * 3] & ~48'h1);
+    spi_flush();
+    run_for(1.2 * BLOCK * SAMP_NOMINAL);
+    snapshot(ch);
+    for (int w = 3; w <= 8; w++) begin
+      spi_read(state_address(ch, w), state[w - 3]);
+    end
+    run_for(3.0 * BLOCK * SAMP_NOMINAL);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int k = 0; k < 3; k++) begin
+        expect_register(dump_address(ch, bank, k), ch_bank[ch][bank][k]);
+      end
+    end
+    for (int w = 3; w <= 8; w++) begin
+      expect_register(state_address(ch, w), state[w - 3]);
+    end
+
+    // a channel never enabled keeps its zero words
+    for (int w = 3; w <= 8; w++) begin
+      expect_register(state_address(0, w), 48'h0);
+    end
+    for (int k = 0; k < 3; k++) begin
+      expect_register(dump_address(0, 0, k), 48'h0);
+      expect_register(dump_address(0, 1, k), 48'h0);
+    end
+    expect_register(REG_ERR, 48'h0);
+    expect_register(REG_CH_ERR, 48'h0);
+    expect_register(REG_CORR_COUNT, 48'h0);
+    expect_register(REG_UNCORR_COUNT, 48'h0);
+  endtask
+
+  // commands, refusals, frame lengths and clock rates
+
+  task automatic test_spi_corner();
+    logic [47:0] data;
+    logic [7:0] unknown [4];
+    logic [15:0] read_only [4];
+    logic [15:0] closed [5];
+    logic [71:0] shown;
+    logic [71:0] shown_bits;
+    logic [15:0] outside [6];
+    unknown[0] = 8'h03;
+    unknown[1] = 8'h7F;
+    unknown[2] = 8'h80;
+    unknown[3] = 8'hFF;
+    read_only[0] = REG_ID;
+    read_only[1] = REG_STATUS;
+    read_only[2] = REG_CH_ERR;
+    read_only[3] = REG_BIST;
+    closed[0] = 16'h1003;
+    closed[1] = 16'h1009;
+    closed[2] = 16'h10BC;
+    closed[3] = 16'h2000;
+    closed[4] = 16'h2060;
+    bring_up();
+    quiet = 1'b1;
+
+    // reset values
+    expect_register(REG_CONTROL, 48'h2);
+    expect_register(REG_STATUS, 48'h0, 48'h1D);
+    expect_register(REG_ERR, 48'h0);
+    expect_register(REG_IRQ_STATUS, 48'h0);
+    expect_register(REG_IRQ_ENABLE, 48'h0);
+    expect_register(REG_CORR_COUNT, 48'h0);
+    expect_register(REG_UNCORR_COUNT, 48'h0);
+    expect_register(REG_ERR_LOG, 48'h0);
+    expect_register(REG_CH_ERR, 48'h0);
+    expect_register(REG_INJECT, 48'h0);
+    expect_register(REG_BIST, 48'h0);
+    spi_read(REG_PASS_MAX, data);
+    if (int'(data[15:0]) > PASS_LIMIT || data[47:16] != 32'd0) begin
+      fail($sformatf("PASS_MAX %012h", data));
+    end
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+      fail("bist_done or bist_fail high in functional mode");
+    end
+
+    // NOP echoes its address
+    spi_command(CMD_NOP, 16'h1234, 48'h0);
+    spi_flush();
+
+    // unknown commands are refused and change nothing
+    for (int n = 0; n < 4; n++) begin
+      spi_command(unknown[n], REG_IRQ_ENABLE, 48'h7, 1'b1);
+    end
+    spi_flush();
+    expect_register(REG_IRQ_ENABLE, 48'h0);
+
+    // writes to read-only registers and closed memory words
+    for (int n = 0; n < 4; n++) begin
+      spi_write(read_only[n], 48'hFFFF_FFFF_FFFF, 1'b1);
+    end
+    for (int n = 0; n < 5; n++) begin
+      spi_write(closed[n], 48'h0000_DEAD_BEEF, 1'b1);
+    end
+    spi_flush();
+    expect_register(REG_ID, id_value);
+    expect_register(REG_CH_ERR, 48'h0);
+    expect_register(REG_BIST, 48'h0);
+    for (int n = 0; n < 5; n++) begin
+      expect_register(closed[n], 48'h0);
+    end
+
+    // outside the map reads return zero and writes are refused
+    outside[0] = 16'h000D;
+    outside[1] = 16'h00FF;
+    outside[2] = 16'h0100;
+    outside[3] = 16'h1000 + 16'(lanes * 64);
+    outside[4] = 16'h2000 + 16'(lanes * 64);
+    outside[5] = 16'h3000;
+    for (int n = 0; n < 6; n++) begin
+      expect_register(outside[n], 48'h0);
+      spi_write(outside[n], 48'h5, 1'b1);
+    end
+    spi_flush();
+    expect_register(REG_IRQ_ENABLE, 48'h0);
+
+    // open words of a disabled channel read back
+    spi_write(16'h1069, 48'h0000_89AB_CDEF);
+    spi_write(16'h1068, 48'h0000_0000_1234);
+    spi_flush();
+    expect_register(16'h1069, 48'h0000_89AB_CDEF);
+    expect_register(16'h1068, 48'h0000_0000_1234);
+
+    // unused register bits read 0
+    spi_write(REG_IRQ_ENABLE, 48'hFFFF_FFFF_FFFF);
+    spi_flush();
+    expect_register(REG_IRQ_ENABLE, 48'h7);
+    spi_write(REG_IRQ_ENABLE, 48'h0);
+    spi_write(REG_CONTROL, 48'hFFFF_FFFF_FFFC);
+    spi_flush();
+    expect_register(REG_CONTROL, 48'h0);
+    spi_write(REG_CONTROL, 48'hFFFF_FFFF_FFFF);
+    spi_flush();
+    expect_register(REG_CONTROL, 48'h3);
+    run_for(1000.0);
+    expect_register(REG_STATUS, 48'h1, 48'h1);
+    spi_write(REG_CONTROL, 48'h2);
+    spi_flush();
+    run_for(1000.0);
+    expect_register(REG_STATUS, 48'h0, 48'h1);
+
+    // a frame one edge short does nothing and leaves the response
+    spi_flush();
+    spi_frame({CMD_WRITE, REG_IRQ_ENABLE, 48'h1}, 71);
+    shown = miso_word;
+    shown_bits = miso_seen;
+    spi_flush();
+    if ((shown & shown_bits) !== (miso_word & shown_bits)) begin
+      fail("response changed by a frame of 71 edges");
+    end
+    expect_register(REG_IRQ_ENABLE, 48'h0);
+
+    // edges beyond 72 are ignored
+    spi_command(CMD_WRITE, REG_IRQ_ENABLE, 48'h5, 1'b0, 80);
+    spi_flush();
+    expect_register(REG_IRQ_ENABLE, 48'h5);
+
+    // 5 MHz, then the first rising edge half a period after spi_cs_n falls at 20 MHz
+    spi_half = 100.0;
+    expect_register(REG_ID, id_value);
+    expect_register(16'h1069, 48'h0000_89AB_CDEF);
+    spi_half = 25.0;
+    spi_lead = 30.0;
+    expect_register(REG_ID, id_value);
+    expect_register(REG_IRQ_ENABLE, 48'h5);
+    spi_lead = 50.0;
+
+    // status pin bits follow err_corr and irq
+    spi_write(REG_IRQ_ENABLE, 48'h2);
+    quiet = 1'b0;
+    spi_write(REG_INJECT, 48'h1 | (48'd7 << 6));
+    spi_flush();
+    wait_pin(PIN_CORR, 1'b1, 4.0 * BLOCK * SAMP_NOMINAL, "err_corr after a single sample error");
+    wait_pin(PIN_IRQ, 1'b1, 1000.0, "irq after a single sample error");
+    expect_pin_bits(3'b011);
+    run_for(1.5 * BLOCK * SAMP_NOMINAL);
+    clear_errors();
+    run_for(500.0);
+    expect_pin_bits(3'b000);
+    check_quiet_pins();
+  endtask
+
+  // memory BIST from reset, result on pins and over SPI
+
+  task automatic test_bist();
+    logic [47:0] data;
+    bist_en = 1'b1;
+    expect_init = 1'b1;
+    start_filler();
+    rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    #(100.0);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+      fail($sformatf("bist_done %b bist_fail %b at the start of BIST", bist_done, bist_fail));
+    end
+    wait_ready();
+    read_id();
+    expect_register(REG_STATUS, 48'h10, 48'h10);
+
+    // memories are closed to SPI in BIST
+    spi_command(CMD_READ, 16'h1000, 48'h0, 1'b1);
+    spi_command(CMD_READ, 16'h2000, 48'h0, 1'b1);
+    spi_command(CMD_WRITE, 16'h1001, 48'h1, 1'b1);
+    spi_flush();
+
+    wait_pin(PIN_BIST_DONE, 1'b1, 300000.0, "bist_done");
+    #(100.0);
+    if (bist_fail !== 1'b0) begin
+      fail("bist_fail high on fault-free memories");
+    end
+    expect_register(REG_BIST, 48'h1);
+    expect_register(REG_STATUS, 48'h14, 48'h1C);
+    expect_register(REG_IRQ_STATUS, 48'h4, 48'h4);
+    spi_write(REG_IRQ_ENABLE, 48'h4);
+    spi_flush();
+    wait_pin(PIN_IRQ, 1'b1, 1000.0, "irq with IRQ_ENABLE.BIST_DONE");
+    spi_write(REG_IRQ_STATUS, 48'h4);
+    spi_flush();
+    wait_pin(PIN_IRQ, 1'b0, 1000.0, "irq after W1C of BIST_DONE");
+    run_for(5000.0);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0 || err_corr !== 1'b0 || err_uncorr !== 1'b0) begin
+      fail("BIST result not held");
+    end
+
+    // leaving BIST takes rst_n
+    bist_en = 1'b0;
+    expect_init = 1'b0;
+    bring_up();
+    expect_register(REG_STATUS, 48'h0, 48'h10);
+    expect_register(16'h1009, 48'h0);
+    expect_register(16'h203F, 48'h0);
+  endtask
+
+  // sample clock faster than the lanes
+
+  task automatic test_overrun();
+    logic [47:0] data;
+    real fast;
+    fast = 40.0;
+    poll_interval = 12000.0;
+    bring_up();
+    run_configured(0);
+    expect_register(REG_ERR, 48'h0);
+
+    quiet = 1'b0;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      ch_active[ch] = 1'b0;
+    end
+    samp_period = fast;
+    run_for(real'(plan[2]) * real'(BLOCK) * fast);
+    expect_register(REG_ERR, 48'h100, 48'h100);
+    expect_register(REG_IRQ_STATUS, 48'h2, 48'h2);
+    if (err_uncorr !== 1'b1) begin
+      fail("err_uncorr low after an overrun");
+    end
+    spi_read(REG_PASS_MAX, data);
+    if (data[15:0] == 16'd0 || int'(data[15:0]) > PASS_LIMIT) begin
+      fail($sformatf("longest pass %0d cycles during the overrun", data[15:0]));
+    end
+
+    // no further overrun at the nominal rate
+    samp_period = SAMP_NOMINAL;
+    run_for(3.0 * BLOCK * SAMP_NOMINAL);
+    clear_errors();
+    wait_pin(PIN_UNCORR, 1'b0, 2000.0, "err_uncorr after W1C");
+    run_for(3.0 * BLOCK * SAMP_NOMINAL);
+    expect_register(REG_ERR, 48'h0);
+
+    // restart both channels on a new stream
+    sample_reset_on();
+    for (int ch = 0; ch < channel_total; ch++) begin
+      if (channel_config[ch * 3][0]) begin
+        spi_write(state_address(ch, 0), channel_config[ch * 3]);
+      end
+    end
+    spi_flush();
+    run_for(1.5 * BLOCK * SAMP_NOMINAL);
+    for (int ch = 0; ch < channel_total; ch++) begin
+      if (channel_config[ch * 3][0]) begin
+        snapshot(ch);
+      end
+    end
+    aligned_start(int'(plan[3]));
+    start_all(1);
+    quiet = 1'b1;
+    run_until_done(real'(plan[4] + 4) * real'(BLOCK) * SAMP_NOMINAL);
+  endtask
+
+  // a channel with an uncorrectable state word stays suspended until a SETUP write
+
+  task automatic test_suspend();
+    logic [47:0] data;
+    logic [47:0] held [2][3];
+    int ch;
+    real deadline;
+    ch = int'(plan[2]);
+    poll_interval = 12000.0;
+    check_all_epochs = 1'b1;
+    bring_up();
+    sample_reset_on();
+    configure_all();
+    aligned_start(0);
+    start_all(0);
+    quiet = 1'b1;
+    while (ch_next[ch] < 1) begin
+      service();
+      #(1000.0);
+    end
+
+    // two bits of the channel's next state write-back
+    quiet = 1'b0;
+    spi_write(REG_INJECT, 48'h2 | (48'(ch / SLOTS) << 3) | (48'd20 << 6) | (48'd33 << 12) | (48'd1 << 18));
+    spi_flush();
+    deadline = $realtime + 5.0 * BLOCK * SAMP_NOMINAL;
+    data = 48'h0;
+    while (data[ch] !== 1'b1 && $realtime < deadline) begin
+      service();
+      #(2000.0);
+      spi_read(REG_CH_ERR, data);
+    end
+    if (data !== (48'h1 << ch)) begin
+      fail($sformatf("CH_ERR %012h after a double state error of channel %0d", data, ch));
+    end
+    expect_register(REG_ERR, 48'h8, 48'h8);
+    expect_register(REG_INJECT, 48'h0);
+    if (err_uncorr !== 1'b1) begin
+      fail("err_uncorr low with a suspended channel");
+    end
+
+    // no dumps while suspended
+    ch_active[ch] = 1'b0;
+    snapshot(ch);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int k = 0; k < 3; k++) begin
+        held[bank][k] = ch_bank[ch][bank][k];
+      end
+    end
+    run_for(4.0 * BLOCK * SAMP_NOMINAL);
+    snapshot(ch);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (ch_bank[ch][bank][k] !== held[bank][k]) begin
+          fail($sformatf("channel %0d wrote dump word %0d of bank %0d while suspended", ch, k, bank));
+        end
+      end
+    end
+    expect_register(REG_CH_ERR, 48'h1 << ch);
+
+    // a SETUP write restarts it
+    restart_in_block(ch, int'(plan[3]), 1);
+    idle_until(position_time((int'(plan[3]) + 2) * BLOCK) + 2000.0);
+    expect_register(REG_CH_ERR, 48'h0);
+    clear_errors();
+    run_for(40000.0);
+    expect_register(REG_ERR, 48'h0);
+    check_quiet_pins();
+    quiet = 1'b1;
+    run_until_done(real'(plan[0]) * real'(BLOCK) * SAMP_NOMINAL);
+  endtask
+
+
+  // watchdog
+  real watchdog = 2.0e6;
+
+  initial begin
+    #(1.0);
+    while ($realtime < watchdog) begin
+      #(10000.0);
+    end
+    fail($sformatf("watchdog after %0.0f ns", watchdog));
+    finish_run();
+  end
+
+  initial begin
+    four_state = (x_probe === 1'bx);
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("test %s, core clock %0.3f ns, %s", test_name, core_period, four_state ? "four-state" : "two-state");
+    $readmemh("tb/vectors/samples.hex", stream);
+    case (test_name)
+      "workload": begin
+        watchdog = 3.6e6;
+        load_vectors();
+        test_workload();
+      end
+      "reset_core": begin
+        watchdog = 1.2e6;
+        load_vectors();
+        test_reset_core();
+      end
+      "reset_sample": begin
+        watchdog = 2.5e6;
+        load_vectors();
+        test_reset_sample();
+      end
+      "reset_spi": begin
+        watchdog = 1.4e6;
+        load_vectors();
+        test_reset_spi();
+      end
+      "inject": begin
+        watchdog = 3.5e6;
+        load_vectors();
+        test_inject();
+      end
+      "random_start": begin
+        watchdog = 1.5e6;
+        load_vectors();
+        test_random_start();
+      end
+      "spi_corner": begin
+        watchdog = 1.0e6;
+        test_spi_corner();
+      end
+      "bist": begin
+        watchdog = 0.6e6;
+        test_bist();
+      end
+      "overrun": begin
+        watchdog = 1.2e6;
+        load_vectors();
+        test_overrun();
+      end
+      "suspend": begin
+        watchdog = 1.2e6;
+        load_vectors();
+        test_suspend();
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
