@@ -73,8 +73,12 @@ report: $(FLOW)/4_place.odb
 	$(PNR) flow/report.tcl > $(FLOW)/5_report.log 2>&1 || { tail -n 20 $(FLOW)/5_report.log; exit 1; }
 	cat $(FLOW)/reports/4_place.rpt
 
+# the README's picture: make picture PICTURE=runs/place-l3.png PICTURE_RESOLUTION=4
+PICTURE ?= $(FLOW)/4_place.png
+PICTURE_RESOLUTION ?= 2.5
+
 picture: $(FLOW)/4_place.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/4_place.def IMAGE_FILE=$(FLOW)/4_place.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/4_place.def IMAGE_FILE=$(PICTURE) IMAGE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  openroad -exit -no_init flow/image.tcl > $(FLOW)/picture.log 2>&1
 
 # project checks
