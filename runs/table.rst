@@ -1,0 +1,46 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner with
+5% derates and ideal clocks until the clock tree exists. Area is the
+design area (cells and macros) as the layout tool reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS func / bist (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synth-lanes
+     - ccca3b2
+     - synthesis, LANES 3, 4, 5
+     - -1.046 (LANES 3, estimate)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 1,109,533 cells with scan flops, estimate (LANES 3)
+   * - place-l3-first
+     - ccca3b2
+     - placement
+     - -0.096 / not run
+     - -0.096
+     - -0.516
+     - 792 tracks
+     - not run
+     - 1,573,564
+   * - place-l3
+     - e0a6bf4
+     - placement
+     - +0.102 / +0.102
+     - 0.000
+     - -0.513
+     - 792 tracks on 689 edges
+     - not run
+     - 1,584,574
