@@ -135,3 +135,47 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low an
 
 [power]
 mode = "func"
+
+# crossings between the three clocks and from the reset pin
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_control.u_spi_slave.*"]
+reason = "the SPI domain has no reset synchronizer because SCK runs only during frames; the host keeps SCK idle while rst_n rises (interface, SPI frame timing), so the release meets no clock edge"
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset pin: asserted asynchronously, released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan test: the reset synchronizers are bypassed, so the pin drives the resets directly, held by the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_host_access.core_busy", "u_control.u_spi_slave.request_toggle", "u_sample_fifo.read_copy[*].read_gray_q", "u_sample_fifo.write_gray"]
+reason = "core busy flag into the SPI domain; SPI request toggle into the core; the sample FIFO's Gray pointers each way"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.u_host_access.core_bist", "u_control.u_reg_file.g_copy[*].u_copy.control", "u_reset_control.samp_running"]
+reason = "the BIST flag and the SAMPLE_RESET control bit reach only reset synchronizers of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.entry"]
+to = ["u_block_writer.word_q"]
+reason = "FIFO words, read only when the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_spi_slave.command"]
+reason = "held frame, read by the core only after the request toggle's synchronizer shows it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_control.u_host_access.response", "u_control.u_host_access.acknowledge_toggle"]
+reason = "held response: the acknowledge toggle is compared at the frame's first SCK edge (frame_match) and the response loaded at the second, a full SCK period later; the host keeps spi_cs_n high at least 0.5 us between frames, so the toggle is settled before the first edge (interface, SPI frame timing)"
