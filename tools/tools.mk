@@ -93,3 +93,35 @@ unit:
 	    || { tail -n 20 build/unit_$$bench.log; exit 1; }; \
 	  grep -E '^[0-9]+ passed, 0 failed$$' build/unit_$$bench.log || { echo "no summary line"; exit 1; }; \
 	done
+
+# four-state checks on the RTL and on netlists with the kit's models
+# The netlists are variables, so the routed netlist can replace the placed one.
+CHECK_DIR ?= build/checks
+CHECK_NETLIST ?= build/flow/4_place.v
+RESET_X_NETLIST ?= $(CHECK_NETLIST)
+BIST_NETLIST ?= $(CHECK_NETLIST)
+SCAN_NETLIST ?= build/flow/4_stitch.v
+SCAN_CHAINS ?= build/flow/scan_chains.txt
+RTL_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# $(call sim_check,LOG,ARGUMENTS): passes on exit 0 and a summary line with no failure
+sim_check = PDK_ROOT=$(PDK_ROOT) $(SIM) -nospecify $(2) > $(CHECK_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(CHECK_DIR)/$(1).log; exit 1; }; \
+	grep -E '^[0-9]+ passed, 0 failed$$' $(CHECK_DIR)/$(1).log || { echo "$(1): no summary line"; exit 1; }
+
+.PHONY: reset-x bist-netlist scan-shift
+
+reset-x: $(RESET_X_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	$(call sim_check,reset_x_rtl,-f tests/cases/reset_x/files.f $(RTL_FILES) --top reset_x_tb)
+	$(call sim_check,reset_x_netlist,-f tests/cases/reset_x/files.f $(RESET_X_NETLIST) --top reset_x_tb)
+
+# clean macros must pass and the stuck-bit macro must fail and be named
+bist-netlist: $(BIST_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	$(call sim_check,bist_netlist_clean,-f tests/cases/bist_netlist/files.f $(BIST_NETLIST) --top bist_netlist_tb)
+	$(call sim_check,bist_netlist_stuck,-f tests/cases/bist_netlist/files.f $(BIST_NETLIST) --top bist_netlist_stuck)
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(CHECK_DIR)
+	$(call sim_check,scan_shift,-f tests/cases/scan_shift/files.f $(SCAN_NETLIST) --top scan_shift_tb +chains=$(SCAN_CHAINS))
