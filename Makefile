@@ -102,7 +102,7 @@ early: $(FLOW)/4_place.odb
 	signoff run signoff/blanes_corr.toml --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early
 
 # continuous integration: every check, then a count of passes and failures
-CI_STEPS = model-check vectors-check unit bench mutants synth copy-count place flow-checks check-floorplan copy-distance equiv-placed early
+CI_STEPS = model-check vectors-check unit bench mutants synth copy-count place flow-checks check-floorplan copy-distance equiv-placed reset-x bist-netlist early
 
 ci:
 	@passed=0; failed=0; failures=""; \
