@@ -990,6 +990,9 @@ Lockup latches stand where a chain changes clock tree.
 No chain ends on the first stage of a synchronizer.
 Each clock gate takes ``scan_en`` as its test enable, and ``scan_en`` is
 buffered as a tree.
+The tester holds ``rst_n`` high and ``spi_cs_n`` low while it shifts and
+captures, because ``spi_cs_n`` high resets the SPI bit counter, shift
+register and MISO flop asynchronously in every mode.
 
 The ``shift`` mode times both shift and capture.
 Its constraints set ``test_mode`` = 1 and leave ``scan_en`` free, with the
