@@ -893,9 +893,31 @@ module tb_blanes_corr;
     expect_reset_registers();
     run_configured(0);
 
-    // rst_n pulse with the sample clock stopped, a write frame in the first cycle after the release
+    // a frame aborted inside the initialization leaves INIT and the cleared response
     quiet = 1'b0;
     stop_samples();
+    spi_wait_gap();
+    rst_n = 1'b0;
+    #(200.0);
+    rst_n = 1'b1;
+    #(1.0);
+    spi_gap = 0.0;
+    spi_lead = 30.0;
+    spi_frame({CMD_WRITE, REG_IRQ_ENABLE, 48'h7}, 6);
+    spi_gap = 500.0;
+    spi_lead = 50.0;
+    previous_check = 1'b0;
+    spi_command(CMD_NOP, 16'h0000, 48'h0);
+    if (miso_word !== 72'h0) begin
+      fail($sformatf("frame after one aborted in the initialization shows %018h, expected the cleared response",
+                     miso_word));
+    end
+    spi_flush();
+    if (response_status[INIT] !== 1'b0) begin
+      fail($sformatf("status %02h after a frame that ended outside the initialization", response_status));
+    end
+
+    // rst_n pulse with the sample clock stopped, a write frame in the first cycle after the release
     spi_wait_gap();
     rst_n = 1'b0;
     #(200.0);
@@ -1570,6 +1592,18 @@ module tb_blanes_corr;
 
   // memory BIST from reset, result on pins and over SPI
 
+  // release synchronizer, 2,560 operations, the last read at its capture register, its check and the pin register
+  localparam int BIST_MIN_CYCLES = 2 + 2560 + 3 + 2;
+
+  real bist_release = -1.0;
+  int bist_cycles = -1;
+
+  always @(posedge bist_done) begin
+    if (bist_release >= 0.0 && bist_cycles < 0) begin
+      bist_cycles = int'(($realtime - bist_release) / core_period);
+    end
+  end
+
   task automatic test_bist();
     logic [47:0] data;
     bist_en = 1'b1;
@@ -1578,11 +1612,13 @@ module tb_blanes_corr;
     rst_n = 1'b0;
     #(200.0);
     rst_n = 1'b1;
+    bist_release = $realtime;
     #(100.0);
     if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
       fail($sformatf("bist_done %b bist_fail %b at the start of BIST", bist_done, bist_fail));
     end
     wait_ready();
+    expect_register(REG_BIST, 48'h0);
     read_id();
     expect_register(REG_STATUS, 48'h10, 48'h10);
 
@@ -1593,6 +1629,11 @@ module tb_blanes_corr;
     spi_flush();
 
     wait_pin(PIN_BIST_DONE, 1'b1, 300000.0, "bist_done");
+    $display("bist_done after %0d core cycles", bist_cycles);
+    if (bist_cycles < BIST_MIN_CYCLES) begin
+      fail($sformatf("bist_done %0d cycles after rst_n, before the last read of March C- was checked",
+                     bist_cycles));
+    end
     #(100.0);
     if (bist_fail !== 1'b0) begin
       fail("bist_fail high on fault-free memories");
@@ -1748,6 +1789,225 @@ module tb_blanes_corr;
   endtask
 
 
+  // scrubber against errors it did not cause, and SETUP restarts in lanes 1 and 2
+
+  localparam int SCRUB_WORD_CYCLES = 16;
+
+  int scrub_channels [8] = '{6, 7, 8, 9, 12, 13, 14, 15};
+
+  // one sweep of every state and dump word, with room for the closed swap windows
+  function automatic real sweep_time();
+    return real'(2 * lanes * 64 * SCRUB_WORD_CYCLES) * core_period;
+  endfunction
+
+  // back-to-back reads of INJECT until the armed injection has been applied
+  task automatic wait_injected(input real limit, input string name);
+    real deadline;
+    deadline = $realtime + limit;
+    spi_command(CMD_READ, REG_INJECT, 48'h0);
+    do begin
+      spi_command(CMD_READ, REG_INJECT, 48'h0);
+    end while (response_data !== 48'h0 && $realtime < deadline);
+    if (response_data !== 48'h0) begin
+      fail($sformatf("%s: INJECT still armed (%012h)", name, response_data));
+    end
+  endtask
+
+  task automatic wait_scrub(input int which, input string name);
+    real start;
+    start = $realtime;
+    while (pin_level(which) !== 1'b1 && $realtime < start + sweep_time()) begin
+      #(100.0);
+    end
+    if (pin_level(which) !== 1'b1) begin
+      fail($sformatf("%s: not found within one sweep (%0.1f us)", name, sweep_time() / 1000.0));
+    end else begin
+      $display("%s found by the scrubber after %0.1f us", name, ($realtime - start) / 1000.0);
+    end
+  endtask
+
+  function automatic logic [47:0] scrub_setup(input int ch);
+    return 48'h1 | (48'(10'h3A5 ^ 10'(ch * 37)) << 2);
+  endfunction
+
+  // blocks each channel has run, from its carrier phase at one count per sample times ch + 1
+  task automatic blocks_run(output int blocks [8]);
+    logic [47:0] data;
+    int ch;
+    for (int n = 0; n < 8; n++) begin
+      ch = scrub_channels[n];
+      spi_read(state_address(ch, 3), data);
+      if (data[31:0] % (32'(BLOCK) * 32'(ch + 1)) != 32'd0) begin
+        fail($sformatf("channel %0d carrier phase %08h is no whole number of blocks", ch, data[31:0]));
+      end
+      blocks[n] = int'(data[31:0] / (32'(BLOCK) * 32'(ch + 1)));
+    end
+  endtask
+
+  task automatic freeze_lanes(input logic [47:0] control);
+    spi_write(REG_CONTROL, control);
+    spi_flush();
+    run_for(2.5 * BLOCK * SAMP_NOMINAL);
+    expect_register(REG_STATUS, 48'h1, 48'h3);
+  endtask
+
+  task automatic test_scrub();
+    logic [47:0] data;
+    logic [47:0] log;
+    logic [47:0] held [6];
+    int earlier [8];
+    int later [8];
+    int word;
+    int ch;
+    bit restarted;
+    poll_interval = 1.0e12;
+    bring_up();
+    quiet = 1'b0;
+    sample_reset_on();
+    spi_write(REG_CONTROL, 48'h1);
+    for (int n = 0; n < 8; n++) begin
+      ch = scrub_channels[n];
+      spi_write(state_address(ch, 1), 48'(ch + 1));
+      spi_write(state_address(ch, 2), 48'h4000_0000);
+      spi_write(state_address(ch, 0), scrub_setup(ch));
+    end
+    spi_flush();
+
+    // zero samples, so every dump holds only its epoch number
+    stop_samples();
+    spi_write(REG_CONTROL, 48'h0);
+    spi_flush();
+    #(500.0);
+    start_filler();
+    clear_logs();
+
+    // one bit of the first dump write of lane 1, left alone while SCRUB_ENABLE is 0
+    spi_write(REG_INJECT, 48'h3 | (48'd1 << 3) | (48'd10 << 6));
+    wait_injected(12.0 * BLOCK * SAMP_NOMINAL, "single dump error");
+    run_for(sweep_time());
+    expect_register(REG_ERR, 48'h0);
+    expect_register(REG_CORR_COUNT, 48'h0);
+    expect_register(REG_ERR_LOG, 48'h0);
+    spi_write(REG_CONTROL, 48'h2);
+    spi_flush();
+    wait_scrub(PIN_CORR, "single dump error");
+    run_for(500.0);
+    expect_register(REG_ERR, 48'h10);
+    expect_log("scrubbed dump word", 1'b0, 4'b0100, 1, 1, 0, 0, 35);
+    spi_read(REG_ERR_LOG, log);
+    if (log[13:8] != 6'd0 && log[13:8] != 6'd32) begin
+      fail($sformatf("scrubbed dump word: ERR_LOG %012h, expected word 0 or 32", log));
+    end
+    spi_read(16'h2000 + 16'd64 + 16'(log[13:8]), data);
+    if (data[39:0] !== 40'h0) begin
+      fail($sformatf("scrubbed dump word %0d of lane 1 reads %012h", log[13:8], data));
+    end
+    expect_register(REG_ERR, 48'h10);
+    spi_read(REG_CORR_COUNT, data);
+    if (data[15:0] == 16'd0) begin
+      fail("CORR_COUNT did not count the scrubbed dump word");
+    end
+    clear_errors();
+    clear_logs();
+
+    // one bit of a state write-back of lane 1, with the next block dropped so that no swap reads it
+    spi_write(REG_CONTROL, 48'h0);
+    spi_write(REG_INJECT, 48'h2 | (48'd1 << 3) | (48'd3 << 6));
+    wait_injected(3.0 * BLOCK * SAMP_NOMINAL, "single state error");
+    freeze_lanes(48'h1);
+    expect_register(REG_ERR, 48'h0);
+    for (int k = 0; k < 6; k++) begin
+      spi_read(16'h2000 + 16'd64 + 16'(k + 3), held[k]);
+    end
+    spi_write(REG_CONTROL, 48'h3);
+    spi_flush();
+    wait_scrub(PIN_CORR, "single state error");
+    run_for(500.0);
+    expect_register(REG_ERR, 48'h10);
+    expect_log("scrubbed state word", 1'b0, 4'b0100, 0, 1, 3, 8, 14);
+    spi_read(REG_ERR_LOG, log);
+    word = int'(log[13:8]);
+    spi_read(16'h1000 + 16'd64 + 16'(word), data);
+    expect_register(REG_ERR, 48'h10);
+    for (int k = 0; k < 6; k++) begin
+      expect_register(16'h2000 + 16'd64 + 16'(k + 3), held[k]);
+    end
+    clear_errors();
+    clear_logs();
+
+    // SETUP rewritten to channel 8 (lane 1, slot 2) and 15 (lane 2, slot 3) restarts those two alone
+    blocks_run(earlier);
+    for (int n = 1; n < 8; n++) begin
+      if (earlier[n] != earlier[0]) begin
+        fail($sformatf("channel %0d ran %0d blocks, channel 6 %0d", scrub_channels[n], earlier[n], earlier[0]));
+      end
+    end
+    spi_write(state_address(8, 0), scrub_setup(8));
+    spi_write(state_address(15, 0), scrub_setup(15));
+    spi_flush();
+    spi_read(state_address(8, 0), data);
+    spi_read(state_address(9, 0), data);
+    if (data !== scrub_setup(9)) begin
+      fail($sformatf("SETUP of channel 9 reads %012h after reads and writes of its neighbours", data));
+    end
+    spi_write(REG_CONTROL, 48'h2);
+    spi_flush();
+    run_for(4.0 * BLOCK * SAMP_NOMINAL);
+    freeze_lanes(48'h3);
+    blocks_run(later);
+    for (int n = 0; n < 8; n++) begin
+      ch = scrub_channels[n];
+      restarted = ch == 8 || ch == 15;
+      if (!restarted && later[n] != later[0]) begin
+        fail($sformatf("channel %0d ran %0d blocks, channel 6 %0d", ch, later[n], later[0]));
+      end
+      if (restarted && later[n] != later[0] - earlier[0]) begin
+        fail($sformatf("channel %0d ran %0d blocks since its SETUP write, expected %0d", ch, later[n],
+                       later[0] - earlier[0]));
+      end
+    end
+    if (later[0] - earlier[0] < 3) begin
+      fail($sformatf("only %0d blocks after the release", later[0] - earlier[0]));
+    end
+    expect_register(REG_ERR, 48'h0);
+
+    // two bits of a dump write of lane 2 stay uncorrected
+    clear_logs();
+    spi_write(REG_CONTROL, 48'h0);
+    spi_write(REG_INJECT, 48'h3 | (48'd2 << 3) | (48'd0 << 6) | (48'd1 << 12) | (48'd1 << 18));
+    wait_injected(12.0 * BLOCK * SAMP_NOMINAL, "double dump error");
+    spi_write(REG_CONTROL, 48'h2);
+    spi_flush();
+    wait_scrub(PIN_UNCORR, "double dump error");
+    run_for(500.0);
+    expect_register(REG_ERR, 48'h20);
+    expect_log("uncorrectable dump word", 1'b1, 4'b0100, 1, 2, 0, 63, -1);
+    spi_read(REG_ERR_LOG, log);
+    word = int'(log[13:8]);
+    if (word % 32 >= 18 || log[20:14] == 7'd0) begin
+      fail($sformatf("uncorrectable dump word: ERR_LOG %012h", log));
+    end
+    run_for(sweep_time());
+    for (int pass = 0; pass < 2; pass++) begin
+      allow_ecc_flags = 1'b1;
+      spi_read(16'h2000 + 16'd128 + 16'(word), data);
+      allow_ecc_flags = 1'b0;
+      if (response_status[UNCORR] !== 1'b1 || data[39:0] !== 40'h3) begin
+        fail($sformatf("uncorrectable dump word %0d of lane 2: status %02h, data %012h", word, response_status,
+                       data));
+      end
+    end
+    spi_read(REG_ERR, data);
+    if (data[8:0] !== 9'h0A0) begin
+      fail($sformatf("ERR %012h after the uncorrectable dump word", data));
+    end
+    spi_read(REG_CORR_COUNT, data);
+    if (data[15:0] !== 16'd0) begin
+      fail($sformatf("CORR_COUNT %0d with only uncorrectable words", data[15:0]));
+    end
+  endtask
+
+
   // watchdog
   real watchdog = 2.0e6;
 
@@ -1800,8 +2060,9 @@ module tb_blanes_corr;
         test_random_start();
       end
       "spi_corner": begin
-        watchdog = 1.0e6;
+        watchdog = 2.5e6;
         test_spi_corner();
+        test_scrub();
       end
       "bist": begin
         watchdog = 0.6e6;
