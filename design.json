@@ -93,7 +93,8 @@
   "model": "model/blanes_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "sg13g2_IOPadIn"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
