@@ -1078,7 +1078,10 @@ Blanes-CORR interface and drives only the pins.
    * - ``random_start``
      - random macro and register start, no flag without injection
    * - ``spi_corner``
-     - back-to-back frames, read-back, MISO sampled 22.5 ns before each edge
+     - back-to-back frames, read-back, MISO sampled 22.5 ns before each edge,
+       the scrubber correcting a state and a dump word that it did not
+       corrupt and leaving an uncorrectable one, ``SCRUB_ENABLE``, ``SETUP``
+       writes restarting exactly their channels
    * - ``bist``
      - BIST pass, result on pins and over SPI
    * - ``overrun``
@@ -1091,9 +1094,12 @@ check the 5-cycle state word latency, the scrubber and SPI around the swap
 window, the one-cycle vote-and-add and upsets in held lane registers.
 The project's scripts check the copy count (``scripts/copy_count.py``), the
 floorplan and scan rules (``scripts/check_floorplan.tcl``), utilization, IR
-drop and electromigration at 1.25 x peak power, the scan shift of each chain,
-and a four-state simulation in which no control output is unknown after
-reset.
+drop and electromigration at 1.25 x peak power.
+The netlist benches ``tests/cases/reset_x`` (a four-state simulation of the
+RTL and a netlist in which no control output is unknown after reset),
+``tests/cases/bist_netlist`` (BIST on a netlist, passing on clean macros and
+failing with one stuck bit) and ``tests/cases/scan_shift`` (a walking one
+through every chain) run on the netlists of the flow.
 ``scripts/copy_distance.tcl`` reports the minimum distance between same-bit
 registers of different copies after placement, against no limit (see
 `Copy separation in placement`_).
