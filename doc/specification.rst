@@ -1093,8 +1093,10 @@ The unit benches ``tests/cases/state_latency`` and ``tests/cases/vote_add``
 check the 5-cycle state word latency, the scrubber and SPI around the swap
 window, the one-cycle vote-and-add and upsets in held lane registers.
 The project's scripts check the copy count (``scripts/copy_count.py``), the
-floorplan and scan rules (``scripts/check_floorplan.tcl``), utilization, IR
-drop and electromigration at 1.25 x peak power.
+floorplan and scan rules (``scripts/check_floorplan.tcl``) and utilization.
+IR drop per rail and electromigration at 1.25 x peak power are read from the
+sign-off run's current and voltage files by a script of the project once a
+routed layout exists.
 The netlist benches ``tests/cases/reset_x`` (a four-state simulation of the
 RTL and a netlist in which no control output is unknown after reset),
 ``tests/cases/bist_netlist`` (BIST on a netlist, passing on clean macros and
