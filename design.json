@@ -94,7 +94,7 @@
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "sg13g2_IOPadIn"
+    "sg13g2_IOPadVdd"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

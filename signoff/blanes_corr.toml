@@ -183,7 +183,7 @@ reason = "held response: the acknowledge toggle is compared at the frame's first
 # the pad ring: a whole run reads the layout with only the cells' and macros' LEFs, so the pads'
 # and bond pads' LEFs are named here; the bond pad's one-pin Liberty and model are the project's own
 [[macro]]
-name = "sg13g2_IOPadIn"
+name = "sg13g2_IOPadVdd"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
