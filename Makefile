@@ -45,7 +45,7 @@ vectors-check:
 
 # sign-off command, function checks
 bench:
-	signoff run signoff/blanes_corr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/blanes_corr.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench
 
 mutants:
 	signoff run signoff/blanes_corr.toml --only mutants --out $(SIGNOFF_OUT)/mutants

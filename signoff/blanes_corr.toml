@@ -121,6 +121,12 @@ name = "bist_fail"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 
+# the board's 10 pF on every output lies above the output pads' own Liberty limits (0.7 to 2.6 pF,
+# 1.2 ns) but inside their tables' range; the pads' outside pins are held to those tables
+[[timing.macro_pin]]
+name = ["pad_e_spi_miso/pad", "pad_e_irq/pad", "pad_e_err_corr/pad", "pad_e_err_uncorr/pad", "pad_s_bist_done/pad", "pad_s_bist_fail/pad", "pad_s_scan_out_0/pad", "pad_s_scan_out_1/pad", "pad_s_scan_out_2/pad", "pad_s_scan_out_3/pad"]
+reason = "outside pins of the output pads under the board's 10 pF load, which the specification sets and which exceeds the pads' own Liberty limits while staying inside their tables"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
