@@ -16,7 +16,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # global placement
 # Timing-driven placement is switched off with GPL_TIMING_DRIVEN=0 where the scan flops break it.
-set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
+# At 0.62 the cells gathered in the middle of the core, its edges stayed empty and the lane
+# columns overflowed Metal2 in global routing; 0.56 spreads them over the core.
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.56}]
 set placement_options [list -density $place_density -skip_io -routability_driven]
 if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
   lappend placement_options -timing_driven

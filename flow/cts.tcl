@@ -1,0 +1,177 @@
+source [file join [file dirname [info script]] platform.tcl]
+
+read_kit_lefs
+read_db [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "$results_dir/4_stitch.odb"}]
+
+# slow and fast libraries
+set kit_libs [file dirname $sram_dir]
+set corner_files(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_libs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set corner_files(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_libs/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  lappend corner_files(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend corner_files(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+foreach corner {slow fast} {
+  foreach file $corner_files($corner) {
+    read_liberty $file
+  }
+}
+
+# every mode at both corners
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set modes {func shift bist}
+foreach mode $modes {
+  read_sdc -mode $mode $sdc_dir/$mode.sdc
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty $corner_files($corner)
+  }
+}
+set_mode func
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp* sg13g2_antennanp}
+
+# clock trees: core_clk, samp_clk and spi_sck
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+
+# sram clocks early
+# Each macro gets one clock buffer beside its pins, driving A_CLK and A_BIST_CLK. The buffer's input
+# then moves up its tree to the net, with a free place under the fanout limit, whose arrival at the
+# pins comes closest to 0.5 ns before the registers' mean.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set sram_lead 0.5
+set_scene func_slow
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set register_latency [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set target [expr {$register_latency - $sram_lead}]
+puts [format "cts: core_clk register latency %.3f ns over %d pins, sram target %.3f ns" \
+  $register_latency [llength $arrivals] $target]
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" ? $inst : [continue]}}]
+foreach inst $macros {
+  set clock_pins [lmap name {A_CLK A_BIST_CLK} {$inst findITerm $name}]
+  set leaf [[lindex $clock_pins 0] getNet]
+  set before [pin_arrival [lindex $clock_pins 0]]
+  lassign [[lindex $clock_pins 0] getAvgXY] _ x y
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] [$inst getName]_clock]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block [$inst getName]_clock]
+  $branch setSigType CLOCK
+  [$buffer findITerm X] connect $branch
+  set old_nets [lsort -unique [lmap iterm $clock_pins {$iterm getNet}]]
+  foreach iterm $clock_pins {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  set input [$buffer findITerm A]
+
+  # climb the tree
+  set best_net $leaf
+  set best_error inf
+  set net $leaf
+  while {$net ne "NULL"} {
+    if {[load_count $net] < 8} {
+      $input connect $net
+      estimate_parasitics -placement
+      set error [expr {abs([pin_arrival [lindex $clock_pins 0]] - $target)}]
+      if {$error < $best_error} {
+        set best_net $net
+        set best_error $error
+      }
+      $input disconnect
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  $input connect $best_net
+
+  # leaves left without loads go, with their buffers
+  foreach net $old_nets {
+    while {$net ne "NULL" && [load_count $net] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      set net $above
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s clock from %.3f to %.3f ns" [$inst getName] $before [pin_arrival [lindex $clock_pins 0]]]
+}
+detailed_placement
+
+# timing again with the tree
+# The constraints are read again, so that port budgets count from the built tree.
+set ::clock_tree_built 1
+foreach mode $modes {
+  read_sdc -mode $mode $sdc_dir/$mode.sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -placement
+
+proc report_scenes {stage} {
+  global reports_dir modes
+  set report [open $reports_dir/$stage.rpt w]
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      set line [format "%-11s setup WNS %7.3f ns, TNS %9.3f ns, hold WNS %7.3f ns, TNS %9.3f ns" $scene \
+        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+        [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+      puts $report $line
+      puts $line
+    }
+  }
+  close $report
+}
+report_scenes 5_cts_tree
+report_clock_skew > $reports_dir/5_cts_skew.rpt
+
+# setup, then hold at both corners
+# Hold into the SRAMs wants 0.1 ns in hand, since the macros' fast-corner hold time moves with slew.
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.1}]
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_scenes 5_cts
+foreach mode $modes {
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes ${mode}_$corner -format full_clock_expanded > $reports_dir/5_cts_setup_${mode}_$corner.rpt
+    report_checks -path_delay min -scenes ${mode}_$corner -format full_clock_expanded > $reports_dir/5_cts_hold_${mode}_$corner.rpt
+  }
+}
+report_clock_skew >> $reports_dir/5_cts_skew.rpt
+report_design_area
+
+write_stage 5_cts

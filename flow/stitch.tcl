@@ -1,0 +1,327 @@
+source [file join [file dirname [info script]] platform.tcl]
+
+read_kit_lefs
+read_kit_liberty
+read_db [expr {[info exists ::env(STITCH_INPUT)] ? $::env(STITCH_INPUT) : "$results_dir/4_place.odb"}]
+read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "build/synth/blanes_corr.sdc"}]
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 4
+
+proc pad_pin {name pin} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "stitch: no pad $name"
+  }
+  return [$inst findITerm $pin]
+}
+
+proc location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock tree of a register: the pad or clock mux that its clock comes from
+# Buffers and clock gates belong to the tree above them, so a gated copy stays on the core tree.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_IOPad* $master] || [string match *mux* $master]} {
+      return [$source getName]
+    }
+    set next NULL
+    foreach name {CLK A} {
+      set input [$source findITerm $name]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return unknown
+}
+
+# scan flops by clock tree
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+    lappend tree_flops([clock_root $inst]) $inst
+  }
+}
+set flop_count [llength $flops]
+foreach root [array names tree_flops] {
+  puts "stitch: [llength $tree_flops($root)] flops on the tree of $root"
+}
+
+# order: sample tree, core tree, spi tree
+# Each change of tree is a crossing that the mission constraints already bound (sample to core, core to
+# spi), so the one scan path across it is timed in every mode.
+set core_root pad_w_core_clk
+set tree_order {}
+foreach root [lsort [array names tree_flops]] {
+  if {[string match *samp* $root]} {
+    set tree_order [linsert $tree_order 0 $root]
+  } elseif {$root ne $core_root && ![string match *spi* $root]} {
+    lappend tree_order $root
+  }
+}
+lappend tree_order $core_root
+foreach root [array names tree_flops] {
+  if {[string match *spi* $root]} {
+    lappend tree_order $root
+  }
+}
+
+# each tree in a serpentine over bands of the core
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set band [expr {int(sqrt($core_area / $flop_count) * 2.5)}]
+set order {}
+foreach root $tree_order {
+  set keyed {}
+  foreach inst $tree_flops($root) {
+    lassign [location [$inst findITerm CLK]] x y
+    set row [expr {($y - [$core yMin]) / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [list [lindex $item 2] $root]
+  }
+}
+
+# four chains within one flop of each other
+set chains {}
+set start 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set length [expr {$flop_count / $chain_count + ($k < $flop_count % $chain_count ? 1 : 0)}]
+  lappend chains [lrange $order $start [expr {$start + $length - 1}]]
+  incr start $length
+}
+
+# no chain ends on a synchronizer's first stage: the last flop trades places with an earlier one
+set balanced {}
+foreach chain $chains {
+  set last [expr {[llength $chain] - 1}]
+  set other $last
+  while {[string match *stage1* [[lindex $chain $other 0] getName]]} {
+    incr other -1
+  }
+  if {$other != $last} {
+    set moved [lindex $chain $other]
+    set chain [lreplace $chain $other $other]
+    lappend chain $moved
+  }
+  lappend balanced $chain
+}
+set chains $balanced
+
+# scan data nets
+proc output_net {iterm prefix} {
+  global block
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block ${prefix}_[[$iterm getInst] getId]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set latches 0
+set report [open $results_dir/scan_chains.txt w]
+for {set k 0} {$k < $chain_count} {incr k} {
+  set chain [lindex $chains $k]
+  set source [[pad_pin pad_s_scan_in_$k p2c] getNet]
+  if {$source eq "NULL"} {
+    set source [odb::dbNet_create $block scan_in_$k]
+    [pad_pin pad_s_scan_in_$k p2c] connect $source
+  }
+  set previous_root ""
+  set previous_flop NULL
+  set elements {}
+  foreach item $chain {
+    lassign $item flop root
+
+    # lockup latch where the chain changes clock tree
+    # The latch opens while the launching tree's clock is low, so the data holds for half a period
+    # beyond the launching edge whatever the two trees' latencies are.
+    if {$previous_root ne "" && $root ne $previous_root} {
+      set name scan_lockup_${k}_$latches
+      set latch [odb::dbInst_create $block $latch_master $name]
+      lassign [location [$previous_flop findITerm Q]] x1 y1
+      lassign [location [$flop findITerm CLK]] x2 y2
+      $latch setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $source
+      [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+      set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+      $tie setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+      $tie setPlacementStatus PLACED
+      set high [odb::dbNet_create $block ${name}_high]
+      [$tie findITerm L_HI] connect $high
+      [$latch findITerm RESET_B] connect $high
+      set source [odb::dbNet_create $block ${name}_q]
+      [$latch findITerm Q] connect $source
+      lappend elements [list $name lockup $previous_root]
+      incr latches
+    }
+
+    [$flop findITerm SCD] connect $source
+    set source [output_net [$flop findITerm Q] scan_q]
+    lappend elements [list [$flop getName] flop $root]
+    set previous_root $root
+    set previous_flop $flop
+  }
+
+  # scan_out pad: from its tie cell to the chain's last flop
+  set output [pad_pin pad_s_scan_out_$k c2p]
+  set tie_net [$output getNet]
+  $output disconnect
+  $output connect $source
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+
+  puts $report "chain $k scan_in\[$k\] scan_out\[$k\] flops [llength $chain]"
+  foreach element $elements {
+    puts $report [join $element " "]
+  }
+  puts "stitch: chain $k, [llength $chain] flops, last [[lindex $chain end 0] getName]"
+}
+close $report
+puts "stitch: $latches lockup latches"
+
+# scan_en tree
+# Repair buffers scan_en as a constant net, into a chain up to forty cells deep. That network is
+# taken out and a tree of clusters of eight is built from the pad instead.
+set enable_net [[pad_pin pad_s_scan_en p2c] getNet]
+set sinks {}
+set network {}
+set pending [list [list $enable_net 0]]
+while {[llength $pending]} {
+  set pending [lassign $pending item]
+  lassign $item net inverted
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      lappend network $inst
+      set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+      }
+    } elseif {[string match PAD* [[$inst getMaster] getType]]} {
+      continue
+    } else {
+      if {$inverted} {
+        error "stitch: [$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+      }
+      lappend sinks $iterm
+    }
+  }
+}
+foreach inst $network {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ne $enable_net && [$iterm isOutputSignal]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $enable_net
+}
+set gates 0
+foreach iterm $sinks {
+  if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+    incr gates
+  }
+}
+puts "stitch: scan_en reaches [llength $sinks] pins ([expr {[llength $sinks] - $gates}] flops, $gates clock gates), [llength $network] old buffers removed"
+set all_gates 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    incr all_gates
+  }
+}
+if {[llength $sinks] - $gates != $flop_count || $gates != $all_gates} {
+  error "stitch: scan_en misses [expr {$flop_count - [llength $sinks] + $gates}] scan flops and [expr {$all_gates - $gates}] clock gates"
+}
+
+# clusters of eight in a serpentine, level by level, each driven by a buffer at its centre
+set fanout 8
+set level 0
+set loads [lmap iterm $sinks {list $iterm {*}[location $iterm]}]
+set tree_buffers 0
+while {[llength $loads] > $fanout} {
+  set band [expr {int(sqrt($core_area * $fanout / [llength $loads]))}]
+  set keyed {}
+  foreach load $loads {
+    lassign $load iterm x y
+    set row [expr {($y - [$core yMin]) / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $load]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set next {}
+  set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+  for {set i 0} {$i < [llength $keyed]} {incr i $fanout} {
+    set group [lmap item [lrange $keyed $i [expr {$i + $fanout - 1}]] {lindex $item 2}]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set x [expr {$sum_x / double([llength $group] * $dbu)}]
+    set y [expr {$sum_y / double([llength $group] * $dbu)}]
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] scan_enable_${level}_$tree_buffers]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block scan_enable_${level}_$tree_buffers]
+    [$buffer findITerm X] connect $branch
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    set input [$buffer findITerm A]
+    $input connect $enable_net
+    lappend next [list $input {*}[location $input]]
+    incr tree_buffers
+  }
+  puts "stitch: scan_en level $level, [llength $next] buffers of $cell"
+  set loads $next
+  incr level
+}
+puts "stitch: scan_en tree of $level levels, $tree_buffers buffers"
+
+# long scan wires and the pad nets
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_stage 4_stitch
