@@ -8,7 +8,7 @@ FLOW = build/flow
 STAMP = build/stamp
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci vectors vectors-check model-check bench mutants synth-checks \
+.PHONY: all ci stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
         copy-count copy-distance equiv-placed early signoff clean FORCE
 
@@ -25,10 +25,19 @@ STAMP_INPUTS_scan = flow/scan.tcl flow/platform.tcl $(FLOW)/1_floorplan.odb
 STAMP_INPUTS_pdn = flow/pdn.tcl flow/platform.tcl $(FLOW)/2_scan.odb
 STAMP_INPUTS_place = flow/place.tcl flow/platform.tcl $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
 
+STAMP_INPUTS_stitch = flow/stitch.tcl flow/platform.tcl $(FLOW)/4_place.odb $(SYNTH_DIR)/blanes_corr.sdc
+STAMP_INPUTS_cts = flow/cts.tcl flow/platform.tcl $(FLOW)/4_stitch.odb $(wildcard constraints/*.sdc)
+STAMP_INPUTS_route = flow/route.tcl flow/platform.tcl $(FLOW)/5_cts.odb $(wildcard constraints/*.sdc)
+STAMP_INPUTS_final = flow/finish.tcl flow/platform.tcl $(FLOW)/6_route.odb
+
 $(STAMP)/floorplan.sha: $(SYNTH_DIR)/blanes_corr.v
 $(STAMP)/scan.sha: $(FLOW)/1_floorplan.odb
 $(STAMP)/pdn.sha: $(FLOW)/2_scan.odb
 $(STAMP)/place.sha: $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
+$(STAMP)/stitch.sha: $(FLOW)/4_place.odb $(SYNTH_DIR)/blanes_corr.sdc
+$(STAMP)/cts.sha: $(FLOW)/4_stitch.odb
+$(STAMP)/route.sha: $(FLOW)/5_cts.odb
+$(STAMP)/final.sha: $(FLOW)/6_route.odb
 
 # reference model and vectors
 model-check:
@@ -68,6 +77,38 @@ $(FLOW)/3_pdn.odb: $(STAMP)/pdn.sha
 
 $(FLOW)/4_place.odb: $(STAMP)/place.sha
 	$(PNR) flow/place.tcl > $(FLOW)/4_place.log 2>&1 || { tail -n 20 $(FLOW)/4_place.log; exit 1; }
+
+stitch: $(FLOW)/4_stitch.odb
+cts: $(FLOW)/5_cts.odb
+route: $(FLOW)/6_route.odb
+final: $(FLOW)/7_final.gds
+
+$(FLOW)/4_stitch.odb: $(STAMP)/stitch.sha
+	$(PNR) flow/stitch.tcl > $(FLOW)/4_stitch.log 2>&1 || { tail -n 20 $(FLOW)/4_stitch.log; exit 1; }
+
+$(FLOW)/5_cts.odb: $(STAMP)/cts.sha
+	$(PNR) flow/cts.tcl > $(FLOW)/5_cts.log 2>&1 || { tail -n 20 $(FLOW)/5_cts.log; exit 1; }
+
+$(FLOW)/6_route.odb: $(STAMP)/route.sha
+	$(PNR) flow/route.tcl > $(FLOW)/6_route.log 2>&1 || { tail -n 20 $(FLOW)/6_route.log; exit 1; }
+
+# seal ring, GDS merge and metal fill
+$(FLOW)/7_final.gds: $(STAMP)/final.sha
+	$(PNR) flow/finish.tcl > $(FLOW)/7_final.log 2>&1 || { tail -n 20 $(FLOW)/7_final.log; exit 1; }
+
+REPORT_STAGE ?= 7_final
+
+report-final: $(FLOW)/7_final.gds
+	REPORT_STAGE=$(REPORT_STAGE) $(PNR) flow/report.tcl > $(FLOW)/report_$(REPORT_STAGE).log 2>&1 || { tail -n 20 $(FLOW)/report_$(REPORT_STAGE).log; exit 1; }
+	cat $(FLOW)/reports/$(REPORT_STAGE).rpt
+
+picture-final: $(FLOW)/7_final.gds
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/7_final.def IMAGE_FILE=$(PICTURE) IMAGE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  openroad -exit -no_init flow/image.tcl > $(FLOW)/picture_final.log 2>&1
+
+# every result from the committed files: the layout to GDS, then the whole sign-off run
+signoff: $(FLOW)/7_final.gds
+	signoff run signoff/blanes_corr.toml --out $(SIGNOFF_OUT)/blanes_corr
 
 report: $(FLOW)/4_place.odb
 	$(PNR) flow/report.tcl > $(FLOW)/5_report.log 2>&1 || { tail -n 20 $(FLOW)/5_report.log; exit 1; }

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/blanes_corr.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/7_final.def"
+gds = "build/flow/7_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
