@@ -12,8 +12,10 @@ macros), the setting nearest the planned size.
 
 <img src="runs/place-l3.png" width="320" alt="placed layout of blanes_corr">
 
-The design is **not signed off**. The layout has reached placement; the clock
-tree, routing, GDS and the whole sign-off run are the next work.
+The design is **not signed off**. The committed flow reaches placement; a
+routed trial layout with its GDS passed 15 of the sign-off command's checks,
+LVS among them, in one whole run (runs/signoff-trial.rst), and its misses are
+the next work.
 
 ## Targets and results
 
@@ -22,7 +24,8 @@ tree, routing, GDS and the whole sign-off run are the next work.
 | Channels | 24 | 18 (LANES 3, nearest the planned size) | synth-lanes |
 | Size | about 33,000 cells | 65,676 logic cells, 68,501 in all | synth-lanes |
 | Core clock, setup at slow corner | 7.519 ns, 0.23 ns uncertainty | +0.102 ns in func and bist at placement, 5% derates, ideal clocks | place-l3 |
-| Hold | 50 ps uncertainty, slow and fast | -0.513 ns at placement, before hold repair | place-l3 |
+| Hold | 50 ps uncertainty, slow and fast | -0.513 ns at placement, before hold repair; after the tree, met in func and bist, -0.122 ns in shift at the fast corner | place-l3, signoff-trial |
+| Setup with extracted parasitics, every mode and corner | met | +0.069 ns on the routed trial layout | signoff-trial |
 | Pass length, swap included | at most 550 cycles | 542 | bench run workload |
 | State word to all three copies | within 5 cycles | 3 cycles, all 972 loads | tests/cases/state_latency |
 | Accumulator vote-and-add | one cycle | one product a cycle, 55,260 steps | tests/cases/vote_add |
@@ -30,10 +33,15 @@ tree, routing, GDS and the whole sign-off run are the next work.
 | Three copies kept as three | equal register counts | equal in every triplicated unit | make copy-count |
 | Netlist equal to the RTL | proved | placed netlist equivalent, functional mode | make equiv-placed |
 | Port budgets and exceptions | specification's limits | early sign-off passes sdc, constrained, exceptions | make early |
+| Clock-domain crossings | every crossing listed with its scheme | 14 of 14 on the placed design | crossings-placed |
+| No control output unknown after reset | four-state simulation | RTL and placed netlist pass | make reset-x |
+| Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the placed netlist | make bist-netlist |
+| Coverage | 90% of lines and branches | met | signoff-trial, make bench |
+| Mutants | 26 of 30 and 14 of 20 caught | 13 of 30 and 8 of 20, most survivors masked by the voters | mutants-1 |
 | Static IR drop | at most 2% per rail at 1.25 x peak power | not measured | |
 | Supply electromigration | under 70% of the LEF DC limits | not measured | |
-| Timing in every mode with extracted parasitics | met | not run | |
-| DRC, LVS | clean | not run | |
+| LVS | clean | 24 of 24 items on the routed trial layout | signoff-trial |
+| DRC | clean | only fill density rules fail on the routed trial layout | signoff-trial |
 
 Open items and their figures stand in `signoff/pending`. Each run above has a
 record in `runs/`, and `runs/table.rst` lists them.
