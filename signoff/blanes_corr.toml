@@ -199,3 +199,7 @@ name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 lib = { slow = "signoff/views/bondpad_70x70.lib", typical = "signoff/views/bondpad_70x70.lib", fast = "signoff/views/bondpad_70x70.lib" }
 model = ["signoff/views/bondpad_70x70.v"]
+
+# the extra rules run on one core and take over an hour at this size; a release leaves them out too
+[decks]
+extra_rules = false
