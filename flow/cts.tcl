@@ -70,7 +70,7 @@ foreach inst $macros {
   set leaf [[lindex $clock_pins 0] getNet]
   set before [pin_arrival [lindex $clock_pins 0]]
   lassign [[lindex $clock_pins 0] getAvgXY] _ x y
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] [$inst getName]_clock]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] [$inst getName]_clock_buffer]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block [$inst getName]_clock]

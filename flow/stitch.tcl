@@ -295,7 +295,7 @@ while {[llength $loads] > $fanout} {
     }
     set x [expr {$sum_x / double([llength $group] * $dbu)}]
     set y [expr {$sum_y / double([llength $group] * $dbu)}]
-    set buffer [odb::dbInst_create $block [$db findMaster $cell] scan_enable_${level}_$tree_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] scan_enable_buffer_${level}_$tree_buffers]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block scan_enable_${level}_$tree_buffers]
