@@ -44,3 +44,12 @@ design area (cells and macros) as the layout tool reports it.
      - 792 tracks on 689 edges
      - not run
      - 1,584,574
+   * - route-l3
+     - 13feeaa
+     - routed, GDS
+     - +0.091 / +0.091 at the clock tree
+     - 0.000
+     - +0.100 (fast)
+     - 2 tracks on 2 edges, cleared
+     - 0 (router)
+     - cells 1,212,896 um2 plus macros
