@@ -186,13 +186,27 @@ scheme = "other"
 from = ["u_control.u_host_access.response", "u_control.u_host_access.acknowledge_toggle"]
 reason = "held response: the acknowledge toggle is compared at the frame's first SCK edge (frame_match) and the response loaded at the second, a full SCK period later; the host keeps spi_cs_n high at least 0.5 us between frames, so the toggle is settled before the first edge (interface, SPI frame timing)"
 
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# scan_out carries the last flop of its chain, which may lie in the SPI domain; the tester reads it in shift only
+[[crossing]]
+scheme = "other"
+from = ["u_control.u_spi_slave.*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "scan_out is read by the tester in shift only, where all three trees carry core_clk"
+
 # the pad ring: a whole run reads the layout with only the cells' and macros' LEFs, so the pads'
 # and bond pads' LEFs are named here; the bond pad's one-pin Liberty and model are the project's own
 [[macro]]
 name = "sg13g2_IOPadVdd"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["signoff/views/sg13g2_IOPadVdd.v"]
 
 [[macro]]
 name = "bondpad_70x70"

@@ -1,0 +1,3 @@
+module sg13g2_IOPadVdd ();
+
+endmodule
