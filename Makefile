@@ -8,7 +8,7 @@ FLOW = build/flow
 STAMP = build/stamp
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
+.PHONY: all ci ir-em stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
         copy-count copy-distance equiv-placed early signoff clean FORCE
 
@@ -105,6 +105,10 @@ report-final: $(FLOW)/7_final.gds
 picture-final: $(FLOW)/7_final.gds
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/7_final.def IMAGE_FILE=$(PICTURE) IMAGE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  openroad -exit -no_init flow/image.tcl > $(FLOW)/picture_final.log 2>&1
+
+# static drop and supply electromigration at 1.25 times the workload's power, from the last sign-off run
+ir-em:
+	$(PYTHON) scripts/ir_em.py $(SIGNOFF_OUT)/blanes_corr/ir
 
 # every result from the committed files: the layout to GDS, then the whole sign-off run
 signoff: $(FLOW)/7_final.gds
