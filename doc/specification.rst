@@ -1094,9 +1094,10 @@ check the 5-cycle state word latency, the scrubber and SPI around the swap
 window, the one-cycle vote-and-add and upsets in held lane registers.
 The project's scripts check the copy count (``scripts/copy_count.py``), the
 floorplan and scan rules (``scripts/check_floorplan.tcl``) and utilization.
-IR drop per rail and electromigration at 1.25 x peak power are read from the
-sign-off run's current and voltage files by a script of the project once a
-routed layout exists.
+``scripts/ir_em.py`` reads IR drop per rail and the supply current of every
+strap, via array and pad connection from the sign-off run's current and
+voltage files and holds them, at 1.25 x the workload's power, to 2% and to 70%
+of the technology LEF's DC limits.
 The netlist benches ``tests/cases/reset_x`` (a four-state simulation of the
 RTL and a netlist in which no control output is unknown after reset),
 ``tests/cases/bist_netlist`` (BIST on a netlist, passing on clean macros and

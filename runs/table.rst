@@ -53,3 +53,12 @@ design area (cells and macros) as the layout tool reports it.
      - 2 tracks on 2 edges, cleared
      - 0 (router)
      - cells 1,212,896 um2 plus macros
+   * - signoff-whole
+     - 13feeaa
+     - whole sign-off run on route-l3
+     - +0.089 (all modes and corners)
+     - 0.000
+     - +0.071
+     - 0 (routed)
+     - density rules only
+     - cells 1,212,900 um2

@@ -10,12 +10,20 @@ and a vote. The design is one flat level, `blanes_corr`, with a 64-pad ring
 around a core clocked at 132.99 MHz. `LANES` is 3 (18 channels, eight SRAM
 macros), the setting nearest the planned size.
 
-<img src="runs/place-l3.png" width="320" alt="placed layout of blanes_corr">
+<img src="runs/route-l3.png" width="320" alt="routed layout of blanes_corr">
 
-The design is **not signed off**. The committed flow reaches placement; a
-routed trial layout with its GDS passed 15 of the sign-off command's checks,
-LVS among them, in one whole run (runs/signoff-trial.rst), and its misses are
-the next work.
+The design is **not signed off**. The flow takes the RTL to a routed,
+sealed and filled GDS (run route-l3). The whole sign-off run on it passed 22
+checks, among them slack in every mode and corner, IR, gate simulation,
+equivalence and LVS, and failed six (runs/signoff-whole.rst); those misses
+stand in `signoff/pending` and are the next work.
+
+RTL freeze is declared at commit 43c9e9e, the last change to `rtl/`. The
+outline follows from it at 53% utilization: core 1,747.68 x 1,750.14 um and
+die 2,476 x 2,476 um (6,130,576 um2), from 1,109,533 um2 of cells with scan
+flops and 401,912 um2 of macros (Blanes-CORR specification, section
+Floorplan). From freeze on, an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
@@ -24,8 +32,8 @@ the next work.
 | Channels | 24 | 18 (LANES 3, nearest the planned size) | synth-lanes |
 | Size | about 33,000 cells | 65,676 logic cells, 68,501 in all | synth-lanes |
 | Core clock, setup at slow corner | 7.519 ns, 0.23 ns uncertainty | +0.102 ns in func and bist at placement, 5% derates, ideal clocks | place-l3 |
-| Hold | 50 ps uncertainty, slow and fast | -0.513 ns at placement, before hold repair; after the tree, met in func and bist, -0.122 ns in shift at the fast corner | place-l3, signoff-trial |
-| Setup with extracted parasitics, every mode and corner | met | +0.069 ns on the routed trial layout | signoff-trial |
+| Setup with extracted parasitics, every mode and corner | met, 5% OCV | +0.089 ns | signoff-whole |
+| Hold, every mode and corner | met, 5% OCV | +0.071 ns | signoff-whole |
 | Pass length, swap included | at most 550 cycles | 542 | bench run workload |
 | State word to all three copies | within 5 cycles | 3 cycles, all 972 loads | tests/cases/state_latency |
 | Accumulator vote-and-add | one cycle | one product a cycle, 55,260 steps | tests/cases/vote_add |
@@ -36,12 +44,13 @@ the next work.
 | Clock-domain crossings | every crossing listed with its scheme | 14 of 14 on the placed design | crossings-placed |
 | No control output unknown after reset | four-state simulation | RTL and placed netlist pass | make reset-x |
 | Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the placed netlist | make bist-netlist |
-| Coverage | 90% of lines and branches | met | signoff-trial, make bench |
+| Coverage | 90% of lines and branches | met | signoff-whole, make bench |
 | Mutants | 26 of 30 and 14 of 20 caught | 13 of 30 and 8 of 20, most survivors masked by the voters | mutants-1 |
-| Static IR drop | at most 2% per rail at 1.25 x peak power | not measured | |
-| Supply electromigration | under 70% of the LEF DC limits | not measured | |
-| LVS | clean | 24 of 24 items on the routed trial layout | signoff-trial |
-| DRC | clean | only fill density rules fail on the routed trial layout | signoff-trial |
+| Static IR drop | at most 2% per rail at 1.25 x peak power | 0.736% VDD, 0.864% VSS (75.8 mW workload) | signoff-whole, make ir-em |
+| Supply electromigration | under 70% of the LEF DC limits at 1.25 x | worst 0.483 of that bound | signoff-whole, make ir-em |
+| LVS | clean | 24 of 24 items | signoff-whole |
+| DRC | clean | only the fill density rules fail | signoff-whole |
+| Scan | four chains balanced to one flop | 2,050, 2,050, 2,049, 2,049; shift simulation passes | route-l3 |
 
 Open items and their figures stand in `signoff/pending`. Each run above has a
 record in `runs/`, and `runs/table.rst` lists them.
