@@ -41,9 +41,9 @@ review or a failing test.
 | Three copies kept as three | equal register counts | equal in every triplicated unit | make copy-count |
 | Netlist equal to the RTL | proved | placed netlist equivalent, functional mode | make equiv-placed |
 | Port budgets and exceptions | specification's limits | early sign-off passes sdc, constrained, exceptions | make early |
-| Clock-domain crossings | every crossing listed with its scheme | 14 of 14 on the placed design | crossings-placed |
-| No control output unknown after reset | four-state simulation | RTL and placed netlist pass | make reset-x |
-| Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the placed netlist | make bist-netlist |
+| Clock-domain crossings | every crossing listed with its scheme | 14 of 14 placed; 12 of 14 routed, the chain end at scan_out since listed | crossings-placed, signoff-whole |
+| No control output unknown after reset | four-state simulation | RTL and placed netlist pass; on the final netlist scan_out is unknown in func | make reset-x |
+| Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the placed and the final netlist | make bist-netlist |
 | Coverage | 90% of lines and branches | met | signoff-whole, make bench |
 | Mutants | 26 of 30 and 14 of 20 caught | 13 of 30 and 8 of 20, most survivors masked by the voters | mutants-1 |
 | Static IR drop | at most 2% per rail at 1.25 x peak power | 0.736% VDD, 0.864% VSS (75.8 mW workload) | signoff-whole, make ir-em |
