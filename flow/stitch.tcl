@@ -65,9 +65,10 @@ foreach root [array names tree_flops] {
   puts "stitch: [llength $tree_flops($root)] flops on the tree of $root"
 }
 
-# order: sample tree, core tree, spi tree
-# Each change of tree is a crossing that the mission constraints already bound (sample to core, core to
-# spi), so the one scan path across it is timed in every mode.
+# order: a few core flops, sample tree, core tree, spi tree
+# Each change of tree is a crossing that the mission constraints already bound (core to sample, sample to
+# core, core to spi), so the one scan path across it is timed in every mode. The chains start on the core
+# tree because scan_in is timed against core_clk and is false in func and bist.
 set core_root pad_w_core_clk
 set tree_order {}
 foreach root [lsort [array names tree_flops]] {
@@ -89,6 +90,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set band [expr {int(sqrt($core_area / $flop_count) * 2.5)}]
 set order {}
+set head_length 16
 foreach root $tree_order {
   set keyed {}
   foreach inst $tree_flops($root) {
@@ -97,7 +99,14 @@ foreach root $tree_order {
     set key [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $key $inst]
   }
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  # the core tree's first flops go ahead of the sample tree
+  if {$root eq $core_root} {
+    set head [lrange $sorted 0 [expr {$head_length - 1}]]
+    set order [concat [lmap item $head {list [lindex $item 2] $root}] $order]
+    set sorted [lrange $sorted $head_length end]
+  }
+  foreach item $sorted {
     lappend order [list [lindex $item 2] $root]
   }
 }
@@ -111,19 +120,35 @@ for {set k 0} {$k < $chain_count} {incr k} {
   incr start $length
 }
 
-# no chain ends on a synchronizer's first stage: the last flop trades places with an earlier one
+# chain ends
+# scan_out shows the last flop in every mode, so each chain ends on a core flop with a reset, which is
+# known after reset, and never on a synchronizer's first stage. The closest such flop trades places with
+# the last one.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 set balanced {}
 foreach chain $chains {
-  set last [expr {[llength $chain] - 1}]
-  set other $last
-  while {[string match *stage1* [[lindex $chain $other 0] getName]]} {
+  set other [expr {[llength $chain] - 1}]
+  while {$other >= 0} {
+    lassign [lindex $chain $other] flop root
+    if {$root eq $core_root && [has_reset $flop] && ![string match *stage1* [$flop getName]]} {
+      break
+    }
     incr other -1
   }
-  if {$other != $last} {
-    set moved [lindex $chain $other]
-    set chain [lreplace $chain $other $other]
-    lappend chain $moved
+  if {$other < 0} {
+    error "stitch: a chain has no core flop with a reset to end on"
   }
+  set moved [lindex $chain $other]
+  set chain [lreplace $chain $other $other]
+  lappend chain $moved
   lappend balanced $chain
 }
 set chains $balanced

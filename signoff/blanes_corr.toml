@@ -1,10 +1,14 @@
 include = "signoff/blanes_corr.limits.toml"
 design = "design.json"
 
+# the layout's folder; -D layout=FOLDER judges another build of it
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/blanes_corr.v"
-def = "build/flow/7_final.def"
-gds = "build/flow/7_final.gds"
+def = "$layout/7_final.def"
+gds = "$layout/7_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -191,14 +195,6 @@ reason = "held response: the acknowledge toggle is compared at the frame's first
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
-
-# scan_out carries the last flop of its chain, which may lie in the SPI domain; the tester reads it in shift only
-[[crossing]]
-scheme = "other"
-from = ["u_control.u_spi_slave.*"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "scan_out is read by the tester in shift only, where all three trees carry core_clk"
 
 # the pad ring: a whole run reads the layout with only the cells' and macros' LEFs, so the pads'
 # and bond pads' LEFs are named here; the bond pad's one-pin Liberty and model are the project's own
