@@ -106,6 +106,57 @@ picture-final: $(FLOW)/7_final.gds
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/7_final.def IMAGE_FILE=$(PICTURE) IMAGE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  openroad -exit -no_init flow/image.tcl > $(FLOW)/picture_final.log 2>&1
 
+# hand-off views from the routed database, one run of the router for each view, corner and mode
+# The views written by the router follow the content of the routed database and the constraints, not their
+# dates, so a new metal fill alone recopies only the GDS and the netlist.
+HANDOFF = build/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift bist
+HANDOFF_VIEWS = $(HANDOFF)/blanes_corr.gds $(HANDOFF)/blanes_corr.v $(HANDOFF)/blanes_corr.lef \
+                $(HANDOFF_CORNERS:%=$(HANDOFF)/blanes_corr_%.lib) $(HANDOFF)/blanes_corr.spef \
+                $(HANDOFF_MODES:%=$(HANDOFF)/blanes_corr_%.sdc)
+
+.PHONY: handoff pinout
+
+handoff: $(HANDOFF_VIEWS) pinout
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF) $(FLOW)
+
+STAMP_INPUTS_handoff = flow/handoff.tcl flow/platform.tcl $(FLOW)/7_final.odb $(wildcard constraints/*.sdc)
+
+$(STAMP)/handoff.sha: $(FLOW)/7_final.gds
+
+$(HANDOFF)/blanes_corr.gds: $(FLOW)/7_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/blanes_corr.v: $(FLOW)/7_final.gds
+	mkdir -p $(HANDOFF)
+	cp $(FLOW)/7_final.v $@
+
+$(HANDOFF)/blanes_corr.lef: $(STAMP)/handoff.sha
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=lef $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/lef.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/lef.log; exit 1; }
+
+$(HANDOFF)/blanes_corr_%.lib: $(STAMP)/handoff.sha
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
+
+$(HANDOFF)/blanes_corr.spef: $(STAMP)/handoff.sha
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=spef $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/spef.log; exit 1; }
+
+$(HANDOFF)/blanes_corr_%.sdc: $(STAMP)/handoff.sha
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+pinout: $(FLOW)/7_final.gds
+	$(PYTHON) scripts/pinout.py $(FLOW)/7_final.def doc/pinout.rst
+
 # static drop and supply electromigration at 1.25 times the workload's power, from the last sign-off run
 ir-em:
 	$(PYTHON) scripts/ir_em.py $(SIGNOFF_OUT)/blanes_corr/ir

@@ -216,17 +216,73 @@ The LEF view carries it as a blockage.
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed database:
+``make handoff`` writes the views into ``build/handoff`` from the routed
+database (``build/flow/7_final.odb``) and the final GDS.
+Each view, corner and mode is written in a session of its own, because a
+model written with several corners loaded takes the slow corner's delays.
 
-* GDS with seal ring and metal fill
-* LEF abstract with pins and the keep-out
-* Liberty at the slow, typical and fast corners
-* the scan-inserted netlist
-* SPEF, and SDC for each of ``func``, ``shift`` and ``bist``
-* the pinout table
-* IR drop and electromigration reports at 1.25 times the peak workload's
-  power
-* the BIST run on the final netlist
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - File
+     - Made from
+     - Use
+   * - ``blanes_corr.gds``
+     - the final GDS with seal ring and metal fill, copied
+     - tape-out, and the analog group's additions in the keep-out
+   * - ``blanes_corr.v``
+     - the routed netlist with stitched scan chains, without fill cells,
+       antenna diodes, bond pads and pad-ring fillers, copied
+     - gate-level simulation, equivalence and test patterns
+   * - ``blanes_corr.lef``
+     - an abstract of the routed database, with each pin on its TopMetal2
+       bond pad and obstructions over the used metal and the whole keep-out
+     - placing the die in a larger assembly
+   * - ``blanes_corr_slow.lib``, ``blanes_corr_typ.lib``,
+       ``blanes_corr_fast.lib``
+     - a timing model of one corner, with only that corner's cell, pad and
+       SRAM libraries loaded, the ``func`` constraints without the board's
+       driving cell, propagated clocks and extracted wires
+     - timing the die as one cell at the board or a parent level
+   * - ``blanes_corr.spef``
+     - extraction of every routed net with coupling capacitance
+     - timing ``blanes_corr.v`` at any corner
+   * - ``blanes_corr_func.sdc``, ``blanes_corr_shift.sdc``,
+       ``blanes_corr_bist.sdc``
+     - the mode's constraints read on the routed design, with propagated
+       clocks
+     - timing ``blanes_corr.v`` with the SPEF in each mode
+   * - Blanes-CORR pinout
+     - ``make pinout``, from the final DEF and the pad cells
+     - bonding and board design
+
+The platform has one set of extraction rules, at nominal RC, and the SPEF
+and all three models use it unscaled.
+Sign-off times the slow corner with more wire capacitance and the fast
+corner with less, so on wire-heavy paths the slow model is slightly
+optimistic and the fast model slightly pessimistic.
+The setup and hold arcs of the inputs and the clock pins' limits include
+the 5% derates of the constraints, but the clock-to-output arcs do not.
+The models also leave out the exceptions that end at ports (the two-cycle
+status levels, the 50 ns bound from ``core_clk`` to ``spi_miso`` and the
+false paths to ``scan_out``), so these must come from the parent's
+constraints, as they stand in the SDC views.
+The models give ``IOVDD`` the core voltage of their corner, which a
+power-aware reader must correct.
+
+After writing the views, ``make handoff`` checks that the LEF holds every
+pin on its layer and obstructs the keep-out, that every model holds all
+ports, that every input and output with a budget in ``func`` has its setup,
+hold or clock-to-output arcs, and that the SPEF holds every routed net.
+It also reads the clock-to-output of ``spi_miso`` at 10 pF in each model
+and fails unless it falls from the slow through the typical to the fast
+corner.
+
+The IR drop and electromigration reports at 1.25 times the peak workload's
+power (``make ir-em``) and the BIST run on the final netlist
+(``make bist-netlist BIST_NETLIST=build/flow/7_final.v``) are handed over
+with these views.
 
 The README's table of targets and results gives the measured figures with
 their runs and states whether the design is signed off.

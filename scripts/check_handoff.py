@@ -1,0 +1,349 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import os
+import re
+import sys
+
+CORNERS = ["slow", "typ", "fast"]
+MODES = ["func", "shift", "bist"]
+COMPARED_OUTPUT = ("spi_miso", "spi_sck")
+BOARD_LOAD_PF = 10.0
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    """Ports {name: (direction, use, layers)}, die, keep-out rectangles by layer, nets with wires."""
+    ports = {}
+    die = None
+    units = 1000.0
+    blockages = {}
+    wired = set()
+    section = None
+    statement = ""
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if section is None:
+                if stripped.startswith("UNITS DISTANCE MICRONS"):
+                    units = float(stripped.split()[3])
+                elif stripped.startswith("DIEAREA"):
+                    die = [int(value) / units for value in re.findall(r"-?\d+", stripped)]
+                elif re.match(r"(PINS|BLOCKAGES|NETS|SPECIALNETS) ", stripped):
+                    section = stripped.split()[0]
+                continue
+            if stripped == f"END {section}":
+                section = None
+                continue
+
+            if section == "PINS":
+                statement += " " + stripped
+                if not stripped.endswith(";"):
+                    continue
+                text, statement = statement, ""
+                name = re.match(r"\s*- (\S+)", text).group(1)
+                direction = re.search(r"\+ DIRECTION (\w+)", text)
+                use = re.search(r"\+ USE (\w+)", text)
+                ports[unescape(name)] = (direction.group(1) if direction else "INPUT",
+                                         use.group(1) if use else "SIGNAL",
+                                         set(re.findall(r"\+ LAYER (\S+)", text)))
+            elif section == "BLOCKAGES":
+                match = re.match(r"- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", stripped)
+                if match:
+                    rectangle = [int(value) / units for value in match.groups()[1:]]
+                    blockages.setdefault(match.group(1), []).append(rectangle)
+            else:
+                # a net counts once its statement ends: wired, and not a supply
+                if stripped.startswith("- "):
+                    net, has_wire, supply = unescape(stripped.split()[1]), False, False
+                if net is None:
+                    continue
+                has_wire = has_wire or bool(re.search(r"\+ (ROUTED|FIXED|COVER|SHIELD|NOSHIELD)\b", stripped))
+                supply = supply or bool(re.search(r"\+ USE (POWER|GROUND)\b", stripped))
+                if stripped.endswith(";"):
+                    if has_wire and not supply:
+                        wired.add(net)
+                    net = None
+    return ports, die, blockages, wired
+
+
+def read_lef(path):
+    """{pin: layers}, size, obstructions by layer, of the one macro."""
+    pins = {}
+    obstructions = {}
+    size = None
+    pin = None
+    in_obstruction = False
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = set()
+            elif words[0] == "OBS":
+                in_obstruction = True
+            elif words[0] == "END" and len(words) == 1 and in_obstruction:
+                in_obstruction = False
+            elif words[0] == "END" and pin and words[1:] == [pin]:
+                pin = None
+            elif words[0] == "LAYER":
+                layer = words[1]
+                if pin:
+                    pins[pin].add(layer)
+            elif words[0] == "RECT" and in_obstruction:
+                obstructions.setdefault(layer, []).append([float(value) for value in words[1:5]])
+    return pins, size, obstructions
+
+
+def covered(rectangle, rectangles, step=5.0):
+    """Whether points on a grid over the rectangle all lie in the union of the rectangles."""
+    x0, y0, x1, y1 = rectangle
+    count_x = max(2, int((x1 - x0) / step) + 1)
+    count_y = max(2, int((y1 - y0) / step) + 1)
+    for i in range(count_x):
+        x = x0 + (x1 - x0) * (i + 0.5) / count_x
+        for j in range(count_y):
+            y = y0 + (y1 - y0) * (j + 0.5) / count_y
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in rectangles):
+                return False
+    return True
+
+
+def read_liberty(path):
+    """Pins of the one cell {pin: {"direction", "timing": [(related, type, early, tables)]}}, pg pins, templates."""
+    with open(path) as handle:
+        text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.S)
+    token = re.compile(r"(\w+)\s*\(([^()]*)\)\s*\{|\}|(\w+)\s*:\s*([^;]*);"
+                       r"|(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)\s*;", re.S)
+    stack = []
+    cells = {}
+    for match in token.finditer(text):
+        if match.group(1):
+            group = {"kind": match.group(1), "name": match.group(2).strip().strip('"'), "attributes": {},
+                     "complex": {}, "children": []}
+            if stack:
+                stack[-1]["children"].append(group)
+            stack.append(group)
+            if group["kind"] == "cell":
+                cells[group["name"]] = group
+        elif match.group(0) == "}":
+            if stack:
+                stack.pop()
+        elif match.group(3) and stack:
+            stack[-1]["attributes"][match.group(3)] = match.group(4).strip().strip('"')
+        elif match.group(5) and stack:
+            stack[-1]["complex"][match.group(5)] = match.group(6)
+    if len(cells) != 1:
+        return None, None, None
+    cell = next(iter(cells.values()))
+    pins = {}
+    supplies = set()
+
+    def walk(group):
+        for child in group["children"]:
+            if child["kind"] == "pin":
+                timing = []
+                for arc in child["children"]:
+                    if arc["kind"] != "timing":
+                        continue
+                    # the model writer puts the early times in the groups with an sdf_cond
+                    tables = {table["kind"]: (table["name"], table["complex"].get("values", ""))
+                              for table in arc["children"]}
+                    timing.append((arc["attributes"].get("related_pin", ""), arc["attributes"].get("timing_type", ""),
+                                   "sdf_cond" in arc["attributes"], tables))
+                pins[child["name"]] = {"direction": child["attributes"].get("direction",
+                                                                            group["attributes"].get("direction", "")),
+                                       "timing": timing}
+            elif child["kind"] == "bus":
+                walk(child)
+            elif child["kind"] == "pg_pin":
+                supplies.add(child["name"])
+
+    walk(cell)
+    templates = {}
+    for template in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}", text):
+        body = template.group(2)
+        variables = dict(re.findall(r"(variable_\d)\s*:\s*(\w+)", body))
+        indices = {key: [float(value) for value in values.strip('"').split(",")]
+                   for key, values in re.findall(r"(index_\d)\s*\(\s*(\"[^\"]*\")\s*\)", body)}
+        templates[template.group(1)] = (variables, indices)
+    return pins, supplies, templates
+
+
+def budgets(path):
+    """Ports with a delay budget in an SDC written by write_sdc, less those under a false path: {port: clock}."""
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    inputs, outputs, false = {}, {}, set()
+    for line in text.splitlines():
+        match = re.match(r"set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]", line)
+        if match:
+            (inputs if match.group(1) == "input" else outputs)[match.group(3)] = match.group(2)
+        elif line.startswith("set_false_path") and not re.search(r"-(setup|hold)\b", line):
+            if re.fullmatch(r"set_false_path\s+-(from|to)\s+(\[list .*\]|\[get_ports .*\])\s*", line.strip()):
+                false.update(re.findall(r"get_ports \{(\S+)\}", line))
+    return ({port: clock for port, clock in inputs.items() if port not in false},
+            {port: clock for port, clock in outputs.items() if port not in false})
+
+
+def clock_to_output(pins, templates, port, clock):
+    """Late rising clock-to-output at the smallest clock slew and the board load, in ns."""
+    for related, kind, early, tables in pins.get(port, {}).get("timing", []):
+        if related != clock or kind != "rising_edge" or early or "cell_rise" not in tables:
+            continue
+        template, values = tables["cell_rise"]
+        variables, indices = templates.get(template, ({}, {}))
+        if variables.get("variable_2") != "total_output_net_capacitance":
+            return None
+        loads = indices["index_2"]
+        row = [float(value) for value in re.findall(r"\"([^\"]*)\"", values)[0].split(",")]
+        if len(row) != len(loads):
+            return None
+        position = max([i for i in range(len(loads) - 1) if loads[i] <= BOARD_LOAD_PF] or [0])
+        share = (BOARD_LOAD_PF - loads[position]) / (loads[position + 1] - loads[position])
+        return row[position] + share * (row[position + 1] - row[position])
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("handoff")
+    parser.add_argument("flow")
+    arguments = parser.parse_args()
+    handoff, flow = arguments.handoff, arguments.flow
+
+    layout = os.path.join(flow, "7_final.def")
+    if not os.path.isfile(layout):
+        print(f"FAIL {layout} is missing")
+        return 1
+    ports, die, blockages, wired = read_def(layout)
+    check(ports and die, "the final DEF has no pins or no die area")
+    signals = {name for name, (_, use, _) in ports.items() if use not in ("POWER", "GROUND")}
+    supplies = set(ports) - signals
+
+    # copies of the layout's own files
+    for copy, source in (("blanes_corr.gds", "7_final.gds"), ("blanes_corr.v", "7_final.v")):
+        path = os.path.join(handoff, copy)
+        if check(os.path.isfile(path), f"{copy} is missing"):
+            check(filecmp.cmp(path, os.path.join(flow, source), shallow=False), f"{copy} differs from {source}")
+    netlist = os.path.join(handoff, "blanes_corr.v")
+    if os.path.isfile(netlist):
+        with open(netlist) as handle:
+            text = handle.read()
+        check(re.search(r"\bsg13g2_sdf\w+\s", text), "blanes_corr.v holds no scan flip-flop")
+        header = re.search(r"module\s+blanes_corr\s*\(([^;]*)\);", text)
+        listed = {unescape(name) for name in re.findall(r"[\w\\\[\]]+", header.group(1))} if header else set()
+        buses = {name.split("[")[0] for name in signals}
+        check(header and buses <= listed, f"blanes_corr.v lacks ports {sorted(buses - listed)}")
+        print(f"netlist: {len(re.findall(r'sg13g2_sdf', text))} scan flip-flops")
+
+    # abstract
+    lef = os.path.join(handoff, "blanes_corr.lef")
+    if check(os.path.isfile(lef), "blanes_corr.lef is missing"):
+        pins, size, obstructions = read_lef(lef)
+        check(size and abs(size[0] - (die[2] - die[0])) < 0.01 and abs(size[1] - (die[3] - die[1])) < 0.01,
+              f"LEF size {size} is not the die's")
+        missing = sorted(set(ports) - set(pins))
+        check(not missing, f"LEF lacks pins {missing}")
+        for name, (_, _, layers) in ports.items():
+            if name in pins:
+                check(pins[name] == layers, f"LEF pin {name} on {sorted(pins[name])}, the layout has {sorted(layers)}")
+        metals = [layer for layer in blockages if re.fullmatch(r"(Top)?Metal\d", layer)]
+        check(metals, "the final DEF has no routing keep-out")
+        for layer in metals:
+            for rectangle in blockages[layer]:
+                check(covered(rectangle, obstructions.get(layer, [])),
+                      f"LEF leaves the keep-out {rectangle} open on {layer}")
+        print(f"lef: {len(pins)} pins of {len(ports)}, keep-out checked on {len(metals)} layers")
+
+    # timing models
+    func_sdc = os.path.join(handoff, "blanes_corr_func.sdc")
+    inputs, outputs = budgets(func_sdc) if os.path.isfile(func_sdc) else ({}, {})
+    check(inputs and outputs, "no port budgets found in blanes_corr_func.sdc")
+    delays = {}
+    for corner in CORNERS:
+        path = os.path.join(handoff, f"blanes_corr_{corner}.lib")
+        if not check(os.path.isfile(path), f"blanes_corr_{corner}.lib is missing"):
+            continue
+        pins, pg_pins, templates = read_liberty(path)
+        if not check(pins is not None, f"{corner}: the Liberty file does not hold exactly one cell"):
+            continue
+        missing = sorted(signals - set(pins))
+        check(not missing, f"{corner}: Liberty lacks ports {missing}")
+        check(supplies <= pg_pins, f"{corner}: Liberty lacks supply pins {sorted(supplies - pg_pins)}")
+        for port, clock in inputs.items():
+            kinds = {kind for related, kind, _, _ in pins.get(port, {}).get("timing", []) if related == clock}
+            check(any(kind.startswith("setup") for kind in kinds) and any(kind.startswith("hold") for kind in kinds),
+                  f"{corner}: input {port} has no setup and hold arcs to {clock}")
+        for port, clock in outputs.items():
+            kinds = {kind for related, kind, _, _ in pins.get(port, {}).get("timing", []) if related == clock}
+            check(kinds & {"rising_edge", "falling_edge"}, f"{corner}: output {port} has no arc from {clock}")
+        delay = clock_to_output(pins, templates, *COMPARED_OUTPUT)
+        if check(delay is not None, f"{corner}: no late arc from {COMPARED_OUTPUT[1]} to {COMPARED_OUTPUT[0]} by load"):
+            delays[corner] = delay
+        print(f"liberty {corner}: {len(pins)} ports, arcs checked for {len(inputs)} inputs and {len(outputs)} outputs")
+
+    # the same arc at each corner
+    if len(delays) == len(CORNERS):
+        print("clock to output, %s from %s at %.0f pF: %s" % (COMPARED_OUTPUT[0], COMPARED_OUTPUT[1], BOARD_LOAD_PF,
+              ", ".join(f"{corner} {delays[corner]:.3f} ns" for corner in CORNERS)))
+        check(delays["slow"] > delays["typ"] > delays["fast"],
+              "clock to output does not fall from the slow to the typical to the fast model")
+    else:
+        check(False, "clock to output could not be compared over the corners")
+
+    # parasitics
+    spef = os.path.join(handoff, "blanes_corr.spef")
+    if check(os.path.isfile(spef), "blanes_corr.spef is missing"):
+        names = {}
+        extracted = set()
+        with open(spef) as handle:
+            for line in handle:
+                if line.startswith("*D_NET"):
+                    name = line.split()[1]
+                    extracted.add(unescape(names.get(name, name)))
+                elif re.match(r"\*\d+ ", line):
+                    index, name = line.split(None, 1)
+                    names[index] = name.strip()
+        missing = sorted(wired - extracted)
+        check(not missing, f"SPEF lacks {len(missing)} routed nets, first {missing[:5]}")
+        print(f"spef: {len(extracted)} nets, {len(wired)} routed nets in the layout")
+
+    # constraints by mode
+    for mode in MODES:
+        path = os.path.join(handoff, f"blanes_corr_{mode}.sdc")
+        if not check(os.path.isfile(path), f"blanes_corr_{mode}.sdc is missing"):
+            continue
+        with open(path) as handle:
+            text = handle.read()
+        clocks = re.findall(r"create_clock -name (\S+)", text)
+        propagated = re.findall(r"set_propagated_clock \[get_clocks \{(\S+)\}\]", text)
+        check(clocks, f"{mode}: no clocks in the SDC")
+        check(set(clocks) <= set(propagated), f"{mode}: clocks {sorted(set(clocks) - set(propagated))} are ideal")
+        print(f"sdc {mode}: {len(clocks)} propagated clocks")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("hand-off views complete" if not failures else f"{len(failures)} faults in the hand-off views")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

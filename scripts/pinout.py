@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+SAMPLE_FIELDS = ["L1 I", "L1 Q", "L5 I", "L5 Q"]
+
+FUNCTIONS = [
+    (r"core_clk", "core clock (132.99 MHz), also the scan clock"),
+    (r"samp_clk", "forwarded sample clock (20.46 MHz)"),
+    (r"samp_data\[(\d+)\]", None),
+    (r"spi_sck", "SPI clock"),
+    (r"spi_cs_n", "SPI chip select, active low"),
+    (r"spi_mosi", "SPI data from the host"),
+    (r"spi_miso", "SPI data to the host, tri-state while spi_cs_n is high"),
+    (r"irq", "interrupt level, cleared over SPI"),
+    (r"err_corr", "corrected error level, cleared over SPI"),
+    (r"err_uncorr", "uncorrectable error level, cleared over SPI"),
+    (r"rst_n", "chip reset, active low"),
+    (r"test_mode", "scan test mode"),
+    (r"scan_en", "scan shift enable"),
+    (r"scan_in\[(\d+)\]", "scan chain {0} input"),
+    (r"scan_out\[(\d+)\]", "scan chain {0} output"),
+    (r"bist_en", "memory BIST enable"),
+    (r"bist_done", "memory BIST done level"),
+    (r"bist_fail", "memory BIST failure level"),
+    (r"VDD", "core supply, 1.2 V"),
+    (r"VSS", "core ground"),
+    (r"IOVDD", "I/O supply, 3.3 V"),
+    (r"IOVSS", "I/O ground"),
+]
+
+EDGES = ["west", "south", "east", "north"]
+
+
+def fail(message):
+    print(f"pinout: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def function(port):
+    for pattern, text in FUNCTIONS:
+        match = re.fullmatch(pattern, port)
+        if not match:
+            continue
+        if pattern.startswith("samp_data"):
+            bit = int(match.group(1))
+            if bit >= 3 * len(SAMPLE_FIELDS):
+                break
+            return f"{SAMPLE_FIELDS[bit // 3]} sample, bit {bit % 3}"
+        return text.format(*match.groups())
+    fail(f"no function is known for port {port}")
+
+
+def read_lef(path, masters):
+    """Adds {name: (class, width, height)} of every macro in a LEF file."""
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = ["", 0.0, 0.0]
+            elif name and words[0] == "CLASS":
+                masters[name][0] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                masters[name][1] = float(words[1])
+                masters[name][2] = float(words[3])
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+
+
+def read_def(path, wanted):
+    """Die, pins, placed components of the wanted masters, and the connections of port nets."""
+    die = None
+    units = None
+    pins = {}
+    components = {}
+    connections = {}
+    section = None
+    statement = ""
+    net = None
+    net_done = True
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if section is None:
+                if stripped.startswith("UNITS DISTANCE MICRONS"):
+                    units = float(stripped.split()[3])
+                elif stripped.startswith("DIEAREA"):
+                    numbers = [float(value) for value in re.findall(r"-?\d+", stripped)]
+                    die = numbers
+                elif re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS) ", stripped):
+                    section = stripped.split()[0]
+                continue
+            if stripped == f"END {section}":
+                section = None
+                continue
+
+            if section in ("COMPONENTS", "PINS"):
+                statement += " " + stripped
+                if not stripped.endswith(";"):
+                    continue
+                text, statement = statement, ""
+                if section == "COMPONENTS":
+                    match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+                    if match and match.group(2) in wanted:
+                        components[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)),
+                                                      match.group(5))
+                else:
+                    match = re.match(r"\s*- (\S+) \+ NET (\S+)", text)
+                    if not match:
+                        fail(f"unread pin statement: {text.strip()[:80]}")
+                    direction = re.search(r"\+ DIRECTION (\w+)", text)
+                    use = re.search(r"\+ USE (\w+)", text)
+                    pins[match.group(1)] = (direction.group(1) if direction else "INPUT",
+                                            use.group(1) if use else "SIGNAL")
+                continue
+
+            # nets: only the connections ahead of the wiring are read
+            if stripped.startswith("- "):
+                net = stripped.split()[1]
+                net_done = False
+                stripped = stripped[len(net) + 2:]
+            if net_done or net is None:
+                continue
+            head = re.split(r"(?:^|\s)\+\s", stripped, maxsplit=1)
+            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0]):
+                connections.setdefault(net, []).append((instance, pin))
+            if len(head) > 1 or stripped.endswith(";"):
+                net_done = True
+    if die is None or units is None:
+        fail(f"{path} has no DIEAREA or UNITS")
+    return [value / units for value in die], units, pins, components, connections
+
+
+def box(component, masters, units):
+    master, x, y, orientation = component
+    width, height = masters[master][1], masters[master][2]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x / units, y / units, x / units + width, y / units + height)
+
+
+def touching(first, second, gap=1.0):
+    return (first[0] <= second[2] + gap and second[0] <= first[2] + gap and
+            first[1] <= second[3] + gap and second[1] <= first[3] + gap)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("output")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
+    arguments = parser.parse_args()
+
+    masters = {}
+    read_lef(os.path.join(arguments.platform, "lef", "sg13g2_io.lef"), masters)
+    pad_cells = {name for name, (kind, _, _) in masters.items()
+                 if kind.split()[0] == "PAD" and kind.split()[1:] in (["INPUT"], ["OUTPUT"], ["INOUT"], ["POWER"])}
+    bond_lef = {}
+    read_lef(os.path.join(arguments.platform, "lef", "bondpad_70x70.lef"), bond_lef)
+    masters.update(bond_lef)
+    if not pad_cells or not bond_lef:
+        fail("no pad cells or bond pads in the platform's LEF")
+
+    die, units, pins, components, connections = read_def(arguments.def_file, pad_cells | set(bond_lef))
+    pads = {name: box(component, masters, units) for name, component in components.items()
+            if component[0] in pad_cells}
+    bonds = {name: box(component, masters, units) for name, component in components.items()
+             if component[0] in bond_lef}
+    if not pads:
+        fail(f"{arguments.def_file} places no pad cells")
+
+    # bond pad to pad cell by abutment, and port to bond pad by its net
+    pad_of_bond = {}
+    for bond, bond_box in bonds.items():
+        found = [pad for pad, pad_box in pads.items() if touching(bond_box, pad_box)]
+        if len(found) != 1:
+            fail(f"bond pad {bond} touches {len(found)} pad cells")
+        pad_of_bond[bond] = found[0]
+    port_of_pad = {}
+    for net, pairs in connections.items():
+        ports = [pin for instance, pin in pairs if instance == "PIN"]
+        if not ports:
+            continue
+        for instance, _ in pairs:
+            if instance in pad_of_bond:
+                pad = pad_of_bond[instance]
+                if port_of_pad.setdefault(pad, ports[0]) != ports[0]:
+                    fail(f"pad {pad} reaches both {port_of_pad[pad]} and {ports[0]}")
+    missing = sorted(set(pads) - set(port_of_pad))
+    if missing:
+        fail(f"pads without a port: {', '.join(missing)}")
+    unplaced = sorted(set(pins) - set(port_of_pad.values()))
+    if unplaced:
+        fail(f"ports without a pad: {', '.join(unplaced)}")
+
+    # edge from the nearest side of the die, order along it by increasing x or y
+    rows = []
+    for pad, pad_box in pads.items():
+        port = port_of_pad[pad]
+        distances = [pad_box[0] - die[0], pad_box[1] - die[1], die[2] - pad_box[2], die[3] - pad_box[3]]
+        edge = EDGES[distances.index(min(distances))]
+        bond = [name for name, owner in pad_of_bond.items() if owner == pad]
+        if len(bond) != 1:
+            fail(f"pad {pad} has {len(bond)} bond pads")
+        bond_box = bonds[bond[0]]
+        centre = ((bond_box[0] + bond_box[2]) / 2, (bond_box[1] + bond_box[3]) / 2)
+        direction, use = pins[port]
+        if use in ("POWER", "GROUND"):
+            direction = "supply"
+        else:
+            direction = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}[direction]
+        rows.append([pad, port, direction, edge, 0, centre, components[pad][0], function(port)])
+    for edge in EDGES:
+        along = 1 if edge in ("west", "east") else 0
+        placed = sorted((row for row in rows if row[3] == edge), key=lambda row: row[5][along])
+        for order, row in enumerate(placed, 1):
+            row[4] = order
+    rows.sort(key=lambda row: (EDGES.index(row[3]), row[4]))
+
+    counts = {edge: sum(row[3] == edge for row in rows) for edge in EDGES}
+    lines = [
+        ".. generated by make pinout from the final layout, build/flow/7_final.def",
+        "",
+        "==================",
+        "Blanes-CORR pinout",
+        "==================",
+        "",
+        f"The die measures {die[2] - die[0]:.0f} x {die[3] - die[1]:.0f} um and its ring holds {len(rows)} pads "
+        f"({', '.join(f'{counts[edge]} {edge}' for edge in EDGES)}).",
+        "Pads are counted along each edge from its south end on the west and east",
+        "edges and from its west end on the south and north edges.",
+        "Coordinates are the centres of the bond pads in um from the die's",
+        "lower-left corner.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "   :widths: 20 14 8 8 6 10 10 22 32",
+        "",
+        "   * - Pad instance",
+        "     - Port",
+        "     - Direction",
+        "     - Edge",
+        "     - Order",
+        "     - Centre x",
+        "     - Centre y",
+        "     - Pad cell",
+        "     - Function",
+    ]
+    for pad, port, direction, edge, order, centre, cell, text in rows:
+        lines += [
+            f"   * - ``{pad}``",
+            f"     - ``{port}``",
+            f"     - {direction}",
+            f"     - {edge}",
+            f"     - {order}",
+            f"     - {centre[0]:.1f}",
+            f"     - {centre[1]:.1f}",
+            f"     - ``{cell}``",
+            f"     - {text}",
+        ]
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"pinout: {len(rows)} pads, {len(set(port_of_pad.values()))} ports, written to {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()
