@@ -1213,14 +1213,21 @@ module tb_blanes_corr;
     int target;
     poll_interval = 12000.0;
     check_all_epochs = 1'b1;
+
+    // every channel here is L1, so the L5 fields are set to ones
+    // a one lost before the odd sample is decoded then turns a single error there into a double one
+    for (int n = 0; n < STREAM_LENGTH; n++) begin
+      stream[n][11:6] = 6'h3F;
+    end
     bring_up();
     run_configured(0);
     quiet = 1'b0;
     spi_write(REG_IRQ_ENABLE, 48'h2);
     clear_logs();
 
-    // kind 1, one bit of a sample word
+    // kind 1, one bit of the even sample of a word, then one of the odd sample of a later word
     spi_write(REG_INJECT, 48'h1 | (48'd5 << 6));
+    spi_write(REG_INJECT, 48'h1 | (48'd15 << 6));
     wait_pin(PIN_CORR, 1'b1, 3.0 * BLOCK * SAMP_NOMINAL, "err_corr after a single sample error");
     run_for(1000.0);
     if (err_uncorr !== 1'b0 || irq !== 1'b1) begin
