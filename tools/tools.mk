@@ -125,3 +125,21 @@ bist-netlist: $(BIST_NETLIST)
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	mkdir -p $(CHECK_DIR)
 	$(call sim_check,scan_shift,-f tests/cases/scan_shift/files.f $(SCAN_NETLIST) --top scan_shift_tb +chains=$(SCAN_CHAINS))
+
+# upsets in one copy of a core reset synchronizer or a FIFO pointer must not reach the pins, and the same
+# upsets in two copies must, each named by the bench
+UPSET_SIM = -f tests/cases/upset/files.f $(RTL_FILES) --top upset_tb
+
+# $(call sim_fails,LOG,ARGUMENTS,TEXT): passes on a run that fails, counts its failures and contains TEXT
+sim_fails = PDK_ROOT=$(PDK_ROOT) $(SIM) -nospecify $(2) > $(CHECK_DIR)/$(1).log 2>&1 \
+	  && { echo "$(1): passed where it must fail"; exit 1; }; \
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(CHECK_DIR)/$(1).log || { tail -n 20 $(CHECK_DIR)/$(1).log; echo "$(1): no failure count"; exit 1; }; \
+	grep -F '$(3)' $(CHECK_DIR)/$(1).log || { echo "$(1): no line names the failure"; exit 1; }
+
+.PHONY: upset
+
+upset:
+	mkdir -p $(CHECK_DIR)
+	$(call sim_check,upset,$(UPSET_SIM))
+	$(call sim_fails,upset_double_reset,$(UPSET_SIM) +double=RESET_STAGE1,stage 1 of the core reset synchronizer of copies 1 and 2 reached the pins)
+	$(call sim_fails,upset_double_gray,$(UPSET_SIM) +double=WRITE_GRAY,bit 1 of the FIFO write Gray pointer of copies 1 and 2 reached the pins)
