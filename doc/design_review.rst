@@ -113,11 +113,15 @@ README's table of targets and results.
        wrong data.
      - high
      - There are three core reset synchronizers, one per copy index, so an
-       upset resets one copy, which the vote repairs. The scrubber's word is
+       upset resets one copy, which the vote repairs. Registers built once
+       take the majority of the three resets, since the first version of
+       ``make upset`` showed that an upset in copy 0's synchronizer reset
+       them alone and corrupted dumps with no flag. The scrubber's word is
        held in three copies with three encoders and a vote.
-     - ``scripts/copy_count.py``, and an injected-upset simulation of the top
-       level that is not kept in the repository. The pin-level testbench
-       injects no such upset, so the test is open.
+     - ``scripts/copy_count.py``, and ``make upset``
+       (``tests/cases/upset``), which flips each stage of every core
+       reset synchronizer copy in mid-traffic and compares the dumps and
+       flags at the pins with an unupset chip.
    * - S2
      - An upset FIFO write pointer makes the core read a stale entry and
        every later sample two positions late. No overrun is flagged and every
@@ -127,9 +131,10 @@ README's table of targets and results.
        Three Gray pointers cross each way through separate synchronizers and
        are voted after them.
      - ``scripts/copy_count.py``, ``reset_sample``, the sign-off
-       ``crossings`` check, and an injected-upset simulation of the top level
-       that is not kept in the repository. The pin-level testbench injects no
-       such upset, so the test is open.
+       ``crossings`` check, and ``make upset``, which flips one bit of one
+       copy of each Gray and binary pointer and of each pointer
+       synchronizer stage, with the FIFO empty, and compares the pins with an
+       unupset chip.
    * - S3
      - Placement pulls the three copies of a bit together, so one ion can
        upset two of them and the voters write the wrong value into the

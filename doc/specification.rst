@@ -255,7 +255,11 @@ the writer fills the buffer, but no block starts before initialization ends.
 
 The core has three reset synchronizers, one per copy index, each driving the
 reset tree of one copy of each triplicated register.
-An upset in one synchronizer chain resets one copy only.
+Registers that are built once (the sample buffer ports, the sample
+distribution, the block writer's word, host access, the scrubber and the BIST
+controller) take the majority of the three synchronized resets.
+An upset in one synchronizer chain resets one copy only, and none of the
+registers built once.
 The voters still see two good copies, and the reset copy takes the voted value
 at its first clock edge after release.
 Its initialization sequencer, also voted, follows the other two copies, so no
@@ -821,6 +825,9 @@ What is not covered
 * The last stage before an output pin carries a voted value, and an upset
   there is not covered.
 * The BIST controller is single, since it runs only in test.
+* The sample domain has one reset synchronizer. An upset in it resets the
+  capture and FIFO write side, which shows as ``err_uncorr`` and wrong sums
+  of the block in flight.
 * A word with three or more bit errors may decode as clean or correctable.
 * Two upsets in one strike across copies, until the placement distance is set.
 
@@ -1108,7 +1115,10 @@ registers of different copies after placement, against no limit (see
 `Copy separation in placement`_).
 Their results are in the README's table of targets and results.
 
-The testbench drives only the pins and injects no upset into the core reset
-synchronizers or the FIFO pointers.
-These upsets were simulated only in a top-level bench that is not kept in the
-repository, so their tests are open items.
+The bench ``tests/cases/upset`` runs two chips on the same pins with the
+workload's vectors, and flips one flop of one copy in the first in
+mid-traffic: each stage of every core reset synchronizer copy, one bit of each
+FIFO Gray and binary pointer, and each stage of the pointer synchronizers.
+Every dump word, the flags, ``ERR``, ``CH_ERR`` and the prompt sums of all
+channels must equal the second chip's.
+The same flip in two copies must reach the pins, and does.

@@ -55,6 +55,7 @@ module blanes_corr
   logic        samp_clk_tree;
   logic        spi_clk_tree;
   logic [2:0]  core_rst_n;
+  logic        core_single_rst_n;
   logic        samp_rst_n;
   logic        bist_mode;
 
@@ -482,6 +483,7 @@ module blanes_corr
     .test_mode(test_mode_pad),
     .sample_reset(sample_reset),
     .core_rst_n(core_rst_n),
+    .core_single_rst_n(core_single_rst_n),
     .samp_rst_n(samp_rst_n),
     .sample_reset_active(sample_reset_active)
   );
@@ -522,6 +524,7 @@ module blanes_corr
   block_writer u_block_writer (
     .clk(core_clk_pad),
     .rst_n(core_rst_n),
+    .single_rst_n(core_single_rst_n),
     .hold(sample_reset),
     .fifo_empty(fifo_empty),
     .fifo_data(fifo_read_data),
@@ -545,7 +548,7 @@ module blanes_corr
 
   sample_buffer u_sample_buffer (
     .clk(core_clk_pad),
-    .rst_n(core_rst_n[0]),
+    .rst_n(core_single_rst_n),
     .bist_mode(bist_mode),
     .write_valid(ram_write_valid),
     .write_buffer(ram_write_buffer),
@@ -587,7 +590,7 @@ module blanes_corr
     .LANES(LANES)
   ) u_sample_distribution (
     .clk(core_clk_pad),
-    .rst_n(core_rst_n[0]),
+    .rst_n(core_single_rst_n),
     .capture(ram_capture),
     .fresh(ram_fresh),
     .fresh_buffer(ram_fresh_buffer),
@@ -668,6 +671,7 @@ module blanes_corr
   ) u_control (
     .clk(core_clk_pad),
     .rst_n(core_rst_n),
+    .single_rst_n(core_single_rst_n),
     .scan_en(scan_en_pad),
     .bist_mode(bist_mode),
     .spi_clk(spi_clk_tree),

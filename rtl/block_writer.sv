@@ -3,6 +3,7 @@ module block_writer
 (
   input  logic        clk,
   input  logic [2:0]  rst_n,
+  input  logic        single_rst_n,
   input  logic        hold,
 
   // FIFO read side
@@ -157,8 +158,8 @@ module block_writer
   );
 
   // word from the FIFO
-  always_ff @(posedge clk or negedge rst_n[0]) begin
-    if (!rst_n[0]) begin
+  always_ff @(posedge clk or negedge single_rst_n) begin
+    if (!single_rst_n) begin
       word_q <= '0;
     end else if (fifo_pop[0]) begin
       word_q <= fifo_data;
@@ -181,8 +182,8 @@ module block_writer
   end
 
   // one flip per request, even if the request is cleared a few cycles late
-  always_ff @(posedge clk or negedge rst_n[0]) begin
-    if (!rst_n[0]) begin
+  always_ff @(posedge clk or negedge single_rst_n) begin
+    if (!single_rst_n) begin
       inject_used <= 1'b0;
       inject_done <= 1'b0;
     end else begin

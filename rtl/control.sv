@@ -5,6 +5,7 @@ module control
 ) (
   input  logic                      clk,
   input  logic [2:0]                rst_n,
+  input  logic                      single_rst_n,
   input  logic                      scan_en,
   input  logic                      bist_mode,
 
@@ -157,7 +158,7 @@ module control
     .LANES(LANES)
   ) u_host_access (
     .clk(clk),
-    .rst_n(rst_n[0]),
+    .rst_n(single_rst_n),
     .init_done(init_done),
     .bist_mode(bist_mode),
     .command(command),
@@ -265,7 +266,7 @@ module control
     .LANES(LANES)
   ) u_scrubber (
     .clk(clk),
-    .rst_n(rst_n[1]),
+    .rst_n(single_rst_n),
     .enable(scrub_run),
     .state_req(state_scrub_req),
     .dump_req(dump_scrub_req),
@@ -305,7 +306,7 @@ module control
     .LANES(LANES)
   ) u_mbist (
     .clk(bist_clk),
-    .rst_n(rst_n[2]),
+    .rst_n(single_rst_n),
     .start(bist_mode),
     .lane_men(lane_bist_men),
     .lane_wen(lane_bist_wen),

@@ -5,6 +5,7 @@ module reset_control (
   input  logic       test_mode,
   input  logic       sample_reset,
   output logic [2:0] core_rst_n,
+  output logic       core_single_rst_n,
   output logic       samp_rst_n,
   output logic       sample_reset_active
 );
@@ -22,6 +23,15 @@ module reset_control (
       .rst_n_out(core_rst_n[i])
     );
   end
+
+  // Registers kept once take the vote of the three copies' resets, so an upset in one synchronizer
+  // resets none of them.
+  vote3 u_single_reset_vote (
+    .a(core_rst_n[0]),
+    .b(core_rst_n[1]),
+    .c(core_rst_n[2]),
+    .y(core_single_rst_n)
+  );
 
   // sample domain reset from the pin or the control bit, the bit ignored in test mode
   assign samp_request_n = rst_n && (test_mode || !sample_reset);
@@ -44,7 +54,7 @@ module reset_control (
 
   sync_bit u_samp_release_sync (
     .clk(core_clk),
-    .rst_n(core_rst_n[0]),
+    .rst_n(core_single_rst_n),
     .d(samp_running),
     .q(samp_released)
   );
