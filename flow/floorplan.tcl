@@ -10,6 +10,36 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
+# buffers that drive nothing
+# Synthesis keeps each copy's ports and buffers port bits that share a net. Where the parent reads none
+# of those bits, the buffer is left without a load once the design is flat.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+      }
+      break
+    }
+  }
+}
+puts "floorplan: removed $removed buffers without a load"
+
 # outline from the cell area
 # Flops count at their scan twin's size, since scan is swapped in after the floorplan.
 set target_utilization 0.53
