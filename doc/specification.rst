@@ -936,7 +936,13 @@ Power grid
 The Metal1 rails are tied to horizontal Metal5 straps, vertical TopMetal1
 straps and horizontal TopMetal2 straps.
 A core ring on TopMetal1 and TopMetal2 is fed by the twelve core pads (six
-``VDD``, six ``VSS``).
+``VDD``, six ``VSS``), each joined to its ring by a strap as wide as its rail
+(about 60 um).
+The ``VSS`` ring is the outer one, so a ``VSS`` strap stays on TopMetal1.
+A ``VDD`` strap crosses the ``VSS`` ring on the other top metal, and on the
+north and south edges changes from TopMetal2 to TopMetal1 between the pad's
+``VSS`` rail and the ``VSS`` ring.
+No other pad is joined to the core ring.
 
 The supply pins of a 64x64 macro are about 200 Metal4 stripes across its
 short side.

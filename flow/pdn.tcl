@@ -20,6 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
+# pdngen's own pad connections are taken out again below: it ties the ring to every pad's supply rail
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 5.0 -connect_to_pads -connect_to_pad_layers TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
@@ -58,23 +59,54 @@ add_pdn_connect -grid sample_macros -layers {Metal5 TopMetal1}
 
 pdngen
 
-# The ring is fed by the core supply pads alone: pdngen also ties it to the core supply pins
-# that every other pad carries, so those connections are taken out again.
+# supply pad straps
+# The ring is fed by the twelve core supply pads alone, each by a strap as wide as its rail. A strap to the
+# outer ring stays on TopMetal1. One to the inner ring runs on TopMetal2 over the outer ring, and on the north
+# and south edges drops to TopMetal1 before the outer ring, which is TopMetal2 there.
 set block [ord::get_db_block]
-set other_pads {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match sg13g2_IOPad* $master] && $master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
-    lappend other_pads [$inst getBBox]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# pdngen's connections leave the ring's outline: those wires go, with the vias under them
+set outline {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach shape [$swire getWires] {
+    if {![$shape isVia] && [$shape getWireShapeType] eq "RING"} {
+      if {$outline eq ""} {
+        set outline [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      lassign $outline x0 y0 x1 y1
+      set outline [list [expr {min($x0, [$shape xMin])}] [expr {min($y0, [$shape yMin])}] \
+        [expr {max($x1, [$shape xMax])}] [expr {max($y1, [$shape yMax])}]]
+    }
   }
 }
+lassign $outline ring_x0 ring_y0 ring_x1 ring_y1
 set removed 0
 foreach net {VDD VSS} {
+  set connections {}
   foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      foreach pad $other_pads {
-        if {[$box xMin] < [$pad xMax] && [$box xMax] > [$pad xMin] && [$box yMin] < [$pad yMax] && [$box yMax] > [$pad yMin]} {
-          odb::dbSBox_destroy $box
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && ([$shape xMin] < $ring_x0 || [$shape yMin] < $ring_y0 || [$shape xMax] > $ring_x1 || [$shape yMax] > $ring_y1)} {
+        lappend connections [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        odb::dbSBox_destroy $shape
+        incr removed
+      }
+    }
+  }
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      foreach wire $connections {
+        lassign $wire x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          odb::dbSBox_destroy $shape
           incr removed
           break
         }
@@ -82,7 +114,215 @@ foreach net {VDD VSS} {
     }
   }
 }
-puts "pad connections: removed $removed shapes at pads other than core supply pads"
+puts "pad connections: removed $removed shapes of pdngen's"
+set top1 [$tech findLayer TopMetal1]
+set top2 [$tech findLayer TopMetal2]
+set top_via [$tech findVia TopVia2EWNS]
+
+# a side's depth counts inward from the die edge, and along runs with the edge
+proc side_rect {side depth0 depth1 along0 along1} {
+  global die
+  switch $side {
+    S {return [list $along0 $depth0 $along1 $depth1]}
+    N {return [list $along0 [expr {[$die yMax] - $depth1}] $along1 [expr {[$die yMax] - $depth0}]]}
+    W {return [list $depth0 $along0 $depth1 $along1]}
+    E {return [list [expr {[$die xMax] - $depth1}] $along0 [expr {[$die xMax] - $depth0}] $along1]}
+  }
+}
+
+proc depth_range {side box} {
+  global die
+  switch $side {
+    S {return [list [$box yMin] [$box yMax]]}
+    N {return [list [expr {[$die yMax] - [$box yMax]}] [expr {[$die yMax] - [$box yMin]}]]}
+    W {return [list [$box xMin] [$box xMax]]}
+    E {return [list [expr {[$die xMax] - [$box xMax]}] [expr {[$die xMax] - [$box xMin]}]]}
+  }
+}
+
+# the core-side rail of a pad's supply pin on one layer: the deepest of its shapes
+proc rail_depth {inst pin side layer} {
+  set best {}
+  set transform [$inst getTransform]
+  foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] ne $layer} {
+        continue
+      }
+      set box [odb::Rect]
+      $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      $transform apply $box
+      set range [depth_range $side $box]
+      if {$best eq "" || [lindex $range 1] > [lindex $best 1]} {
+        set best $range
+      }
+    }
+  }
+  return $best
+}
+
+# vias of the straps keep clear of pdngen's own vias where a core strap meets the ring
+proc via_array {swire rect} {
+  global top_via dbu block
+  lassign $rect x0 y0 x1 y1
+  set taken {}
+  foreach net {VDD VSS} {
+    foreach other [[$block findNet $net] getSWires] {
+      foreach shape [$other getWires] {
+        if {[$shape isVia] && [$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+          lappend taken [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  set pitch [expr {2 * $dbu}]
+  set inset [expr {round(1.5 * $dbu)}]
+  set clear [expr {round(2.1 * $dbu)}]
+  for {set x [expr {$x0 + $inset}]} {$x <= $x1 - $inset} {incr x $pitch} {
+    for {set y [expr {$y0 + $inset}]} {$y <= $y1 - $inset} {incr y $pitch} {
+      set free 1
+      foreach box $taken {
+        lassign $box bx0 by0 bx1 by1
+        if {$x + $clear > $bx0 && $x - $clear < $bx1 && $y + $clear > $by0 && $y - $clear < $by1} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        odb::dbSBox_create $swire $top_via $x $y STRIPE
+      }
+    }
+  }
+}
+
+proc strap {swire layer rect} {
+  lassign $rect x0 y0 x1 y1
+  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+}
+
+set straps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_IOPadVdd"} {
+    lassign {VDD vdd VSS vss} net pin other_net other_pin
+  } elseif {$master eq "sg13g2_IOPadVss"} {
+    lassign {VSS vss VDD vdd} net pin other_net other_pin
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] <= [$core yMin]} {
+    set side S
+  } elseif {[$box yMin] >= [$core yMax]} {
+    set side N
+  } elseif {[$box xMax] <= [$core xMin]} {
+    set side W
+  } else {
+    set side E
+  }
+  set inset [expr {round(7.5 * $dbu)}]
+  if {$side in {S N}} {
+    lassign [list [expr {[$box xMin] + $inset}] [expr {[$box xMax] - $inset}]] along0 along1
+  } else {
+    lassign [list [expr {[$box yMin] + $inset}] [expr {[$box yMax] - $inset}]] along0 along1
+  }
+
+  # ring segments of both nets on this side
+  foreach ring_net [list $net $other_net] {
+    set ring($ring_net) {}
+    foreach swire [[$block findNet $ring_net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getWireShapeType] ne "RING"} {
+          continue
+        }
+        set vertical [expr {[$shape getDX] < [$shape getDY]}]
+        if {$vertical != ($side in {W E})} {
+          continue
+        }
+        set range [depth_range $side $shape]
+        if {$ring($ring_net) eq "" || [lindex $range 0] < [lindex $ring($ring_net) 0]} {
+          set ring($ring_net) [concat $range [list [$shape getTechLayer]]]
+        }
+      }
+    }
+  }
+  lassign $ring($net) ring0 ring1 ring_layer
+  lassign $ring($other_net) other0 other1
+  lassign [rail_depth $inst $pin $side $top1] rail0 rail1
+  lassign [rail_depth $inst $other_pin $side $top1] other_rail0 other_rail1
+
+  # segments as {layer depth0 depth1}, and the depth ranges of their via arrays
+# A strap starts on the pad's own pin shape of its layer, since the pad's abstract obstructs the rest.
+  if {$ring0 < $other0} {
+    set segments [list [list $top1 $rail0 $ring1]]
+    set vias [expr {$ring_layer eq $top2 ? [list [list $ring0 $ring1]] : {}}]
+  } elseif {$ring_layer eq $top1} {
+    set segments [list [list $top2 [lindex [rail_depth $inst $pin $side $top2] 0] $ring1]]
+    set vias [list [list $ring0 $ring1]]
+  } else {
+    set drop0 [expr {$other_rail1 + 3 * $dbu}]
+    set drop1 [expr {$other0 - 3 * $dbu}]
+    set segments [list [list $top2 [lindex [rail_depth $inst $pin $side $top2] 0] $drop1] [list $top1 $drop0 $ring1]]
+    set vias [list [list $drop0 $drop1] [list $ring0 $ring1]]
+  }
+
+  # the strap splits around the other net's core straps that reach its ring through the strap's path
+  set pieces [list [list $along0 $along1]]
+  set gap [expr {3 * $dbu}]
+  foreach segment $segments {
+    lassign $segment layer depth0 depth1
+    lassign [side_rect $side [expr {$depth0 - $gap}] [expr {$depth1 + $gap}] [expr {$along0 - $gap}] [expr {$along1 + $gap}]] x0 y0 x1 y1
+    foreach swire [[$block findNet $other_net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+          continue
+        }
+        if {[$shape xMax] <= $x0 || [$shape xMin] >= $x1 || [$shape yMax] <= $y0 || [$shape yMin] >= $y1} {
+          continue
+        }
+        if {$side in {S N}} {
+          lassign [list [expr {[$shape xMin] - $gap}] [expr {[$shape xMax] + $gap}]] cut0 cut1
+        } else {
+          lassign [list [expr {[$shape yMin] - $gap}] [expr {[$shape yMax] + $gap}]] cut0 cut1
+        }
+        set kept {}
+        foreach piece $pieces {
+          lassign $piece a0 a1
+          if {$cut1 <= $a0 || $cut0 >= $a1} {
+            lappend kept $piece
+            continue
+          }
+          if {$cut0 - $a0 >= 5 * $dbu} {
+            lappend kept [list $a0 $cut0]
+          }
+          if {$a1 - $cut1 >= 5 * $dbu} {
+            lappend kept [list $cut1 $a1]
+          }
+        }
+        set pieces $kept
+      }
+    }
+  }
+
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  foreach piece $pieces {
+    lassign $piece a0 a1
+    foreach segment $segments {
+      lassign $segment layer depth0 depth1
+      strap $swire $layer [side_rect $side $depth0 $depth1 $a0 $a1]
+    }
+    foreach range $vias {
+      lassign $range depth0 depth1
+      via_array $swire [side_rect $side $depth0 $depth1 $a0 $a1]
+    }
+  }
+  if {![llength $pieces]} {
+    error "pad straps: no room for a strap at [$inst getName]"
+  }
+  puts "pad straps: [$inst getName] in [llength $pieces] pieces"
+  incr straps
+}
+puts "pad straps: $straps core supply pads joined to the ring"
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $reports_dir/grid_$net.rpt

@@ -39,9 +39,10 @@ def lef_blocks(path):
     for line in lines:
         line = line.split("#", 1)[0].strip()
         if current is None:
-            opened = re.fullmatch(r"(LAYER|VIA)\s+(\S+)(\s+DEFAULT)?", line)
+            # the kit's LEF spells its vias' keyword 'Via'
+            opened = re.fullmatch(r"(LAYER|VIA)\s+(\S+)(\s+DEFAULT)?", line, re.IGNORECASE)
             if opened:
-                current = (opened.group(1), opened.group(2), [])
+                current = (opened.group(1).upper(), opened.group(2), [])
             continue
         if re.fullmatch(rf"END\s+{re.escape(current[1])}", line):
             text = " ".join(current[2])
