@@ -8,7 +8,7 @@ FLOW = build/flow
 STAMP = build/stamp
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci ir-em stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
+.PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
         copy-count copy-distance equiv-placed early signoff clean FORCE
 
@@ -161,9 +161,22 @@ pinout: $(FLOW)/7_final.gds
 ir-em:
 	$(PYTHON) scripts/ir_em.py $(SIGNOFF_OUT)/blanes_corr/ir
 
-# every result from the committed files: the layout to GDS, then the whole sign-off run
+# every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
+# checks of the final layout and the hand-off views; a failure of the run does not stop the checks
+FINAL_CHECKS = ir-em reset-x-final scan-shift-final bist-netlist-final copy-count upset handoff
+
 signoff: $(FLOW)/7_final.gds
-	signoff run signoff/blanes_corr.toml --out $(SIGNOFF_OUT)/blanes_corr
+	@status=0; \
+	signoff run signoff/blanes_corr.toml --out $(SIGNOFF_OUT)/blanes_corr || status=1; \
+	for step in $(FINAL_CHECKS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "failed: $$step"; status=1; }; \
+	done; \
+	exit $$status
+
+reset-x-final scan-shift-final bist-netlist-final: $(FLOW)/7_final.gds
+	$(MAKE) --no-print-directory $(@:-final=) CHECK_NETLIST=$(FLOW)/7_final.v SCAN_NETLIST=$(FLOW)/7_final.v \
+	  SCAN_CHAINS=$(FLOW)/scan_chains.txt CHECK_DIR=build/checks_final
 
 report: $(FLOW)/4_place.odb
 	$(PNR) flow/report.tcl > $(FLOW)/5_report.log 2>&1 || { tail -n 20 $(FLOW)/5_report.log; exit 1; }
@@ -198,7 +211,7 @@ early: $(FLOW)/4_place.odb
 	signoff run signoff/blanes_corr.toml --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early
 
 # continuous integration: every check, then a count of passes and failures
-CI_STEPS = model-check vectors-check unit bench mutants synth copy-count place flow-checks check-floorplan copy-distance equiv-placed reset-x bist-netlist early
+CI_STEPS = model-check vectors-check unit upset bench mutants synth copy-count place flow-checks check-floorplan copy-distance equiv-placed reset-x bist-netlist early
 
 ci:
 	@passed=0; failed=0; failures=""; \
