@@ -70,7 +70,7 @@ exec {*}$klayout_env GDS_ALLOW_EMPTY=$empty_cells klayout -zz -rd design_name=[$
   -rd tech_file=$results_dir/sg13g2.lyt -rd layer_map= -rd out_file=$results_dir/7_merged.gds \
   -r $flow_home/util/def2stream.py >& $results_dir/7_merge.log
 
-# metal fill only: the kit's Activ and poly fill runs for hours on a die of this size
-exec {*}$klayout_env klayout -n sg13g2 -zz -r $scripts/filler.py -rd output_file=$results_dir/7_final.gds \
-  -rd no_activ $results_dir/7_merged.gds >& $results_dir/7_fill.log
+# tiled fill of every density layer, as the kit's Activ fill takes hours on this die
+exec {*}$klayout_env klayout -n sg13g2 -zz -r [file join [file dirname [info script]] fill.py] \
+  -rd input=$results_dir/7_merged.gds -rd output=$results_dir/7_final.gds >& $results_dir/7_fill.log
 puts "finish: wrote $results_dir/7_final.gds"
