@@ -28,7 +28,7 @@ STAMP_INPUTS_place = flow/place.tcl flow/platform.tcl $(FLOW)/3_pdn.odb $(SYNTH_
 STAMP_INPUTS_stitch = flow/stitch.tcl flow/platform.tcl $(FLOW)/4_place.odb $(SYNTH_DIR)/blanes_corr.sdc
 STAMP_INPUTS_cts = flow/cts.tcl flow/platform.tcl $(FLOW)/4_stitch.odb $(wildcard constraints/*.sdc)
 STAMP_INPUTS_route = flow/route.tcl flow/platform.tcl $(FLOW)/5_cts.odb $(wildcard constraints/*.sdc)
-STAMP_INPUTS_final = flow/finish.tcl flow/platform.tcl $(FLOW)/6_route.odb
+STAMP_INPUTS_final = flow/finish.tcl flow/fill.py flow/platform.tcl $(FLOW)/6_route.odb
 
 $(STAMP)/floorplan.sha: $(SYNTH_DIR)/blanes_corr.v
 $(STAMP)/scan.sha: $(FLOW)/1_floorplan.odb
@@ -163,11 +163,12 @@ ir-em:
 
 # every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 FINAL_CHECKS = ir-em reset-x-final scan-shift-final bist-netlist-final copy-count upset handoff
 
 signoff: $(FLOW)/7_final.gds
 	@status=0; \
-	signoff run signoff/blanes_corr.toml --out $(SIGNOFF_OUT)/blanes_corr || status=1; \
+	signoff run signoff/blanes_corr.toml --out $(SIGNOFF_OUT)/blanes_corr $(SIGNOFF_ARGS) || status=1; \
 	for step in $(FINAL_CHECKS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "failed: $$step"; status=1; }; \

@@ -848,8 +848,8 @@ The floorplan now derives the core from the cell area of the synthesized
 netlist.
 Flops count at the size of their scan version, since scan is swapped in after
 the floorplan.
-The figures below are those of run ``place-l3`` (the flow at commit
-``ccca3b2`` with the pad connection fix).
+The figures below are those of the RTL at freeze (commit ``f5e0774``), from
+the floorplan of run ``route-l3-2``.
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +859,7 @@ The figures below are those of run ``place-l3`` (the flow at commit
      - Value
      - Derivation
    * - standard cells
-     - 1,109,533 um2
+     - 1,109,377 um2
      - synthesized netlist, flops at scan size
    * - macros
      - 401,912 um2
@@ -869,7 +869,7 @@ The figures below are those of run ``place-l3`` (the flow at commit
      - 450 x 450 um
    * - core side
      - 1,747.7 um
-     - sqrt((1,109,533 + 401,912) / 0.53 + 450^2)
+     - sqrt((1,109,377 + 401,912) / 0.53 + 450^2)
    * - core
      - 1,747.68 x 1,750.14 um
      - the side rounded up to whole sites (0.48 um) and rows (3.78 um)

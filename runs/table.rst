@@ -62,3 +62,57 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - density rules only
      - cells 1,212,900 um2
+   * - stitch-ends
+     - 6d8a98f
+     - routed, sign-off checks structure, crossings, constrained
+     - +0.094 at global route
+     - 0.000
+     - +0.102 (fast, global route)
+     - 1 track on 1 edge, cleared
+     - 0 (router)
+     - not reported
+   * - upset-1
+     - 6ad23d3, f5e0774
+     - RTL, upset bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - pad-straps
+     - 21c4653
+     - routed, sign-off checks routing, ir, grid, slack
+     - +0.162 (sign-off, all modes and corners)
+     - 0.000
+     - +0.051
+     - 1 track on 1 edge, cleared
+     - 0 (router)
+     - not reported
+   * - mutants-2
+     - f5e0774
+     - RTL, mutant check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - route-l3-2
+     - 76d2f34 (RTL f5e0774)
+     - routed, GDS with tiled fill
+     - +0.164 / +0.164 at the clock tree
+     - 0.000
+     - +0.059 (fast, clock tree)
+     - 6 tracks on 6 edges, cleared
+     - 0 (router)
+     - cells 1,221,200 um2 plus macros
+   * - signoff-whole-2
+     - 76d2f34 (RTL f5e0774)
+     - whole sign-off run on route-l3-2
+     - +0.162 (all modes and corners)
+     - 0.000
+     - +0.051
+     - 0 (routed)
+     - 0
+     - cells 1,221,200 um2
