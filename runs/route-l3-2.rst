@@ -1,8 +1,8 @@
 route-l3-2: the layout at RTL freeze
 ====================================
 
-``make final THREADS=8`` on the RTL of commit f5e0774 with the flow of this
-run's commits (buffers without a load removed at the floorplan, supply pad
+``make final THREADS=8`` on the RTL of commit f5e0774 with the flow of
+commit 76d2f34 (buffers without a load removed at the floorplan, supply pad
 straps, chains that start and end on core flops, the tiled fill): synthesis,
 floorplan, scan flops, power grid, placement, stitching, clock tree, routing
 and finishing in about 10 minutes on eight threads.
