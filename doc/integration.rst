@@ -202,6 +202,9 @@ SPI trees, and ``rst_n`` drives the resets directly.
 The scan pins are timed at 20 ns input and output delay against ``core_clk``.
 ``samp_clk`` and ``spi_sck`` are not used in scan and are held low.
 Chain lengths and order come with the scan-inserted netlist.
+Each chain starts on core flops and ends on a core flop with a reset, so
+``scan_out`` is known after reset in every mode, although it is read only in
+shift.
 
 Keep-out for the analog group
 =============================
@@ -212,6 +215,10 @@ It holds no cells, routing or power straps on any layer.
 The core ring runs along its north and east sides, outside the core.
 No signal of the core reaches the keep-out.
 The LEF view carries it as a blockage.
+The GDS holds density fill in the keep-out as everywhere else inside the seal
+ring, because the density rules are judged on every window of the die.
+The fill there is floating, and must be removed where the dose monitor and
+clamp are drawn, with the density of the windows over them checked again.
 
 Hand-off views
 ==============
