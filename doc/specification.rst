@@ -1000,6 +1000,9 @@ The chains shift at 20 MHz from the ``core_clk`` pad with ``test_mode`` high,
 which puts ``core_clk`` on the sample and SPI trees and bypasses the reset
 synchronizers.
 Lockup latches stand where a chain changes clock tree.
+Each chain starts on core flops, since ``scan_in`` is timed against
+``core_clk``, and ends on a core flop with a reset, so ``scan_out`` is known
+after reset.
 No chain ends on the first stage of a synchronizer.
 Each clock gate takes ``scan_en`` as its test enable, and ``scan_en`` is
 buffered as a tree.
