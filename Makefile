@@ -92,7 +92,7 @@ $(FLOW)/5_cts.odb: $(STAMP)/cts.sha
 $(FLOW)/6_route.odb: $(STAMP)/route.sha
 	$(PNR) flow/route.tcl > $(FLOW)/6_route.log 2>&1 || { tail -n 20 $(FLOW)/6_route.log; exit 1; }
 
-# seal ring, GDS merge and metal fill
+# seal ring, GDS merge and density fill
 $(FLOW)/7_final.gds: $(STAMP)/final.sha
 	$(PNR) flow/finish.tcl > $(FLOW)/7_final.log 2>&1 || { tail -n 20 $(FLOW)/7_final.log; exit 1; }
 

@@ -236,7 +236,7 @@ model written with several corners loaded takes the slow corner's delays.
      - Made from
      - Use
    * - ``blanes_corr.gds``
-     - the final GDS with seal ring and metal fill, copied
+     - the final GDS with seal ring and density fill, copied
      - tape-out, and the analog group's additions in the keep-out
    * - ``blanes_corr.v``
      - the routed netlist with stitched scan chains, without fill cells,

@@ -116,3 +116,12 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - 0
      - cells 1,221,200 um2
+   * - fill-tiles
+     - 76d2f34
+     - GDS fill, density deck
+     - not run
+     - not run
+     - not run
+     - not run
+     - density rules 0 (were 4 rules)
+     - not reported
