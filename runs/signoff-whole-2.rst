@@ -72,3 +72,15 @@ Compared with signoff-whole: structure, crossings and constrained now pass
 (stitch-ends), drop and EM fell (pad-straps), and DRC density passes (fill).
 Setup slack rose from +0.089 to +0.162 ns and hold slack fell from +0.071 to
 +0.051 ns, still above zero with the 50 ps uncertainty counted.
+
+A second whole run, ``make signoff THREADS=8`` at commit 969d888 with the stale
+row removed (45 minutes), confirmed the verdict on the same layout:
+
+::
+
+   SIGNOFF OPEN blanes_corr (not signed off): 27 passed; open: mutants,
+   routing, electrical; not applicable: frozen, rebuilt, levels, faults
+
+drc now passes, and record compares the 17 figures with runs/signoff.csv and
+passes. Every project check after it passed again, and ``make signoff`` exited
+0.

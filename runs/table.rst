@@ -125,3 +125,12 @@ design area (cells and macros) as the layout tool reports it.
      - not run
      - density rules 0 (were 4 rules)
      - not reported
+   * - signoff-whole-2, second run
+     - 969d888
+     - whole sign-off run on route-l3-2, SIGNOFF OPEN
+     - +0.162 (all modes and corners)
+     - 0.000
+     - +0.051
+     - 0 (routed)
+     - 0
+     - cells 1,221,200 um2
