@@ -96,3 +96,8 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 550
+
+# outline at RTL freeze: 53% of the core less the keep-out, square die of 2,476 um
+[[goal]]
+figure = "die_area_um2"
+max = 6130576
