@@ -204,9 +204,11 @@ flow-checks: $(FLOW)/4_place.odb
 equiv-placed: $(FLOW)/4_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/4_place.v EQUIV_SCAN=1
 
-# no limit until the process has radiation data: the figure is reported
-copy-distance: $(FLOW)/4_place.odb
-	COPY_DISTANCE_DESIGN=$(FLOW)/4_place.odb COPY_DISTANCE_LIMIT=$(COPY_DISTANCE_LIMIT) $(PNR) scripts/copy_distance.tcl
+# same-bit registers of different copies at least 10 um apart, on the placed or another database
+COPY_DISTANCE_DESIGN ?= $(FLOW)/4_place.odb
+
+copy-distance: $(COPY_DISTANCE_DESIGN)
+	COPY_DISTANCE_DESIGN=$(COPY_DISTANCE_DESIGN) $(PNR) scripts/copy_distance.tcl
 
 early: $(FLOW)/4_place.odb
 	signoff run signoff/blanes_corr.toml --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early

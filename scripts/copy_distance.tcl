@@ -1,7 +1,9 @@
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2"}]
 set sram_dir [expr {[info exists ::env(SRAM_DIR)] ? $::env(SRAM_DIR) : "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram"}]
 set design [expr {[info exists ::env(COPY_DISTANCE_DESIGN)] ? $::env(COPY_DISTANCE_DESIGN) : "build/flow/4_place.odb"}]
-set limit [expr {[info exists ::env(COPY_DISTANCE_LIMIT)] ? $::env(COPY_DISTANCE_LIMIT) : ""}]
+
+# the specification's copy separation (Protection)
+set limit 10.0
 
 read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 if {[file extension $design] eq ".odb"} {
@@ -18,12 +20,20 @@ if {[file extension $design] eq ".odb"} {
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# flip-flops by copy
+# registers and clock gates by copy
 # A copy is a path element copy[k], g_copy[k] or copyK, as the copy count takes it. The same register of the
-# other copies has the same name with only that index changed.
+# other copies has the same name with only that index changed. A clock gate's latch holds its copy's enable,
+# so the gates are held to the rule too.
 set registers 0
 set copies {}
-foreach cell [all_registers -cells -edge_triggered] {
+set sequential [all_registers -cells]
+foreach cell [get_cells -hierarchical *] {
+  set library_cell [get_lib_cells -quiet -of_objects $cell]
+  if {$library_cell ne "" && [get_property $library_cell is_clock_gate]} {
+    lappend sequential $cell
+  }
+}
+foreach cell $sequential {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] getType] ne "CORE"} {
     continue
@@ -143,18 +153,17 @@ if {[llength $alone]} {
   puts "FAIL [llength $alone] registers have no twin in another copy, first [string map {\\ ""} [lindex $alone 0]]"
   set failed 1
 }
-if {$limit ne ""} {
-  set below 0
-  foreach pair $pairs {
-    if {[lindex $pair 0] < $limit} {
-      incr below
-    }
+set below 0
+foreach pair $pairs {
+  if {[lindex $pair 0] < $limit} {
+    incr below
   }
-  if {$below} {
-    puts [format "FAIL %d pairs are closer than %.3f um, the closest %.3f um" $below $limit $minimum]
-    set failed 1
-  } else {
-    puts [format "PASS every pair at least %.3f um apart" $limit]
-  }
+}
+puts "FIGURE copy_pairs_below_limit $below"
+if {$below} {
+  puts [format "FAIL %d pairs are closer than %.1f um, the closest %.3f um" $below $limit $minimum]
+  set failed 1
+} else {
+  puts [format "PASS every pair at least %.1f um apart" $limit]
 }
 exit $failed
