@@ -40,10 +40,15 @@ while {$found} {
 }
 puts "floorplan: removed $removed buffers without a load"
 
-# outline from the cell area
-# Flops count at their scan twin's size, since scan is swapped in after the floorplan.
+# outline, fixed at RTL freeze
+# The core and die were derived from the cell area at freeze for 53% utilization (specification, Outline)
+# and are now fixed, so a later netlist only changes the utilization reported here.
 set target_utilization 0.53
 set keepout_size 450.0
+set core_width 1747.68
+set core_height 1750.14
+set die_side 2476.0
+set core_margin 362.88
 set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -74,31 +79,22 @@ foreach inst [$block getInsts] {
 
 set site_width 0.48
 set row_height 3.78
-set core_side [expr {sqrt(($scan_cell_area + $macro_area) / $target_utilization + $keepout_size * $keepout_size)}]
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
-
-# pad ring depth: seal ring 70, bond pad 70, pad 180, then the core ring band
-set io_offset 140.0
-set pad_depth 180.0
-set ring_band 40.0
-# core corner on a whole number of rows and sites
-set core_grid [expr {$row_height * 8}]
-set core_margin [expr {ceil(($io_offset + $pad_depth + $ring_band) / $core_grid) * $core_grid}]
-set die_side [expr {ceil(max($core_width, $core_height) + 2 * $core_margin)}]
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
+set utilization [expr {($scan_cell_area + $macro_area) / ($core_width * $core_height - $keepout_size * $keepout_size)}]
 
 puts "outline: $cell_count cells, $flop_count flops"
 puts [format "outline: cell area %.0f um2 (%.0f with scan flops), macro area %.0f um2" $cell_area $scan_cell_area $macro_area]
-puts [format "outline: core side = sqrt((%.0f + %.0f) / %.2f + %.0f^2) = %.1f um" \
-  $scan_cell_area $macro_area $target_utilization $keepout_size $core_side]
 puts [format "outline: core %.2f x %.2f um, die %.0f x %.0f um (core + 2 x %.2f of pad ring)" \
   $core_width $core_height $die_side $die_side $core_margin]
-puts [format "outline: utilization %.1f%% of the core less the keep-out" \
-  [expr {100.0 * ($scan_cell_area + $macro_area) / ($core_width * $core_height - $keepout_size * $keepout_size)}]]
+puts [format "outline: utilization %.1f%% of the core less the keep-out, %.0f%% at freeze" \
+  [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}]]
+
+# pad ring depth: seal ring 70, bond pad 70, pad 180
+set io_offset 140.0
+set pad_depth 180.0
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_side $die_side] \
