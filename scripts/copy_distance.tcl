@@ -20,41 +20,27 @@ if {[file extension $design] eq ".odb"} {
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# registers and clock gates by copy
-# A copy is a path element copy[k], g_copy[k] or copyK, as the copy count takes it. The same register of the
-# other copies has the same name with only that index changed. A clock gate's latch holds its copy's enable,
-# so the gates are held to the rule too.
+# registers and clock gates by copy, as the flow's list of copies gives them
+source [file join [file dirname [info script]] .. flow copies.tcl]
 set registers 0
 set copies {}
-set sequential [all_registers -cells]
-foreach cell [get_cells -hierarchical *] {
-  set library_cell [get_lib_cells -quiet -of_objects $cell]
-  if {$library_cell ne "" && [get_property $library_cell is_clock_gate]} {
-    lappend sequential $cell
-  }
-}
-foreach cell $sequential {
+foreach cell [sequential_cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] getType] ne "CORE"} {
     continue
   }
-  set elements [split [string map {\\ ""} [$inst getName]] ./]
-  set in_copy 0
-  for {set position 0} {$position < [llength $elements]} {incr position} {
-    set element [lindex $elements $position]
-    if {![regexp {^((?:g_)?copy)(?:\[([0-9]+)\]|_?([0-9]+))$} $element -> stem bracket plain]} {
-      continue
-    }
-    set index [expr {$bracket ne "" ? $bracket : $plain}]
-    set key [join [lreplace $elements $position $position "$stem\[*\]"] /]
-    dict lappend copies $key $index $inst
-    dict set units $key [join [lrange $elements 0 [expr {$position - 1}]] .]
-    set in_copy 1
+  set copy [copy_of [$inst getName]]
+  if {![llength $copy]} {
+    continue
   }
-  incr registers $in_copy
+  lassign $copy index key
+  dict lappend copies $key $index $inst
+  regexp {^([^./]+(?:\.[^./]+)??)\.(?:g_)?copy|^([^./]+)} [string map {\\ ""} [$inst getName]] -> lane top
+  dict set units $key [expr {$lane ne "" ? $lane : $top}]
+  incr registers
 }
 if {$registers == 0} {
-  puts "FAIL no registers under copy\[k\], g_copy\[k\] or copyK in $design"
+  puts "FAIL no register of a copy in $design"
   exit 1
 }
 
