@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] separation.tcl]
 
 read_kit_lefs
 read_db [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "$results_dir/4_stitch.odb"}]
@@ -174,4 +175,5 @@ foreach mode $modes {
 report_clock_skew >> $reports_dir/5_cts_skew.rpt
 report_design_area
 
+check_copy_bands
 write_stage 5_cts

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] separation.tcl]
 
 read_kit_lefs
 read_kit_liberty
@@ -24,6 +25,7 @@ if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
   lappend placement_options -timing_driven
 }
 global_placement {*}$placement_options
+place_copy_bands
 
 # tri-state enables next to their pads
 # The spi_miso enable is spi_cs_n inverted, and the two pads take most of that port-to-port budget. So the
@@ -96,6 +98,7 @@ foreach {pad name source} $enable_paths {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_copy_bands
 
 write_stage 4_place
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] separation.tcl]
 
 read_kit_lefs
 read_db [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$results_dir/5_cts.odb"}]
@@ -97,6 +98,7 @@ detailed_route -output_drc $reports_dir/6_route_drc.rpt -bottom_routing_layer Me
 check_antennas -report_file $reports_dir/6_route_antenna.rpt
 
 # The database is written ahead of extraction, which drops the router's patches.
+check_copy_bands
 write_stage 6_route
 
 # timing on extracted wires

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] separation.tcl]
 
 read_kit_lefs
 read_kit_liberty
@@ -349,4 +350,5 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+check_copy_bands
 write_stage 4_stitch

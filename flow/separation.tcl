@@ -1,0 +1,189 @@
+# copy bands
+# Registers and clock gates of the three copies are placed only in rows of their own copy's band. The
+# core's rows are counted from its bottom edge in periods of three bands and three gaps, so two registers
+# of different copies always have at least the gap's rows between their outlines.
+set band_rows [expr {[info exists ::env(COPY_BAND_ROWS)] ? $::env(COPY_BAND_ROWS) : 3}]
+set gap_rows 3
+set band_period [expr {3 * ($band_rows + $gap_rows)}]
+
+source [file join [file dirname [info script]] copies.tcl]
+
+proc copy_cells {} {
+  set members {}
+  foreach cell [sequential_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set copy [copy_of [$inst getName]]
+    if {[llength $copy]} {
+      lappend members $inst [lindex $copy 0]
+    }
+  }
+  return $members
+}
+
+# copy index of a row, or -1 for a gap row
+proc row_copy {row_number} {
+  global band_rows gap_rows band_period
+  set offset [expr {$row_number % $band_period}]
+  set index [expr {$offset / ($band_rows + $gap_rows)}]
+  return [expr {$offset % ($band_rows + $gap_rows) < $band_rows ? $index : -1}]
+}
+
+# free intervals of every row, in sites
+# Row segments give the placeable area; hard blockages and fixed cells are taken out of it.
+proc free_rows {} {
+  global row_free row_orient row_y site_width row_height core_y
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_y [$core yMin]
+  set first_row [lindex [$block getRows] 0]
+  set site_width [[$first_row getSite] getWidth]
+  set row_height [[$first_row getSite] getHeight]
+  array unset row_free
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set number [expr {([$box yMin] - $core_y) / $row_height}]
+    lappend row_free($number) [list [expr {[$box xMin] / $site_width}] [expr {[$box xMax] / $site_width}]]
+    set row_orient($number) [$row getOrient]
+    set row_y($number) [$box yMin]
+  }
+  set obstacles {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend obstacles [$blockage getBBox]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
+      lappend obstacles [$inst getBBox]
+    }
+  }
+  foreach box $obstacles {
+    set first [expr {max(0, ([$box yMin] - $core_y) / $row_height)}]
+    set last [expr {([$box yMax] - $core_y - 1) / $row_height}]
+    set x0 [expr {[$box xMin] / $site_width}]
+    set x1 [expr {([$box xMax] + $site_width - 1) / $site_width}]
+    for {set number $first} {$number <= $last} {incr number} {
+      if {[info exists row_free($number)]} {
+        set row_free($number) [cut_interval $row_free($number) $x0 $x1]
+      }
+    }
+  }
+}
+
+proc cut_interval {intervals x0 x1} {
+  set result {}
+  foreach interval $intervals {
+    lassign $interval start end
+    if {$x1 <= $start || $x0 >= $end} {
+      lappend result $interval
+      continue
+    }
+    if {$start < $x0} {
+      lappend result [list $start $x0]
+    }
+    if {$x1 < $end} {
+      lappend result [list $x1 $end]
+    }
+  }
+  return $result
+}
+
+# nearest free place of a given width in a row, as {cost site}
+proc nearest_site {number desired width} {
+  global row_free
+  set best {}
+  if {![info exists row_free($number)]} {
+    return $best
+  }
+  foreach interval $row_free($number) {
+    lassign $interval start end
+    if {$end - $start < $width} {
+      continue
+    }
+    set site [expr {min(max($desired, $start), $end - $width)}]
+    set cost [expr {abs($site - $desired)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $site]
+    }
+  }
+  return $best
+}
+
+# Each register goes to the free place of its copy's rows nearest to where global placement put it,
+# searched over its own band and the bands of its copy above and below, and is then held there (FIRM)
+# so that later legalisation moves only the other cells around it.
+proc place_copy_bands {} {
+  global row_free row_orient row_y site_width row_height core_y band_period band_rows gap_rows
+  free_rows
+  set block [ord::get_db_block]
+  set members [copy_cells]
+  set order {}
+  foreach {inst index} $members {
+    lassign [$inst getLocation] x y
+    lappend order [list $x $y $inst $index]
+  }
+  set moved 0
+  set total_shift 0.0
+  set largest 0.0
+  foreach entry [lsort -integer -index 0 $order] {
+    lassign $entry x y inst index
+    set master [$inst getMaster]
+    set width [expr {([$master getWidth] + $site_width - 1) / $site_width}]
+    set desired [expr {round(double($x) / $site_width)}]
+    set here [expr {round(double($y - $core_y) / $row_height)}]
+    set base [expr {$here - $here % $band_period + $index * ($band_rows + $gap_rows)}]
+    set best {}
+    foreach period {-1 0 1} {
+      for {set row 0} {$row < $band_rows} {incr row} {
+        set number [expr {$base + $period * $band_period + $row}]
+        set place [nearest_site $number $desired $width]
+        if {$place eq ""} {
+          continue
+        }
+        set cost [expr {[lindex $place 0] * $site_width + abs($number - $here) * $row_height}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $number [lindex $place 1]]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free place in the band of copy $index for [$inst getName]"
+    }
+    lassign $best cost number site
+    if {[row_copy $number] != $index} {
+      error "row $number is not a row of copy $index"
+    }
+    set row_free($number) [cut_interval $row_free($number) $site [expr {$site + $width}]]
+    $inst setOrient $row_orient($number)
+    $inst setLocation [expr {$site * $site_width}] $row_y($number)
+    $inst setPlacementStatus FIRM
+    incr moved
+    set shift [expr {double($cost) / [$block getDbUnitsPerMicron]}]
+    set total_shift [expr {$total_shift + $shift}]
+    set largest [expr {max($largest, $shift)}]
+  }
+  puts [format "copy bands: %d registers and clock gates placed in bands of %d rows with %d rows between, mean move %.1f um, largest %.1f um" \
+    $moved $band_rows $gap_rows [expr {$total_shift / max(1, $moved)}] $largest]
+}
+
+# every copy register still in a row of its own band
+proc check_copy_bands {} {
+  global row_height core_y
+  set core_y [[[ord::get_db_block] getCoreArea] yMin]
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set misplaced 0
+  foreach {inst index} [copy_cells] {
+    lassign [$inst getLocation] x y
+    set number [expr {($y - $core_y) / $row_height}]
+    if {($y - $core_y) % $row_height || [row_copy $number] != $index} {
+      incr misplaced
+      if {$misplaced <= 5} {
+        puts "copy bands: [$inst getName] of copy $index lies in row $number"
+      }
+    }
+  }
+  if {$misplaced} {
+    error "copy bands: $misplaced registers outside their copy's band"
+  }
+  puts "copy bands: every copy register in its band"
+}
