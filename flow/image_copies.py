@@ -1,0 +1,68 @@
+"""Draws the placed cells of a window with the registers of the three copies in their own colours."""
+import argparse
+import struct
+import zlib
+
+import numpy
+
+COLOURS = {
+    "cell": (70, 70, 70),
+    "macro": (40, 60, 110),
+    "copy0": (230, 60, 50),
+    "copy1": (60, 200, 70),
+    "copy2": (70, 130, 255),
+}
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(tag, data):
+        body = tag + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cells")
+    parser.add_argument("image")
+    parser.add_argument("--area", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--scale", type=float, default=4.0, help="pixels per micron")
+    options = parser.parse_args()
+
+    boxes = []
+    with open(options.cells) as cells:
+        for line in cells:
+            label, *numbers = line.split()
+            boxes.append((label, *map(float, numbers)))
+    x0, y0, x1, y1 = options.area if options.area else boxes[0][1:]
+    width = int((x1 - x0) * options.scale)
+    height = int((y1 - y0) * options.scale)
+    image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
+
+    # other cells first, so the copies are drawn over them
+    order = {"macro": 0, "cell": 1}
+    for label, bx0, by0, bx1, by1 in sorted(boxes[1:], key=lambda box: order.get(box[0], 2)):
+        left = int((bx0 - x0) * options.scale)
+        right = int((bx1 - x0) * options.scale)
+        top = int((y1 - by1) * options.scale)
+        bottom = int((y1 - by0) * options.scale)
+        left, right = max(left, 0), min(right, width)
+        top, bottom = max(top, 0), min(bottom, height)
+        if left >= right or top >= bottom:
+            continue
+        image[top:bottom, left:right] = COLOURS[label]
+        if right - left > 2 and bottom - top > 2:
+            image[top + 1:bottom - 1, left + 1:right - 1] = [value * 3 // 4 for value in COLOURS[label]]
+    write_png(options.image, image)
+
+
+if __name__ == "__main__":
+    main()
