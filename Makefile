@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
-        copy-count copy-distance equiv-placed early signoff clean FORCE
+        copy-count copy-distance equiv-placed early signoff clean FORCE copy-distance-final picture-copies
 
 all: place report picture
 
@@ -23,11 +23,11 @@ $(STAMP)/%.sha: FORCE
 STAMP_INPUTS_floorplan = flow/floorplan.tcl flow/platform.tcl $(SYNTH_DIR)/blanes_corr.v
 STAMP_INPUTS_scan = flow/scan.tcl flow/platform.tcl $(FLOW)/1_floorplan.odb
 STAMP_INPUTS_pdn = flow/pdn.tcl flow/platform.tcl $(FLOW)/2_scan.odb
-STAMP_INPUTS_place = flow/place.tcl flow/platform.tcl $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
+STAMP_INPUTS_place = flow/place.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
 
-STAMP_INPUTS_stitch = flow/stitch.tcl flow/platform.tcl $(FLOW)/4_place.odb $(SYNTH_DIR)/blanes_corr.sdc
-STAMP_INPUTS_cts = flow/cts.tcl flow/platform.tcl $(FLOW)/4_stitch.odb $(wildcard constraints/*.sdc)
-STAMP_INPUTS_route = flow/route.tcl flow/platform.tcl $(FLOW)/5_cts.odb $(wildcard constraints/*.sdc)
+STAMP_INPUTS_stitch = flow/stitch.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_place.odb $(SYNTH_DIR)/blanes_corr.sdc
+STAMP_INPUTS_cts = flow/cts.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_stitch.odb $(wildcard constraints/*.sdc)
+STAMP_INPUTS_route = flow/route.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/5_cts.odb $(wildcard constraints/*.sdc)
 STAMP_INPUTS_final = flow/finish.tcl flow/fill.py flow/platform.tcl $(FLOW)/6_route.odb
 
 $(STAMP)/floorplan.sha: $(SYNTH_DIR)/blanes_corr.v
@@ -164,7 +164,7 @@ ir-em:
 # every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-FINAL_CHECKS = ir-em reset-x-final scan-shift-final bist-netlist-final copy-count upset handoff
+FINAL_CHECKS = ir-em reset-x-final scan-shift-final bist-netlist-final copy-count copy-distance-final upset handoff
 
 signoff: $(FLOW)/7_final.gds
 	@status=0; \
@@ -209,6 +209,19 @@ COPY_DISTANCE_DESIGN ?= $(FLOW)/4_place.odb
 
 copy-distance: $(COPY_DISTANCE_DESIGN)
 	COPY_DISTANCE_DESIGN=$(COPY_DISTANCE_DESIGN) $(PNR) scripts/copy_distance.tcl
+
+copy-distance-final: $(FLOW)/7_final.gds
+	$(MAKE) --no-print-directory copy-distance COPY_DISTANCE_DESIGN=$(FLOW)/7_final.odb
+
+# one lane's three copies in their colours: make picture-copies PICTURE_COPIES=runs/NAME-copies.png
+PICTURE_COPIES ?= $(FLOW)/copies.png
+PICTURE_LANE ?= 1
+PICTURE_AREA ?= 940 362 1540 1700
+
+picture-copies: $(FLOW)/7_final.gds
+	IMAGE_DB=$(FLOW)/7_final.odb IMAGE_CELLS=$(FLOW)/copy_cells.txt IMAGE_LANE=$(PICTURE_LANE) $(PNR) flow/image_copies.tcl \
+	  > $(FLOW)/picture_copies.log 2>&1 || { tail -n 20 $(FLOW)/picture_copies.log; exit 1; }
+	$(PYTHON) flow/image_copies.py $(FLOW)/copy_cells.txt $(PICTURE_COPIES) --area $(PICTURE_AREA) --scale 1
 
 early: $(FLOW)/4_place.odb
 	signoff run signoff/blanes_corr.toml --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early
