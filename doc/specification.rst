@@ -141,12 +141,17 @@ earlier, which differs only in the top-level sample path.
      - 30
      - 103,305
 
-Three lanes come nearest the plan, although they already take about twice
-the planned cells.
-The planned 24 channels are therefore not reached at the planned size.
+The first estimate of 33,000 cells for four lanes did not count the
+triplicated lanes' voters, the kept copies and the Hsiao encoders and decoders
+of every copy, which together make about twice that size.
+The requirements accept 3 to 5 lanes once trial synthesis gives the area, and
+set the channel count at six times the lane count.
+Three lanes come nearest the plan, so the part has 6 x 3 = 18 channels, which
+is the specification's channel count at ``LANES`` = 3.
+The planned size is corrected to the first synthesis' count at three lanes,
+65,676 logic cells.
 ``LANES`` = 4 remains a parameter setting for a larger die, since its 84,073
-cells stay within the sign-off ceiling of 99,000 cells, and the outline then
-follows from the cell area as described in `Outline`_.
+cells stay within the sign-off ceiling of 99,000 cells.
 
 Clocks
 ======
@@ -806,12 +811,54 @@ Copy separation in placement
 A single heavy ion can upset two neighbouring flops.
 If these hold the same bit in two copies, the voters take the wrong value and
 write it into the third copy.
-Registers of the same bit in different copies must therefore stand at least a
-minimum distance apart.
-The minimum distance between such registers is measured and reported after
-placement.
-No limit is set, because it must come from radiation data for SG13G2 and the
-project has none, so the limit is an open item.
+The outlines of registers that hold the same bit in different copies are
+therefore at least 10 um apart, in every placed database from placement on.
+
+The process has no published heavy-ion data.
+The 10 um is an assumed separation, well above the few micrometres over which
+one strike at normal incidence shares charge in bulk CMOS, and is to be
+revisited when data exist.
+Strikes at grazing incidence are outside it.
+
+The rule holds every flip-flop, latch and clock gate of a copy.
+A cell belongs to copy ``k`` when its instance path has a level ``copy[k]``,
+``g_copy[k]`` or ``read_copy[k]``, or one of the levels and packed arrays
+below.
+Two cells hold the same bit when their names are equal with the copy taken
+out.
+At ``LANES`` = 3 the rule covers 6,444 cells in 2,148 triples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Cells
+     - Copy index
+   * - ``u_sample_fifo.crossing[k]``
+     - ``k`` (pointer synchronizers)
+   * - ``u_reset_control.core_reset[k]``
+     - ``k`` (core reset synchronizers)
+   * - ``u_sample_fifo.write_gray[n]``, ``write_binary[n]``
+     - ``n / 4``
+   * - ``u_sample_capture.odd[n]``
+     - ``n``
+   * - ``u_sample_distribution.sample_word[n]``
+     - ``(n / 30) mod 3``
+
+Placement keeps each copy's cells in rows of its own band.
+The core's rows are counted from its south edge in periods of 18 rows: rows 0
+to 2 take copy 0, rows 6 to 8 copy 1 and rows 12 to 14 copy 2, and the three
+rows after each band take no copy cell.
+Every cell is one row high, so two cells of different copies have at least
+three whole rows between them, 3 x 3.78 = 11.34 um, whatever their columns.
+Other cells may stand in any row.
+The bands are taken after global placement: each copy cell moves to the free
+site of its copy's rows nearest to its global position and is then held
+there, so that legalization after repair, scan stitching, the clock tree and
+routing moves only the other cells.
+Each stage after placement stops if a copy cell has left its band, and the
+copy distance check measures every same-bit pair on the placed and the final
+database.
 
 What is not covered
 -------------------
@@ -829,7 +876,10 @@ What is not covered
   capture and FIFO write side, which shows as ``err_uncorr`` and wrong sums
   of the block in flight.
 * A word with three or more bit errors may decode as clean or correctable.
-* Two upsets in one strike across copies, until the placement distance is set.
+* A strike at grazing incidence, or one whose charge spreads over more than
+  10 um, can still upset two copies of a bit.
+* The clock tree above the copies' clock gates is shared, so a transient on
+  a shared clock buffer reaches all three copies in the same cycle.
 
 Floorplan
 =========
@@ -844,12 +894,13 @@ The plan started from a first estimate for four lanes (33,000 cells with
 That gave (0.69 + 0.503) / 0.53 + 0.203 = 2.453 mm2, a core of about 1,570 um
 square and a die of about 2,220 um.
 
-The floorplan now derives the core from the cell area of the synthesized
-netlist.
+At RTL freeze the core was derived from the cell area of the synthesized
+netlist, and the core and die are fixed figures from then on.
 Flops count at the size of their scan version, since scan is swapped in after
 the floorplan.
 The figures below are those of the RTL at freeze (commit ``f5e0774``), from
 the floorplan of run ``route-l3-2``.
+The die area of 6,130,576 um2 is a goal of the sign-off limits.
 
 .. list-table::
    :header-rows: 1
