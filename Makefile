@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
-        copy-count copy-distance equiv-placed early signoff clean FORCE copy-distance-final picture-copies
+        copy-count copy-distance check-top-layer equiv-placed early signoff clean FORCE copy-distance-final picture-copies
 
 all: place report picture
 
@@ -164,7 +164,7 @@ ir-em:
 # every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-FINAL_CHECKS = ir-em reset-x-final scan-shift-final bist-netlist-final copy-count copy-distance-final upset handoff
+FINAL_CHECKS = ir-em check-top-layer reset-x-final scan-shift-final bist-netlist-final copy-count copy-distance-final upset handoff
 
 signoff: $(FLOW)/7_final.gds
 	@status=0; \
@@ -222,6 +222,12 @@ picture-copies: $(FLOW)/7_final.gds
 	IMAGE_DB=$(FLOW)/7_final.odb IMAGE_CELLS=$(FLOW)/copy_cells.txt IMAGE_LANE=$(PICTURE_LANE) $(PNR) flow/image_copies.tcl \
 	  > $(FLOW)/picture_copies.log 2>&1 || { tail -n 20 $(FLOW)/picture_copies.log; exit 1; }
 	$(PYTHON) flow/image_copies.py $(FLOW)/copy_cells.txt $(PICTURE_COPIES) --area $(PICTURE_AREA) --scale 1
+
+# signal and clock wiring above Metal5 in the final layout, ports on the pads' own pins aside
+TOP_LAYER_DESIGN ?= $(FLOW)/7_final.def
+
+check-top-layer: $(FLOW)/7_final.gds
+	TOP_LAYER_DESIGN=$(TOP_LAYER_DESIGN) $(PNR) scripts/check_top_layer.tcl
 
 early: $(FLOW)/4_place.odb
 	signoff run signoff/blanes_corr.toml --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early
