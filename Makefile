@@ -158,8 +158,18 @@ pinout: $(FLOW)/7_final.gds
 	$(PYTHON) scripts/pinout.py $(FLOW)/7_final.def doc/pinout.rst
 
 # static drop and supply electromigration at 1.25 times the workload's power, from the last sign-off run
-ir-em:
-	$(PYTHON) scripts/ir_em.py $(SIGNOFF_OUT)/blanes_corr/ir
+# The run's IR report and layout are copied out of its folder, because the copies of the build that the
+# faults check makes leave every run folder out.
+IR_REPORT = build/ir_em
+
+$(IR_REPORT)/kept: $(SIGNOFF_OUT)/blanes_corr/report.json
+	rm -rf $(IR_REPORT)
+	mkdir -p $(IR_REPORT)
+	cp $(SIGNOFF_OUT)/blanes_corr/ir/*.csv $(SIGNOFF_OUT)/blanes_corr/ir/*.log $(SIGNOFF_OUT)/blanes_corr/layout/final.def $(IR_REPORT)/
+	touch $@
+
+ir-em: $(IR_REPORT)/kept
+	$(PYTHON) scripts/ir_em.py $(IR_REPORT) --def $(IR_REPORT)/final.def
 
 # every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks

@@ -213,3 +213,48 @@ model = ["signoff/views/bondpad_70x70.v"]
 # the extra rules run on one core and take over an hour at this size; a release leaves them out too
 [decks]
 extra_rules = false
+
+# faults in the project's own checks of the layout, each planted in a built file of the copy
+# The checks take their inputs as built (make -o), so that a stamp that differs in the copy cannot
+# start the flow there.
+[[fault]]
+name = "keepout_cell"
+build = "make -f tests/faults/faults.mk keepout-cell"
+command = "make -o build/flow/4_place.odb check-floorplan"
+says = "in the keep-out"
+needs = ["build/flow/4_place.odb"]
+
+[[fault]]
+name = "open_supply"
+build = "make -f tests/faults/faults.mk open-supply"
+command = "make -o build/flow/4_place.odb flow-checks"
+says = "on no net, expected VDD"
+needs = ["build/flow/4_place.odb"]
+
+[[fault]]
+name = "merged_register"
+build = "make -f tests/faults/faults.mk merged-register"
+command = "make -o build/synth/blanes_corr.v copy-count"
+says = "copies hold 15, 14 and 15 registers"
+needs = ["build/synth/blanes_corr.v"]
+
+[[fault]]
+name = "twin_register"
+build = "make -f tests/faults/faults.mk twin-register"
+command = "make -o build/flow/4_place.odb copy-distance"
+says = "pairs are closer than 10.0 um"
+needs = ["build/flow/4_place.odb"]
+
+[[fault]]
+name = "hot_strap"
+build = "make -f tests/faults/faults.mk hot-strap"
+command = "make -o build/ir_em/kept ir-em"
+says = "wires or via arrays carry more than 0.7 of the DC limit"
+needs = ["build/ir_em/VDD.current.csv", "build/ir_em/VDD.voltage.csv", "build/ir_em/VSS.current.csv", "build/ir_em/VSS.voltage.csv", "build/ir_em/final.def"]
+
+[[fault]]
+name = "top_layer_wire"
+build = "make -f tests/faults/faults.mk top-layer-wire"
+command = "make -o build/flow/7_final.gds check-top-layer"
+says = "shapes above Metal5 on 1 signal or clock nets"
+needs = ["build/flow/7_final.def"]
