@@ -6,8 +6,14 @@ file mkdir $out_dir
 set started [clock seconds]
 set_thread_count $threads
 
-set pdk [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
-set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2"}]
+foreach name {PDK_ROOT PLATFORM_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "synth: $name is not set; make exports it from tools/tools.mk"
+        exit 1
+    }
+}
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(PLATFORM_DIR)
 
 # libraries, slow corner, macros last
 read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -1,13 +1,20 @@
 THREADS ?= 4
 LANES ?= 3
-PDK_ROOT ?= /opt/pdk
+
+# kit and platform roots from the environment, else this machine's; every script takes them from here
+PDK_ROOT := $(or $(PDK_ROOT),/opt/pdk)
+FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_DIR = $(KIT_LIBS)/sg13g2_sram
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export PDK_ROOT FLOW_HOME PLATFORM_DIR SRAM_DIR TECH_LEF
 
 SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM = poppy sim --threads $(THREADS)
 EQUIV = eqcheck
 
-KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
             $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -27,7 +34,7 @@ STAMP_INPUTS_synth = $(SYNTH_INPUTS)
 
 $(SYNTH_DIR)/blanes_corr.v: build/stamp/synth.sha
 	mkdir -p $(SYNTH_DIR)
-	PDK_ROOT=$(PDK_ROOT) $(SYNTH) $(SYNTH_DIR) $(LANES) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_DIR) $(LANES) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
 
@@ -75,12 +82,16 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/blanes_corr.v
 	cd $$work && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }; \
 	grep 'Verdict' run.log
 
-# the tools every step needs
+# the tools and kit folders every step needs
 .PHONY: tools-check
 tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck openroad verilator; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+	@for folder in $(KIT_LIBS)/sg13g2_stdcell $(KIT_LIBS)/sg13g2_io $(SRAM_DIR) $(PLATFORM_DIR); do \
+	  [ -d $$folder ] || { echo "missing kit folder: $$folder (PDK_ROOT=$(PDK_ROOT), FLOW_HOME=$(FLOW_HOME))"; exit 1; }; \
+	done
+	@[ -f $(TECH_LEF) ] || { echo "missing technology LEF: $(TECH_LEF)"; exit 1; }
 
 # unit benches of the lane's own targets
 UNIT_BENCHES = state_latency vote_add
@@ -89,7 +100,7 @@ UNIT_BENCHES = state_latency vote_add
 unit:
 	@for bench in $(UNIT_BENCHES); do \
 	  echo "== $$bench"; \
-	  PDK_ROOT=$(PDK_ROOT) $(SIM) -f tests/cases/$$bench/files.f --top $${bench}_tb > build/unit_$$bench.log 2>&1 \
+	  $(SIM) -f tests/cases/$$bench/files.f --top $${bench}_tb > build/unit_$$bench.log 2>&1 \
 	    || { tail -n 20 build/unit_$$bench.log; exit 1; }; \
 	  grep -E '^[0-9]+ passed, 0 failed$$' build/unit_$$bench.log || { echo "no summary line"; exit 1; }; \
 	done
@@ -105,7 +116,7 @@ SCAN_CHAINS ?= build/flow/scan_chains.txt
 RTL_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # $(call sim_check,LOG,ARGUMENTS): passes on exit 0 and a summary line with no failure
-sim_check = PDK_ROOT=$(PDK_ROOT) $(SIM) -nospecify $(2) > $(CHECK_DIR)/$(1).log 2>&1 \
+sim_check = $(SIM) -nospecify $(2) > $(CHECK_DIR)/$(1).log 2>&1 \
 	  || { tail -n 20 $(CHECK_DIR)/$(1).log; exit 1; }; \
 	grep -E '^[0-9]+ passed, 0 failed$$' $(CHECK_DIR)/$(1).log || { echo "$(1): no summary line"; exit 1; }
 
@@ -131,7 +142,7 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 UPSET_SIM = -f tests/cases/upset/files.f $(RTL_FILES) --top upset_tb
 
 # $(call sim_fails,LOG,ARGUMENTS,TEXT): passes on a run that fails, counts its failures and contains TEXT
-sim_fails = PDK_ROOT=$(PDK_ROOT) $(SIM) -nospecify $(2) > $(CHECK_DIR)/$(1).log 2>&1 \
+sim_fails = $(SIM) -nospecify $(2) > $(CHECK_DIR)/$(1).log 2>&1 \
 	  && { echo "$(1): passed where it must fail"; exit 1; }; \
 	grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(CHECK_DIR)/$(1).log || { tail -n 20 $(CHECK_DIR)/$(1).log; echo "$(1): no failure count"; exit 1; }; \
 	grep -F '$(3)' $(CHECK_DIR)/$(1).log || { echo "$(1): no line names the failure"; exit 1; }
