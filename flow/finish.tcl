@@ -55,7 +55,7 @@ close $handle
 # seal ring over the die's outer 70 um, then fill inside it
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
+set pdk_root [kit_path PDK_ROOT]
 set klayout_env [list env PDK_ROOT=$pdk_root PDK=ihp-sg13g2 KLAYOUT_PATH=$pdk_root/ihp-sg13g2/libs.tech/klayout]
 set scripts $pdk_root/ihp-sg13g2/libs.tech/klayout/tech/scripts
 exec {*}$klayout_env klayout -n sg13g2 -zz -r $scripts/sealring.py \
@@ -63,7 +63,7 @@ exec {*}$klayout_env klayout -n sg13g2 -zz -r $scripts/sealring.py \
   -rd output=$results_dir/sealring.gds >& $results_dir/7_sealring.log
 
 # The macros' GDS leaves a few of their bit-cell frame cells empty on purpose.
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set flow_home [kit_path FLOW_HOME]
 set empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 exec {*}$klayout_env GDS_ALLOW_EMPTY=$empty_cells klayout -zz -rd design_name=[$block getName] -rd in_def=$results_dir/7_final.def \
   -rd in_files=[join $gds_files " "] -rd seal_file=$results_dir/sealring.gds \

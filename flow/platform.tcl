@@ -1,6 +1,13 @@
-# kit files shared by every stage
-set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2"}]
-set sram_dir [expr {[info exists ::env(SRAM_DIR)] ? $::env(SRAM_DIR) : "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram"}]
+# kit files shared by every stage, under the roots that make exports
+proc kit_path {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "$name is not set; make exports it from tools/tools.mk"
+    exit 1
+  }
+  return $::env($name)
+}
+set platform_dir [kit_path PLATFORM_DIR]
+set sram_dir [kit_path SRAM_DIR]
 set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/flow"}]
 set reports_dir [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "$results_dir/reports"}]
 file mkdir $results_dir $reports_dir

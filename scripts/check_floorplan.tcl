@@ -1,16 +1,11 @@
-set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2"}]
-set sram_dir [expr {[info exists ::env(SRAM_DIR)] ? $::env(SRAM_DIR) : "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram"}]
+source [file join [file dirname [info script]] .. flow platform.tcl]
+
 set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "build/flow/4_place.odb"}]
 
 if {[file extension $design] eq ".odb"} {
   read_db $design
 } else {
-  read_lef $platform_dir/lef/sg13g2_tech.lef
-  read_lef $platform_dir/lef/sg13g2_stdcell.lef
-  read_lef $platform_dir/lef/sg13g2_io.lef
-  read_lef $platform_dir/lef/bondpad_70x70.lef
-  read_lef $sram_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-  read_lef $sram_dir/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+  read_kit_lefs
   read_def $design
 }
 

@@ -102,9 +102,12 @@ def main():
     parser.add_argument("--liberty", action="append", help="Liberty files that define the flip-flops")
     arguments = parser.parse_args()
 
-    liberty = arguments.liberty or [
-        os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
-                     "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")]
+    liberty = arguments.liberty
+    if not liberty:
+        if not os.environ.get("PDK_ROOT"):
+            sys.exit("copy_count: PDK_ROOT is not set and no --liberty is given")
+        liberty = [os.path.join(os.environ["PDK_ROOT"],
+                                "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")]
     registers = flip_flops(liberty)
     if not registers:
         sys.exit("copy_count: no flip-flop found in " + " ".join(liberty))

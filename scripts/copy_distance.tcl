@@ -1,5 +1,5 @@
-set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/ihp-sg13g2"}]
-set sram_dir [expr {[info exists ::env(SRAM_DIR)] ? $::env(SRAM_DIR) : "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram"}]
+source [file join [file dirname [info script]] .. flow platform.tcl]
+
 set design [expr {[info exists ::env(COPY_DISTANCE_DESIGN)] ? $::env(COPY_DISTANCE_DESIGN) : "build/flow/4_place.odb"}]
 
 # the specification's copy separation (Protection)
@@ -9,12 +9,7 @@ read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 if {[file extension $design] eq ".odb"} {
   read_db $design
 } else {
-  read_lef $platform_dir/lef/sg13g2_tech.lef
-  read_lef $platform_dir/lef/sg13g2_stdcell.lef
-  read_lef $platform_dir/lef/sg13g2_io.lef
-  read_lef $platform_dir/lef/bondpad_70x70.lef
-  read_lef $sram_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-  read_lef $sram_dir/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+  read_kit_lefs
   read_def $design
 }
 set block [ord::get_db_block]

@@ -7,7 +7,6 @@ import re
 import sys
 from collections import defaultdict
 
-TECH_LEF = "/opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
 RAILS = ("VDD", "VSS")
 NOMINAL_SUPPLY = 1.2
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
@@ -438,7 +437,7 @@ def main():
     parser = argparse.ArgumentParser(description="static IR drop and supply electromigration at a scaled power")
     parser.add_argument("ir_folder", help="the sign-off run's ir folder")
     parser.add_argument("--def", dest="def_file", help="the layout that the run solved (default: ../layout/final.def)")
-    parser.add_argument("--lef", default=TECH_LEF)
+    parser.add_argument("--lef", default=os.environ.get("TECH_LEF"), help="technology LEF (default: $TECH_LEF)")
     parser.add_argument("--scale", type=float, default=1.25, help="power over the workload's")
     parser.add_argument("--drop-limit", type=float, default=2.0, help="percent of the supply")
     parser.add_argument("--em-share", type=float, default=0.7, help="share of the LEF DC limit")
@@ -446,6 +445,10 @@ def main():
     parser.add_argument("--worst", type=int, default=10)
     arguments = parser.parse_args()
     def_file = arguments.def_file or os.path.join(arguments.ir_folder, os.pardir, "layout", "final.def")
+
+    if not arguments.lef:
+        print("FAIL TECH_LEF is not set and no --lef is given")
+        return 1
 
     try:
         order, limits, lef_vias = read_tech(arguments.lef)

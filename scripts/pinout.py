@@ -154,8 +154,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("output")
-    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"))
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     arguments = parser.parse_args()
+    if not arguments.platform:
+        fail("PLATFORM_DIR is not set and no --platform is given")
 
     masters = {}
     read_lef(os.path.join(arguments.platform, "lef", "sg13g2_io.lef"), masters)
