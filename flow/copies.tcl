@@ -11,6 +11,7 @@ set copy_arrays {
   {u_sample_fifo write_binary 4}
   {u_sample_capture odd 1}
   {u_sample_distribution sample_word 30}
+  {u_control.u_scrubber corrected_data 57}
 }
 
 # {copy key} of a register, where the key is the name with the copy taken out, or {} outside the copies
@@ -50,7 +51,25 @@ proc copy_of {name} {
   if {[llength $found] > 2} {
     error "$name lies in more than one copy"
   }
+  if {[llength $found] && [lindex $found 0] > 2} {
+    error "$name has copy index [lindex $found 0]"
+  }
   return $found
+}
+
+# every bit once in each of copies 0, 1 and 2: a list of {key indices} for the bits that are not
+proc incomplete_copies {keys_and_indices} {
+  set indices {}
+  foreach {key index} $keys_and_indices {
+    dict lappend indices $key $index
+  }
+  set incomplete {}
+  dict for {key found} $indices {
+    if {[lsort -integer $found] ne {0 1 2}} {
+      lappend incomplete [list $key $found]
+    }
+  }
+  return $incomplete
 }
 
 # registers, latches and clock gates

@@ -10,12 +10,18 @@ source [file join [file dirname [info script]] copies.tcl]
 
 proc copy_cells {} {
   set members {}
+  set keys {}
   foreach cell [sequential_cells] {
     set inst [sta::sta_to_db_inst $cell]
     set copy [copy_of [$inst getName]]
     if {[llength $copy]} {
       lappend members $inst [lindex $copy 0]
+      lappend keys [lindex $copy 1] [lindex $copy 0]
     }
+  }
+  set incomplete [incomplete_copies $keys]
+  if {[llength $incomplete]} {
+    error "copy bands: [llength $incomplete] bits lack a copy or have two of one, first [lindex $incomplete 0]"
   }
   return $members
 }
@@ -185,5 +191,5 @@ proc check_copy_bands {} {
   if {$misplaced} {
     error "copy bands: $misplaced registers outside their copy's band"
   }
-  puts "copy bands: every copy register in its band"
+  puts "copy bands: every copy register in its band, [expr {[llength [copy_cells]] / 2}] in all"
 }

@@ -53,7 +53,7 @@ proc gap {a b} {
 set pairs {}
 set alone {}
 dict for {key members} $copies {
-  if {[llength $members] < 4} {
+  if {[lsort -integer [dict keys $members]] ne {0 1 2} || [llength $members] != 6} {
     lappend alone $key
     continue
   }
@@ -128,12 +128,38 @@ foreach pair [lrange $pairs 0 9] {
 }
 puts [format "FIGURE copy_min_distance_um %.3f" $minimum]
 
-# a register without a twin is not measured, so the figure would be too kind
+# a bit without all three copies is not measured, so the figure would be too kind
 set failed 0
 if {[llength $alone]} {
-  puts "FAIL [llength $alone] registers have no twin in another copy, first [string map {\\ ""} [lindex $alone 0]]"
+  puts "FAIL [llength $alone] bits are not held once in each of copies 0, 1 and 2, first [string map {\\ ""} [lindex $alone 0]]"
   set failed 1
 }
+# scan enable leaves: no net drives the scan enables of two copies
+# A transient on such a net in the functional mode would load the scan input of two copies of a bit.
+set enable_copies {}
+dict for {key members} $copies {
+  foreach {index inst} $members {
+    set pin [$inst findITerm SCE]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      dict set enable_copies [[$pin getNet] getName] $index 1
+    }
+  }
+}
+set shared_enables 0
+dict for {net indices} $enable_copies {
+  if {[dict size $indices] > 1} {
+    incr shared_enables
+    if {$shared_enables <= 3} {
+      puts "scan enable net $net reaches copies [lsort [dict keys $indices]]"
+    }
+  }
+}
+puts "FIGURE copy_shared_scan_enable_nets $shared_enables"
+if {$shared_enables} {
+  puts "FAIL $shared_enables scan enable nets reach more than one copy"
+  set failed 1
+}
+
 set below 0
 foreach pair $pairs {
   if {[lindex $pair 0] < $limit} {
