@@ -296,45 +296,54 @@ if {[llength $sinks] - $gates != $flop_count || $gates != $all_gates} {
 }
 
 # clusters of eight in a serpentine, level by level, each driven by a buffer at its centre
+# The first level takes each copy's pins apart from the other copies', so that a transient on one leaf
+# buffer in the functional mode never reaches two copies of a bit.
 set fanout 8
 set level 0
 set loads [lmap iterm $sinks {list $iterm {*}[location $iterm]}]
 set tree_buffers 0
 while {[llength $loads] > $fanout} {
   set band [expr {int(sqrt($core_area * $fanout / [llength $loads]))}]
-  set keyed {}
+  set groups {}
   foreach load $loads {
-    lassign $load iterm x y
-    set row [expr {($y - [$core yMin]) / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $load]
+    set copy [expr {$level == 0 ? [copy_of [[[lindex $load 0] getInst] getName]] : {}}]
+    dict lappend groups [expr {[llength $copy] ? "copy[lindex $copy 0]" : "other"}] $load
   }
-  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
   set next {}
   set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
-  for {set i 0} {$i < [llength $keyed]} {incr i $fanout} {
-    set group [lmap item [lrange $keyed $i [expr {$i + $fanout - 1}]] {lindex $item 2}]
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 1]
-      incr sum_y [lindex $load 2]
+  dict for {group members} $groups {
+    set keyed {}
+    foreach load $members {
+      lassign $load iterm x y
+      set row [expr {($y - [$core yMin]) / $band}]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $load]
     }
-    set x [expr {$sum_x / double([llength $group] * $dbu)}]
-    set y [expr {$sum_y / double([llength $group] * $dbu)}]
-    set buffer [odb::dbInst_create $block [$db findMaster $cell] scan_enable_buffer_${level}_$tree_buffers]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block scan_enable_${level}_$tree_buffers]
-    [$buffer findITerm X] connect $branch
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $branch
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    for {set i 0} {$i < [llength $keyed]} {incr i $fanout} {
+      set cluster [lmap item [lrange $keyed $i [expr {$i + $fanout - 1}]] {lindex $item 2}]
+      set sum_x 0
+      set sum_y 0
+      foreach load $cluster {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set x [expr {$sum_x / double([llength $cluster] * $dbu)}]
+      set y [expr {$sum_y / double([llength $cluster] * $dbu)}]
+      set buffer [odb::dbInst_create $block [$db findMaster $cell] scan_enable_buffer_${level}_$tree_buffers]
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block scan_enable_${level}_$tree_buffers]
+      [$buffer findITerm X] connect $branch
+      foreach load $cluster {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      set input [$buffer findITerm A]
+      $input connect $enable_net
+      lappend next [list $input {*}[location $input]]
+      incr tree_buffers
     }
-    set input [$buffer findITerm A]
-    $input connect $enable_net
-    lappend next [list $input {*}[location $input]]
-    incr tree_buffers
   }
   puts "stitch: scan_en level $level, [llength $next] buffers of $cell"
   set loads $next
