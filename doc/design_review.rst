@@ -3,8 +3,10 @@ Blanes-CORR design review
 =========================
 
 The plan was reviewed twice, each time by working concrete cases through it
-and recomputing its budgets.
-Rows R1 to R8 come from the first review and rows S1 to S6 from the second.
+and recomputing its budgets, and the copy separation method once more before
+its first run.
+Rows R1 to R8 come from the first review, rows S1 to S6 from the second and
+rows T1 to T6 from the review of copy separation.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 The testbench runs, unit benches and scripts are described in the
@@ -140,11 +142,12 @@ README's table of targets and results.
        upset two of them and the voters write the wrong value into the
        third.
      - high
-     - Same-bit registers of different copies must keep a minimum distance.
-       The distance needs radiation data for the process, which the project
-       lacks, so no limit is set and the item is open.
-     - ``scripts/copy_distance.tcl``, which reports the minimum distance
-       after placement against no limit
+     - The outlines of same-bit registers of different copies are at least
+       10 um apart, an assumed separation while the process has no heavy-ion
+       data. Placement keeps each copy's registers in row bands of its own
+       with three rows (11.34 um) between bands of different copies.
+     - ``make copy-distance`` on the placed database in CI and on the final
+       layout in ``make signoff`` (run ``route-bands``)
    * - S4
      - A held control bit behind a closed clock gate keeps an upset in one
        copy until a second upset in another copy makes the majority wrong.
@@ -177,3 +180,54 @@ README's table of targets and results.
        ``scan_en`` free, so the crossings are timed in capture at both
        corners.
      - sign-off ``slack`` check in ``shift`` at both corners
+   * - T1
+     - The scrubber's corrected word is built three times
+       (``corrected_data[2:0][56:0]``) above any copy level, so the copy list
+       missed it. In the trial route 99 of its 171 same-bit pairs were under
+       10 um and the check still passed.
+     - high
+     - The word joins the list of copies as a packed array with a slice of
+       57 bits, so placement bands it and the check measures it (6,615
+       registers).
+     - ``make copy-distance``, which now fails the trial route on those 99
+       pairs (run ``route-bands``)
+   * - T2
+     - The scan enable tree clustered its leaves by location, so 796 of the
+       trial's leaf nets reached two or three copies of one bit. A transient
+       on such a leaf in the functional mode loads two copies' scan inputs.
+     - medium
+     - The leaf level of the scan enable tree clusters each copy's pins
+       apart. The levels above still reach every copy, which the
+       specification lists as not covered.
+     - ``make copy-distance``, which fails on any scan enable net that
+       reaches two copies (933 in the trial)
+   * - T3
+     - Registers of the copies that have no clock gate of their own share
+       clock leaf buffers (251 leaf nets clock two or three copies of 489
+       bits), so an extra edge from one strike on a leaf reaches two copies.
+     - low
+     - None in this release. The lane registers behind each copy's gate have
+       separate leaves. The shared leaves are listed under what is not
+       covered in the specification.
+     - not covered
+   * - T4
+     - The last cell before one copy's register can stand next to another
+       copy's register of the same bit (703 abutting in the trial), so one
+       strike can upset the one and disturb the other's input.
+     - medium
+     - None. The rule holds register outlines, as the plan states, and the
+       transient must also fall in the capture window. Listed under what is
+       not covered in the specification.
+     - not covered
+   * - T5
+     - The band and distance checks counted no copies, so a bit with two of
+       its three copies passed, and a copy index above 2 was accepted.
+     - low
+     - Both checks require every bit once in each of copies 0, 1 and 2 and
+       reject any other index.
+     - ``make copy-distance`` and the band check of every flow stage
+   * - T6
+     - No check read the final layout for copy separation.
+     - low
+     - ``make signoff`` runs the copy distance check on the final database.
+     - ``make copy-distance-final``

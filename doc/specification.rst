@@ -826,7 +826,8 @@ A cell belongs to copy ``k`` when its instance path has a level ``copy[k]``,
 below.
 Two cells hold the same bit when their names are equal with the copy taken
 out.
-At ``LANES`` = 3 the rule covers 6,444 cells in 2,148 triples.
+Every bit must have exactly one cell in each of copies 0, 1 and 2.
+At ``LANES`` = 3 the rule covers 6,615 cells in 2,205 triples.
 
 .. list-table::
    :header-rows: 1
@@ -844,6 +845,8 @@ At ``LANES`` = 3 the rule covers 6,444 cells in 2,148 triples.
      - ``n``
    * - ``u_sample_distribution.sample_word[n]``
      - ``(n / 30) mod 3``
+   * - ``u_control.u_scrubber.corrected_data[n]``
+     - ``n / 57``
 
 Placement keeps each copy's cells in rows of its own band.
 The core's rows are counted from its south edge in periods of 18 rows: rows 0
@@ -859,6 +862,8 @@ routing moves only the other cells.
 Each stage after placement stops if a copy cell has left its band, and the
 copy distance check measures every same-bit pair on the placed and the final
 database.
+The leaf level of the scan enable tree takes each copy's pins apart from the
+other copies', so no leaf buffer reaches two copies of a bit.
 
 What is not covered
 -------------------
@@ -880,6 +885,12 @@ What is not covered
   10 um, can still upset two copies of a bit.
 * The clock tree above the copies' clock gates is shared, so a transient on
   a shared clock buffer reaches all three copies in the same cycle.
+  Registers of copies without a clock gate of their own can share a clock
+  leaf buffer with the same bit's other copies.
+* The scan enable tree above its leaf level is shared by the copies.
+* The last cell before one copy's register may stand next to another copy's
+  register of the same bit, since the separation rule holds register
+  outlines only.
 
 Floorplan
 =========
