@@ -355,6 +355,29 @@ puts "stitch: scan_en tree of $level levels, $tree_buffers buffers"
 estimate_parasitics -placement
 repair_design
 
+# the scan enable tree as built is kept
+# Timing repair at later stages restructures buffered nets and can move a load from one leaf to
+# another, which joins two copies on one leaf, so every net and buffer of the tree is left untouched.
+set pending [list $enable_net]
+set kept 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  $net setDoNotTouch 1
+  incr kept
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "stitch: scan_en tree of $kept nets kept from repair"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
