@@ -214,8 +214,9 @@ flow-checks: $(FLOW)/4_place.odb
 equiv-placed: $(FLOW)/4_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/4_place.v EQUIV_SCAN=1
 
-# same-bit registers of different copies at least 10 um apart, on the placed or another database
-COPY_DISTANCE_DESIGN ?= $(FLOW)/4_place.odb
+# same-bit registers of different copies at least 10 um apart, and no scan enable leaf shared by two
+# copies, from the stitched database on (the scan enable tree is built at stitching)
+COPY_DISTANCE_DESIGN ?= $(FLOW)/4_stitch.odb
 
 copy-distance: $(COPY_DISTANCE_DESIGN)
 	COPY_DISTANCE_DESIGN=$(COPY_DISTANCE_DESIGN) $(PNR) scripts/copy_distance.tcl

@@ -241,9 +241,9 @@ needs = ["build/synth/blanes_corr.v"]
 [[fault]]
 name = "twin_register"
 build = "make -f tests/faults/faults.mk twin-register"
-command = "make -o build/flow/4_place.odb copy-distance"
+command = "make -o build/flow/4_stitch.odb copy-distance"
 says = "pairs are closer than 10.0 um"
-needs = ["build/flow/4_place.odb"]
+needs = ["build/flow/4_stitch.odb"]
 
 [[fault]]
 name = "hot_strap"

@@ -1,6 +1,6 @@
 # deliberate test bug: of the same-bit registers of copies 0 and 1, the pair farthest apart is placed on
 # one spot; the database is rewritten in place, so run it only in a copy of the build
-set design [expr {[info exists ::env(FAULT_DESIGN)] ? $::env(FAULT_DESIGN) : "build/flow/4_place.odb"}]
+set design [expr {[info exists ::env(FAULT_DESIGN)] ? $::env(FAULT_DESIGN) : "build/flow/4_stitch.odb"}]
 read_db $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
