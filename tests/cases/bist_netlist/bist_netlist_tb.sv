@@ -151,9 +151,19 @@ module bist_netlist_tb;
     return -1;
   endfunction
 
+  // macros in the order of the BIST register's failing-macro field, from bit 2
+  function automatic string macro_name(input int index);
+    if (index < 2) begin
+      return $sformatf("sample_ram[%0d] (u_sample_buffer.sample_ram%0d.u_macro)", index, index);
+    end
+    return $sformatf("lane %0d %s macro (lane_slice[%0d].u_lane.%s_ram.u_macro)", (index - 2) / 2,
+                     index % 2 ? "dump" : "state", (index - 2) / 2, index % 2 ? "dump" : "state");
+  endfunction
+
   initial begin
     int macro;
     int cycles;
+    real release_time;
     logic [47:0] expected;
     logic [47:0] data;
 
@@ -163,14 +173,15 @@ module bist_netlist_tb;
     repeat (RESET_CYCLES) @(posedge core_clk);
     #1.0;
     rst_n = 1'b1;
+    release_time = $realtime;
     macro = stuck_macro();
     if (macro < 0) begin
       expected = 48'h1;
       $display("clean macros, expecting BIST register %012h", expected);
     end else begin
       expected = 48'h3 | (48'h1 << (2 + macro));
-      $display("data bit %0d stuck in %s (BIST field bit %0d), expecting BIST register %012h",
-               bist_stuck_pkg::stuck_bit, bist_stuck_pkg::stuck_path, macro, expected);
+      $display("data bit %0d stuck in %s (BIST register bit %0d), expecting BIST register %012h",
+               bist_stuck_pkg::stuck_bit, bist_stuck_pkg::stuck_path, 2 + macro, expected);
     end
 
     repeat (8) @(posedge core_clk);
@@ -183,7 +194,12 @@ module bist_netlist_tb;
       cycles++;
     end
     check(bist_done === 1'b1, $sformatf("bist_done not high after %0d cycles", BIST_LIMIT));
-    $display("bist_done after %0d core cycles", cycles);
+
+    // the whole march, from the release of rst_n to bist_done at the pin
+    cycles = int'(($realtime - release_time) / CORE_PERIOD);
+    $display("bist_done %0d core cycles after the release of rst_n", cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    $display("FIGURE bist_time_us %0.2f", real'(cycles) * CORE_PERIOD / 1000.0);
 
     // the levels follow their register bits within two cycles
     repeat (4) @(posedge core_clk);
@@ -192,6 +208,9 @@ module bist_netlist_tb;
     spi_read(REG_BIST, data);
     check(data === expected, $sformatf("BIST register %012h, expected %012h", data, expected));
     $display("BIST register %012h", data);
+    for (int index = 0; index < 2 * LANES + 2; index++) begin
+      $display("macro %s: %s", macro_name(index), data[2 + index] === 1'b0 ? "pass" : "FAIL");
+    end
 
     // both levels hold until rst_n
     repeat (200) @(posedge core_clk);
