@@ -95,6 +95,7 @@ $(FLOW)/6_route.odb: $(STAMP)/route.sha
 # seal ring, GDS merge and density fill
 $(FLOW)/7_final.gds: $(STAMP)/final.sha
 	$(PNR) flow/finish.tcl > $(FLOW)/7_final.log 2>&1 || { tail -n 20 $(FLOW)/7_final.log; exit 1; }
+	{ git rev-parse --short HEAD; git diff --quiet HEAD -- || echo "with uncommitted changes"; } | paste -sd ' ' > $(FLOW)/7_final.commit
 
 REPORT_STAGE ?= 7_final
 
@@ -108,73 +109,139 @@ picture-final: $(FLOW)/7_final.gds
 
 # hand-off views from the routed database, one run of the router for each view, corner and mode
 # The views written by the router follow the content of the routed database and the constraints, not their
-# dates, so a new metal fill alone recopies only the GDS and the netlist.
+# dates, so a new metal fill alone recopies only the GDS.
 HANDOFF = build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift bist
-HANDOFF_VIEWS = $(HANDOFF)/blanes_corr.gds $(HANDOFF)/blanes_corr.v $(HANDOFF)/blanes_corr.lef \
-                $(HANDOFF_CORNERS:%=$(HANDOFF)/blanes_corr_%.lib) $(HANDOFF)/blanes_corr.spef \
-                $(HANDOFF_MODES:%=$(HANDOFF)/blanes_corr_%.sdc)
+HANDOFF_VIEWS = $(HANDOFF)/blanes_corr.gds $(HANDOFF)/blanes_corr.v $(HANDOFF)/blanes_corr_scan.v $(HANDOFF)/blanes_corr.lef \
+                $(HANDOFF_CORNERS:%=$(HANDOFF)/blanes_corr_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/blanes_corr_%.spef) \
+                $(HANDOFF_MODES:%=$(HANDOFF)/blanes_corr_%.sdc) $(HANDOFF)/bondpad_70x70.lib $(HANDOFF)/bondpad_70x70.v
+HANDOFF_REPORTS = $(HANDOFF)/pinout.rst $(HANDOFF)/blanes_corr_ir_em.rpt $(HANDOFF)/blanes_corr_scan_chains.txt \
+                  $(HANDOFF)/blanes_corr_scan.rpt $(HANDOFF)/blanes_corr_bist_clean.log $(HANDOFF)/blanes_corr_bist_stuck.log
 
-.PHONY: handoff pinout
+# the run that made the layout, for the manifest; make final records the layout's commit
+LAYOUT_RUN ?=
+LAYOUT_COMMIT ?= $(shell cat $(FLOW)/7_final.commit 2>/dev/null)
 
-handoff: $(HANDOFF_VIEWS) pinout
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF) $(FLOW)
+.PHONY: handoff handoff-check pinout pinout-check pinout-doc
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
+	$(MAKE) --no-print-directory handoff-check pinout-check
+	$(PYTHON) scripts/manifest.py $(HANDOFF) --layout $(FLOW)/7_final.gds --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)"
 
 STAMP_INPUTS_handoff = flow/handoff.tcl flow/platform.tcl $(FLOW)/7_final.odb $(wildcard constraints/*.sdc)
+STAMP_INPUTS_handoff_scan = flow/handoff.tcl flow/platform.tcl $(FLOW)/4_stitch.odb
 
 $(STAMP)/handoff.sha: $(FLOW)/7_final.gds
+$(STAMP)/handoff_scan.sha: $(FLOW)/4_stitch.odb
+
+# $(call handoff_view,VIEW,LOG,VARIABLES): one run of the router that writes a view
+handoff_view = mkdir -p $(HANDOFF_WORK); \
+	HANDOFF_VIEW=$(1) $(3) $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/$(2).log; exit 1; }
 
 $(HANDOFF)/blanes_corr.gds: $(FLOW)/7_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/blanes_corr.v: $(FLOW)/7_final.gds
-	mkdir -p $(HANDOFF)
-	cp $(FLOW)/7_final.v $@
+$(HANDOFF)/blanes_corr.v: $(STAMP)/handoff.sha
+	$(call handoff_view,netlist,netlist)
+
+$(HANDOFF)/blanes_corr_scan.v: $(STAMP)/handoff_scan.sha
+	$(call handoff_view,scan_netlist,scan_netlist)
 
 $(HANDOFF)/blanes_corr.lef: $(STAMP)/handoff.sha
-	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_VIEW=lef $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/lef.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/lef.log; exit 1; }
+	$(call handoff_view,lef,lef)
 
-$(HANDOFF)/blanes_corr_%.lib: $(STAMP)/handoff.sha
-	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
+$(HANDOFF)/blanes_corr_%.spef: $(STAMP)/handoff.sha
+	$(call handoff_view,spef,spef_$*,HANDOFF_CORNER=$*)
 
-$(HANDOFF)/blanes_corr.spef: $(STAMP)/handoff.sha
-	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_VIEW=spef $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/spef.log; exit 1; }
+$(HANDOFF)/blanes_corr_%.lib: $(STAMP)/handoff.sha $(HANDOFF)/blanes_corr_%.spef
+	$(call handoff_view,liberty,liberty_$*,HANDOFF_CORNER=$*)
 
 $(HANDOFF)/blanes_corr_%.sdc: $(STAMP)/handoff.sha
+	$(call handoff_view,sdc,sdc_$*,HANDOFF_MODE=$*)
+
+# the bond pads' own one-pin view, which the netlist and the SPEF need beside the kit's
+$(HANDOFF)/bondpad_70x70.%: signoff/views/bondpad_70x70.%
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# every view loaded by fresh sessions as chip integration loads them, then the views' own content
+# It has no prerequisites, so the views are judged as they stand.
+handoff-check:
 	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	@status=0; \
+	for part in abstract netlist scan; do \
+	  LOAD_PART=$$part $(PNR) scripts/load_handoff.tcl > $(HANDOFF)/load_$$part.log 2>&1 || status=1; \
+	done; \
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF) $(FLOW) || status=1; \
+	exit $$status
 
-pinout: $(FLOW)/7_final.gds
-	$(PYTHON) scripts/pinout.py $(FLOW)/7_final.def doc/pinout.rst
+# pinout in CQFP-64 order from the final layout; the committed table must equal it
+PINOUT_INPUTS = $(FLOW)/7_final.def constraints/mission.sdc
 
-# static drop and supply electromigration at 1.25 times the workload's power, from the last sign-off run
-# The run's IR report and layout are copied out of its folder, because the copies of the build that the
-# faults check makes leave every run folder out.
-IR_REPORT = build/ir_em
+$(HANDOFF)/pinout.rst: $(FLOW)/7_final.gds scripts/pinout.py constraints/mission.sdc
+	mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/pinout.py $(PINOUT_INPUTS) $@
 
-$(IR_REPORT)/kept: $(SIGNOFF_OUT)/blanes_corr/report.json
-	rm -rf $(IR_REPORT)
-	mkdir -p $(IR_REPORT)
-	cp $(SIGNOFF_OUT)/blanes_corr/ir/*.csv $(SIGNOFF_OUT)/blanes_corr/ir/*.log $(SIGNOFF_OUT)/blanes_corr/layout/final.def $(IR_REPORT)/
+pinout: $(HANDOFF)/pinout.rst
+
+pinout-check:
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/pinout.py $(PINOUT_INPUTS) $(HANDOFF_WORK)/pinout_check.rst
+	@diff -u doc/pinout.rst $(HANDOFF_WORK)/pinout_check.rst > $(HANDOFF_WORK)/pinout_check.diff \
+	  || { head -n 40 $(HANDOFF_WORK)/pinout_check.diff; \
+	       echo "pinout: doc/pinout.rst differs from the table built from $(FLOW)/7_final.def"; exit 1; }
+	@echo "pinout: doc/pinout.rst equals the table built from $(FLOW)/7_final.def"
+
+pinout-doc: $(HANDOFF)/pinout.rst
+	cp $< doc/pinout.rst
+
+# static drop and supply electromigration at 1.25 times the workload's power, from the ir folder of the
+# last whole sign-off run, which must have solved the final layout
+# The run's IR results, report and layout are copied out of its folder, because the copies of the build
+# that the faults check makes leave every run folder out.
+IR_KEPT = build/ir_em
+
+$(IR_KEPT)/kept: $(SIGNOFF_OUT)/blanes_corr/report.json
+	rm -rf $(IR_KEPT)
+	mkdir -p $(IR_KEPT)/ir $(IR_KEPT)/layout
+	cp $(SIGNOFF_OUT)/blanes_corr/ir/*.csv $(SIGNOFF_OUT)/blanes_corr/ir/*.log $(IR_KEPT)/ir/
+	cp $(SIGNOFF_OUT)/blanes_corr/layout/final.def $(IR_KEPT)/layout/
+	cp $< $(IR_KEPT)/report.json
 	touch $@
 
-ir-em: $(IR_REPORT)/kept
-	$(PYTHON) scripts/ir_em.py $(IR_REPORT) --def $(IR_REPORT)/final.def
+$(HANDOFF)/blanes_corr_ir_em.rpt: ir-em
+
+ir-em: $(IR_KEPT)/kept
+	mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/ir_em.py $(IR_KEPT)/ir --layout $(FLOW)/7_final.def --report $(HANDOFF)/blanes_corr_ir_em.rpt
+
+# scan chains of the final netlist: the chain file, the shift simulation and a report of both
+$(HANDOFF)/blanes_corr_scan_chains.txt: $(FLOW)/scan_chains.txt
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/blanes_corr_scan.rpt: $(FLOW)/7_final.v $(FLOW)/scan_chains.txt scripts/scan_report.py \
+                                 constraints/shift.sdc $(wildcard tests/cases/scan_shift/*)
+	$(MAKE) --no-print-directory scan-shift-final
+	mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/scan_report.py $(FLOW)/scan_chains.txt build/checks_final/scan_shift.log constraints/shift.sdc $@
+
+# memory BIST on the final netlist: clean macros pass, the stuck bit fails and is named
+$(HANDOFF)/blanes_corr_bist_clean.log $(HANDOFF)/blanes_corr_bist_stuck.log &: $(FLOW)/7_final.v \
+                                                                               $(wildcard tests/cases/bist_netlist/*)
+	$(MAKE) --no-print-directory bist-netlist-final
+	mkdir -p $(HANDOFF)
+	cp build/checks_final/bist_netlist_clean.log $(HANDOFF)/blanes_corr_bist_clean.log
+	cp build/checks_final/bist_netlist_stuck.log $(HANDOFF)/blanes_corr_bist_stuck.log
 
 # every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-FINAL_CHECKS = ir-em check-top-layer reset-x-final scan-shift-final bist-netlist-final copy-count copy-distance-final upset handoff
+FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final upset handoff power-corners
 
 signoff: $(FLOW)/7_final.gds
 	@status=0; \

@@ -3,19 +3,79 @@ source [file join [file dirname [info script]] platform.tcl]
 set view $::env(HANDOFF_VIEW)
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
-file mkdir $handoff_dir
+set work_dir $handoff_dir/work
+file mkdir $handoff_dir $work_dir
 
+# the scan-inserted netlist comes from the stitched placement, every other view from the final database
+set default_input [expr {$view eq "scan_netlist" ? "$results_dir/4_stitch.odb" : "$results_dir/7_final.odb"}]
 read_kit_lefs
-read_db [expr {[info exists ::env(HANDOFF_INPUT)] ? $::env(HANDOFF_INPUT) : "$results_dir/7_final.odb"}]
+read_db [expr {[info exists ::env(HANDOFF_INPUT)] ? $::env(HANDOFF_INPUT) : $default_input}]
+set block [ord::get_db_block]
 
-# Every corner is extracted with the platform's one rules file, rcx_patterns.rules, at nominal RC and
-# unscaled. The kit's min, nominal and max sets (libs.tech/librelane/openrcx) give this layout 2.7 times
-# the net capacitance of the platform's set, so they are not used.
+# extraction corners
+# Every corner is extracted with the kit's one rules file at nominal RC. The slow and fast files scale its
+# capacitance by 1.12 and 0.88 in the C_UNIT line, which are the max and min RC corners of sign-off.
 set rc_rules $platform_dir/rcx_patterns.rules
+array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
+
+# netlist without the layout-only cells of the given types
+proc write_netlist {block types file} {
+  set left_out {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in $types} {
+      lappend left_out [$master getName]
+    }
+  }
+  read_kit_liberty
+  suppress_message STA 101
+  write_verilog -remove_cells [lsort -unique $left_out] $file
+  unsuppress_message STA 101
+}
 
 switch $view {
   lef {
     write_abstract_lef $handoff_dir/blanes_corr.lef
+  }
+
+  scan_netlist {
+    write_netlist $block {COVER PAD_SPACER CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} $handoff_dir/blanes_corr_scan.v
+  }
+
+  netlist {
+    # Bond pads and antenna diodes stay, because the SPEF connects them.
+    write_netlist $block {PAD_SPACER CORE_SPACER CORE_WELLTAP} $handoff_dir/blanes_corr.v
+  }
+
+  spef {
+    set corner $::env(HANDOFF_CORNER)
+    if {![info exists capacitance_scale($corner)]} {
+      error "handoff: unknown corner $corner"
+    }
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $work_dir/nominal_$corner.spef
+
+    # the header's capacitance unit carries the corner's scale
+    set input [open $work_dir/nominal_$corner.spef]
+    set output [open $handoff_dir/blanes_corr_$corner.spef w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+        set line "*C_UNIT $capacitance_scale($corner) PF"
+        set scaled 1
+      }
+      puts $output $line
+      if {$scaled || [string match {\*D_NET*} $line]} {
+        break
+      }
+    }
+    fcopy $input $output
+    close $input
+    close $output
+    file delete $work_dir/nominal_$corner.spef
+    if {!$scaled} {
+      error "handoff: no '*C_UNIT 1 PF' line in the extracted SPEF"
+    }
   }
 
   liberty {
@@ -51,28 +111,22 @@ switch $view {
     # functional constraints without the board's driving cell
     # The drive at the ports belongs to the level that reads the model, so the model is written
     # without it.
-    set work_dir $handoff_dir/work/$corner
-    file mkdir $work_dir
+    set corner_dir $work_dir/$corner
+    file mkdir $corner_dir
     foreach name {func.sdc mission.sdc} {
       set handle [open $sdc_dir/$name]
       set lines [split [read $handle] \n]
       close $handle
-      set handle [open $work_dir/$name w]
+      set handle [open $corner_dir/$name w]
       puts -nonewline $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
       close $handle
     }
-    read_sdc $work_dir/func.sdc
+    read_sdc $corner_dir/func.sdc
     set_propagated_clock [all_clocks]
 
-    source $platform_dir/setRC.tcl
-    extract_parasitics -for_timing -ext_model_file $rc_rules
+    # the corner's own hand-off parasitics
+    read_spef $handoff_dir/blanes_corr_$corner.spef
     write_timing_model -library_name blanes_corr_$corner $handoff_dir/blanes_corr_$corner.lib
-  }
-
-  spef {
-    source $platform_dir/setRC.tcl
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $handoff_dir/blanes_corr.spef
   }
 
   sdc {

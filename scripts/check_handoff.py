@@ -6,7 +6,21 @@ import re
 import sys
 
 CORNERS = ["slow", "typ", "fast"]
+CAPACITANCE_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 MODES = ["func", "shift", "bist"]
+LOAD_PARTS = ["abstract", "netlist", "scan"]
+LAYOUT_ONLY_KEPT = ("bondpad_70x70", "sg13g2_antennanp")
+
+# messages of a loading session that fail the hand-off: errors, and anything missing or not found
+LOAD_FAULTS = [
+    r"\[ERROR", r"^Error", r"LOAD-FAULT",
+    r"\bhas no (pin|node|net|port|instance|cell|library cell|master)\b",
+    r"\bnot found\b", r"\bno such\b", r"\bcannot find\b", r"\bcould not find\b", r"\bnot defined\b",
+    r"\b(missing|unknown|undefined|unresolved|unlinked)\b", r"\bblack box", r"\bno (liberty|timing) (cell|model)",
+    r"^Found [1-9]\d* (partially )?unannotated", r"\bnames otherwise\b",
+]
+# the tool's note of each file read or written, whose origin it may call unknown
+FILE_NOTE = r"^(read|wrote) \S+ (sha256=\w+ )?generated-by: "
 COMPARED_OUTPUT = ("spi_miso", "spi_sck")
 BOARD_LOAD_PF = 10.0
 
@@ -24,12 +38,13 @@ def unescape(name):
 
 
 def read_def(path):
-    """Ports {name: (direction, use, layers)}, die, keep-out rectangles by layer, nets with wires."""
+    """Ports {name: (direction, use, layers)}, die, keep-out rectangles by layer, nets with wires, all nets."""
     ports = {}
     die = None
     units = 1000.0
     blockages = {}
     wired = set()
+    nets = set()
     section = None
     statement = ""
     net = None
@@ -68,6 +83,7 @@ def read_def(path):
                 # a net counts once its statement ends: wired, and not a supply
                 if stripped.startswith("- "):
                     net, has_wire, supply = unescape(stripped.split()[1]), False, False
+                    nets.add(net)
                 if net is None:
                     continue
                 has_wire = has_wire or bool(re.search(r"\+ (ROUTED|FIXED|COVER|SHIELD|NOSHIELD)\b", stripped))
@@ -76,7 +92,7 @@ def read_def(path):
                     if has_wire and not supply:
                         wired.add(net)
                     net = None
-    return ports, die, blockages, wired
+    return ports, die, blockages, wired, nets
 
 
 def read_lef(path):
@@ -222,6 +238,34 @@ def clock_to_output(pins, templates, port, clock):
     return None
 
 
+def instances(path):
+    """{name: master} of the netlist's top module"""
+    with open(path) as handle:
+        text = handle.read()
+    found = {}
+    for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.MULTILINE):
+        if master not in ("module", "input", "output", "inout", "wire", "assign"):
+            found[unescape(name)] = master
+    return found
+
+
+def check_load_log(path, part):
+    """every line of a loading session's log against LOAD_FAULTS, and its closing line"""
+    if not check(os.path.isfile(path), f"{os.path.basename(path)} is missing"):
+        return
+    with open(path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    faults = [line for line in lines
+              if not re.match(FILE_NOTE, line) and any(re.search(pattern, line) for pattern in LOAD_FAULTS)]
+    for line in faults[:10]:
+        check(False, f"{os.path.basename(path)}: {line.strip()[:200]}")
+    if len(faults) > 10:
+        check(False, f"{os.path.basename(path)}: {len(faults) - 10} more such messages")
+    check(f"load {part}: 0 faults" in lines, f"{os.path.basename(path)} does not end with 'load {part}: 0 faults'")
+    warnings = sum(1 for line in lines if line.startswith("[WARNING"))
+    print(f"load {part}: {len(lines)} lines, {len(faults)} faults, {warnings} warnings of other kinds")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("handoff")
@@ -233,26 +277,31 @@ def main():
     if not os.path.isfile(layout):
         print(f"FAIL {layout} is missing")
         return 1
-    ports, die, blockages, wired = read_def(layout)
+    ports, die, blockages, wired, nets = read_def(layout)
     check(ports and die, "the final DEF has no pins or no die area")
     signals = {name for name, (_, use, _) in ports.items() if use not in ("POWER", "GROUND")}
     supplies = set(ports) - signals
 
-    # copies of the layout's own files
-    for copy, source in (("blanes_corr.gds", "7_final.gds"), ("blanes_corr.v", "7_final.v")):
-        path = os.path.join(handoff, copy)
-        if check(os.path.isfile(path), f"{copy} is missing"):
-            check(filecmp.cmp(path, os.path.join(flow, source), shallow=False), f"{copy} differs from {source}")
-    netlist = os.path.join(handoff, "blanes_corr.v")
-    if os.path.isfile(netlist):
+    # the GDS is the layout's own file; the netlist is the routed one with bond pads and antenna diodes
+    path = os.path.join(handoff, "blanes_corr.gds")
+    if check(os.path.isfile(path), "blanes_corr.gds is missing"):
+        check(filecmp.cmp(path, os.path.join(flow, "7_final.gds"), shallow=False), "blanes_corr.gds differs from 7_final.gds")
+    for name, reference in (("blanes_corr.v", "7_final.v"), ("blanes_corr_scan.v", None)):
+        netlist = os.path.join(handoff, name)
+        if not check(os.path.isfile(netlist), f"{name} is missing"):
+            continue
         with open(netlist) as handle:
             text = handle.read()
-        check(re.search(r"\bsg13g2_sdf\w+\s", text), "blanes_corr.v holds no scan flip-flop")
+        check(re.search(r"\bsg13g2_sdf\w+\s", text), f"{name} holds no scan flip-flop")
         header = re.search(r"module\s+blanes_corr\s*\(([^;]*)\);", text)
-        listed = {unescape(name) for name in re.findall(r"[\w\\\[\]]+", header.group(1))} if header else set()
-        buses = {name.split("[")[0] for name in signals}
-        check(header and buses <= listed, f"blanes_corr.v lacks ports {sorted(buses - listed)}")
-        print(f"netlist: {len(re.findall(r'sg13g2_sdf', text))} scan flip-flops")
+        listed = {unescape(port) for port in re.findall(r"[\w\\\[\]]+", header.group(1))} if header else set()
+        buses = {port.split("[")[0] for port in signals}
+        check(header and buses <= listed, f"{name} lacks ports {sorted(buses - listed)}")
+        print(f"{name}: {len(re.findall(r'sg13g2_sdf', text))} scan flip-flops")
+        if reference and check(os.path.isfile(os.path.join(flow, reference)), f"{reference} is missing"):
+            cells = {key: value for key, value in instances(netlist).items() if value not in LAYOUT_ONLY_KEPT}
+            check(cells == instances(os.path.join(flow, reference)),
+                  f"{name} has other cells than {reference} besides bond pads and antenna diodes")
 
     # abstract
     lef = os.path.join(handoff, "blanes_corr.lef")
@@ -309,22 +358,33 @@ def main():
     else:
         check(False, "clock to output could not be compared over the corners")
 
-    # parasitics
-    spef = os.path.join(handoff, "blanes_corr.spef")
-    if check(os.path.isfile(spef), "blanes_corr.spef is missing"):
+    # parasitics at each extraction corner
+    for corner in CORNERS:
+        name = f"blanes_corr_{corner}.spef"
+        spef = os.path.join(handoff, name)
+        if not check(os.path.isfile(spef), f"{name} is missing"):
+            continue
         names = {}
         extracted = set()
+        scale = None
         with open(spef) as handle:
             for line in handle:
                 if line.startswith("*D_NET"):
-                    name = line.split()[1]
-                    extracted.add(unescape(names.get(name, name)))
+                    net = line.split()[1]
+                    extracted.add(unescape(names.get(net, net)))
                 elif re.match(r"\*\d+ ", line):
-                    index, name = line.split(None, 1)
-                    names[index] = name.strip()
+                    index, net = line.split(None, 1)
+                    names[index] = net.strip()
+                elif line.startswith("*C_UNIT"):
+                    words = line.split()
+                    scale = float(words[1]) * {"PF": 1.0, "FF": 1e-3}.get(words[2].upper(), float("nan"))
+        check(scale is not None and abs(scale - CAPACITANCE_SCALE[corner]) < 1e-9,
+              f"{name}: capacitance unit {scale} pF, expected {CAPACITANCE_SCALE[corner]} pF")
         missing = sorted(wired - extracted)
-        check(not missing, f"SPEF lacks {len(missing)} routed nets, first {missing[:5]}")
-        print(f"spef: {len(extracted)} nets, {len(wired)} routed nets in the layout")
+        check(not missing, f"{name} lacks {len(missing)} routed nets, first {missing[:5]}")
+        foreign = sorted(extracted - nets)
+        check(not foreign, f"{name} holds {len(foreign)} nets that the layout lacks, first {foreign[:5]}")
+        print(f"{name}: {len(extracted)} nets, {len(wired)} routed nets in the layout, unit {scale} pF")
 
     # constraints by mode
     for mode in MODES:
@@ -338,6 +398,10 @@ def main():
         check(clocks, f"{mode}: no clocks in the SDC")
         check(set(clocks) <= set(propagated), f"{mode}: clocks {sorted(set(clocks) - set(propagated))} are ideal")
         print(f"sdc {mode}: {len(clocks)} propagated clocks")
+
+    # the sessions that loaded the views as chip integration does
+    for part in LOAD_PARTS:
+        check_load_log(os.path.join(handoff, f"load_{part}.log"), part)
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -1,0 +1,164 @@
+source [file join [file dirname [info script]] .. flow platform.tcl]
+
+# LOAD_PART: abstract (die LEF and Liberty beside the kit's), netlist (final netlist, SPEF and SDC), scan
+set part $::env(LOAD_PART)
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
+set work_dir $handoff_dir/work
+file mkdir $work_dir
+
+set kit_libs [file dirname $sram_dir]
+set corner_files(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_libs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set corner_files(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_libs/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+set corner_files(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_libs/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  lappend corner_files(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend corner_files(typ) $sram_dir/lib/${master}_typ_1p20V_25C.lib
+  lappend corner_files(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set corners {slow typ fast}
+set modes {func shift bist}
+
+proc fault {message} {
+  puts "LOAD-FAULT $message"
+  incr ::faults
+}
+set faults 0
+
+switch $part {
+  abstract {
+    read_kit_lefs
+    read_lef $handoff_dir/blanes_corr.lef
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file [concat $corner_files($corner) [list $handoff_dir/blanes_corr_$corner.lib]] {
+        read_liberty -corner $corner $file
+      }
+    }
+
+    # one die in an assembly, connected pin for pin as a package netlist holds it
+    set master [[ord::get_db] findMaster blanes_corr]
+    if {$master eq "NULL"} {
+      error "load: blanes_corr.lef defines no macro blanes_corr"
+    }
+    set signals {}
+    set supplies {}
+    foreach mterm [$master getMTerms] {
+      set name [$mterm getName]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        lappend supplies $name
+      } else {
+        lappend signals $name
+      }
+    }
+    set buses {}
+    foreach name $signals {
+      if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+        dict lappend buses $bus $bit
+      } else {
+        dict set buses $name {}
+      }
+    }
+    set declarations {}
+    set connections {}
+    dict for {bus bits} $buses {
+      set direction [string tolower [[$master findMTerm [expr {$bits eq "" ? $bus : "$bus\[[lindex $bits 0]\]"}]] getIoType]]
+      set range [expr {$bits eq "" ? "" : "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "}]
+      lappend declarations "  $direction $range$bus;"
+      lappend connections "    .$bus\($bus\)"
+    }
+    set handle [open $work_dir/assembly.v w]
+    puts $handle "module blanes_corr_assembly ([join [dict keys $buses] {, }]);"
+    puts $handle [join $declarations \n]
+    puts $handle "  blanes_corr die (\n[join $connections ,\n]\n  );"
+    puts $handle "endmodule"
+    close $handle
+    read_verilog $work_dir/assembly.v
+    link_design blanes_corr_assembly
+
+    # every LEF pin in every corner's model, and no model pin without one
+    foreach corner $corners {
+      set cell [get_lib_cells blanes_corr_$corner/blanes_corr]
+      set model_pins {}
+      foreach pin [get_lib_pins -of_objects $cell] {
+        lappend model_pins [get_property $pin name]
+      }
+      foreach name $signals {
+        if {$name ni $model_pins} {
+          fault "$corner: pin $name of the LEF is missing from blanes_corr_$corner.lib"
+        }
+      }
+      foreach name $model_pins {
+        if {$name ni $signals && $name ni $supplies} {
+          fault "$corner: pin $name of blanes_corr_$corner.lib is missing from the LEF"
+        }
+      }
+      puts "load abstract $corner: [llength $model_pins] model pins, [llength $signals] LEF signal pins"
+    }
+    set die [get_cells die]
+    puts "load abstract: die [get_property $die ref_name], [llength [get_pins die/*]] pins linked,\
+      LEF size [ord::dbu_to_microns [$master getWidth]] x [ord::dbu_to_microns [$master getHeight]] um"
+  }
+
+  netlist {
+    read_kit_lefs
+    foreach corner $corners {
+      foreach file $corner_files($corner) {
+        read_liberty $file
+      }
+    }
+
+    # the bond pads' own one-pin view serves every corner
+    read_liberty $handoff_dir/bondpad_70x70.lib
+    foreach corner $corners {
+      lappend corner_files($corner) $handoff_dir/bondpad_70x70.lib
+    }
+    read_verilog $handoff_dir/blanes_corr.v
+    link_design blanes_corr
+    puts "load netlist: [llength [get_cells *]] instances, [llength [get_nets *]] nets"
+
+    foreach corner $corners {
+      read_spef -name $corner $handoff_dir/blanes_corr_$corner.spef
+    }
+    foreach mode $modes {
+      read_sdc -mode $mode $handoff_dir/blanes_corr_$mode.sdc
+      foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty $corner_files($corner) -spef $corner
+      }
+    }
+
+    # parasitics on every driven net
+    set annotation [report_parasitic_annotation -report_unannotated]
+    puts $annotation
+
+    # constraints complete in each mode, then the worst slacks
+    foreach mode $modes {
+      set_mode $mode
+      check_setup -verbose > $work_dir/check_setup_$mode.txt
+    }
+    puts "load netlist: worst of the nine scenes, setup [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
+      hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+  }
+
+  scan {
+    read_kit_lefs
+    read_kit_liberty
+    read_verilog $handoff_dir/blanes_corr_scan.v
+    link_design blanes_corr
+    read_sdc $handoff_dir/blanes_corr_shift.sdc
+    check_setup -verbose > $work_dir/check_setup_scan.txt
+    set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
+    puts "load scan: [llength [get_cells *]] instances, [llength $scan_flops] scan flops"
+    if {![llength $scan_flops]} {
+      fault "the scan-inserted netlist holds no scan flop"
+    }
+  }
+
+  default {
+    error "load: unknown part $part"
+  }
+}
+
+puts "load $part: $faults faults"

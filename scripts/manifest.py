@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+
+CORNERS = [("slow", "slow_1p08V_125C", "max RC"), ("typ", "typ_1p20V_25C", "nominal RC"),
+           ("fast", "fast_1p32V_m40C", "min RC")]
+MODES = ["func", "shift", "bist"]
+
+
+def entries():
+    """(file, content, corner or mode, made from)"""
+    rows = [
+        ("blanes_corr.gds", "final GDS with seal ring and density fill", "", "build/flow/7_final.gds"),
+        ("blanes_corr.v", "final netlist, routed, with bond pads and antenna diodes", "",
+         "build/flow/7_final.odb"),
+        ("blanes_corr_scan.v", "scan-inserted netlist, placed with stitched chains", "", "build/flow/4_stitch.odb"),
+        ("blanes_corr.lef", "abstract of the die", "", "build/flow/7_final.odb"),
+    ]
+    for corner, name, rc in CORNERS:
+        rows.append((f"blanes_corr_{corner}.lib", "timing model, func constraints", name,
+                     f"build/flow/7_final.odb, blanes_corr_{corner}.spef"))
+    for corner, name, rc in CORNERS:
+        rows.append((f"blanes_corr_{corner}.spef", "parasitics of every routed net", f"{rc}, for {name}",
+                     "build/flow/7_final.odb"))
+    for mode in MODES:
+        rows.append((f"blanes_corr_{mode}.sdc", "constraints, propagated clocks", mode, f"constraints/{mode}.sdc"))
+    rows += [
+        ("bondpad_70x70.lib", "one-pin timing view of the bond pad", "every corner", "signoff/views/bondpad_70x70.lib"),
+        ("bondpad_70x70.v", "simulation model of the bond pad", "", "signoff/views/bondpad_70x70.v"),
+        ("pinout.rst", "pinout in CQFP-64 order", "", "build/flow/7_final.def, constraints/mission.sdc"),
+        ("blanes_corr_ir_em.rpt", "static drop and supply electromigration at 1.25 x peak power", "func",
+         "the whole sign-off run's ir folder on build/flow/7_final.def"),
+        ("blanes_corr_scan_chains.txt", "shift order of every chain", "shift", "build/flow/scan_chains.txt"),
+        ("blanes_corr_scan.rpt", "scan chains and their shift simulation on the final netlist", "shift",
+         "build/flow/scan_chains.txt, build/flow/7_final.v"),
+        ("blanes_corr_bist_clean.log", "memory BIST on the final netlist, clean macros", "bist",
+         "build/flow/7_final.v"),
+        ("blanes_corr_bist_stuck.log", "memory BIST on the final netlist, one stuck data bit", "bist",
+         "build/flow/7_final.v"),
+        ("load_abstract.log", "LEF and Liberty loaded beside the kit's", "every corner", "this folder"),
+        ("load_netlist.log", "netlist linked, SPEF and SDC read", "every mode and corner", "this folder"),
+        ("load_scan.log", "scan-inserted netlist linked, shift SDC read", "shift", "this folder"),
+    ]
+    return rows
+
+
+def digest(path):
+    value = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            value.update(block)
+    return value.hexdigest()
+
+
+def git(*words):
+    try:
+        return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("handoff")
+    parser.add_argument("--layout", required=True)
+    parser.add_argument("--run", default="")
+    parser.add_argument("--commit", default="")
+    arguments = parser.parse_args()
+
+    head = git("rev-parse", "--short", "HEAD")
+    if head is None:
+        print("manifest: no git commit to name", file=sys.stderr)
+        return 1
+    if git("status", "--porcelain", "--untracked-files=no"):
+        head += " with uncommitted changes"
+
+    missing = [row[0] for row in entries() if not os.path.isfile(os.path.join(arguments.handoff, row[0]))]
+    if missing:
+        print(f"manifest: missing {', '.join(missing)}", file=sys.stderr)
+        return 1
+
+    lines = [
+        "Blanes-CORR hand-off manifest",
+        "",
+        f"layout: {arguments.layout}, sha256 {digest(arguments.layout)[:16]}",
+        f"layout run: {arguments.run or 'not given'}",
+        f"layout commit: {arguments.commit or 'not recorded'}",
+        f"views written at commit: {head}",
+        "",
+    ]
+    width = max(len(row[0]) for row in entries())
+    lines.append(f"{'file':{width}}  sha256 (16)       corner or mode                  content; made from")
+    for name, content, scope, source in entries():
+        lines.append(f"{name:{width}}  {digest(os.path.join(arguments.handoff, name))[:16]}  {scope or '-':30}  "
+                     f"{content}; {source}")
+    output = os.path.join(arguments.handoff, "manifest.txt")
+    with open(output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
