@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import hashlib
+import json
 import math
 import os
 import re
@@ -8,6 +10,8 @@ import sys
 from collections import defaultdict
 
 RAILS = ("VDD", "VSS")
+SUPPLY_PADS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS"}
+PADS_PER_RAIL = 6
 NOMINAL_SUPPLY = 1.2
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -308,6 +312,103 @@ def index_layout(rail, wiring, def_vias, lef_vias, kinds):
     return metal, arrays
 
 
+def bond_size(path):
+    """width and height of the bond pad's LEF macro"""
+    try:
+        with open(path) as handle:
+            found = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", handle.read(), re.MULTILINE)
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    if not found:
+        raise CheckError(f"{path} has no SIZE")
+    return float(found.group(1)), float(found.group(2))
+
+
+def supply_pads(path, size):
+    """bond pad boxes of the core supply pads, by rail, as {pad: box}; a bond pad is named after its pad"""
+    units = None
+    masters = {}
+    origins = {}
+    section = False
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            found = re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped)
+            if found:
+                units = float(found.group(1))
+            if re.match(r"COMPONENTS\s+\d+\s*;", stripped):
+                section = True
+                continue
+            if not section:
+                continue
+            if stripped.startswith("END COMPONENTS"):
+                break
+            found = re.match(r"- (\S+) (\S+) .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", stripped)
+            if found:
+                masters[found.group(1)] = found.group(2)
+                origins[found.group(1)] = (float(found.group(3)), float(found.group(4)))
+    if units is None:
+        raise CheckError(f"{path}: no UNITS DISTANCE MICRONS")
+    pads = {rail: {} for rail in RAILS}
+    for name, master in masters.items():
+        if master not in SUPPLY_PADS:
+            continue
+        bond = "IO_BOND_" + name
+        if bond not in origins:
+            raise CheckError(f"{path}: supply pad {name} has no bond pad {bond}")
+        x, y = (value / units for value in origins[bond])
+        pads[SUPPLY_PADS[master]][name] = (x, y, x + size[0], y + size[1])
+    for rail in RAILS:
+        if len(pads[rail]) != PADS_PER_RAIL:
+            raise CheckError(f"{path}: {len(pads[rail])} {rail} pads, expected {PADS_PER_RAIL}")
+    return pads
+
+
+def pad_currents(path, boxes, scale):
+    """current into the grid at each pad, in mA: every resistor with one node on the bond pad and one off it"""
+    currents = {name: 0.0 for name in boxes}
+    for line, row in enumerate(read_csv(path, CURRENT_HEADER), start=2):
+        x0, y0, x1, y1 = (number(row[index], path, line) for index in (1, 2, 4, 5))
+        for name, box in boxes.items():
+            first = box[0] <= x0 <= box[2] and box[1] <= y0 <= box[3]
+            second = box[0] <= x1 <= box[2] and box[1] <= y1 <= box[3]
+            if first != second:
+                currents[name] += abs(number(row[6], path, line)) * 1e3 * scale
+    return currents
+
+
+def run_power(folder, rail):
+    """the rail's total power from the solver's log, in W"""
+    log = os.path.join(folder, rail + ".log")
+    if not os.path.isfile(log):
+        raise CheckError(f"{log} is missing")
+    with open(log) as handle:
+        found = re.search(r"Total power\s*:\s*(\S+)\s*W", handle.read())
+    if not found:
+        raise CheckError(f"{log} gives no total power")
+    return number(found.group(1), log, 0)
+
+
+def solved_layout(folder, layout):
+    """fails unless the run whose ir folder is read took exactly this layout"""
+    report = os.path.join(folder, os.pardir, "report.json")
+    try:
+        with open(report) as handle:
+            inputs = json.load(handle).get("inputs", {})
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cannot read {report}: {error}")
+    recorded = [digest for name, digest in inputs.items() if os.path.normpath(name) == os.path.normpath(layout)]
+    if not recorded:
+        raise CheckError(f"{report} lists no input {layout}")
+    digest = hashlib.sha256()
+    with open(layout, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    if digest.hexdigest() != recorded[0]:
+        raise CheckError(f"the run in {folder} solved another layout than {layout}")
+    return recorded[0]
+
+
 # solver results
 
 def read_csv(path, header):
@@ -437,7 +538,10 @@ def main():
     parser = argparse.ArgumentParser(description="static IR drop and supply electromigration at a scaled power")
     parser.add_argument("ir_folder", help="the sign-off run's ir folder")
     parser.add_argument("--def", dest="def_file", help="the layout that the run solved (default: ../layout/final.def)")
+    parser.add_argument("--layout", help="the final DEF, which must be the one that the run took")
+    parser.add_argument("--report", help="also write the results to this file")
     parser.add_argument("--lef", default=os.environ.get("TECH_LEF"), help="technology LEF (default: $TECH_LEF)")
+    parser.add_argument("--bond-lef", help="bond pad LEF (default: $PLATFORM_DIR/lef/bondpad_70x70.lef)")
     parser.add_argument("--scale", type=float, default=1.25, help="power over the workload's")
     parser.add_argument("--drop-limit", type=float, default=2.0, help="percent of the supply")
     parser.add_argument("--em-share", type=float, default=0.7, help="share of the LEF DC limit")
@@ -445,19 +549,35 @@ def main():
     parser.add_argument("--worst", type=int, default=10)
     arguments = parser.parse_args()
     def_file = arguments.def_file or os.path.join(arguments.ir_folder, os.pardir, "layout", "final.def")
+    lines = []
 
+    def say(text):
+        print(text)
+        lines.append(text)
+
+    if not arguments.bond_lef and os.environ.get("PLATFORM_DIR"):
+        arguments.bond_lef = os.path.join(os.environ["PLATFORM_DIR"], "lef", "bondpad_70x70.lef")
+    if not arguments.bond_lef:
+        print("FAIL PLATFORM_DIR is not set and no --bond-lef is given")
+        return 1
     if not arguments.lef:
         print("FAIL TECH_LEF is not set and no --lef is given")
         return 1
 
     try:
+        if arguments.layout:
+            digest = solved_layout(arguments.ir_folder, arguments.layout)
+            say(f"layout {arguments.layout}, sha256 {digest[:16]}, solved by {os.path.normpath(arguments.ir_folder)}")
         order, limits, lef_vias = read_tech(arguments.lef)
         kinds = dict(order)
         layout, def_vias = read_def(def_file, RAILS)
+        pads = supply_pads(def_file, bond_size(arguments.bond_lef))
         supply, source = (arguments.supply, "given") if arguments.supply else run_supply(arguments.ir_folder)
         drops = {}
         judged = []
         unjudged = {}
+        currents = {}
+        powers = {}
         for rail in RAILS:
             base = os.path.join(arguments.ir_folder, rail)
             drops[rail] = worst_drop(base + ".voltage.csv", rail, supply)
@@ -466,21 +586,37 @@ def main():
                                         arguments.scale, arguments.em_share)
             judged += rows
             unjudged[rail] = left
+            currents[rail] = pad_currents(base + ".current.csv", pads[rail], arguments.scale)
+            powers[rail] = run_power(arguments.ir_folder, rail)
     except CheckError as error:
         print(f"FAIL {error}")
         return 1
 
     failures = []
+    say(f"power of the workload {powers['VDD'] * 1e3:.1f} mW, judged at {arguments.scale:g} times"
+        f" ({powers['VDD'] * 1e3 * arguments.scale:.1f} mW)")
 
     # the drop scales with the power because the grid is linear
     for rail in RAILS:
         drop, where = drops[rail]
         drop_mv = drop * arguments.scale * 1e3
         percent = 100 * drop * arguments.scale / supply
-        print(f"{rail}: worst drop {drop_mv:.2f} mV, {percent:.3f}% of {supply:g} V ({source}), at {where}")
-        print(f"FIGURE ir_drop_125_{rail}_pct {percent:.3f}")
+        say(f"{rail}: worst drop {drop_mv:.2f} mV, {percent:.3f}% of {supply:g} V ({source}), at {where}")
+        say(f"FIGURE ir_drop_125_{rail}_pct {percent:.3f}")
         if percent > arguments.drop_limit:
             failures.append(f"{rail} drops {percent:.3f}%, over {arguments.drop_limit:g}%")
+
+    # current of each core pad, which must add up to the rail's current
+    say(f"core pad currents at {arguments.scale:g} times the power, in mA:")
+    for rail in RAILS:
+        expected = powers[rail] / supply * 1e3 * arguments.scale
+        total = sum(currents[rail].values())
+        for name, current in sorted(currents[rail].items()):
+            say(f"  {rail} {name:14} {current:7.2f}")
+        say(f"  {rail} all pads       {total:7.2f} (the rail's {expected:.2f})")
+        if abs(total - expected) > 0.02 * expected:
+            failures.append(f"the {rail} pads carry {total:.2f} mA, the rail {expected:.2f} mA")
+        say(f"FIGURE pad_current_max_{rail}_ma {max(currents[rail].values()):.2f}")
 
     worst = {}
     for row in judged:
@@ -492,32 +628,39 @@ def main():
     counts = defaultdict(int)
     for row in judged:
         counts[row[1], row[2]] += 1
+    say(f"electromigration at {arguments.scale:g} times the power, against {arguments.em_share:g} of the DC limit:")
+    for group in ("strap", "via", "pad"):
+        rows = [row for row in judged if row[1] == group]
+        if rows:
+            ratio, _, layer, current, limit, place = max(rows)
+            say(f"  worst {group:5} ratio {ratio:.3f} ({current:.3f} mA against {limit:.3f} mA) on {layer} at {place}")
     for (group, layer), row in sorted(worst.items()):
-        print(f"{group:5} {layer:9} {counts[group, layer]:7} judged, worst ratio {row[0]:.3f}"
-              f" ({row[3]:.3f} mA against {row[4]:.3f} mA) at {row[5]}")
+        say(f"{group:5} {layer:9} {counts[group, layer]:7} judged, worst ratio {row[0]:.3f}"
+            f" ({row[3]:.3f} mA against {row[4]:.3f} mA) at {row[5]}")
     for rail in RAILS:
         for layer, rows in sorted(unjudged[rail].items()):
             current, place = max(rows)
-            print(f"not judged: {len(rows)} {rail} rows on {layer} in cell, macro or pad metal,"
-                  f" up to {current:.3f} mA at {place}")
+            say(f"not judged: {len(rows)} {rail} rows on {layer} in cell, macro or pad metal,"
+                f" up to {current:.3f} mA at {place}")
 
     worst_ratio = max(row[0] for row in judged)
-    print(f"FIGURE em_worst_ratio {worst_ratio:.3f}")
+    say(f"FIGURE em_worst_ratio {worst_ratio:.3f}")
     over = sum(1 for row in judged if row[0] > 1)
     if over:
         failures.append(f"{over} wires or via arrays carry more than {arguments.em_share:g} of the DC limit")
 
-    print(f"worst {arguments.worst} at {arguments.scale:g} times the power,"
-          f" against {arguments.em_share:g} of the DC limit:")
+    say(f"worst {arguments.worst} at {arguments.scale:g} times the power,"
+        f" against {arguments.em_share:g} of the DC limit:")
     for ratio, group, layer, current, limit, place in sorted(judged, reverse=True)[:arguments.worst]:
-        print(f"  {ratio:6.3f}  {group:5} {current:8.3f} mA / {limit:8.3f} mA  {place}")
+        say(f"  {ratio:6.3f}  {group:5} {current:8.3f} mA / {limit:8.3f} mA  {place}")
 
     for failure in failures:
-        print(f"FAIL {failure}")
-    if failures:
-        return 1
-    print("PASS")
-    return 0
+        say(f"FAIL {failure}")
+    say("FAIL" if failures else "PASS")
+    if arguments.report:
+        with open(arguments.report, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
