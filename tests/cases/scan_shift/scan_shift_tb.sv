@@ -146,6 +146,9 @@ module scan_shift_tb;
       core_clk = 1'b0;
     end
     rst_n = 1'b1;
+    $display("setup test_mode %b scan_en %b bist_en %b spi_cs_n %b rst_n %b samp_clk %b spi_sck %b",
+             test_mode, scan_en, bist_en, spi_cs_n, rst_n, samp_clk, spi_sck);
+    $display("FIGURE shift_period_ns %0.1f", SHIFT_PERIOD);
 
     // each period starts at a falling edge: scan_in changes, scan_out is strobed, then the rising edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
