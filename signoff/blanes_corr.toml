@@ -248,9 +248,9 @@ needs = ["build/flow/4_stitch.odb"]
 [[fault]]
 name = "hot_strap"
 build = "make -f tests/faults/faults.mk hot-strap"
-command = "make -o build/ir_em/kept ir-em"
+command = "make -o build/ir_em/kept -o build/flow/7_final.def ir-em"
 says = "wires or via arrays carry more than 0.7 of the DC limit"
-needs = ["build/ir_em/VDD.current.csv", "build/ir_em/VDD.voltage.csv", "build/ir_em/VSS.current.csv", "build/ir_em/VSS.voltage.csv", "build/ir_em/final.def"]
+needs = ["build/ir_em/ir/VDD.current.csv", "build/ir_em/ir/VDD.voltage.csv", "build/ir_em/ir/VSS.current.csv", "build/ir_em/ir/VSS.voltage.csv", "build/ir_em/layout/final.def", "build/ir_em/report.json", "build/flow/7_final.def"]
 
 [[fault]]
 name = "top_layer_wire"
@@ -258,3 +258,24 @@ build = "make -f tests/faults/faults.mk top-layer-wire"
 command = "make -o build/flow/7_final.gds check-top-layer"
 says = "shapes above Metal5 on 1 signal or clock nets"
 needs = ["build/flow/7_final.def"]
+
+# the committed pinout is the one built from the final layout (make pinout)
+[[rebuilt]]
+committed = "doc/pinout.rst"
+built = "build/handoff/pinout.rst"
+
+# pinout: two signal pads swapped in the layout no longer match the committed table
+[[fault]]
+name = "pinout_swapped_pads"
+build = "sed -i -e 's/( IO_BOND_pad_e_irq pad )/( IO_BOND_swapped pad )/' -e 's/( IO_BOND_pad_e_spi_miso pad )/( IO_BOND_pad_e_irq pad )/' -e 's/( IO_BOND_swapped pad )/( IO_BOND_pad_e_spi_miso pad )/' build/flow/7_final.def"
+command = "make pinout-check"
+says = "pinout: doc/pinout.rst differs from the table built from build/flow/7_final.def"
+needs = ["build/flow/7_final.def"]
+
+# hand-off views: a net of the typical SPEF that the netlist does not have
+[[fault]]
+name = "handoff_spef_net"
+build = "sed -i 's/^\\(\\*[0-9]* \\)spi_miso$/\\1spi_miso_cut/' build/handoff/blanes_corr_typ.spef"
+command = "make handoff-check"
+says = "FAIL load_netlist.log:"
+needs = ["build/handoff/blanes_corr.gds", "build/handoff/blanes_corr.v", "build/handoff/blanes_corr_scan.v", "build/handoff/blanes_corr_slow.spef", "build/handoff/blanes_corr_typ.spef", "build/handoff/blanes_corr_fast.spef", "build/flow/7_final.def", "build/flow/7_final.gds", "build/flow/7_final.v"]

@@ -6,7 +6,7 @@ import csv
 import os
 import sys
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/ir_em/VDD.current.csv"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/ir_em/ir/VDD.current.csv"
 with open(path, newline="") as handle:
     rows = list(csv.reader(handle))
 
