@@ -11,44 +11,244 @@ It takes 3-bit I and Q samples of L1 and L5 from the RF front end and gives
 1 ms early, prompt and late I/Q dumps of each channel to a host over SPI.
 The pins, registers and word layouts are given in the Blanes-CORR interface,
 and the design behind them in the Blanes-CORR specification.
+The figures below come from the layout of run ``route-l3-2``, its whole
+sign-off run ``signoff-whole-2`` and the hand-off run ``handoff-2``, and each
+names its run.
 
-Pad ring and pinout
-===================
+Die and pad ring
+================
 
-The ring has 16 pads on each edge: 35 signal pads, six core ``VDD`` and six
-core ``VSS`` pads, and 17 I/O supply pads.
+Coordinates are in um from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Item
+     - Extent
+     - Note
+   * - die
+     - (0, 0) to (2476, 2476)
+     - square
+   * - seal ring
+     - outer 70 um of each edge
+     - the kit's seal ring
+   * - bond pads
+     - 70 to 140 um from each edge
+     - 70 x 70 um on TopMetal2, one on each pad cell
+   * - pad cells
+     - 140 to 320 um from each edge
+     - 80 x 180 um, 16 on each edge, with the kit's corner cells
+   * - core ring
+     - 5 to 30 um outside the core
+     - ``VSS`` outside, ``VDD`` inside, 10 um wide, 5 um apart
+   * - core
+     - (362.88, 362.88) to (2110.56, 2113.02)
+     - 1,747.68 x 1,750.14 um
+   * - keep-out
+     - (1660.56, 1663.02) to (2110.56, 2113.02)
+     - the northeast 450 x 450 um of the core
+
+The ring holds 35 signal pads, six core ``VDD`` and six core ``VSS`` pads, and
+17 I/O supply pads.
 The core runs at 1.2 V (1.08 V to 1.32 V over the corners) and the I/O
 at 3.3 V.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 30
+   :widths: 10 12 50 28
 
    * - Edge
+     - Pads
      - Signals
      - Supply
    * - west
+     - 1 to 16
      - ``core_clk``, ``samp_clk``, ``samp_data[11:0]``
      - one ``VDD``/``VSS`` pair
-   * - east
-     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``,
-       ``err_corr``, ``err_uncorr``
-     - two core pairs, five I/O supply pads
    * - south
+     - 17 to 32
      - ``rst_n``, ``test_mode``, ``scan_en``, ``bist_en``, ``scan_in[3:0]``,
        ``scan_out[3:0]``, ``bist_done``, ``bist_fail``
      - one core pair
+   * - east
+     - 33 to 48
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``,
+       ``err_corr``, ``err_uncorr``
+     - two core pairs, five I/O supply pads
    * - north
+     - 49 to 64
      - none
-     - two core pairs, twelve I/O supply pads
+     - two core pairs, eleven I/O supply pads
 
+Pads are numbered as the package pins, counter-clockwise seen from above,
+with pad 1 at the north end of the west edge.
+The Blanes-CORR pinout gives every pad with its side, name, direction, pad
+cell, drive, board load, supply domain and bond pad centre.
+It is generated from the final layout and checked against it by
+``make pinout-check``.
 The I/O supply pads alternate ``IOVDD`` and ``IOVSS`` and feed the I/O ring
 around the die.
 The north end of the east edge and the east end of the north edge, beside
-the keep-out, hold supply pads only, and one core pair of the north edge
-stands beside the keep-out.
-The position of each pad is listed in the pinout table delivered with the
-hand-off views.
+the keep-out, hold supply pads only.
+
+Supplies and power
+==================
+
+The core grid is fed from the twelve core pads alone, each joined to the core
+ring by a strap as wide as its rail.
+The currents below come from the static drop analysis of ``signoff-whole-2``
+at the peak workload (all channels tracking noise-like samples while the
+scrubber and dump reads run), read by ``make ir-em`` in run ``handoff-2``.
+The pads of each rail carry the rail's whole current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 28 28
+
+   * - Pad
+     - Pin
+     - Edge
+     - Workload (mA)
+     - 1.25 x workload (mA)
+   * - 8
+     - ``VSS``
+     - west
+     - 11.2
+     - 14.0
+   * - 9
+     - ``VDD``
+     - west
+     - 8.6
+     - 10.8
+   * - 24
+     - ``VDD``
+     - south
+     - 12.6
+     - 15.8
+   * - 25
+     - ``VSS``
+     - south
+     - 13.9
+     - 17.3
+   * - 36
+     - ``VDD``
+     - east
+     - 9.7
+     - 12.1
+   * - 37
+     - ``VSS``
+     - east
+     - 9.2
+     - 11.5
+   * - 42
+     - ``VDD``
+     - east
+     - 11.8
+     - 14.7
+   * - 43
+     - ``VSS``
+     - east
+     - 7.6
+     - 9.5
+   * - 54
+     - ``VSS``
+     - north
+     - 7.2
+     - 9.0
+   * - 55
+     - ``VDD``
+     - north
+     - 8.0
+     - 9.9
+   * - 59
+     - ``VSS``
+     - north
+     - 11.5
+     - 14.4
+   * - 60
+     - ``VDD``
+     - north
+     - 10.0
+     - 12.5
+
+At 1.25 times the workload's power the worst static drop is 0.583% on
+``VDD`` and 0.573% on ``VSS``, against 2% per rail, and the worst strap,
+via array and pad connection carry 0.453, 0.319 and 0.107 of 70% of the
+technology LEF's DC limits (``handoff-2``, report
+``blanes_corr_ir_em.rpt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Corner
+     - Power (mW)
+     - Source
+   * - typical (1.2 V, 25 C)
+     - 74.3
+     - sign-off power check on the final netlist with extracted wires and
+       the workload's activity, ``signoff-whole-2``
+   * - slow (1.08 V, 125 C)
+     - not computed
+     -
+   * - fast (1.32 V, -40 C)
+     - not computed
+     -
+
+Of the 74.3 mW, 19.3 mW are clock power, 1.9 mW the SRAM macros, 1.6 mW the
+pads and 0.02 mW leakage.
+The core rail carries 72.7 mW of it.
+
+Keep-out for the analog group
+=============================
+
+The keep-out is left empty for the dose monitor and ESD clamp that the
+analog group adds.
+It holds no cells, no routing and no power straps on any layer from
+``Cont`` to ``TopMetal2``, and no signal of the core reaches it.
+The LEF view obstructs it on every layer.
+The core grid's straps stop at its edges, and the core ring carries the
+current of the supply pads beside it.
+
+The core ring runs along the keep-out's north and east sides, outside the
+core, and is where the analog block takes its core supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 34 34
+
+   * - Net
+     - Side
+     - Layer
+     - Extent
+   * - ``VDD``
+     - east
+     - TopMetal1
+     - x 2115.56 to 2125.56
+   * - ``VDD``
+     - north
+     - TopMetal2
+     - y 2118.02 to 2128.02
+   * - ``VSS``
+     - east
+     - TopMetal1
+     - x 2130.56 to 2140.56
+   * - ``VSS``
+     - north
+     - TopMetal2
+     - y 2133.02 to 2143.02
+
+A strap to ``VSS`` must cross the ``VDD`` ring on the other top metal.
+The nearest core pads are 42 and 43 on the east edge and 54 and 55 on the
+north edge.
+The I/O supplies lie in the pad cells' rails beyond the core ring, next to the
+I/O supply pads 44 to 53.
+The GDS holds floating density fill in the keep-out as everywhere else inside
+the seal ring, because the density rules are judged on every window of the
+die.
+That fill must be removed where the dose monitor and clamp are drawn, and
+the density of the windows over them checked again.
 
 Clocks
 ======
@@ -62,8 +262,8 @@ Clocks
      - Source
    * - ``core_clk``
      - 132.99 MHz
-     - the front end's synthesizer, 13 x 10.23 MHz, or the tester at up to
-       20 MHz in scan
+     - the front end's synthesizer, 13 x 10.23 MHz, or the tester at 20 MHz
+       in scan
    * - ``samp_clk``
      - 20.46 MHz
      - forwarded by the front end with ``samp_data``, 2 x 10.23 MHz
@@ -81,16 +281,44 @@ and ``samp_clk`` must run for a sample-path reset to be released.
 The front end launches ``samp_data`` between 2 ns and 22 ns after each
 rising edge of ``samp_clk``.
 
+Board drivers and loads
+=======================
+
+The timing of every pin assumes a board driver equal to the kit's
+``sg13g2_buf_4`` at each input and a load of 10 pF at each output.
+Every output pad drives 16 mA, and ``spi_miso`` is tri-state.
+The pinout lists them pin by pin.
+The 10 pF on ``spi_miso`` lies beyond the kit's pad tables (see
+`Known limits`_).
+
 Reset and bring-up
 ==================
 
 ``rst_n`` asserts asynchronously and may be pulsed without clocks, but its
 release needs ``core_clk`` and ``samp_clk`` running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Domain
+     - Release of ``rst_n``
+     - Then
+   * - core
+     - through three two-stage synchronizers, one per copy, on ``core_clk``
+     - memory initialization for 64 cycles, about 0.5 us
+   * - sample
+     - through one two-stage synchronizer, two or three ``samp_clk`` edges
+       after the pin rises
+     - samples are taken, no block starts before initialization ends
+   * - SPI
+     - at once, with ``spi_sck`` idle
+     - frames answer with ``INIT`` set until initialization ends
+
 ``test_mode``, ``scan_en`` and ``bist_en`` are held low for normal operation.
 A typical bring-up takes these steps:
 
 1. Hold ``rst_n`` low while the supplies and clocks settle, then release it.
-   The memories are initialized in about 0.5 us.
 2. Send a READ of ID, followed by a NOP, and repeat until the NOP's response
    has READY = 1 and INIT = 0.
    Frames must be at least 0.5 us apart.
@@ -123,8 +351,8 @@ A frequency word is the frequency divided by 20.46 MHz, times 2^32, modulo
 The carrier word is the residual carrier frequency of the wanted signal in the
 front end's output, Doppler included, and a negative frequency is written as
 its two's complement.
-The code word is the chip rate, Doppler included, nominally ``0x0CCCCCCD`` for L1 C/A and
-``0x80000000`` for L5.
+The code word is the chip rate, Doppler included, nominally ``0x0CCCCCCD`` for
+L1 C/A and ``0x80000000`` for L5.
 The code init field of SETUP holds the initial state of G2 (C/A) or XB (L5)
 for the wanted PRN as the GPS signal specifications list it, with stage 1 in
 the field's lowest bit.
@@ -187,6 +415,9 @@ Memory BIST
 4. Hold ``rst_n`` low, clear ``bist_en`` and release ``rst_n`` to return to
    normal operation, which initializes the memories again.
 
+``bist_done`` rises 2,571 core cycles after the release of ``rst_n``, which is
+19.33 us at 132.99 MHz (simulation of the final netlist of ``route-l3-2``,
+run ``handoff-2``).
 During BIST the registers can be read over SPI, and memory accesses are
 refused.
 Every response then has INIT set, and READY shows as usual.
@@ -194,43 +425,103 @@ Every response then has INIT set, and READY shows as usual.
 Scan
 ====
 
-Scan uses four chains from ``scan_in[3:0]`` to ``scan_out[3:0]``, balanced to
-within one flop.
+Scan uses four chains from ``scan_in[3:0]`` to ``scan_out[3:0]``.
 With ``test_mode`` high, ``core_clk`` from the pad clocks the core, sample and
 SPI trees, and ``rst_n`` drives the resets directly.
-``scan_en`` high shifts at up to 20 MHz and ``scan_en`` low captures.
-The scan pins are timed at 20 ns input and output delay against ``core_clk``.
-``samp_clk`` and ``spi_sck`` are not used in scan and are held low.
-Chain lengths and order come with the scan-inserted netlist.
+The tester holds these levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Pin
+     - Level
+     - Reason
+   * - ``test_mode``
+     - 1
+     - ``core_clk`` on all trees, reset synchronizers bypassed
+   * - ``scan_en``
+     - 1 to shift, 0 to capture
+     - also the clock gates' test enable
+   * - ``bist_en``
+     - 0
+     - memory BIST idle
+   * - ``rst_n``
+     - 1 after one low pulse
+     - drives every register's reset in scan
+   * - ``spi_cs_n``
+     - 0
+     - high resets the SPI frame flops asynchronously in every mode
+   * - ``samp_clk``, ``spi_sck``
+     - 0
+     - not used in scan
+
+The chains shift at up to 20 MHz, and the scan pins are timed at 20 ns input
+and output delay against ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 24 14 26
+
+   * - Chain
+     - Input
+     - Output
+     - Flops
+     - Lockup latches
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 2,050
+     - 2 (to the sample tree and back)
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 2,050
+     - none
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 2,049
+     - none
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 2,049
+     - 2 (to the SPI tree and back)
+
+One load takes 2,051 shifts, 102.5 us at 20 MHz (``route-l3-2``).
+The order of every chain, its first and last flops and its lockup latches
+come with the scan-inserted netlist in ``blanes_corr_scan_chains.txt`` and
+``blanes_corr_scan.rpt``.
 Each chain starts on core flops and ends on a core flop with a reset, so
 ``scan_out`` is known after reset in every mode, although it is read only in
 shift.
 
-Keep-out for the analog group
-=============================
+Copy separation
+===============
 
-The northeast 450 x 450 um of the core is left empty for the dose monitor and
-ESD clamp that the analog group adds.
-It holds no cells, routing or power straps on any layer.
-The core ring runs along its north and east sides, outside the core.
-No signal of the core reaches the keep-out.
-The LEF view carries it as a blockage.
-The GDS holds density fill in the keep-out as everywhere else inside the seal
-ring, because the density rules are judged on every window of the die.
-The fill there is floating, and must be removed where the dose monitor and
-clamp are drawn, with the density of the windows over them checked again.
+The outlines of registers that hold the same bit in different copies must be
+at least 10 um apart in every placed database, so that one strike cannot
+upset two copies of a bit.
+The process has no published heavy-ion data, so 10 um is an assumed
+separation.
+It lies well above the few micrometres over which one strike at normal
+incidence shares charge in bulk CMOS, and it is to be revisited when data
+exist.
+Strikes at grazing incidence are outside it.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff`` from the routed
-database (``build/flow/7_final.odb``) and the final GDS.
-Each view, corner and mode is written in a session of its own, because a
-model written with several corners loaded takes the slow corner's delays.
+``make handoff`` writes every file into ``build/handoff`` from the final
+layout, and ``manifest.txt`` there names each file with its checksum, corner
+or mode, the layout and run it came from and the commit.
+Each timing view, corner and mode is written in a session of its own, because
+a model written with several corners loaded takes the slow corner's delays.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 30 40 30
 
    * - File
      - Made from
@@ -239,9 +530,12 @@ model written with several corners loaded takes the slow corner's delays.
      - the final GDS with seal ring and density fill, copied
      - tape-out, and the analog group's additions in the keep-out
    * - ``blanes_corr.v``
-     - the routed netlist with stitched scan chains, without fill cells,
-       antenna diodes, bond pads and pad-ring fillers, copied
-     - gate-level simulation, equivalence and test patterns
+     - the routed netlist with stitched scan chains, bond pads and antenna
+       diodes, without fill cells, taps and pad-ring fillers
+     - gate-level timing with the SPEF, simulation and equivalence
+   * - ``blanes_corr_scan.v``
+     - the placed netlist with stitched scan chains, before the clock tree
+     - test patterns
    * - ``blanes_corr.lef``
      - an abstract of the routed database, with each pin on its TopMetal2
        bond pad and obstructions over the used metal and the whole keep-out
@@ -249,26 +543,40 @@ model written with several corners loaded takes the slow corner's delays.
    * - ``blanes_corr_slow.lib``, ``blanes_corr_typ.lib``,
        ``blanes_corr_fast.lib``
      - a timing model of one corner, with only that corner's cell, pad and
-       SRAM libraries loaded, the ``func`` constraints without the board's
-       driving cell, propagated clocks and extracted wires
+       SRAM libraries and SPEF loaded, the ``func`` constraints without the
+       board's driving cell, and propagated clocks
      - timing the die as one cell at the board or a parent level
-   * - ``blanes_corr.spef``
-     - extraction of every routed net with coupling capacitance
-     - timing ``blanes_corr.v`` at any corner
+   * - ``blanes_corr_slow.spef``, ``blanes_corr_typ.spef``,
+       ``blanes_corr_fast.spef``
+     - extraction of every routed net with coupling capacitance, at the max,
+       nominal and min RC corners
+     - timing ``blanes_corr.v`` at the slow, typical and fast corners
    * - ``blanes_corr_func.sdc``, ``blanes_corr_shift.sdc``,
        ``blanes_corr_bist.sdc``
      - the mode's constraints read on the routed design, with propagated
        clocks
      - timing ``blanes_corr.v`` with the SPEF in each mode
-   * - Blanes-CORR pinout
-     - ``make pinout``, from the final DEF and the pad cells
+   * - ``bondpad_70x70.lib``, ``bondpad_70x70.v``
+     - the bond pad's one-pin timing view and model
+     - linking ``blanes_corr.v``, which holds the bond pads
+   * - ``pinout.rst``
+     - the final DEF and the board settings of the constraints
      - bonding and board design
+   * - ``blanes_corr_ir_em.rpt``
+     - the whole sign-off run's drop analysis of the final layout, at 1.25
+       times the workload's power
+     - supply design
+   * - ``blanes_corr_scan_chains.txt``, ``blanes_corr_scan.rpt``
+     - the stitched chains and their shift simulation on the final netlist
+     - test patterns and the tester's setup
+   * - ``blanes_corr_bist_clean.log``, ``blanes_corr_bist_stuck.log``
+     - BIST simulation of the final netlist with clean macros and with one
+       stuck data bit
+     - the BIST procedure and its result
 
-The platform has one set of extraction rules, at nominal RC, and the SPEF
-and all three models use it unscaled.
-Sign-off times the slow corner with more wire capacitance and the fast
-corner with less, so on wire-heavy paths the slow model is slightly
-optimistic and the fast model slightly pessimistic.
+The extraction uses the kit's one rules file at nominal RC.
+The slow and fast SPEF carry its capacitance scaled by 1.12 and 0.88 in their
+``C_UNIT`` line, which are the max and min RC corners of sign-off.
 The setup and hold arcs of the inputs and the clock pins' limits include
 the 5% derates of the constraints, but the clock-to-output arcs do not.
 The models also leave out the exceptions that end at ports (the two-cycle
@@ -277,19 +585,57 @@ false paths to ``scan_out``), so these must come from the parent's
 constraints, as they stand in the SDC views.
 The models give ``IOVDD`` the core voltage of their corner, which a
 power-aware reader must correct.
+The supply bond pads appear in the netlist with their pin tied to a constant.
 
-After writing the views, ``make handoff`` checks that the LEF holds every
-pin on its layer and obstructs the keep-out, that every model holds all
-ports, that every input and output with a budget in ``func`` has its setup,
-hold or clock-to-output arcs, and that the SPEF holds every routed net.
-It also reads the clock-to-output of ``spi_miso`` at 10 pF in each model
-and fails unless it falls from the slow through the typical to the fast
-corner.
+``make handoff`` then loads every view in fresh sessions as chip integration
+does, and fails on any error and on any message of a missing cell, pin or
+net.
+The first session reads the die's LEF and its three models beside the kit's
+and links a netlist holding one die.
+The second links ``blanes_corr.v`` against the kit's libraries, reads the
+three SPEF files and the three SDC files and times the nine combinations.
+The third links ``blanes_corr_scan.v`` and reads the ``shift`` constraints.
+Their logs stay in ``build/handoff`` as ``load_abstract.log``,
+``load_netlist.log`` and ``load_scan.log``.
+It also checks that the LEF holds every pin on its layer and obstructs the
+keep-out, that every model holds all ports and the arcs of every port with a
+budget in ``func``, and that each SPEF holds every routed net and no other.
+The clock-to-output of ``spi_miso`` at 10 pF must fall from the slow through
+the typical to the fast model, and reads 8.309, 5.028 and 3.353 ns
+(``handoff-2``).
 
-The IR drop and electromigration reports at 1.25 times the peak workload's
-power (``make ir-em``) and the BIST run on the final netlist
-(``make bist-netlist BIST_NETLIST=build/flow/7_final.v``) are handed over
-with these views.
+Known limits
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - State
+   * - ``spi_miso`` load
+     - The board's 10 pF and the pad's own pin give 10.25 pF, beyond the
+       10 pF end of the tables of every tri-state pad in the kit
+       (``signoff-whole-2``).
+   * - channels
+     - 18 channels at three lanes against the required 24, because three
+       lanes are nearest the planned 33,000 cells.
+   * - copy separation
+     - The layout of ``route-l3-2`` does not hold the 10 um rule.
+       Same-bit registers of different copies stand as close as 0 um, and
+       20.3% of 6,060 pairs abut.
+       The layout that replaces it must hold the rule.
+   * - mutants
+     - 14 of 30 mutants of the whole design and 8 of 20 of the control logic
+       are caught (``mutants-2``).
+       Most survivors lie in one copy of triplicated logic, which the voters
+       mask at every pin by design.
+   * - signal layers
+     - The sign-off routing check counts the 35 bond pad pins on TopMetal2 as
+       signal wires above Metal5.
+       Every signal wire stays on Metal1 to Metal5 (``signoff-whole-2``).
+   * - power by corner
+     - Power is measured at the typical corner only.
 
 The README's table of targets and results gives the measured figures with
 their runs and states whether the design is signed off.
