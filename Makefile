@@ -238,6 +238,21 @@ $(HANDOFF)/blanes_corr_bist_clean.log $(HANDOFF)/blanes_corr_bist_stuck.log &: $
 	cp build/checks_final/bist_netlist_clean.log $(HANDOFF)/blanes_corr_bist_clean.log
 	cp build/checks_final/bist_netlist_stuck.log $(HANDOFF)/blanes_corr_bist_stuck.log
 
+# power of the peak workload at the slow and fast corners: the sign-off power check alone, run from a copy
+# of the configuration under build/ with its [power] corner changed
+POWER_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: power-corners
+
+power-corners: $(FLOW)/7_final.gds
+	mkdir -p build/power
+	@for corner in $(POWER_CORNERS); do \
+	  { echo 'name = "blanes_corr"'; sed "s/^\[power\]$$/[power]\ncorner = \"$$corner\"/" signoff/blanes_corr.toml; } \
+	    > build/power/$$corner.toml; \
+	  grep -q "^corner = \"$$corner\"" build/power/$$corner.toml || { echo "power-corners: no [power] table"; exit 1; }; \
+	  signoff run build/power/$$corner.toml --only power --out $(SIGNOFF_OUT)/power_$$corner || exit 1; \
+	done
+
 # every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv

@@ -130,8 +130,7 @@ switch $part {
     }
 
     # parasitics on every driven net
-    set annotation [report_parasitic_annotation -report_unannotated]
-    puts $annotation
+    report_parasitic_annotation -report_unannotated
 
     # constraints complete in each mode, then the worst slacks
     foreach mode $modes {
