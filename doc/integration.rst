@@ -178,27 +178,51 @@ via array and pad connection carry 0.453, 0.319 and 0.107 of 70% of the
 technology LEF's DC limits (``handoff-2``, report
 ``blanes_corr_ir_em.rpt``).
 
+The power of the peak workload comes from the sign-off power check on the
+final netlist, with extracted wires and the workload's activity.
+The typical corner is that of ``signoff-whole-2``, and the slow and fast
+corners are the same check run alone with its corner changed
+(``make power-corners``, run ``handoff-2``).
+Glitch power is left out, because the activity comes from a simulation
+without cell delays.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 54
+   :widths: 28 12 12 12 12 12 12
 
    * - Corner
-     - Power (mW)
-     - Source
+     - Total (mW)
+     - Clock (mW)
+     - Macros (mW)
+     - Pads (mW)
+     - Leakage (mW)
+     - Run
+   * - slow (1.08 V, 125 C)
+     - 60.7
+     - 15.6
+     - 1.7
+     - 1.3
+     - 0.07
+     - ``handoff-2``
    * - typical (1.2 V, 25 C)
      - 74.3
-     - sign-off power check on the final netlist with extracted wires and
-       the workload's activity, ``signoff-whole-2``
-   * - slow (1.08 V, 125 C)
-     - not computed
-     -
+     - 19.3
+     - 1.9
+     - 1.6
+     - 0.02
+     - ``signoff-whole-2``
    * - fast (1.32 V, -40 C)
-     - not computed
-     -
+     - 91.3
+     - 23.6
+     - 3.4
+     - 1.9
+     - 0.04
+     - ``handoff-2``
 
-Of the 74.3 mW, 19.3 mW are clock power, 1.9 mW the SRAM macros, 1.6 mW the
-pads and 0.02 mW leakage.
-The core rail carries 72.7 mW of it.
+The core rail carries 72.7 mW of the typical figure, and the pads' own
+power is the rest.
+The drop and the pad currents above are taken at 1.25 times the core rail's
+share, 90.9 mW.
 
 Keep-out for the analog group
 =============================
@@ -634,8 +658,6 @@ Known limits
      - The sign-off routing check counts the 35 bond pad pins on TopMetal2 as
        signal wires above Metal5.
        Every signal wire stays on Metal1 to Metal5 (``signoff-whole-2``).
-   * - power by corner
-     - Power is measured at the typical corner only.
 
 The README's table of targets and results gives the measured figures with
 their runs and states whether the design is signed off.
