@@ -88,7 +88,7 @@ def main():
         f"layout: {arguments.layout}, sha256 {digest(arguments.layout)[:16]}",
         f"layout run: {arguments.run or 'not given'}",
         f"layout commit: {arguments.commit or 'not recorded'}",
-        f"views written at commit: {head}",
+        f"hand-off scripts at commit: {head}",
         "",
     ]
     width = max(len(row[0]) for row in entries())
