@@ -1,8 +1,8 @@
 handoff-2: hand-off views of route-l3-2
 =======================================
 
-``make handoff THREADS=3 LAYOUT_RUN=route-l3-2 LAYOUT_COMMIT=76d2f34`` at
-commit c729b01, on the layout of route-l3-2 and the ir folder of the last
+``make handoff THREADS=3 LAYOUT_RUN=route-l3-2 LAYOUT_COMMIT=76d2f34`` with
+the scripts of commit 772647e, on the layout of route-l3-2 and the ir folder of the last
 whole sign-off run on it (signoff-whole-2). The first build took 2 min 54 s,
 and a rebuild with every view current takes under a minute, most of it in the
 three loading sessions.
@@ -26,7 +26,7 @@ mode and source:
    layout: build/flow/7_final.gds, sha256 375e5a51992dce5a
    layout run: route-l3-2
    layout commit: 76d2f34
-   views written at commit: c729b01
+   hand-off scripts at commit: 772647e
 
 It lists the GDS, the final and the scan-inserted netlists, the LEF, Liberty
 at the slow, typical and fast corners (each written in a session with that
@@ -47,7 +47,7 @@ any error and on any message of a missing cell, pin or net in their logs.
 ::
 
    load abstract: 39 lines, 0 faults, 3 warnings of other kinds
-   load netlist: 71 lines, 0 faults, 17 warnings of other kinds
+   load netlist: 70 lines, 0 faults, 17 warnings of other kinds
    load scan: 25 lines, 0 faults, 3 warnings of other kinds
    Found 0 unannotated drivers.
    hand-off views complete
@@ -182,7 +182,7 @@ build/signoff/handoff_faults``:
 ::
 
    PASS  rebuilt      1 of 1 items passed, 0 s
-   PASS  faults       2 of 2 items passed, 100 s
+   PASS  faults       2 of 2 items passed, 95 s
            pass pinout_swapped_pads: the command exited with 2 and printed 'pinout: doc/pinout.rst differs from the table built from build/flow/7_final.def'
            pass handoff_spef_net: the command exited with 2 and printed 'FAIL load_netlist.log:'
 

@@ -135,7 +135,7 @@ design area (cells and macros) as the layout tool reports it.
      - 0
      - cells 1,221,200 um2
    * - handoff-2
-     - c729b01 (layout 76d2f34)
+     - 772647e (layout 76d2f34)
      - hand-off views of route-l3-2, loaded and checked
      - +0.115 (layout tool on the views, nine scenes)
      - not reported
