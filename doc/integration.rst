@@ -231,7 +231,7 @@ The keep-out is left empty for the dose monitor and ESD clamp that the
 analog group adds.
 It holds no cells, no routing and no power straps on any layer from
 ``Cont`` to ``TopMetal2``, and no signal of the core reaches it.
-The LEF view obstructs it on every layer.
+The LEF view obstructs it on every metal layer.
 The core grid's straps stop at its edges, and the core ring carries the
 current of the supply pads beside it.
 
