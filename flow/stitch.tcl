@@ -355,28 +355,18 @@ puts "stitch: scan_en tree of $level levels, $tree_buffers buffers"
 estimate_parasitics -placement
 repair_design
 
-# the scan enable tree as built is kept
-# Timing repair at later stages restructures buffered nets and can move a load from one leaf to
-# another, which joins two copies on one leaf, so every net and buffer of the tree is left untouched.
-set pending [list $enable_net]
+# leaf buffers of the scan enable tree kept
+# Setup repair removes buffers, and a removed leaf hands its pins to the net above it, where they meet
+# other copies' pins. The leaves are therefore left untouched, while hold repair can still add delay
+# on any net of the tree.
 set kept 0
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  $net setDoNotTouch 1
-  incr kept
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_buffer_0_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
   }
 }
-puts "stitch: scan_en tree of $kept nets kept from repair"
+puts "stitch: $kept scan_en leaf buffers kept from repair"
 
 detailed_placement
 optimize_mirroring
