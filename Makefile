@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
-        copy-count copy-distance check-top-layer equiv-placed early signoff clean FORCE copy-distance-final picture-copies
+        copy-count copy-distance check-top-layer equiv-placed early signoff miso-pad clean FORCE copy-distance-final picture-copies
 
 all: place report picture
 
@@ -256,7 +256,7 @@ power-corners: $(FLOW)/7_final.gds
 # every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final upset handoff power-corners
+FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final upset handoff power-corners miso-pad
 
 signoff: $(FLOW)/7_final.gds
 	@status=0; \
@@ -321,6 +321,19 @@ TOP_LAYER_DESIGN ?= $(FLOW)/7_final.def
 
 check-top-layer: $(FLOW)/7_final.gds
 	TOP_LAYER_DESIGN=$(TOP_LAYER_DESIGN) $(PNR) scripts/check_top_layer.tcl
+
+# spi_miso's pad into the board's 10 pF and its own pin: the kit's netlist in transient against the pad's
+# Liberty, then the output budget with the simulated delay, on the last sign-off run's layout and parasitics
+MISO_DIR = build/miso
+MISO_SIGNOFF ?= $(SIGNOFF_OUT)/blanes_corr
+
+miso-pad:
+	mkdir -p $(MISO_DIR)
+	for corner in slow typ fast; do \
+	  MISO_CORNER=$$corner MISO_LAYOUT=$(MISO_SIGNOFF)/layout/final.def MISO_SPEF=$$(ls $(MISO_SIGNOFF)/parasitics/$${corner}_*.spef) \
+	    $(PNR) scripts/miso_path.tcl > $(MISO_DIR)/path_$$corner.log 2>&1 || { tail -n 20 $(MISO_DIR)/path_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/miso_pad.py --paths $(MISO_DIR) --out $(MISO_DIR)
 
 early: $(FLOW)/4_place.odb
 	signoff run signoff/blanes_corr.toml --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early
