@@ -86,19 +86,19 @@ Testbench
        at the same input slew
 
 The kit's junction diode models do not complete a transient of this pad.
-Every run stopped on the antenna diode at the NMOS clamp's gate, at the slow
-corner after 11 minutes at 5.07 ns of simulated time::
+Every run stopped on the antenna diode at the NMOS clamp's gate, 1.4 to 3.0 ns
+after the data input rose, while that gate fell. At the slow corner it took
+11 minutes to get there::
 
    doAnalyses: TRAN:  Timestep too small; time = 5.07345e-09, timestep = 1.25e-23:
    trouble with node "d.xpad.xnclamp.xdgate.d1#internal"
 
-The same node stopped the typical and fast corners at 3.8 and 3.5 ns, and
-looser tolerances, Gear integration and ``rshunt`` did not help. The script
+Looser tolerances, Gear integration and ``rshunt`` did not help. The script
 therefore writes a copy of the kit's ``diodes.lib`` into ``build/miso`` with
 the 700 ns transit time taken off the ``darea`` and ``dperim`` models. Transit
 time only stores charge under forward bias, so the copy is valid while every
 junction stays off. The script checks that the pad and both clamp gates stay
-within 300 mV of the rails, and they came no closer than 23 mV beyond them
+within 300 mV of the rails, and none went more than 23 mV past them
 at any corner. The depletion capacitance, which sets the pad's own load, is
 unchanged. The sources are smooth edges rather than PWL ramps, because the
 first step after several of the ramps' corners failed to converge
