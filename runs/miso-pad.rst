@@ -52,7 +52,7 @@ The run simulates the kit's transistor netlist of the pad
 (``libs.ref/sg13g2_io/spice``) at the three Liberty corners, into 10 pF to
 compare with the tables and into 10.25 pF for the real load, then puts the
 simulated delay into the routed layout's ``spi_miso`` paths.
-``make miso-pad`` ran at commit 1fd6225 on the layout of route-l3-2, with the
+``make miso-pad`` ran at commit fcbc03c on the layout of route-l3-2, with the
 layout and parasitics of the sign-off run signoff-whole-2 (about 40 seconds).
 
 Testbench
