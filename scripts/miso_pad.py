@@ -341,7 +341,10 @@ def path_reports(path):
 
 def derates():
     """the constraints' early and late derates"""
-    text = Path(SDC).read_text()
+    try:
+        text = Path(SDC).read_text()
+    except OSError as error:
+        raise CheckError(f"cannot read {SDC}: {error}")
     found = {}
     for side in ("early", "late"):
         value = re.search(rf"^set_timing_derate -{side} ([0-9.]+)", text, flags=re.M)
