@@ -414,13 +414,16 @@ def main():
     parser.add_argument("--slew", type=float, default=0.1, help="10-90%% input slew without a path report, ns")
     parser.add_argument("--paths", help="folder of path_CORNER.log from scripts/miso_path.tcl")
     parser.add_argument("--out", default="build/miso")
-    parser.add_argument("--kit", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), PDK))
+    parser.add_argument("--kit", help="the kit's folder (default: $PDK_ROOT/ihp-sg13g2)")
     parser.add_argument("--models", help="ngspice model folder (default: the kit's)")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each transient")
     parser.add_argument("--kit-diodes", action="store_true", help="the kit's diode models unchanged")
     args = parser.parse_args()
 
-    kit = Path(args.kit).resolve()
+    if not args.kit and not os.environ.get("PDK_ROOT"):
+        print("FAIL PDK_ROOT is not set and no --kit is given")
+        return 1
+    kit = Path(args.kit or os.path.join(os.environ["PDK_ROOT"], PDK)).resolve()
     models = Path(args.models).resolve() if args.models else kit / "libs.tech/ngspice/models"
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
