@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
-        copy-count copy-distance check-top-layer equiv-placed early signoff miso-pad clean FORCE copy-distance-final picture-copies
+        copy-count copy-distance check-top-layer equiv-placed early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die
 
 all: place report picture
 
@@ -258,7 +258,8 @@ power-corners: $(FLOW)/7_final.gds
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final upset handoff power-corners miso-pad
 
-signoff: $(FLOW)/7_final.gds
+# the pinout is built first, since the run compares the committed table with it
+signoff: $(FLOW)/7_final.gds $(HANDOFF)/pinout.rst
 	@status=0; \
 	signoff run signoff/blanes_corr.toml --out $(SIGNOFF_OUT)/blanes_corr $(SIGNOFF_ARGS) || status=1; \
 	for step in $(FINAL_CHECKS); do \
@@ -306,15 +307,22 @@ copy-distance: $(COPY_DISTANCE_DESIGN)
 copy-distance-final: $(FLOW)/7_final.gds
 	$(MAKE) --no-print-directory copy-distance COPY_DISTANCE_DESIGN=$(FLOW)/7_final.odb
 
-# one lane's three copies in their colours: make picture-copies PICTURE_COPIES=runs/NAME-copies.png
+# pictures drawn from the final database: the die with its lanes, macros, keep-out and pad ring, and one
+# lane's three copies in their colours (make picture-die PICTURE_DIE=runs/NAME.png)
+PICTURE_DIE ?= $(FLOW)/die.png
 PICTURE_COPIES ?= $(FLOW)/copies.png
 PICTURE_LANE ?= 1
 PICTURE_AREA ?= 940 362 1540 1700
 
+picture-die: $(FLOW)/7_final.gds
+	IMAGE_DB=$(FLOW)/7_final.odb IMAGE_CELLS=$(FLOW)/die_cells.txt $(PNR) flow/image_copies.tcl \
+	  > $(FLOW)/picture_die.log 2>&1 || { tail -n 20 $(FLOW)/picture_die.log; exit 1; }
+	$(PYTHON) flow/image_copies.py $(FLOW)/die_cells.txt $(PICTURE_DIE) --scale 0.13
+
 picture-copies: $(FLOW)/7_final.gds
 	IMAGE_DB=$(FLOW)/7_final.odb IMAGE_CELLS=$(FLOW)/copy_cells.txt IMAGE_LANE=$(PICTURE_LANE) $(PNR) flow/image_copies.tcl \
 	  > $(FLOW)/picture_copies.log 2>&1 || { tail -n 20 $(FLOW)/picture_copies.log; exit 1; }
-	$(PYTHON) flow/image_copies.py $(FLOW)/copy_cells.txt $(PICTURE_COPIES) --area $(PICTURE_AREA) --scale 1
+	$(PYTHON) flow/image_copies.py $(FLOW)/copy_cells.txt $(PICTURE_COPIES) --area $(PICTURE_AREA) --scale 1 --copies
 
 # signal and clock wiring above Metal5 in the final layout, ports on the pads' own pins aside
 TOP_LAYER_DESIGN ?= $(FLOW)/7_final.def

@@ -1,4 +1,4 @@
-"""Draws the placed cells of a window with the registers of the three copies in their own colours."""
+"""Draws the placed cells of a window: the lanes, or one lane's three copies, each in its own colour."""
 import argparse
 import struct
 import zlib
@@ -6,12 +6,20 @@ import zlib
 import numpy
 
 COLOURS = {
-    "cell": (70, 70, 70),
-    "macro": (40, 60, 110),
+    "die": (20, 20, 20),
+    "core": (0, 0, 0),
+    "blockage": (45, 25, 25),
+    "pad": (150, 150, 150),
+    "cell": (80, 80, 80),
+    "macro": (40, 70, 150),
+    "lane0": (200, 140, 40),
+    "lane1": (40, 160, 150),
+    "lane2": (160, 80, 170),
     "copy0": (230, 60, 50),
     "copy1": (60, 200, 70),
     "copy2": (70, 130, 255),
 }
+ORDER = ["die", "core", "blockage", "pad", "macro", "cell", "lane0", "lane1", "lane2", "copy0", "copy1", "copy2"]
 
 
 def write_png(path, image):
@@ -35,6 +43,7 @@ def main():
     parser.add_argument("image")
     parser.add_argument("--area", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per micron")
+    parser.add_argument("--copies", action="store_true", help="draw the lanes' other cells in grey")
     options = parser.parse_args()
 
     boxes = []
@@ -43,13 +52,14 @@ def main():
             label, *numbers = line.split()
             boxes.append((label, *map(float, numbers)))
     x0, y0, x1, y1 = options.area if options.area else boxes[0][1:]
+    if options.copies:
+        boxes = [("cell", *box[1:]) if box[0].startswith("lane") else box for box in boxes]
     width = int((x1 - x0) * options.scale)
     height = int((y1 - y0) * options.scale)
     image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
 
-    # other cells first, so the copies are drawn over them
-    order = {"macro": 0, "cell": 1}
-    for label, bx0, by0, bx1, by1 in sorted(boxes[1:], key=lambda box: order.get(box[0], 2)):
+    # outlines first, then cells, so the copies are drawn over them
+    for label, bx0, by0, bx1, by1 in sorted(boxes, key=lambda box: ORDER.index(box[0])):
         left = int((bx0 - x0) * options.scale)
         right = int((bx1 - x0) * options.scale)
         top = int((y1 - by1) * options.scale)
@@ -59,6 +69,8 @@ def main():
         if left >= right or top >= bottom:
             continue
         image[top:bottom, left:right] = COLOURS[label]
+        if label in ("die", "core", "blockage"):
+            continue
         if right - left > 2 and bottom - top > 2:
             image[top + 1:bottom - 1, left + 1:right - 1] = [value * 3 // 4 for value in COLOURS[label]]
     write_png(options.image, image)
