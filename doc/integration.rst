@@ -534,6 +534,15 @@ incidence shares charge in bulk CMOS, and it is to be revisited when data
 exist.
 Strikes at grazing incidence are outside it.
 
+Placement keeps each copy's registers and clock gates in row bands of their
+own, with three empty rows (11.34 um) between bands of different copies.
+In the final layout every same-bit pair of the 6,615 registers in copies
+stands at least 11.34 um apart (``route-bands``).
+The leaves of the scan enable tree each serve one copy.
+The clock leaves of copies without a gate of their own, the upper levels of
+the scan enable tree and the cells that drive each copy's registers are
+shared or not separated.
+
 Hand-off views
 ==============
 
@@ -639,16 +648,11 @@ Known limits
      - State
    * - ``spi_miso`` load
      - The board's 10 pF and the pad's own pin give 10.25 pF, beyond the
-       10 pF end of the tables of every tri-state pad in the kit
-       (``signoff-whole-2``).
-   * - channels
-     - 18 channels at three lanes against the required 24, because three
-       lanes are nearest the planned 33,000 cells.
-   * - copy separation
-     - The layout of ``route-l3-2`` does not hold the 10 um rule.
-       Same-bit registers of different copies stand as close as 0 um, and
-       20.3% of 6,060 pairs abut.
-       The layout that replaces it must hold the rule.
+       10 pF end of the tables of every tri-state pad in the kit.
+       The kit's netlist of the pad, simulated into 10.25 pF, is 0.02 to
+       0.04 ns slower than into 10 pF, and ``spi_miso`` keeps +0.164 ns on
+       its enable path at the slow corner with the table's delay plus that
+       increase (``miso-pad``).
    * - mutants
      - 14 of 30 mutants of the whole design and 8 of 20 of the control logic
        are caught (``mutants-2``).
@@ -657,7 +661,8 @@ Known limits
    * - signal layers
      - The sign-off routing check counts the 35 bond pad pins on TopMetal2 as
        signal wires above Metal5.
-       Every signal wire stays on Metal1 to Metal5 (``signoff-whole-2``).
+       ``make check-top-layer`` finds no signal or clock wire, via or port
+       shape above Metal5 besides those pins.
 
 The README's table of targets and results gives the measured figures with
 their runs and states whether the design is signed off.
