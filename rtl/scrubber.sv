@@ -219,4 +219,7 @@ module scrubber #(
     end
   end
 
+  // code 7 has no name, and no assignment leads to it
+  state_named: assert property (@(posedge clk) disable iff (!rst_n) 3'(state) != 3'd7);
+
 endmodule
