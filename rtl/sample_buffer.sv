@@ -57,6 +57,8 @@ module sample_buffer (
         addr_q[b] <= write_hit ? write_addr : read_addr;
       end
     end
+
+    halves_apart: assert property (@(posedge clk) disable iff (!rst_n) !(write_hit && read_hit));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
