@@ -115,4 +115,8 @@ module sample_buffer (
   assign fresh = |read_capture;
   assign fresh_buffer = read_capture[1];
 
+  // a capture register is taken only three cycles after the lanes asked for that buffer, so a read of the
+  // other macro leaves the samples alone
+  capture_requested: assert property (@(posedge clk) disable iff (!rst_n) fresh |-> $past(read_valid, 3) && $past(read_buffer, 3) == fresh_buffer);
+
 endmodule
