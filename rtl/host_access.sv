@@ -316,6 +316,6 @@ module host_access
   end
 
   // the SPI side takes no new frame until the acknowledge toggles, so every state but IDLE sees one command
-  command_held: assert property (@(posedge clk) disable iff (!rst_n) state != IDLE |-> $stable(command));
+  command_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) state != IDLE |-> $stable(command));
 
 endmodule

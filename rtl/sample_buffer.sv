@@ -58,7 +58,7 @@ module sample_buffer (
       end
     end
 
-    halves_apart: assert property (@(posedge clk) disable iff (!rst_n) !(write_hit && read_hit));
+    halves_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_hit && read_hit));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -117,6 +117,6 @@ module sample_buffer (
 
   // a capture register is taken only three cycles after the lanes asked for that buffer, so a read of the
   // other macro leaves the samples alone
-  capture_requested: assert property (@(posedge clk) disable iff (!rst_n) fresh |-> $past(read_valid, 3) && $past(read_buffer, 3) == fresh_buffer);
+  capture_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fresh |-> $past(read_valid, 3) && $past(read_buffer, 3) == fresh_buffer);
 
 endmodule

@@ -220,9 +220,9 @@ module scrubber #(
   end
 
   // the log reads event_macro only with an event, and then it names the macro just checked
-  event_macro_held: assert property (@(posedge clk) disable iff (!rst_n) (corrected || uncorrectable) |-> event_macro == macro_dump);
+  event_macro_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (corrected || uncorrectable) |-> event_macro == macro_dump);
 
   // code 7 has no name, and no assignment leads to it
-  state_named: assert property (@(posedge clk) disable iff (!rst_n) 3'(state) != 3'd7);
+  state_named: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 3'(state) != 3'd7);
 
 endmodule
