@@ -143,3 +143,12 @@ design area (cells and macros) as the layout tool reports it.
      - not run
      - not run
      - not reported
+   * - mutants-3
+     - 6225397
+     - RTL with the survivors' assertions, mutant check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -21,13 +21,15 @@ passed 27 of them, DRC and LVS among them, with the verdict SIGNOFF OPEN
 check counts as signal wires) and electrical (the MISO load beyond the pad
 tables of the kit).
 
-RTL freeze is declared at commit f5e0774, the last change to `rtl/`, which
-made the registers built once take the vote of the three core resets after the
-upset bench failed (run upset-1). The outline follows from it at 53%
-utilization: core 1,747.68 x 1,750.14 um and die 2,476 x 2,476 um
-(6,130,576 um2), from 1,109,377 um2 of cells with scan flops and 401,912 um2
-of macros (Blanes-CORR specification, section Outline). From freeze on, an RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit f5e0774, the last change to the logic in
+`rtl/`, which made the registers built once take the vote of the three core
+resets after the upset bench failed (run upset-1). Later commits to `rtl/` add
+assertions only, and synthesis still gives 68,437 cells (run mutants-3). The
+outline follows from it at 53% utilization: core 1,747.68 x 1,750.14 um and
+die 2,476 x 2,476 um (6,130,576 um2), from 1,109,377 um2 of cells with scan
+flops and 401,912 um2 of macros (Blanes-CORR specification, section
+Outline). From freeze on, an RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Targets and results
 
@@ -50,7 +52,7 @@ change needs a reason from a report, a review or a failing test.
 | Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the placed and the final netlist | make bist-netlist |
 | Scan | four chains balanced to one flop | 2,050, 2,050, 2,049, 2,049; shift simulation passes on the final netlist | route-l3-2, make scan-shift |
 | Coverage | 90% of lines and branches | met | signoff-whole-2 |
-| Mutants | 26 of 30 and 14 of 20 caught | 14 of 30 and 8 of 20, most survivors masked by the voters | mutants-2 |
+| Mutants | 26 of 30 and 14 of 20 caught | 14 of 30 and 8 of 20; 20 survivors masked by the voters, 7 of the other 8 unreachable, each with an assertion of the reason | mutants-3 |
 | Power of the peak workload | measured at 7.519 ns | 74.3 mW | signoff-whole-2 |
 | Static IR drop | at most 2% per rail at 1.25 x peak power | 0.583% VDD, 0.573% VSS | signoff-whole-2, make ir-em |
 | Supply electromigration | under 70% of the LEF DC limits at 1.25 x | worst 0.453 of that bound | signoff-whole-2, make ir-em |
