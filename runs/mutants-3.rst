@@ -13,8 +13,10 @@ every mutant:
          fail control: 40 % (at least 70), 8 of 20 caught (1 others proved equivalent)
 
 Of the 28 survivors, 20 lie in one copy of triplicated logic and 8 outside
-the copies. Seven of those eight change nothing that an input sequence at the
-pins can reach, and each now has an RTL assertion that states the reason.
+the copies. By the reading of the RTL below, seven of those eight differ from
+the design only where no input sequence at the pins leads, and each now has
+an RTL assertion that states the reason and holds in every run. This is a
+reading, not a proof.
 The eighth, mutant 104, needs errors in two adjacent dump words, which error
 injection cannot set up. No survivor was caught, so the counts stand.
 
@@ -114,10 +116,10 @@ Survivors outside the copies
 
 In both runs each of these passed all ten testbench runs on the mutated
 design, and its proof stopped at the limit as above (an empty
-``proofN.log`` for each). The reading of the RTL gives the
-condition under which the mutant differs from the design. For seven of them
-no input sequence at the pins meets that condition, and an assertion in the
-RTL, with no change to the logic, now states it:
+``proofN.log`` for each). The reading of the RTL gives the condition under
+which the mutant differs from the design. For seven of them no input
+sequence at the pins meets that condition, and an assertion in the RTL, with
+no change to the logic, now states it:
 
 .. list-table::
    :header-rows: 1
