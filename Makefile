@@ -199,17 +199,24 @@ pinout-check:
 pinout-doc: $(HANDOFF)/pinout.rst
 	cp $< doc/pinout.rst
 
-# static drop and supply electromigration at 1.25 times the workload's power, from the ir folder of the
-# last whole sign-off run, which must have solved the final layout
-# The run's IR results, report and layout are copied out of its folder, because the copies of the build
-# that the faults check makes leave every run folder out.
+# static drop and supply electromigration at 1.25 times the workload's power, from the sign-off command's
+# drop results on the final layout
+# The results, report and layout are copied out of the run's folder, because the copies of the build that
+# the faults check makes leave every run folder out.
 IR_KEPT = build/ir_em
 
-$(IR_KEPT)/kept: $(SIGNOFF_OUT)/blanes_corr/report.json
+# The sign-off command's power and drop checks run on their own ahead of the whole run, so that the whole
+# run's faults check finds their results in the build.
+IR_RUN = $(SIGNOFF_OUT)/ir
+
+$(IR_RUN)/report.json: $(FLOW)/7_final.gds
+	signoff run signoff/blanes_corr.toml --only power,ir --out $(IR_RUN)
+
+$(IR_KEPT)/kept: $(IR_RUN)/report.json
 	rm -rf $(IR_KEPT)
 	mkdir -p $(IR_KEPT)/ir $(IR_KEPT)/layout
-	cp $(SIGNOFF_OUT)/blanes_corr/ir/*.csv $(SIGNOFF_OUT)/blanes_corr/ir/*.log $(IR_KEPT)/ir/
-	cp $(SIGNOFF_OUT)/blanes_corr/layout/final.def $(IR_KEPT)/layout/
+	cp $(IR_RUN)/ir/*.csv $(IR_RUN)/ir/*.log $(IR_KEPT)/ir/
+	cp $(IR_RUN)/layout/final.def $(IR_KEPT)/layout/
 	cp $< $(IR_KEPT)/report.json
 	touch $@
 
@@ -258,8 +265,9 @@ power-corners: $(FLOW)/7_final.gds
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final upset handoff power-corners miso-pad
 
-# the pinout is built first, since the run compares the committed table with it
-signoff: $(FLOW)/7_final.gds $(HANDOFF)/pinout.rst
+# The pinout, the hand-off views and the drop results are built first, since the run compares the committed
+# pinout with the built one and its faults check damages copies of the others.
+signoff: $(FLOW)/7_final.gds $(HANDOFF)/pinout.rst $(HANDOFF_VIEWS) $(IR_KEPT)/kept
 	@status=0; \
 	signoff run signoff/blanes_corr.toml --out $(SIGNOFF_OUT)/blanes_corr $(SIGNOFF_ARGS) || status=1; \
 	for step in $(FINAL_CHECKS); do \
