@@ -30,6 +30,7 @@ if {$farthest == 0} {
 
 lassign $pair inst twin
 lassign [$inst getLocation] x y
+$twin setPlacementStatus PLACED
 $twin setLocation $x $y
 puts [format "twin_register: %s moved %.1f um onto %s" [$twin getName] [expr {$farthest / $dbu}] [$inst getName]]
 
