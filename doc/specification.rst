@@ -974,6 +974,11 @@ west channel and the keep-out.
 The pair stands over the middle lane column, so the sample bus reaches the two
 outer columns over about equal distances.
 
+Placement does not hold a lane's logic inside its column.
+In the built layout (run ``route-bands``) lane 0's logic stands above the
+west column, most of lane 1's between lane 0's macros and lane 2's over the
+east column, and timing and routing close with it.
+
 The FIFO write side sits near the sample pads on the west edge.
 The SPI slave and the error and IRQ logic sit near the east pads below the
 keep-out.
@@ -1181,9 +1186,20 @@ RTL and a netlist in which no control output is unknown after reset),
 ``tests/cases/bist_netlist`` (BIST on a netlist, passing on clean macros and
 failing with one stuck bit) and ``tests/cases/scan_shift`` (a walking one
 through every chain) run on the netlists of the flow.
-``scripts/copy_distance.tcl`` reports the minimum distance between same-bit
-registers of different copies after placement, against no limit (see
+``scripts/copy_distance.tcl`` measures the gap between every pair of
+same-bit registers of different copies and fails below 10 um, or on a scan
+enable net that reaches two copies, from the stitched database on (see
 `Copy separation in placement`_).
+``scripts/check_top_layer.tcl`` fails on any signal or clock wire, via or
+port shape above Metal5 in the final layout other than the bond pads' own
+pins, and ``scripts/miso_pad.py`` simulates the ``spi_miso`` pad's netlist
+into the board's load and times the output budget with it.
+The copy count, floorplan, flow, copy distance, top layer, IR and EM, pinout
+and hand-off checks each have a planted fault under ``tests/faults`` or in
+the sign-off configuration that the sign-off command's faults check shows
+them failing on.
+The MISO pad check was shown failing on five bad inputs by hand (run
+``miso-pad``) and has no such entry.
 Their results are in the README's table of targets and results.
 
 The bench ``tests/cases/upset`` runs two chips on the same pins with the

@@ -152,3 +152,30 @@ design area (cells and macros) as the layout tool reports it.
      - not run
      - not run
      - not run
+   * - route-bands
+     - 2507510 (RTL f5e0774)
+     - routed, GDS, copy bands
+     - +0.162 / +0.162 at the clock tree
+     - 0.000
+     - +0.101 (fast, clock tree)
+     - 7 tracks, at most 2 on one edge, cleared
+     - 0 (router)
+     - cells 1,218,500 um2 plus macros
+   * - miso-pad
+     - fcbc03c
+     - spi_miso pad netlist into 10.25 pF, layout of route-l3-2
+     - +0.164 (spi_miso enable, slow, table plus simulated increase)
+     - not reported
+     - +2.423 (spi_miso, fast)
+     - not run
+     - not run
+     - not reported
+   * - signoff-whole-3
+     - 2507510
+     - whole sign-off run on route-bands, SIGNOFF FAIL (rebuilt, faults, record)
+     - +0.160 (all modes and corners)
+     - 0.000
+     - +0.073
+     - 0 (routed)
+     - 0
+     - cells 1,218,500 um2

@@ -4,72 +4,83 @@ Blanes-CORR is a radiation-tolerant GNSS baseband correlator for spacecraft
 receivers in IHP SG13G2. It takes 3-bit I/Q samples of L1 and L5 at
 20.46 MS/s, correlates them in triplicated lanes of six time-shared channels
 each, and gives 1 ms early, prompt and late I/Q dumps to a host over SPI.
-Every lane register is triplicated with voters in its feedback, and the state
-and dump memories hold Hsiao (64,57) codewords written through three encoders
-and a vote. The design is one flat level, `blanes_corr`, with a 64-pad ring
-around a core clocked at 132.99 MHz. `LANES` is 3 (18 channels, eight SRAM
-macros), the setting nearest the planned size.
+Every lane register is triplicated with voters in its feedback, the registers
+of the three copies stand at least 10 um apart, and the state and dump
+memories hold Hsiao (64,57) codewords written through three encoders and a
+vote. The design is one flat level, `blanes_corr`, with a 64-pad ring around
+a core clocked at 132.99 MHz. `LANES` is 3, which gives 6 x 3 = 18 channels
+and eight SRAM macros.
 
-<img src="runs/route-l3-2.png" width="320" alt="routed layout of blanes_corr">
+<img src="runs/route-bands-die.png" width="320" alt="blanes_corr: pad ring, macros in blue, keep-out in dark red at the northeast, lanes 0, 1 and 2 in orange, teal and purple">
 
-The design is **not signed off**. The flow takes the RTL to a routed,
-sealed and filled GDS (run route-l3-2). The whole sign-off run on it ran
-every check in the three modes at the slow, typical and fast corners and
-passed 27 of them, DRC and LVS among them, with the verdict SIGNOFF OPEN
-(runs/signoff-whole-2.rst). Three checks stay open, each with a row in
-`signoff/pending`: mutants, routing (the bond pads' TopMetal2 pins, which the
-check counts as signal wires) and electrical (the MISO load beyond the pad
-tables of the kit).
+The picture shows the die of run route-bands: the pad ring, the six 64x64
+macros along the south edge and the two sample buffer macros at the north
+(blue), the northeast keep-out (dark red), the cells of lanes 0, 1 and 2
+(orange, teal, purple) and the other logic (grey).
+
+## Status
+
+The design is **not signed off**. Release 1.0 is tagged `v1.0` on the commit
+that follows the closing run's records; its figures come from the closing
+whole run at commit CLOSING_COMMIT (run signoff-whole-4), a `make signoff`
+from a clean checkout.
+
+That run gave SIGNOFF OPEN: every check passed except three, each with a row
+in `signoff/pending`. The project's own checks after it all passed.
+
+| Open item | Figure | Cause | What was tried |
+|---|---|---|---|
+| mutants | 14 of 30 and 8 of 20 caught, against 26 and 14 | 20 survivors lie in one copy of triplicated logic, which the voters mask at every pin, and the command's proof of each stops at a fixed CPU limit; 7 of the other 8 are out of reach of the pins by reading and carry an RTL assertion of the reason; mutant 104 needs two adjacent dump word errors that error injection cannot set up | the proof's limit is fixed (no setting lengthens it); `tests/cases/vote_add` and `make upset` stand in for the survivors in the copies (run mutants-3) |
+| routing `top_layer` | 35 nets above Metal5 | the check counts ports, and the chip's signal ports are the bond pads' pins, which the kit draws on TopMetal2 (a fault of the command for a padded die) | `make check-top-layer` stands in and finds no signal or clock wire, via or port above Metal5 besides those pins |
+| electrical `spi_miso` | 10.25 pF on the pad pin, tables end at 10 pF | the board's 10 pF plus the tri-state pad's own pin; the 4, 16 and 30 mA tri-state pads all add their own, and a push-pull pad cannot release the shared SPI bus | the kit's pad netlist simulated into 10.25 pF: 0.02 to 0.04 ns slower than into 10 pF, and `spi_miso` keeps +0.164 ns at slow (run miso-pad) |
 
 RTL freeze is declared at commit f5e0774, the last change to the logic in
-`rtl/`, which made the registers built once take the vote of the three core
-resets after the upset bench failed (run upset-1). Later commits to `rtl/` add
-assertions only, and synthesis still gives 68,437 cells (run mutants-3). The
-outline follows from it at 53% utilization: core 1,747.68 x 1,750.14 um and
-die 2,476 x 2,476 um (6,130,576 um2), from 1,109,377 um2 of cells with scan
-flops and 401,912 um2 of macros (Blanes-CORR specification, section
-Outline). From freeze on, an RTL change needs a reason from a report, a review
-or a failing test.
+`rtl/`. Later commits to `rtl/` add assertions only, and synthesis gives the
+same netlist. The outline was derived at freeze for 53% utilization and is
+fixed: core 1,747.68 x 1,750.14 um and die 2,476 x 2,476 um (6,130,576 um2,
+a goal of the sign-off limits; Blanes-CORR specification, section Outline).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Channels | 24 | 18 (LANES 3, nearest the planned size) | synth-lanes |
-| Size | about 33,000 cells | 65,581 logic cells, 68,437 in all | route-l3-2 |
-| Setup with extracted parasitics, every mode and corner | met, 0.23 ns uncertainty, 5% OCV | +0.162 ns | signoff-whole-2 |
-| Hold, every mode and corner | met, 50 ps, 5% OCV | +0.051 ns | signoff-whole-2 |
-| Pass length, swap included | at most 550 cycles | 542 | bench run workload |
+| Channels | 6 x `LANES` | 18 at `LANES` 3 | synth-lanes |
+| Size | about 66,000 logic cells (first synthesis at `LANES` 3) | 65,581 logic cells, 68,437 in all | route-bands |
+| Setup with extracted parasitics, every mode and corner | met, 0.23 ns uncertainty, 5% OCV | SETUP | signoff-whole-4 |
+| Hold, every mode and corner | met, 50 ps, 5% OCV | HOLD | signoff-whole-4 |
+| Pass length, swap included | at most 550 cycles | 542 | signoff-whole-4, bench run workload |
 | State word to all three copies | within 5 cycles | 3 cycles, all 972 loads | tests/cases/state_latency |
 | Accumulator vote-and-add | one cycle | one product a cycle, 55,260 steps | tests/cases/vote_add |
-| Utilization at RTL freeze | 53% | 52.9% at the floorplan, 55.4% placed | route-l3-2, make check-floorplan |
+| Utilization at RTL freeze | 53% | 52.9% at the floorplan, 55.6% placed | route-bands, make check-floorplan |
+| Copy separation | same-bit registers of different copies at least 10 um apart | 11.34 um at least over 6,615 registers; no scan enable leaf shared by two copies | route-bands, make copy-distance-final |
 | Three copies kept as three | equal register counts | equal in every triplicated unit | make copy-count |
 | One upset copy never reaches the pins | reset synchronizers and FIFO pointers | 0 of 14 upsets reach the pins; the same upsets in two copies do | upset-1, make upset |
-| Netlist equal to the RTL | proved | placed netlist (CI) and routed netlist (sign-off equiv) | make equiv-placed, signoff-whole-2 |
-| Port budgets and exceptions | specification's limits | pass | signoff-whole-2 |
-| Clock-domain crossings | every crossing listed with its scheme | 14 of 14 | signoff-whole-2 |
-| No control output unknown after reset | four-state simulation | RTL, placed and final netlists pass | stitch-ends, make reset-x |
-| Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the placed and the final netlist | make bist-netlist |
-| Scan | four chains balanced to one flop | 2,050, 2,050, 2,049, 2,049; shift simulation passes on the final netlist | route-l3-2, make scan-shift |
-| Coverage | 90% of lines and branches | met | signoff-whole-2 |
-| Mutants | 26 of 30 and 14 of 20 caught | 14 of 30 and 8 of 20; 20 survivors masked by the voters, 7 of the other 8 unreachable, each with an assertion of the reason | mutants-3 |
-| Power of the peak workload | measured at 7.519 ns | 74.3 mW | signoff-whole-2 |
-| Static IR drop | at most 2% per rail at 1.25 x peak power | 0.583% VDD, 0.573% VSS | signoff-whole-2, make ir-em |
-| Supply electromigration | under 70% of the LEF DC limits at 1.25 x | worst 0.453 of that bound | signoff-whole-2, make ir-em |
-| Current per core pad | about 12 mA (estimate) | 7.2 to 13.8 mA at the workload's power | pad-straps |
-| LVS | clean | 24 of 24 items | signoff-whole-2 |
-| DRC | clean | clean, density rules included, with the kit's extra rules not run (over 10,000 cells) | signoff-whole-2 |
-| MISO load | 10 pF | 10.25 pF with the pad's own pin, beyond the 10 pF end of every tri-state pad table in the kit | signoff-whole-2 |
+| Netlist equal to the RTL | proved | stitched netlist (CI) and routed netlist (sign-off equiv) | make equiv-placed, signoff-whole-4 |
+| Port budgets and exceptions | specification's limits | pass | signoff-whole-4 |
+| Clock-domain crossings | every crossing listed with its scheme | 14 of 14 | signoff-whole-4 |
+| No control output unknown after reset | four-state simulation | RTL and final netlist pass | make reset-x |
+| Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the final netlist; a March C- run takes 2,571 cycles (19.33 us) | handoff-3 |
+| Scan | four chains balanced to one flop | 2,050, 2,050, 2,049, 2,049; shift simulation passes on the final netlist | route-bands, handoff-3 |
+| Coverage | 90% of lines and branches | 99.79% of lines, 98.70% of branches | mutants-3 |
+| Mutants | 26 of 30 and 14 of 20 caught | 14 of 30 and 8 of 20 (open, see Status) | mutants-3 |
+| Power of the peak workload | measured at 7.519 ns | POWER mW at the typical corner | signoff-whole-4 |
+| Static IR drop | at most 2% per rail at 1.25 x peak power | DROP | signoff-whole-4, make ir-em |
+| Supply electromigration | under 70% of the LEF DC limits at 1.25 x | EM | signoff-whole-4, make ir-em |
+| Signal layers | Metal1 to Metal5 | none above Metal5 but the bond pads' pins | make check-top-layer |
+| LVS | clean | 24 of 24 items | signoff-whole-4 |
+| DRC | clean | clean, density rules included, with the kit's extra rules not run (over 10,000 cells) | signoff-whole-4 |
+| MISO load | 10 pF | 10.25 pF with the pad's own pin, beyond the 10 pF end of every tri-state pad table in the kit (open) | signoff-whole-4, miso-pad |
 
-Open items and their figures stand in `signoff/pending`. Each run above has a
-record in `runs/`, and `runs/table.rst` lists them.
+Each run above has a record in `runs/`, and `runs/table.rst` lists them.
+`runs/signoff.csv` holds the closing run's figures, written by the sign-off
+command.
 
 ## Building
 
-The project needs the sign-off command `signoff`, the IHP SG13G2 kit under
-`$PDK_ROOT` and the tools named in `tools/README.rst`, which also says which
-tool runs each step. Make `build/` a link to a scratch folder before the
-first run.
+The project needs the sign-off command `signoff` (version 1.6d), the IHP
+SG13G2 kit under `$PDK_ROOT`, the flow platform under `$FLOW_HOME` and the
+tools named in `tools/README.rst`, which also says which tool runs each step.
+Make `build/` a link to a scratch folder before the first run.
 
 | Command | Result |
 |---|---|
@@ -80,22 +91,26 @@ first run.
 | `make unit` | the unit benches in `tests/cases/` |
 | `make vectors` | the testbench vectors from the reference model (`model/`) |
 | `make final` | the layout through clock tree, routing, seal ring and fill to `build/flow/7_final.gds` |
-| `make signoff` | the layout, the whole sign-off run, then the project's checks of the final layout and `make handoff` |
-| `make handoff` | the hand-off views in `build/handoff/` (Blanes-CORR integration notes, section Hand-off views) |
+| `make signoff` | the layout, the hand-off views, the whole sign-off run, then the project's checks of the final layout and `make handoff` |
+| `make handoff` | the hand-off views and reports in `build/handoff/` (Blanes-CORR integration notes, section Hand-off views) |
+| `make copy-distance` | the copy separation of the stitched database (`COPY_DISTANCE_DESIGN` names another) |
 | `make upset` | the upset bench and its two-copy variants that must fail |
+| `make miso-pad` | the `spi_miso` pad's kit netlist simulated into 10.25 pF and the output budget with it |
+| `make picture-die picture-copies` | the pictures of the die and of one lane's three copies |
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review table |
+| `doc/` | specification, interface, integration notes, pinout, design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and vector generator |
 | `tb/` | chip-level testbench and its generated vectors |
 | `tests/cases/` | unit benches, netlist benches and the upset bench |
+| `tests/faults/` | faults planted by the sign-off command's faults check to show each project check failing |
 | `constraints/` | SDC by mode: `func`, `shift`, `bist` |
-| `flow/` | one script per stage, floorplan to fill, hand-off views and flow checks |
-| `scripts/` | project checks: copy count, copy distance, floorplan rules, IR and EM, pinout, hand-off views |
+| `flow/` | one script per stage, floorplan to fill, copy bands, hand-off views, pictures and flow checks |
+| `scripts/` | project checks: copy count, copy distance, floorplan rules, top layer, IR and EM, pinout, hand-off views, MISO pad |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `tools/` | the tool layer: make include, synthesis script, versions |
 | `runs/` | run table and run records |
