@@ -11,9 +11,9 @@ It takes 3-bit I and Q samples of L1 and L5 from the RF front end and gives
 1 ms early, prompt and late I/Q dumps of each channel to a host over SPI.
 The pins, registers and word layouts are given in the Blanes-CORR interface,
 and the design behind them in the Blanes-CORR specification.
-The figures below come from the layout of run ``route-l3-2``, its whole
-sign-off run ``signoff-whole-2`` and the hand-off run ``handoff-2``, and each
-names its run.
+The figures below come from the layout of run ``route-bands``, its whole
+sign-off run ``signoff-whole-4`` and the hand-off run ``handoff-3`` made in
+it, and each names its run.
 
 Die and pad ring
 ================
@@ -97,9 +97,10 @@ Supplies and power
 
 The core grid is fed from the twelve core pads alone, each joined to the core
 ring by a strap as wide as its rail.
-The currents below come from the static drop analysis of ``signoff-whole-2``
-at the peak workload (all channels tracking noise-like samples while the
-scrubber and dump reads run), read by ``make ir-em`` in run ``handoff-2``.
+The currents below come from the sign-off command's static drop analysis of
+the final layout at the peak workload (all channels tracking noise-like
+samples while the scrubber and dump reads run), read by ``make ir-em`` in run
+``handoff-3``.
 The pads of each rail carry the rail's whole current.
 
 .. list-table::
@@ -114,75 +115,75 @@ The pads of each rail carry the rail's whole current.
    * - 8
      - ``VSS``
      - west
-     - 11.2
-     - 14.0
+     - 10.9
+     - 13.6
    * - 9
      - ``VDD``
      - west
-     - 8.6
-     - 10.8
+     - 8.3
+     - 10.4
    * - 24
      - ``VDD``
      - south
-     - 12.6
-     - 15.8
+     - 12.2
+     - 15.2
    * - 25
      - ``VSS``
      - south
-     - 13.9
-     - 17.3
+     - 13.4
+     - 16.7
    * - 36
      - ``VDD``
      - east
-     - 9.7
-     - 12.1
+     - 9.4
+     - 11.7
    * - 37
      - ``VSS``
      - east
-     - 9.2
-     - 11.5
+     - 8.9
+     - 11.2
    * - 42
      - ``VDD``
      - east
-     - 11.8
-     - 14.7
+     - 11.6
+     - 14.4
    * - 43
      - ``VSS``
      - east
-     - 7.6
-     - 9.5
+     - 7.4
+     - 9.3
    * - 54
      - ``VSS``
      - north
-     - 7.2
-     - 9.0
+     - 7.1
+     - 8.9
    * - 55
      - ``VDD``
      - north
-     - 8.0
-     - 9.9
+     - 7.8
+     - 9.8
    * - 59
      - ``VSS``
      - north
-     - 11.5
-     - 14.4
+     - 11.2
+     - 14.1
    * - 60
      - ``VDD``
      - north
-     - 10.0
-     - 12.5
+     - 9.8
+     - 12.2
 
-At 1.25 times the workload's power the worst static drop is 0.583% on
-``VDD`` and 0.573% on ``VSS``, against 2% per rail, and the worst strap,
-via array and pad connection carry 0.453, 0.319 and 0.107 of 70% of the
-technology LEF's DC limits (``handoff-2``, report
+At 1.25 times the workload's power the worst static drop is 0.555% on
+``VDD`` and 0.558% on ``VSS``, against 2% per rail, and the worst strap,
+via array and pad connection carry 0.439, 0.308 and 0.104 of 70% of the
+technology LEF's DC limits (``handoff-3``, report
 ``blanes_corr_ir_em.rpt``).
 
 The power of the peak workload comes from the sign-off power check on the
 final netlist, with extracted wires and the workload's activity.
-The typical corner is that of ``signoff-whole-2``, and the slow and fast
+The typical corner is that of ``signoff-whole-4``, and the slow and fast
 corners are the same check run alone with its corner changed
-(``make power-corners``, run ``handoff-2``).
+(``make power-corners``, run ``handoff-3``).
 Glitch power is left out, because the activity comes from a simulation
 without cell delays.
 
@@ -198,31 +199,31 @@ without cell delays.
      - Leakage (mW)
      - Run
    * - slow (1.08 V, 125 C)
-     - 60.7
-     - 15.6
+     - 59.5
+     - 14.0
      - 1.7
      - 1.3
      - 0.07
-     - ``handoff-2``
+     - ``handoff-3``
    * - typical (1.2 V, 25 C)
-     - 74.3
-     - 19.3
+     - 72.4
+     - 17.3
      - 1.9
      - 1.6
      - 0.02
-     - ``signoff-whole-2``
+     - ``signoff-whole-4``
    * - fast (1.32 V, -40 C)
-     - 91.3
-     - 23.6
+     - 89.3
+     - 21.3
      - 3.4
-     - 1.9
+     - 2.0
      - 0.04
-     - ``handoff-2``
+     - ``handoff-3``
 
-The core rail carries 72.7 mW of the typical figure, and the pads' own
+The core rail carries 70.8 mW of the typical figure, and the pads' own
 power is the rest.
 The drop and the pad currents above are taken at 1.25 times the core rail's
-share, 90.9 mW.
+share, 88.5 mW.
 
 Keep-out for the analog group
 =============================
@@ -440,8 +441,8 @@ Memory BIST
    normal operation, which initializes the memories again.
 
 ``bist_done`` rises 2,571 core cycles after the release of ``rst_n``, which is
-19.33 us at 132.99 MHz (simulation of the final netlist of ``route-l3-2``,
-run ``handoff-2``).
+19.33 us at 132.99 MHz (simulation of the final netlist of ``route-bands``,
+run ``handoff-3``).
 During BIST the registers can be read over SPI, and memory accesses are
 refused.
 Every response then has INIT set, and READY shows as usual.
@@ -513,7 +514,7 @@ and output delay against ``core_clk``.
      - 2,049
      - 2 (to the SPI tree and back)
 
-One load takes 2,051 shifts, 102.5 us at 20 MHz (``route-l3-2``).
+One load takes 2,051 shifts, 102.5 us at 20 MHz (``route-bands``).
 The order of every chain, its first and last flops and its lockup latches
 come with the scan-inserted netlist in ``blanes_corr_scan_chains.txt`` and
 ``blanes_corr_scan.rpt``.
@@ -634,8 +635,8 @@ It also checks that the LEF holds every pin on its layer and obstructs the
 keep-out, that every model holds all ports and the arcs of every port with a
 budget in ``func``, and that each SPEF holds every routed net and no other.
 The clock-to-output of ``spi_miso`` at 10 pF must fall from the slow through
-the typical to the fast model, and reads 8.309, 5.028 and 3.353 ns
-(``handoff-2``).
+the typical to the fast model, and reads 7.892, 4.780 and 3.200 ns
+(``handoff-3``).
 
 Known limits
 ============
@@ -650,14 +651,16 @@ Known limits
      - The board's 10 pF and the pad's own pin give 10.25 pF, beyond the
        10 pF end of the tables of every tri-state pad in the kit.
        The kit's netlist of the pad, simulated into 10.25 pF, is 0.02 to
-       0.04 ns slower than into 10 pF, and ``spi_miso`` keeps +0.164 ns on
+       0.04 ns slower than into 10 pF, and ``spi_miso`` keeps +0.162 ns on
        its enable path at the slow corner with the table's delay plus that
-       increase (``miso-pad``).
+       increase (``signoff-whole-4``, ``make miso-pad``).
    * - mutants
      - 14 of 30 mutants of the whole design and 8 of 20 of the control logic
-       are caught (``mutants-2``).
-       Most survivors lie in one copy of triplicated logic, which the voters
-       mask at every pin by design.
+       are caught (``mutants-3``).
+       Twenty survivors lie in one copy of triplicated logic, which the voters
+       mask at every pin by design. Seven of the other eight are out of reach
+       of the pins by reading of the RTL, and each has an assertion of the
+       reason.
    * - signal layers
      - The sign-off routing check counts the 35 bond pad pins on TopMetal2 as
        signal wires above Metal5.

@@ -179,3 +179,21 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - 0
      - cells 1,218,500 um2
+   * - signoff-whole-4
+     - 02d097e
+     - clean checkout: layout, whole sign-off run, project checks, SIGNOFF OPEN
+     - +0.160 (all modes and corners)
+     - 0.000
+     - +0.073
+     - 0 (routed)
+     - 0
+     - cells 1,218,466 um2
+   * - handoff-3
+     - 02d097e
+     - hand-off views of route-bands, loaded and checked, in signoff-whole-4
+     - +0.114 (layout tool on the views, nine scenes)
+     - not reported
+     - +0.094 (same)
+     - not run
+     - not run
+     - not reported

@@ -22,7 +22,7 @@ macros along the south edge and the two sample buffer macros at the north
 
 The design is **not signed off**. Release 1.0 is tagged `v1.0` on the commit
 that follows the closing run's records; its figures come from the closing
-whole run at commit CLOSING_COMMIT (run signoff-whole-4), a `make signoff`
+whole run at commit 02d097e (run signoff-whole-4), a `make signoff`
 from a clean checkout.
 
 That run gave SIGNOFF OPEN: every check passed except three, each with a row
@@ -46,8 +46,8 @@ a goal of the sign-off limits; Blanes-CORR specification, section Outline).
 |---|---|---|---|
 | Channels | 6 x `LANES` | 18 at `LANES` 3 | synth-lanes |
 | Size | about 66,000 logic cells (first synthesis at `LANES` 3) | 65,581 logic cells, 68,437 in all | route-bands |
-| Setup with extracted parasitics, every mode and corner | met, 0.23 ns uncertainty, 5% OCV | SETUP | signoff-whole-4 |
-| Hold, every mode and corner | met, 50 ps, 5% OCV | HOLD | signoff-whole-4 |
+| Setup with extracted parasitics, every mode and corner | met, 0.23 ns uncertainty, 5% OCV | +0.160 ns (func and bist, slow) | signoff-whole-4 |
+| Hold, every mode and corner | met, 50 ps, 5% OCV | +0.073 ns (shift, fast) | signoff-whole-4 |
 | Pass length, swap included | at most 550 cycles | 542 | signoff-whole-4, bench run workload |
 | State word to all three copies | within 5 cycles | 3 cycles, all 972 loads | tests/cases/state_latency |
 | Accumulator vote-and-add | one cycle | one product a cycle, 55,260 steps | tests/cases/vote_add |
@@ -55,17 +55,18 @@ a goal of the sign-off limits; Blanes-CORR specification, section Outline).
 | Copy separation | same-bit registers of different copies at least 10 um apart | 11.34 um at least over 6,615 registers; no scan enable leaf shared by two copies | route-bands, make copy-distance-final |
 | Three copies kept as three | equal register counts | equal in every triplicated unit | make copy-count |
 | One upset copy never reaches the pins | reset synchronizers and FIFO pointers | 0 of 14 upsets reach the pins; the same upsets in two copies do | upset-1, make upset |
-| Netlist equal to the RTL | proved | stitched netlist (CI) and routed netlist (sign-off equiv) | make equiv-placed, signoff-whole-4 |
+| Netlist equal to the RTL | proved | placed netlist (CI) and routed netlist (sign-off equiv) | make equiv-placed, signoff-whole-4 |
 | Port budgets and exceptions | specification's limits | pass | signoff-whole-4 |
 | Clock-domain crossings | every crossing listed with its scheme | 14 of 14 | signoff-whole-4 |
 | No control output unknown after reset | four-state simulation | RTL and final netlist pass | make reset-x |
 | Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the final netlist; a March C- run takes 2,571 cycles (19.33 us) | handoff-3 |
 | Scan | four chains balanced to one flop | 2,050, 2,050, 2,049, 2,049; shift simulation passes on the final netlist | route-bands, handoff-3 |
-| Coverage | 90% of lines and branches | 99.79% of lines, 98.70% of branches | mutants-3 |
-| Mutants | 26 of 30 and 14 of 20 caught | 14 of 30 and 8 of 20 (open, see Status) | mutants-3 |
-| Power of the peak workload | measured at 7.519 ns | POWER mW at the typical corner | signoff-whole-4 |
-| Static IR drop | at most 2% per rail at 1.25 x peak power | DROP | signoff-whole-4, make ir-em |
-| Supply electromigration | under 70% of the LEF DC limits at 1.25 x | EM | signoff-whole-4, make ir-em |
+| Coverage | 90% of lines and branches | 99.79% of lines, 98.70% of branches | signoff-whole-4 |
+| Mutants | 26 of 30 and 14 of 20 caught | 14 of 30 and 8 of 20 (open, see Status) | mutants-3, signoff-whole-4 |
+| Power of the peak workload | measured at 7.519 ns | 72.4 mW at the typical corner (59.5 slow, 89.3 fast) | signoff-whole-4, handoff-3 |
+| Static IR drop | at most 2% per rail at 1.25 x peak power | 0.555% VDD, 0.558% VSS | handoff-3, make ir-em |
+| Supply electromigration | under 70% of the LEF DC limits at 1.25 x | worst 0.439 of that bound (a Metal5 strap) | handoff-3, make ir-em |
+| Current per core pad | about 12 mA (estimate) | 7.1 to 13.4 mA at the workload's power | handoff-3 |
 | Signal layers | Metal1 to Metal5 | none above Metal5 but the bond pads' pins | make check-top-layer |
 | LVS | clean | 24 of 24 items | signoff-whole-4 |
 | DRC | clean | clean, density rules included, with the kit's extra rules not run (over 10,000 cells) | signoff-whole-4 |
