@@ -197,3 +197,12 @@ design area (cells and macros) as the layout tool reports it.
      - not run
      - not run
      - not reported
+   * - release-1
+     - e7219ec
+     - release run on route-bands, SIGNOFF FAIL (mutants, routing, electrical)
+     - +0.160 (all modes and corners)
+     - 0.000
+     - +0.073
+     - 0 (routed)
+     - 0
+     - cells 1,218,466 um2

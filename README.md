@@ -21,18 +21,22 @@ macros along the south edge and the two sample buffer macros at the north
 ## Status
 
 The design is **not signed off**. Release 1.0 is tagged `v1.0` on the commit
-that follows the closing run's records; its figures come from the closing
-whole run at commit 02d097e (run signoff-whole-4), a `make signoff`
-from a clean checkout.
+that records the release run; it changes only records and documents after
+commit 02d097e, whose closing whole run (run signoff-whole-4, a `make
+signoff` from a clean checkout) gives the figures below. The release run
+(`signoff run signoff/blanes_corr.toml --release`, run release-1) fails on the
+same three open items, as it must while they are open.
 
 That run gave SIGNOFF OPEN: every check passed except three, each with a row
-in `signoff/pending`. The project's own checks after it all passed.
+in `signoff/pending`, and the project's own checks after it all passed. Timing
+in every mode and corner, DRC, LVS, drop, the copy separation, the outline
+goal and the faults planted in the project's checks are closed.
 
 | Open item | Figure | Cause | What was tried |
 |---|---|---|---|
 | mutants | 14 of 30 and 8 of 20 caught, against 26 and 14 | 20 survivors lie in one copy of triplicated logic, which the voters mask at every pin, and the command's proof of each stops at a fixed CPU limit; 7 of the other 8 are out of reach of the pins by reading and carry an RTL assertion of the reason; mutant 104 needs two adjacent dump word errors that error injection cannot set up | the proof's limit is fixed (no setting lengthens it); `tests/cases/vote_add` and `make upset` stand in for the survivors in the copies (run mutants-3) |
 | routing `top_layer` | 35 nets above Metal5 | the check counts ports, and the chip's signal ports are the bond pads' pins, which the kit draws on TopMetal2 (a fault of the command for a padded die) | `make check-top-layer` stands in and finds no signal or clock wire, via or port above Metal5 besides those pins |
-| electrical `spi_miso` | 10.25 pF on the pad pin, tables end at 10 pF | the board's 10 pF plus the tri-state pad's own pin; the 4, 16 and 30 mA tri-state pads all add their own, and a push-pull pad cannot release the shared SPI bus | the kit's pad netlist simulated into 10.25 pF: 0.02 to 0.04 ns slower than into 10 pF, and `spi_miso` keeps +0.164 ns at slow (run miso-pad) |
+| electrical `spi_miso` | 10.25 pF on the pad pin, tables end at 10 pF | the board's 10 pF plus the tri-state pad's own pin; the 4, 16 and 30 mA tri-state pads all add their own, and a push-pull pad cannot release the shared SPI bus | the kit's pad netlist simulated into 10.25 pF: 0.02 to 0.04 ns slower than into 10 pF, and `spi_miso` keeps +0.162 ns at slow (runs miso-pad, signoff-whole-4) |
 
 RTL freeze is declared at commit f5e0774, the last change to the logic in
 `rtl/`. Later commits to `rtl/` add assertions only, and synthesis gives the
