@@ -31,7 +31,7 @@ At a release nothing may be open, so the three open items fail.
 Every other check passed as in signoff-whole-4, among them slack (63 of 63),
 DRC (3 of 3, the kit's extra rules not run, as at every release of over
 10,000 cells), LVS (24 of 24), faults (8 of 8), rebuilt, goals and record,
-which now compares the 17 figures with ``runs/signoff.csv`` and finds them
-equal.
+which now compares the 17 figures with ``runs/signoff.csv`` and finds every
+one within 2%.
 The project's own checks were not run again; they ran in signoff-whole-4 on
 the same layout.
