@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] separation.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 
 read_kit_lefs
 read_kit_liberty
@@ -24,8 +25,11 @@ set placement_options [list -density $place_density -skip_io -routability_driven
 if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
   lappend placement_options -timing_driven
 }
+set block [ord::get_db_block]
+create_regions $block [region_owners $block]
 global_placement {*}$placement_options
 place_copy_bands
+release_regions $block
 
 # tri-state enables next to their pads
 # The spi_miso enable is spi_cs_n inverted, and the two pads take most of that port-to-port budget. So the

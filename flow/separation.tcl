@@ -74,6 +74,41 @@ proc free_rows {} {
       }
     }
   }
+
+  # each lane region's share of the rows, so that a register stays in its own lane's region
+  foreach region [$block getRegions] {
+    foreach number [array names row_free] {
+      set row_free([$region getName],$number) {}
+    }
+    foreach box [$region getBoundaries] {
+      set first [expr {max(0, ([$box yMin] - $core_y) / $row_height)}]
+      set last [expr {([$box yMax] - $core_y) / $row_height - 1}]
+      set x0 [expr {([$box xMin] + $site_width - 1) / $site_width}]
+      set x1 [expr {[$box xMax] / $site_width}]
+      for {set number $first} {$number <= $last} {incr number} {
+        if {![info exists row_free($number)]} {
+          continue
+        }
+        foreach interval $row_free($number) {
+          lassign $interval start end
+          set start [expr {max($start, $x0)}]
+          set end [expr {min($end, $x1)}]
+          if {$start < $end} {
+            lappend row_free([$region getName],$number) [list $start $end]
+          }
+        }
+      }
+    }
+  }
+}
+
+# rows that a cell may take: those of its region's share, else all
+proc row_key {inst number} {
+  set group [$inst getGroup]
+  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    return $number
+  }
+  return "[[$group getRegion] getName],$number"
 }
 
 proc cut_interval {intervals x0 x1} {
@@ -95,13 +130,13 @@ proc cut_interval {intervals x0 x1} {
 }
 
 # nearest free place of a given width in a row, as {cost site}
-proc nearest_site {number desired width} {
+proc nearest_site {key desired width} {
   global row_free
   set best {}
-  if {![info exists row_free($number)]} {
+  if {![info exists row_free($key)]} {
     return $best
   }
-  foreach interval $row_free($number) {
+  foreach interval $row_free($key) {
     lassign $interval start end
     if {$end - $start < $width} {
       continue
@@ -116,8 +151,9 @@ proc nearest_site {number desired width} {
 }
 
 # Each register goes to the free place of its copy's rows nearest to where global placement put it,
-# searched over its own band and the bands of its copy above and below, and is then held there (FIRM)
-# so that later legalisation moves only the other cells around it.
+# searched over its own band and the bands of its copy above and below, then further out, inside its
+# lane's region, and is then held there (FIRM) so that later legalisation moves only the other cells
+# around it.
 proc place_copy_bands {} {
   global row_free row_orient row_y site_width row_height core_y band_period band_rows gap_rows
   free_rows
@@ -131,6 +167,7 @@ proc place_copy_bands {} {
   set moved 0
   set total_shift 0.0
   set largest 0.0
+  set farthest {}
   foreach entry [lsort -integer -index 0 $order] {
     lassign $entry x y inst index
     set master [$inst getMaster]
@@ -139,18 +176,22 @@ proc place_copy_bands {} {
     set here [expr {round(double($y - $core_y) / $row_height)}]
     set base [expr {$here - $here % $band_period + $index * ($band_rows + $gap_rows)}]
     set best {}
-    foreach period {-1 0 1} {
-      for {set row 0} {$row < $band_rows} {incr row} {
-        set number [expr {$base + $period * $band_period + $row}]
-        set place [nearest_site $number $desired $width]
-        if {$place eq ""} {
-          continue
-        }
-        set cost [expr {[lindex $place 0] * $site_width + abs($number - $here) * $row_height}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $number [lindex $place 1]]
+    set periods {-1 0 1}
+    for {set reach 2} {$best eq "" && $reach < 100} {incr reach} {
+      foreach period $periods {
+        for {set row 0} {$row < $band_rows} {incr row} {
+          set number [expr {$base + $period * $band_period + $row}]
+          set place [nearest_site [row_key $inst $number] $desired $width]
+          if {$place eq ""} {
+            continue
+          }
+          set cost [expr {[lindex $place 0] * $site_width + abs($number - $here) * $row_height}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $number [lindex $place 1]]
+          }
         }
       }
+      set periods [list [expr {-$reach}] $reach]
     }
     if {$best eq ""} {
       error "no free place in the band of copy $index for [$inst getName]"
@@ -159,17 +200,54 @@ proc place_copy_bands {} {
     if {[row_copy $number] != $index} {
       error "row $number is not a row of copy $index"
     }
-    set row_free($number) [cut_interval $row_free($number) $site [expr {$site + $width}]]
+    set key [row_key $inst $number]
+    set row_free($key) [cut_interval $row_free($key) $site [expr {$site + $width}]]
     $inst setOrient $row_orient($number)
     $inst setLocation [expr {$site * $site_width}] $row_y($number)
     $inst setPlacementStatus FIRM
     incr moved
     set shift [expr {double($cost) / [$block getDbUnitsPerMicron]}]
     set total_shift [expr {$total_shift + $shift}]
-    set largest [expr {max($largest, $shift)}]
+    if {$shift > $largest} {
+      set largest $shift
+      set farthest [$inst getName]
+    }
   }
-  puts [format "copy bands: %d registers and clock gates placed in bands of %d rows with %d rows between, mean move %.1f um, largest %.1f um" \
-    $moved $band_rows $gap_rows [expr {$total_shift / max(1, $moved)}] $largest]
+  puts [format "copy bands: %d registers and clock gates placed in bands of %d rows with %d rows between, mean move %.1f um, largest %.1f um (%s)" \
+    $moved $band_rows $gap_rows [expr {$total_shift / max(1, $moved)}] $largest $farthest]
+
+  # the other registers of a region: nearest free site in any of its rows, then held
+  set held 0
+  foreach cell [sequential_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst getGroup] eq "NULL" || [$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [expr {([[$inst getMaster] getWidth] + $site_width - 1) / $site_width}]
+    set desired [expr {round(double($x) / $site_width)}]
+    set here [expr {round(double($y - $core_y) / $row_height)}]
+    set best {}
+    for {set reach 0} {$best eq "" && $reach < 2000} {incr reach} {
+      foreach number [lsort -unique [list [expr {$here - $reach}] [expr {$here + $reach}]]] {
+        set place [nearest_site [row_key $inst $number] $desired $width]
+        if {$place ne "" && ($best eq "" || [lindex $place 0] < [lindex $best 0])} {
+          set best [list [lindex $place 0] $number [lindex $place 1]]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free place in the region of [$inst getName]"
+    }
+    lassign $best cost number site
+    set key [row_key $inst $number]
+    set row_free($key) [cut_interval $row_free($key) $site [expr {$site + $width}]]
+    $inst setOrient $row_orient($number)
+    $inst setLocation [expr {$site * $site_width}] $row_y($number)
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+  puts "region registers: $held registers outside the copies held in their regions"
 }
 
 # every copy register still in a row of its own band

@@ -258,6 +258,77 @@ if {$lane_macros == 0} {
   fail "no lane macros found"
 }
 
+# lane regions: every register of a lane inside its region, and at least 95% of its cell area
+source [file join [file dirname [info script]] .. flow regions.tcl]
+set region_boxes [region_boxes_dbu $block]
+set register_pattern {^sg13g2_(s?df|dl|s?lgcp)}
+set owners [region_owners $block]
+foreach name $region_names {
+  set owned($name) 0.0
+  set owned_inside($name) 0.0
+  set registers($name) 0
+  set registers_outside($name) 0
+  set placed($name) 0.0
+}
+dict for {inst name} $owners {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [expr {double([$box dx]) * [$box dy]}]
+  set inside [area_inside [$box xMin] [$box yMin] [$box xMax] [$box yMax] [dict get $region_boxes $name]]
+  set owned($name) [expr {$owned($name) + $area}]
+  set owned_inside($name) [expr {$owned_inside($name) + $inside}]
+  if {[regexp $register_pattern [$master getName]]} {
+    incr registers($name)
+    if {$inside < $area} {
+      incr registers_outside($name)
+      if {$registers_outside($name) <= 3} {
+        puts "register [$inst getName] of $name stands outside its region at ([um [$box xMin]], [um [$box yMin]])"
+      }
+    }
+  }
+}
+
+# density: every placed standard cell in a region, whatever its owner, over the region's rows
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$inst isPlaced] || ![string match CORE* [$master getType]] || [$master isFiller]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict for {name boxes} $region_boxes {
+    if {[area_inside $x $y [expr {$x + 1}] [expr {$y + 1}] $boxes] > 0} {
+      set placed($name) [expr {$placed($name) + double([$box dx]) * [$box dy]}]
+      break
+    }
+  }
+}
+set free_areas [region_free_areas $block]
+puts [format "%-7s %10s %10s %8s %9s %10s" region "free um2" "cells um2" density "own cells" "own inside"]
+foreach name $region_names {
+  set share [expr {$owned($name) > 0 ? 100.0 * $owned_inside($name) / $owned($name) : 0.0}]
+  puts [format "%-7s %10.0f %10.0f %7.1f%% %9.0f %9.1f%%" $name [dict get $free_areas $name] \
+    [expr {$placed($name) / $dbu / $dbu}] [expr {100.0 * $placed($name) / $dbu / $dbu / [dict get $free_areas $name]}] \
+    [expr {$owned($name) / $dbu / $dbu}] $share]
+  puts [format "FIGURE region_%s_density_pct %.1f" $name [expr {100.0 * $placed($name) / $dbu / $dbu / [dict get $free_areas $name]}]]
+  puts [format "FIGURE region_%s_containment_pct %.2f" $name $share]
+  if {![string match lane* $name]} {
+    continue
+  }
+  if {$registers($name) == 0} {
+    fail "no register of $name found"
+  } elseif {$registers_outside($name)} {
+    fail "$registers_outside($name) of the $registers($name) registers of $name stand outside its region"
+  }
+  if {$share < 95.0} {
+    fail [format "%.1f%% of the cell area of %s lies inside its region, under 95%%" $share $name]
+  }
+}
+
 # every flop a scan flop
 set scan_flops 0
 foreach inst [$block getInsts] {
