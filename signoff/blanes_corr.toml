@@ -225,6 +225,13 @@ says = "in the keep-out"
 needs = ["build/flow/4_place.odb"]
 
 [[fault]]
+name = "lane_register_out"
+build = "make -f tests/faults/faults.mk lane-register-out"
+command = "make -o build/flow/4_place.odb check-floorplan"
+says = "registers of lane1 stand outside its region"
+needs = ["build/flow/4_place.odb"]
+
+[[fault]]
 name = "open_supply"
 build = "make -f tests/faults/faults.mk open-supply"
 command = "make -o build/flow/4_place.odb flow-checks"
