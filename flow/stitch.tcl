@@ -134,14 +134,52 @@ proc has_reset {inst} {
   return [expr {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 
+proc can_end {item} {
+  global core_root
+  lassign $item flop root
+  return [expr {$root eq $core_root && [has_reset $flop] && ![string match *stage1* [$flop getName]]}]
+}
+
+# A chain over the lanes' datapath rows can hold no such flop. It then trades its last flop for the
+# nearest one of another chain that the other chain can spare, which keeps every chain's length.
+for {set k 0} {$k < $chain_count} {incr k} {
+  set chain [lindex $chains $k]
+  if {[lsearch -exact [lmap item $chain {can_end $item}] 1] >= 0} {
+    continue
+  }
+  lassign [location [[lindex $chain end 0] findITerm CLK]] last_x last_y
+  set best {}
+  for {set j 0} {$j < $chain_count} {incr j} {
+    set other_chain [lindex $chains $j]
+    set candidates [lsearch -all [lmap item $other_chain {can_end $item}] 1]
+    if {$j == $k || [llength $candidates] < 2} {
+      continue
+    }
+    foreach position $candidates {
+      lassign [location [[lindex $other_chain $position 0] findITerm CLK]] x y
+      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $j $position]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "stitch: chain $k has no core flop with a reset to end on, and no other chain can spare one"
+  }
+  lassign $best distance j position
+  set other_chain [lindex $chains $j]
+  set taken [lindex $other_chain $position]
+  lset other_chain $position [lindex $chain end]
+  lset chain end $taken
+  lset chains $j $other_chain
+  lset chains $k $chain
+  puts "stitch: chain $k ends on [[lindex $taken 0] getName] from chain $j"
+}
+
 set balanced {}
 foreach chain $chains {
   set other [expr {[llength $chain] - 1}]
-  while {$other >= 0} {
-    lassign [lindex $chain $other] flop root
-    if {$root eq $core_root && [has_reset $flop] && ![string match *stage1* [$flop getName]]} {
-      break
-    }
+  while {$other >= 0 && ![can_end [lindex $chain $other]]} {
     incr other -1
   }
   if {$other < 0} {
