@@ -974,10 +974,8 @@ west channel and the keep-out.
 The pair stands over the middle lane column, so the sample bus reaches the two
 outer columns over about equal distances.
 
-Placement does not hold a lane's logic inside its column.
-In the built layout (run ``route-bands``) lane 0's logic stands above the
-west column, most of lane 1's between lane 0's macros and lane 2's over the
-east column, and timing and routing close with it.
+Each lane's logic is held to a placement region over its own column, as
+given under `Lane regions`_.
 
 The FIFO write side sits near the sample pads on the west edge.
 The SPI slave and the error and IRQ logic sit near the east pads below the
@@ -987,6 +985,84 @@ The test pins enter from the south.
 The first floorplan must show the rotated macros' signal pins reached by the
 router and their supply pins tied to the grid before placement goes on.
 If either fails, the floorplan is redone around unrotated macros.
+
+Lane regions
+------------
+
+Each lane's cells are placed in a region over its own column, so that its
+state and dump paths stay beside its own macros.
+The shared logic (FIFO, block writer, sample distribution, block sequencer,
+scrubber, register file, host access and BIST) has a region of its own across
+the band under the sample buffer, with a strip by the sample pads on the west
+edge.
+The SPI slave has the strip by the SPI pads on the east edge to itself, so
+that the inverted ``spi_cs_n``, which enables the ``spi_miso`` pad, and the
+registers that it resets stay by the pads.
+The regions are sized by area, not by the columns alone.
+At synthesis each lane holds about 287,000 um2 of cells and the shared logic
+about 248,000 um2 (scan flops counted at their scan size).
+The lanes therefore end at y = 1,270 um, well below the sample buffer, and
+every region but the SPI strip is left at about the same density.
+Lane 2 loses the top of its column to the keep-out and takes the space
+between the keep-out and lane 1's column instead, up to 16 rows below the
+sample buffer's halo.
+Those 16 rows stay in the shared region across the whole width, because the
+capture registers of the sample buffer stand beside its pins.
+
+The boxes are given in micrometres from the core's south-west corner.
+Column edges lie on whole sites and box tops and bottoms on whole rows.
+The free area counts the rows inside the boxes, less macros, halos, the pad
+channels and the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 16 20
+
+   * - Region
+     - Boxes (x0, y0, x1, y1)
+     - Free area
+     - Cells at synthesis
+   * - ``lane0``
+     - (60, 0, 602.40, 797.58), (100.32, 797.58, 602.40, 1,270.08)
+     - 543,121 um2
+     - 287,158 um2 (52.9%)
+   * - ``lane1``
+     - (602.40, 0, 1,144.80, 1,270.08)
+     - 554,132 um2
+     - 287,885 um2 (52.0%)
+   * - ``lane2``
+     - (1,144.80, 0, 1,687.68, 797.58), (1,144.80, 797.58, 1,607.52, 1,296.54),
+       (1,144.80, 1,296.54, 1,297.44, 1,557.36)
+     - 576,578 um2
+     - 286,706 um2 (49.7%)
+   * - ``shared``
+     - (60, 797.58, 100.32, 1,270.08), (60, 1,270.08, 1,144.80, 1,557.36),
+       (60, 1,557.36, 1,297.44, 1,750.14)
+     - 453,732 um2
+     - 233,087 um2 (51.4%)
+   * - ``spi``
+     - (1,607.52, 797.58, 1,687.68, 1,296.54)
+     - 39,997 um2
+     - 14,541 um2 (36.4%)
+
+A cell belongs to a lane when its instance path starts with
+``lane_slice[i]``, to ``spi`` when it lies in ``u_control.u_spi_slave``, and
+to the shared region when it names any other unit.
+Synthesis leaves the combinational cells of flattened units without a unit
+name, so each of these takes the region of its named neighbours when they all
+agree, and joins the shared region otherwise.
+Nets of more than 24 pins (clock, reset, enables) are not followed.
+
+Global placement takes each region as a placement domain.
+The copy band step then moves each copy register to its copy's band inside
+its own region, and every other register to the nearest free site of its
+region, and holds them.
+The regions are then released, because the resizer and the detailed placer
+keep new cells (repair and clock tree buffers) out of every region, and the
+regions cover the core.
+Later legalization moves the remaining cells only locally.
+The floorplan check requires every register of a lane inside its region and
+at least 95% of the lane's cell area, and gives each region's density.
 
 Keep-out
 --------

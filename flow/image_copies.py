@@ -1,4 +1,4 @@
-"""Draws the placed cells of a window: the lanes, or one lane's three copies, each in its own colour."""
+"""Draws the placed cells of a window: the lanes and regions, or one lane's three copies and their tree buffers, each in its own colour."""
 import argparse
 import struct
 import zlib
@@ -11,6 +11,9 @@ COLOURS = {
     "blockage": (45, 25, 25),
     "pad": (150, 150, 150),
     "cell": (80, 80, 80),
+    "shared": (120, 120, 120),
+    "region": (230, 230, 230),
+    "spare": (250, 220, 40),
     "macro": (40, 70, 150),
     "lane0": (200, 140, 40),
     "lane1": (40, 160, 150),
@@ -18,8 +21,12 @@ COLOURS = {
     "copy0": (230, 60, 50),
     "copy1": (60, 200, 70),
     "copy2": (70, 130, 255),
+    "tree0": (255, 170, 160),
+    "tree1": (170, 255, 170),
+    "tree2": (170, 200, 255),
 }
-ORDER = ["die", "core", "blockage", "pad", "macro", "cell", "lane0", "lane1", "lane2", "copy0", "copy1", "copy2"]
+ORDER = ["die", "core", "blockage", "pad", "macro", "cell", "shared", "lane0", "lane1", "lane2",
+         "copy0", "copy1", "copy2", "tree0", "tree1", "tree2", "spare", "region"]
 
 
 def write_png(path, image):
@@ -53,7 +60,7 @@ def main():
             boxes.append((label, *map(float, numbers)))
     x0, y0, x1, y1 = options.area if options.area else boxes[0][1:]
     if options.copies:
-        boxes = [("cell", *box[1:]) if box[0].startswith("lane") else box for box in boxes]
+        boxes = [("cell", *box[1:]) if box[0].startswith("lane") or box[0] == "shared" else box for box in boxes]
     width = int((x1 - x0) * options.scale)
     height = int((y1 - y0) * options.scale)
     image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
@@ -67,6 +74,10 @@ def main():
         left, right = max(left, 0), min(right, width)
         top, bottom = max(top, 0), min(bottom, height)
         if left >= right or top >= bottom:
+            continue
+        if label == "region":
+            image[top:bottom, [left, right - 1]] = COLOURS[label]
+            image[[top, bottom - 1], left:right] = COLOURS[label]
             continue
         image[top:bottom, left:right] = COLOURS[label]
         if label in ("die", "core", "blockage"):

@@ -1,9 +1,10 @@
 # lane regions
 # Each lane's cells are held to a region over its own column, and the shared logic to a region of its own
-# across the band under the sample buffer, with strips by the sample pads (west) and the SPI pads (east).
+# across the band under the sample buffer, with a strip by the sample pads (west). The SPI slave has the
+# strip by the SPI pads (east) to itself, so that spi_cs_n's inverter and its loads stay by the pads.
 # Boxes are in micrometres from the core's lower left corner; the specification (Floorplan, Lane regions)
 # derives them.
-set region_names {lane0 lane1 lane2 shared}
+set region_names {lane0 lane1 lane2 shared spi}
 
 # the lanes end here, under the shared band
 set lane_top 1270.08
@@ -48,7 +49,8 @@ proc region_boxes {} {
     shared [list \
       [list $x0 $strip_bottom $west_strip $lane_top] \
       [list $x0 $lane_top $x2 $capture_bottom] \
-      [list $x0 $capture_bottom $keepout_left $core_height] \
+      [list $x0 $capture_bottom $keepout_left $core_height]] \
+    spi [list \
       [list $east_strip $strip_bottom $x3 $keepout_bottom]]]
 }
 
@@ -57,6 +59,9 @@ proc region_by_name {name} {
   set name [string map {\\ ""} $name]
   if {[regexp {^lane_slice\[([0-9]+)\]} $name -> lane]} {
     return lane$lane
+  }
+  if {[string match u_control.u_spi_slave.* $name]} {
+    return spi
   }
   if {[regexp {[./]} $name]} {
     return shared
