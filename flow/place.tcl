@@ -96,6 +96,11 @@ foreach {pad name source} $enable_paths {
       move_load [$pad findITerm c2p_en] [$iterm getNet]
     }
   }
+
+  # Later repair rebuffered the enable net in front of the pad (+0.12 ns), so both nets are kept as
+  # they stand. The inverter can still be resized.
+  [[$pad findITerm c2p_en] getNet] setDoNotTouch 1
+  [$source getNet] setDoNotTouch 1
 }
 
 # legal placement

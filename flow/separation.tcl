@@ -151,9 +151,8 @@ proc nearest_site {key desired width} {
 }
 
 # Each register goes to the free place of its copy's rows nearest to where global placement put it,
-# searched over its own band and the bands of its copy above and below, then further out, inside its
-# lane's region, and is then held there (FIRM) so that later legalisation moves only the other cells
-# around it.
+# searched outwards over its copy's bands inside its region until no nearer place can remain, and is then
+# held there (FIRM) so that later legalisation moves only the other cells around it.
 proc place_copy_bands {} {
   global row_free row_orient row_y site_width row_height core_y band_period band_rows gap_rows
   free_rows
@@ -176,9 +175,12 @@ proc place_copy_bands {} {
     set here [expr {round(double($y - $core_y) / $row_height)}]
     set base [expr {$here - $here % $band_period + $index * ($band_rows + $gap_rows)}]
     set best {}
-    set periods {-1 0 1}
-    for {set reach 2} {$best eq "" && $reach < 100} {incr reach} {
-      foreach period $periods {
+    for {set reach 0} {$reach < 100} {incr reach} {
+      set bound [expr {max(0, ($reach - 1) * $band_period - $band_rows) * $row_height}]
+      if {$best ne "" && $bound > [lindex $best 0]} {
+        break
+      }
+      foreach period [lsort -unique [list [expr {-$reach}] $reach]] {
         for {set row 0} {$row < $band_rows} {incr row} {
           set number [expr {$base + $period * $band_period + $row}]
           set place [nearest_site [row_key $inst $number] $desired $width]
@@ -191,7 +193,6 @@ proc place_copy_bands {} {
           }
         }
       }
-      set periods [list [expr {-$reach}] $reach]
     }
     if {$best eq ""} {
       error "no free place in the band of copy $index for [$inst getName]"
@@ -217,22 +218,57 @@ proc place_copy_bands {} {
     $moved $band_rows $gap_rows [expr {$total_shift / max(1, $moved)}] $largest $farthest]
 
   # the other registers of a region: nearest free site in any of its rows, then held
-  set held 0
+  # Capture registers of the macros go first, to the free site nearest their macro's pin, then the first
+  # stages of synchronizers and the second stages beside them.
+  set others {}
   foreach cell [sequential_cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[$inst getGroup] eq "NULL" || [$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] getType] ne "CORE"} {
       continue
     }
     lassign [$inst getLocation] x y
+    set rank 2
+    set data [$inst findITerm D]
+    set driver [expr {$data eq "NULL" || [$data getNet] eq "NULL" ? "NULL" : [[$data getNet] getFirstOutput]}]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "BLOCK"} {
+      set rank 0
+      lassign [$driver getAvgXY] _ x y
+    } elseif {[string match *stage1* [$inst getName]]} {
+      set rank 1
+    } elseif {[string match *stage2* [$inst getName]]} {
+      set rank 2
+    } else {
+      set rank 3
+    }
+    lappend others [list $rank $inst $x $y]
+  }
+  set held 0
+  set largest 0.0
+  set farthest {}
+  foreach entry [lsort -integer -index 0 $others] {
+    lassign $entry rank inst x y
+    if {$rank == 2} {
+      set first [$block findInst [string map {stage2 stage1} [$inst getName]]]
+      if {$first ne "NULL"} {
+        lassign [$first getLocation] x y
+      }
+    }
     set width [expr {([[$inst getMaster] getWidth] + $site_width - 1) / $site_width}]
     set desired [expr {round(double($x) / $site_width)}]
     set here [expr {round(double($y - $core_y) / $row_height)}]
     set best {}
-    for {set reach 0} {$best eq "" && $reach < 2000} {incr reach} {
+    for {set reach 0} {$reach < 2000} {incr reach} {
+      if {$best ne "" && $reach * $row_height > [lindex $best 0]} {
+        break
+      }
       foreach number [lsort -unique [list [expr {$here - $reach}] [expr {$here + $reach}]]] {
         set place [nearest_site [row_key $inst $number] $desired $width]
-        if {$place ne "" && ($best eq "" || [lindex $place 0] < [lindex $best 0])} {
-          set best [list [lindex $place 0] $number [lindex $place 1]]
+        if {$place eq ""} {
+          continue
+        }
+        set cost [expr {[lindex $place 0] * $site_width + $reach * $row_height}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $number [lindex $place 1]]
         }
       }
     }
@@ -246,8 +282,14 @@ proc place_copy_bands {} {
     $inst setLocation [expr {$site * $site_width}] $row_y($number)
     $inst setPlacementStatus FIRM
     incr held
+    set shift [expr {double($cost) / [$block getDbUnitsPerMicron]}]
+    if {$shift > $largest} {
+      set largest $shift
+      set farthest [$inst getName]
+    }
   }
-  puts "region registers: $held registers outside the copies held in their regions"
+  puts [format "region registers: %d registers outside the copies held in their regions, largest move %.1f um (%s)" \
+    $held $largest $farthest]
 }
 
 # every copy register still in a row of its own band

@@ -329,6 +329,58 @@ foreach name $region_names {
   }
 }
 
+# capture registers beside their macro's pins with nothing between, and synchronizer stages together
+set capture_limit 50.0
+set stage_limit 20.0
+set captures 0
+set worst_capture 0.0
+set synchronizers 0
+set worst_stage 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {_ram[0-9]?\.dout\[} $name]} {
+    incr captures
+    set data [$inst findITerm D]
+    set driver [expr {[$data getNet] eq "NULL" ? "NULL" : [[$data getNet] getFirstOutput]}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "BLOCK"} {
+      fail "capture register $name is not driven by its macro's pin alone"
+    } else {
+      lassign [$driver getAvgXY] _ pin_x pin_y
+      lassign [$data getAvgXY] _ data_x data_y
+      set distance [expr {(abs($pin_x - $data_x) + abs($pin_y - $data_y)) / double($dbu)}]
+      set worst_capture [expr {max($worst_capture, $distance)}]
+      if {$distance > $capture_limit} {
+        fail [format "capture register %s stands %.1f um from its macro pin" $name $distance]
+      }
+    }
+  }
+  if {[string first stage1 $name] >= 0} {
+    set second [$block findInst [string map {stage1 stage2} [$inst getName]]]
+    if {$second eq "NULL"} {
+      continue
+    }
+    incr synchronizers
+    set first_box [$inst getBBox]
+    set second_box [$second getBBox]
+    set distance [expr {(abs([$first_box xMin] - [$second_box xMin]) + abs([$first_box yMin] - [$second_box yMin])) / double($dbu)}]
+    set worst_stage [expr {max($worst_stage, $distance)}]
+    if {$distance > $stage_limit} {
+      fail [format "synchronizer stages of %s stand %.1f um apart" $name $distance]
+    }
+  }
+}
+puts [format "capture registers: %d, farthest %.1f um from its macro pin (limit %.0f um)" $captures $worst_capture $capture_limit]
+puts [format "synchronizers: %d, stages at most %.1f um apart (limit %.0f um)" $synchronizers $worst_stage $stage_limit]
+if {$captures == 0} {
+  fail "no capture register of a macro found"
+}
+if {$synchronizers == 0} {
+  fail "no synchronizer found"
+}
+
 # every flop a scan flop
 set scan_flops 0
 foreach inst [$block getInsts] {

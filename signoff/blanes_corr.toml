@@ -232,6 +232,13 @@ says = "registers of lane1 stand outside its region"
 needs = ["build/flow/4_place.odb"]
 
 [[fault]]
+name = "capture_register_far"
+build = "make -f tests/faults/faults.mk capture-register-far"
+command = "make -o build/flow/4_place.odb check-floorplan"
+says = "capture register lane_slice[0].u_lane.state_ram.dout[0]"
+needs = ["build/flow/4_place.odb"]
+
+[[fault]]
 name = "open_supply"
 build = "make -f tests/faults/faults.mk open-supply"
 command = "make -o build/flow/4_place.odb flow-checks"
