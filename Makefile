@@ -23,7 +23,7 @@ $(STAMP)/%.sha: FORCE
 STAMP_INPUTS_floorplan = flow/floorplan.tcl flow/platform.tcl $(SYNTH_DIR)/blanes_corr.v
 STAMP_INPUTS_scan = flow/scan.tcl flow/platform.tcl $(FLOW)/1_floorplan.odb
 STAMP_INPUTS_pdn = flow/pdn.tcl flow/platform.tcl $(FLOW)/2_scan.odb
-STAMP_INPUTS_place = flow/place.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl flow/regions.tcl $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
+STAMP_INPUTS_place = flow/place.tcl flow/spares.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl flow/regions.tcl $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
 
 STAMP_INPUTS_stitch = flow/stitch.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_place.odb $(SYNTH_DIR)/blanes_corr.sdc
 STAMP_INPUTS_cts = flow/cts.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_stitch.odb $(wildcard constraints/*.sdc)

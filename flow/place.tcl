@@ -30,6 +30,7 @@ create_regions $block [region_owners $block]
 global_placement {*}$placement_options
 place_copy_bands
 release_regions $block
+source [file join [file dirname [info script]] spares.tcl]
 
 # tri-state enables next to their pads
 # The spi_miso enable is spi_cs_n inverted, and the two pads take most of that port-to-port budget. So the

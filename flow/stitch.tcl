@@ -53,10 +53,11 @@ proc clock_root {inst} {
   return unknown
 }
 
-# scan flops by clock tree
+# scan flops by clock tree, spare flops aside
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  set spare [regexp {(^|[./])spare_} [string map {\\ ""} [$inst getName]]]
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && !$spare} {
     lappend flops $inst
     lappend tree_flops([clock_root $inst]) $inst
   }
