@@ -24,6 +24,9 @@ proc um {value} {
 proc overlaps {box lx ly ux uy} {
   return [expr {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly}]
 }
+proc is_spare {inst} {
+  return [regexp {(^|[./])spare_} [string map {\\ ""} [$inst getName]]]
+}
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -33,8 +36,9 @@ set keep_ly [expr {[$core yMax] - $keepout_size}]
 set keep_ux [$core xMax]
 set keep_uy [$core yMax]
 
-# utilization: cells and macros over the core less the keep-out
+# utilization: cells and macros over the core less the keep-out, spare cells counted apart
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -42,13 +46,18 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[string match CORE* [$master getType]] && ![$master isFiller]} {
-    set cell_area [expr {$cell_area + $area}]
+    if {[is_spare $inst]} {
+      set spare_area [expr {$spare_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
 }
 set free_area [expr {double([$core dx]) * [$core dy] - double($keepout_size) * $keepout_size}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
-puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
-  $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}]]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $free_area}]
+puts [format "utilization %.1f%% (cells %.0f um2, spare cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
+  $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$spare_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
+  [expr {$free_area / $dbu / $dbu}]]
 if {$utilization > 60.0 || $utilization < 45.0} {
   fail [format "utilization %.1f%% outside 45 to 60%%" $utilization]
 }
@@ -272,7 +281,7 @@ foreach name $region_names {
 }
 dict for {inst name} $owners {
   set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK" || ![$inst isPlaced]} {
+  if {[$master getType] eq "BLOCK" || ![$inst isPlaced] || [is_spare $inst]} {
     continue
   }
   set box [$inst getBBox]
@@ -329,17 +338,20 @@ foreach name $region_names {
   }
 }
 
-# every flop a scan flop
+# every flop a scan flop; spare flops stay out of the chains and are counted apart
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_df} $master]} {
     fail "flop [$inst getName] is $master, not a scan flop"
+  } elseif {[regexp {^sg13g2_sdf} $master] && [is_spare $inst]} {
+    incr spare_flops
   } elseif {[regexp {^sg13g2_sdf} $master]} {
     incr scan_flops
   }
 }
-puts "scan flops: $scan_flops"
+puts "scan flops: $scan_flops, spare flops: $spare_flops"
 
 # signal routing layers
 set top_layer [[[$block getTech] findLayer Metal5] getRoutingLevel]
