@@ -10,7 +10,8 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
-        copy-count copy-distance check-top-layer equiv-placed early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die
+        copy-count copy-distance check-top-layer equiv-placed early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die \
+        spares spares-final
 
 all: place report picture
 
@@ -263,7 +264,7 @@ power-corners: $(FLOW)/7_final.gds
 # every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final upset handoff power-corners miso-pad
+FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final spares-final upset handoff power-corners miso-pad
 
 # The pinout, the hand-off views and the drop results are built first, since the run compares the committed
 # pinout with the built one and its faults check damages copies of the others.
@@ -315,6 +316,17 @@ copy-distance: $(COPY_DISTANCE_DESIGN)
 copy-distance-final: $(FLOW)/7_final.gds
 	$(MAKE) --no-print-directory copy-distance COPY_DISTANCE_DESIGN=$(FLOW)/7_final.odb
 
+# spare cells: every cell and row site within reach of a gate group, the flop triples whole, apart and in
+# their bands, and the list of spares with their places, which the final database gives to the hand-off
+SPARES_DESIGN ?= $(FLOW)/4_place.odb
+SPARES_LIST ?= $(FLOW)/spares.txt
+
+spares: $(SPARES_DESIGN)
+	SPARES_DESIGN=$(SPARES_DESIGN) SPARES_LIST=$(SPARES_LIST) $(PNR) scripts/spares.tcl
+
+spares-final: $(FLOW)/7_final.gds
+	$(MAKE) --no-print-directory spares SPARES_DESIGN=$(FLOW)/7_final.odb SPARES_LIST=$(HANDOFF)/blanes_corr_spares.txt
+
 # pictures drawn from the final database: the die with its lanes, macros, keep-out and pad ring, and one
 # lane's three copies in their colours (make picture-die PICTURE_DIE=runs/NAME.png)
 PICTURE_DIE ?= $(FLOW)/die.png
@@ -355,7 +367,7 @@ early: $(FLOW)/4_place.odb
 	signoff run signoff/blanes_corr.toml --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early
 
 # continuous integration: every check, then a count of passes and failures
-CI_STEPS = model-check vectors-check unit upset bench mutants synth copy-count place flow-checks check-floorplan copy-distance equiv-placed reset-x bist-netlist early
+CI_STEPS = model-check vectors-check unit upset bench mutants synth copy-count place flow-checks check-floorplan spares copy-distance equiv-placed reset-x bist-netlist early
 
 ci:
 	@passed=0; failed=0; failures=""; \
