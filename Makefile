@@ -233,10 +233,15 @@ $(HANDOFF)/blanes_corr_scan_chains.txt: $(FLOW)/scan_chains.txt
 	cp $< $@
 
 $(HANDOFF)/blanes_corr_scan.rpt: $(FLOW)/7_final.v $(FLOW)/scan_chains.txt scripts/scan_report.py \
-                                 constraints/shift.sdc $(wildcard tests/cases/scan_shift/*)
+                                 constraints/shift.sdc $(wildcard tests/cases/scan_shift/*) $(HANDOFF)/blanes_corr_spares.txt
 	$(MAKE) --no-print-directory scan-shift-final
 	mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/scan_report.py $(FLOW)/scan_chains.txt build/checks_final/scan_shift.log constraints/shift.sdc $@
+	$(PYTHON) scripts/scan_report.py $(FLOW)/scan_chains.txt build/checks_final/scan_shift.log constraints/shift.sdc $@ \
+	  --spares $(HANDOFF)/blanes_corr_spares.txt
+
+# spare cells of the final layout with their places
+$(HANDOFF)/blanes_corr_spares.txt: $(FLOW)/7_final.gds scripts/spares.tcl
+	$(MAKE) --no-print-directory spares-final
 
 # memory BIST on the final netlist: clean macros pass, the stuck bit fails and is named
 $(HANDOFF)/blanes_corr_bist_clean.log $(HANDOFF)/blanes_corr_bist_stuck.log &: $(FLOW)/7_final.v \

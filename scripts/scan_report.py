@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 
 CHAINS = 4
 
@@ -41,6 +42,23 @@ def read_chains(path):
     return chains
 
 
+def read_spare_flops(path):
+    """{name: region} of the spare flops in the spare list"""
+    flops = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 6:
+                fail(f"{path}:{number}: unread line")
+            if words[1].startswith("sg13g2_sdf"):
+                flops[words[0]] = words[5]
+    if not flops:
+        fail(f"{path} lists no spare flop")
+    return flops
+
+
 def read_log(path):
     """setup levels, shift period and each chain's result from the shift simulation's log"""
     with open(path) as handle:
@@ -73,9 +91,15 @@ def main():
     parser.add_argument("shift_log")
     parser.add_argument("shift_sdc")
     parser.add_argument("output")
+    parser.add_argument("--spares", required=True, help="spare list of the final layout")
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chain_file)
+    spare_flops = read_spare_flops(arguments.spares)
+    for index, chain in chains.items():
+        for name, _, _ in chain["elements"]:
+            if name in spare_flops:
+                fail(f"spare flop {name} stands in chain {index}")
     levels, period, results, summary, failed = read_log(arguments.shift_log)
     clock, sdc_period, clock_port, cases = read_shift_clock(arguments.shift_sdc)
     if abs(period - sdc_period) > 1e-6:
@@ -104,6 +128,10 @@ def main():
     lengths = [chain["flops"] for chain in chains.values()]
     lines.append(f"longest {max(lengths)}, shortest {min(lengths)}, {sum(lengths)} flops in all;"
                  f" one load takes {max(lengths) + 1} shifts ({(max(lengths) + 1) * sdc_period / 1000:.1f} us)")
+    regions = Counter(spare_flops.values())
+    lines.append(f"spare flops outside the chains, scan enable tied low: {len(spare_flops)} ("
+                 + ", ".join(f"{regions[name]} in {name}" for name in sorted(regions))
+                 + f"), listed in {arguments.spares}")
     lines.append("")
 
     for index, chain in sorted(chains.items()):
