@@ -232,6 +232,13 @@ says = "registers of lane1 stand outside its region"
 needs = ["build/flow/4_place.odb"]
 
 [[fault]]
+name = "spare_group_removed"
+build = "make -f tests/faults/faults.mk spare-group-removed"
+command = "make -o build/flow/4_place.odb spares"
+says = "cells are farther than 100.0 um from a gate group"
+needs = ["build/flow/4_place.odb"]
+
+[[fault]]
 name = "open_supply"
 build = "make -f tests/faults/faults.mk open-supply"
 command = "make -o build/flow/4_place.odb flow-checks"

@@ -3,9 +3,9 @@ include tools/tools.mk
 
 PYTHON ?= python3
 
-.PHONY: keepout-cell open-supply twin-register lane-register-out merged-register hot-strap top-layer-wire
+.PHONY: keepout-cell open-supply twin-register lane-register-out spare-group-removed merged-register hot-strap top-layer-wire
 
-keepout-cell open-supply twin-register lane-register-out:
+keepout-cell open-supply twin-register lane-register-out spare-group-removed:
 	$(PNR) tests/faults/$(subst -,_,$@).tcl
 
 merged-register hot-strap top-layer-wire:
