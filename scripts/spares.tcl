@@ -209,7 +209,7 @@ if {$beyond} {
   fail [format "%d cells are farther than %.1f um from a gate group, the farthest %.2f um" $beyond $reach $cell_distance]
 }
 
-# reach from every site where a cell can stand: the rows less hard blockages, every fourth site
+# reach from every site where a cell can stand: the rows less hard blockages
 set blockages {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
@@ -222,7 +222,7 @@ set sites_beyond 0
 set samples 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set step [expr {4 * [[$row getSite] getWidth]}]
+  set step [[$row getSite] getWidth]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set intervals [list [list [$box xMin] [$box xMax]]]
   foreach blocked $blockages {
