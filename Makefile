@@ -119,7 +119,8 @@ HANDOFF_VIEWS = $(HANDOFF)/blanes_corr.gds $(HANDOFF)/blanes_corr.v $(HANDOFF)/b
                 $(HANDOFF_CORNERS:%=$(HANDOFF)/blanes_corr_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/blanes_corr_%.spef) \
                 $(HANDOFF_MODES:%=$(HANDOFF)/blanes_corr_%.sdc) $(HANDOFF)/bondpad_70x70.lib $(HANDOFF)/bondpad_70x70.v
 HANDOFF_REPORTS = $(HANDOFF)/pinout.rst $(HANDOFF)/blanes_corr_ir_em.rpt $(HANDOFF)/blanes_corr_scan_chains.txt \
-                  $(HANDOFF)/blanes_corr_scan.rpt $(HANDOFF)/blanes_corr_bist_clean.log $(HANDOFF)/blanes_corr_bist_stuck.log
+                  $(HANDOFF)/blanes_corr_scan.rpt $(HANDOFF)/blanes_corr_bist_clean.log $(HANDOFF)/blanes_corr_bist_stuck.log \
+                  $(HANDOFF)/blanes_corr_spares.txt
 
 # the run that made the layout, for the manifest; make final records the layout's commit
 LAYOUT_RUN ?=
