@@ -10,7 +10,8 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
-        copy-count copy-distance check-top-layer equiv-placed early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die
+        copy-count copy-distance check-top-layer equiv-placed early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die \
+        spares spares-final
 
 all: place report picture
 
@@ -23,7 +24,7 @@ $(STAMP)/%.sha: FORCE
 STAMP_INPUTS_floorplan = flow/floorplan.tcl flow/platform.tcl $(SYNTH_DIR)/blanes_corr.v
 STAMP_INPUTS_scan = flow/scan.tcl flow/platform.tcl $(FLOW)/1_floorplan.odb
 STAMP_INPUTS_pdn = flow/pdn.tcl flow/platform.tcl $(FLOW)/2_scan.odb
-STAMP_INPUTS_place = flow/place.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl flow/regions.tcl $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
+STAMP_INPUTS_place = flow/place.tcl flow/spares.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl flow/regions.tcl $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
 
 STAMP_INPUTS_stitch = flow/stitch.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_place.odb $(SYNTH_DIR)/blanes_corr.sdc
 STAMP_INPUTS_cts = flow/cts.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_stitch.odb $(wildcard constraints/*.sdc)
@@ -118,7 +119,8 @@ HANDOFF_VIEWS = $(HANDOFF)/blanes_corr.gds $(HANDOFF)/blanes_corr.v $(HANDOFF)/b
                 $(HANDOFF_CORNERS:%=$(HANDOFF)/blanes_corr_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/blanes_corr_%.spef) \
                 $(HANDOFF_MODES:%=$(HANDOFF)/blanes_corr_%.sdc) $(HANDOFF)/bondpad_70x70.lib $(HANDOFF)/bondpad_70x70.v
 HANDOFF_REPORTS = $(HANDOFF)/pinout.rst $(HANDOFF)/blanes_corr_ir_em.rpt $(HANDOFF)/blanes_corr_scan_chains.txt \
-                  $(HANDOFF)/blanes_corr_scan.rpt $(HANDOFF)/blanes_corr_bist_clean.log $(HANDOFF)/blanes_corr_bist_stuck.log
+                  $(HANDOFF)/blanes_corr_scan.rpt $(HANDOFF)/blanes_corr_bist_clean.log $(HANDOFF)/blanes_corr_bist_stuck.log \
+                  $(HANDOFF)/blanes_corr_spares.txt
 
 # the run that made the layout, for the manifest; make final records the layout's commit
 LAYOUT_RUN ?=
@@ -232,10 +234,15 @@ $(HANDOFF)/blanes_corr_scan_chains.txt: $(FLOW)/scan_chains.txt
 	cp $< $@
 
 $(HANDOFF)/blanes_corr_scan.rpt: $(FLOW)/7_final.v $(FLOW)/scan_chains.txt scripts/scan_report.py \
-                                 constraints/shift.sdc $(wildcard tests/cases/scan_shift/*)
+                                 constraints/shift.sdc $(wildcard tests/cases/scan_shift/*) $(HANDOFF)/blanes_corr_spares.txt
 	$(MAKE) --no-print-directory scan-shift-final
 	mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/scan_report.py $(FLOW)/scan_chains.txt build/checks_final/scan_shift.log constraints/shift.sdc $@
+	$(PYTHON) scripts/scan_report.py $(FLOW)/scan_chains.txt build/checks_final/scan_shift.log constraints/shift.sdc $@ \
+	  --spares $(HANDOFF)/blanes_corr_spares.txt
+
+# spare cells of the final layout with their places
+$(HANDOFF)/blanes_corr_spares.txt: $(FLOW)/7_final.gds scripts/spares.tcl
+	$(MAKE) --no-print-directory spares-final
 
 # memory BIST on the final netlist: clean macros pass, the stuck bit fails and is named
 $(HANDOFF)/blanes_corr_bist_clean.log $(HANDOFF)/blanes_corr_bist_stuck.log &: $(FLOW)/7_final.v \
@@ -263,7 +270,7 @@ power-corners: $(FLOW)/7_final.gds
 # every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final upset handoff power-corners miso-pad
+FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final spares-final upset handoff power-corners miso-pad
 
 # The pinout, the hand-off views and the drop results are built first, since the run compares the committed
 # pinout with the built one and its faults check damages copies of the others.
@@ -315,6 +322,17 @@ copy-distance: $(COPY_DISTANCE_DESIGN)
 copy-distance-final: $(FLOW)/7_final.gds
 	$(MAKE) --no-print-directory copy-distance COPY_DISTANCE_DESIGN=$(FLOW)/7_final.odb
 
+# spare cells: every cell and row site within reach of a gate group, the flop triples whole, apart and in
+# their bands, and the list of spares with their places, which the final database gives to the hand-off
+SPARES_DESIGN ?= $(FLOW)/4_place.odb
+SPARES_LIST ?= $(FLOW)/spares.txt
+
+spares: $(SPARES_DESIGN)
+	SPARES_DESIGN=$(SPARES_DESIGN) SPARES_LIST=$(SPARES_LIST) $(PNR) scripts/spares.tcl
+
+spares-final: $(FLOW)/7_final.gds
+	$(MAKE) --no-print-directory spares SPARES_DESIGN=$(FLOW)/7_final.odb SPARES_LIST=$(HANDOFF)/blanes_corr_spares.txt
+
 # pictures drawn from the final database: the die with its lanes, macros, keep-out and pad ring, and one
 # lane's three copies in their colours (make picture-die PICTURE_DIE=runs/NAME.png)
 PICTURE_DIE ?= $(FLOW)/die.png
@@ -355,7 +373,7 @@ early: $(FLOW)/4_place.odb
 	signoff run signoff/blanes_corr.toml --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early
 
 # continuous integration: every check, then a count of passes and failures
-CI_STEPS = model-check vectors-check unit upset bench mutants synth copy-count place flow-checks check-floorplan copy-distance equiv-placed reset-x bist-netlist early
+CI_STEPS = model-check vectors-check unit upset bench mutants synth copy-count place flow-checks check-floorplan spares copy-distance equiv-placed reset-x bist-netlist early
 
 ci:
 	@passed=0; failed=0; failures=""; \

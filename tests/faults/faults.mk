@@ -3,9 +3,11 @@ include tools/tools.mk
 
 PYTHON ?= python3
 
-.PHONY: keepout-cell open-supply twin-register lane-register-out capture-register-far merged-register hot-strap top-layer-wire
+LAYOUT_FAULTS = keepout-cell open-supply twin-register lane-register-out capture-register-far spare-group-removed
 
-keepout-cell open-supply twin-register lane-register-out capture-register-far:
+.PHONY: $(LAYOUT_FAULTS) merged-register hot-strap top-layer-wire
+
+$(LAYOUT_FAULTS):
 	$(PNR) tests/faults/$(subst -,_,$@).tcl
 
 merged-register hot-strap top-layer-wire:
