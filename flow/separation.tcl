@@ -158,17 +158,41 @@ proc place_copy_bands {} {
   free_rows
   set block [ord::get_db_block]
   set members [copy_cells]
+  # a synchronizer's second stage follows its first, to the free site nearest it
+  set seconds {}
+  foreach {inst index} $members {
+    if {[string match *stage2* [$inst getName]]} {
+      set first [$block findInst [string map {stage2 stage1} [$inst getName]]]
+      if {$first ne "NULL"} {
+        dict set seconds $first [list $inst $index]
+      }
+    }
+  }
   set order {}
   foreach {inst index} $members {
     lassign [$inst getLocation] x y
-    lappend order [list $x $y $inst $index]
+    if {![string match *stage2* [$inst getName]] || ![dict exists $seconds [$block findInst [string map {stage2 stage1} [$inst getName]]]]} {
+      lappend order [list $x $y $inst $index]
+    }
+  }
+  set queue {}
+  foreach entry [lsort -integer -index 0 $order] {
+    lappend queue [linsert $entry 0 {}]
+    set inst [lindex $entry 2]
+    if {[dict exists $seconds $inst]} {
+      lassign [dict get $seconds $inst] second second_index
+      lappend queue [list $inst 0 0 $second $second_index]
+    }
   }
   set moved 0
   set total_shift 0.0
   set largest 0.0
   set farthest {}
-  foreach entry [lsort -integer -index 0 $order] {
-    lassign $entry x y inst index
+  foreach entry $queue {
+    lassign $entry first x y inst index
+    if {$first ne ""} {
+      lassign [$first getLocation] x y
+    }
     set master [$inst getMaster]
     set width [expr {([$master getWidth] + $site_width - 1) / $site_width}]
     set desired [expr {round(double($x) / $site_width)}]
