@@ -9,6 +9,14 @@ file mkdir $handoff_dir $work_dir
 # the scan-inserted netlist comes from the stitched placement, every other view from the final database
 set default_input [expr {$view eq "scan_netlist" ? "$results_dir/4_stitch.odb" : "$results_dir/7_final.odb"}]
 read_kit_lefs
+
+# cut resistance of the technology LEF, which the database no longer holds
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    set cut_resistance([$layer getName]) [$layer getResistance]
+  }
+}
+
 read_db [expr {[info exists ::env(HANDOFF_INPUT)] ? $::env(HANDOFF_INPUT) : $default_input}]
 set block [ord::get_db_block]
 
@@ -51,6 +59,14 @@ switch $view {
     set corner $::env(HANDOFF_CORNER)
     if {![info exists capacitance_scale($corner)]} {
       error "handoff: unknown corner $corner"
+    }
+    # The flow's RC settings put each via at a tenth of its resistance, and the routed database keeps
+    # them. Extraction takes via resistance from the database, so the cuts get the LEF's values back, which
+    # are those of sign-off.
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[info exists cut_resistance([$layer getName])]} {
+        $layer setResistance $cut_resistance([$layer getName])
+      }
     }
     extract_parasitics -ext_model_file $rc_rules
     write_spef $work_dir/nominal_$corner.spef
