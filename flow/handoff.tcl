@@ -71,27 +71,64 @@ switch $view {
     extract_parasitics -ext_model_file $rc_rules
     write_spef $work_dir/nominal_$corner.spef
 
-    # the header's capacitance unit carries the corner's scale
+    # nets of a pad and its bond pad alone
+    # These have no wire. The extraction counts the pads' pin metal on them, which the pads' Liberty
+    # already holds and sign-off does not extract, so they keep their resistors and lose their capacitance.
+    set pad_nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || ![llength [$net getITerms]]} {
+        continue
+      }
+      set inside [lmap pin [$net getITerms] {
+        if {[regexp {^(PAD|COVER)} [[[$pin getMTerm] getMaster] getType]]} continue
+        set pin
+      }]
+      if {![llength $inside]} {
+        lappend pad_nets [$net getName]
+      }
+    }
+
+    # corner's capacitance scale in the header, pad nets without capacitance
     set input [open $work_dir/nominal_$corner.spef]
     set output [open $handoff_dir/blanes_corr_$corner.spef w]
     set scaled 0
+    set pad_indices {}
+    set cleared 0
+    set in_pad_net 0
+    set in_capacitance 0
     while {[gets $input line] >= 0} {
-      if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+      if {[string index $line 0] ne "*"} {
+        if {$in_capacitance} {
+          regsub {\S+\s*$} $line 0 line
+        }
+      } elseif {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
         set line "*C_UNIT $capacitance_scale($corner) PF"
         set scaled 1
+      } elseif {[regexp {^(\*\d+)\s+(\S+)$} $line -> index name]} {
+        if {[string map {\\ {}} $name] in $pad_nets} {
+          dict set pad_indices $index 1
+        }
+      } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> index]} {
+        set in_pad_net [dict exists $pad_indices $index]
+        if {$in_pad_net} {
+          set line "*D_NET $index 0"
+          incr cleared
+        }
+      } else {
+        set in_capacitance [expr {$in_pad_net && [string match {\*CAP*} $line]}]
       }
       puts $output $line
-      if {$scaled || [string match {\*D_NET*} $line]} {
-        break
-      }
     }
-    fcopy $input $output
     close $input
     close $output
     file delete $work_dir/nominal_$corner.spef
     if {!$scaled} {
       error "handoff: no '*C_UNIT 1 PF' line in the extracted SPEF"
     }
+    if {$cleared != [llength $pad_nets]} {
+      error "handoff: [llength $pad_nets] pad nets in the layout, $cleared of them in the extracted SPEF"
+    }
+    puts "handoff: $cleared pad nets written without capacitance"
   }
 
   liberty {
