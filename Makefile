@@ -124,11 +124,16 @@ HANDOFF_REPORTS = $(HANDOFF)/pinout.rst $(HANDOFF)/blanes_corr_ir_em.rpt $(HANDO
 LAYOUT_RUN ?=
 LAYOUT_COMMIT ?= $(shell cat $(FLOW)/7_final.commit 2>/dev/null)
 
+# sign-off's report of the layout's timing; HANDOFF_SIGNOFF can name that of another run on the same layout
+SLACK_RUN = $(SIGNOFF_OUT)/slack
+HANDOFF_SIGNOFF ?= $(HANDOFF_WORK)/signoff_slack.json
+
 .PHONY: handoff handoff-check pinout pinout-check pinout-doc
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_SIGNOFF)
 	$(MAKE) --no-print-directory handoff-check pinout-check
-	$(PYTHON) scripts/manifest.py $(HANDOFF) --layout $(FLOW)/7_final.gds --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)"
+	$(PYTHON) scripts/manifest.py $(HANDOFF) --layout $(FLOW)/7_final.gds --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)" \
+	  --signoff $(HANDOFF_SIGNOFF)
 
 STAMP_INPUTS_handoff = flow/handoff.tcl flow/platform.tcl $(FLOW)/7_final.odb $(wildcard constraints/*.sdc)
 STAMP_INPUTS_handoff_scan = flow/handoff.tcl flow/platform.tcl $(FLOW)/4_stitch.odb
@@ -168,7 +173,22 @@ $(HANDOFF)/bondpad_70x70.%: signoff/views/bondpad_70x70.%
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-# every view loaded by fresh sessions as chip integration loads them, then the views' own content
+# sign-off's timing of the final layout, which the views' timing is held to
+# The report is kept outside the run's folder, because the copies of the build that the faults check makes
+# leave every run folder out.
+$(SLACK_RUN)/report.json: $(FLOW)/7_final.gds
+	signoff run signoff/blanes_corr.toml --only slack --out $(SLACK_RUN)
+
+$(HANDOFF_WORK)/signoff_slack.json: $(SLACK_RUN)/report.json
+	mkdir -p $(HANDOFF_WORK)
+	cp $< $@
+
+# the timer that sign-off runs, one mode and one corner a session
+HANDOFF_TIMER = sta -no_init -no_splash -threads 1 -exit
+HANDOFF_TIMING_LOGS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/load_timing_$(mode)_%.log))
+
+# every view loaded by fresh sessions as chip integration loads them, the views timed against sign-off,
+# then the views' own content
 # It has no prerequisites, so the views are judged as they stand.
 handoff-check:
 	mkdir -p $(HANDOFF_WORK)
@@ -176,7 +196,15 @@ handoff-check:
 	for part in abstract netlist scan; do \
 	  LOAD_PART=$$part $(PNR) scripts/load_handoff.tcl > $(HANDOFF)/load_$$part.log 2>&1 || status=1; \
 	done; \
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF) $(FLOW) || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    LOAD_PART=timing LOAD_MODE=$$mode LOAD_CORNER=$$corner $(HANDOFF_TIMER) scripts/load_handoff.tcl \
+	      > $(HANDOFF_WORK)/load_timing_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done; \
+	cat $(HANDOFF_TIMING_LOGS) > $(HANDOFF)/load_timing.log || status=1; \
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF) $(FLOW) --signoff $(HANDOFF_SIGNOFF) || status=1; \
 	exit $$status
 
 # pinout in CQFP-64 order from the final layout; the committed table must equal it
@@ -265,9 +293,9 @@ power-corners: $(FLOW)/7_final.gds
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final upset handoff power-corners miso-pad
 
-# The pinout, the hand-off views and the drop results are built first, since the run compares the committed
-# pinout with the built one and its faults check damages copies of the others.
-signoff: $(FLOW)/7_final.gds $(HANDOFF)/pinout.rst $(HANDOFF_VIEWS) $(IR_KEPT)/kept
+# The pinout, the hand-off views, sign-off's timing for them and the drop results are built first, since the
+# run compares the committed pinout with the built one and its faults check damages copies of the others.
+signoff: $(FLOW)/7_final.gds $(HANDOFF)/pinout.rst $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF) $(IR_KEPT)/kept
 	@status=0; \
 	signoff run signoff/blanes_corr.toml --out $(SIGNOFF_OUT)/blanes_corr $(SIGNOFF_ARGS) || status=1; \
 	for step in $(FINAL_CHECKS); do \

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import filecmp
+import hashlib
+import json
 import os
 import re
 import sys
@@ -9,6 +11,7 @@ CORNERS = ["slow", "typ", "fast"]
 CAPACITANCE_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 MODES = ["func", "shift", "bist"]
 LOAD_PARTS = ["abstract", "netlist", "scan"]
+TIMING_BOUND_NS = 0.010
 LAYOUT_ONLY_KEPT = ("bondpad_70x70", "sg13g2_antennanp")
 
 # messages of a loading session that fail the hand-off: errors, and anything missing or not found
@@ -249,10 +252,10 @@ def instances(path):
     return found
 
 
-def check_load_log(path, part):
-    """every line of a loading session's log against LOAD_FAULTS, and its closing line"""
+def check_load_log(path, *parts):
+    """every line of a loading session's log against LOAD_FAULTS, and the closing line of each session in it"""
     if not check(os.path.isfile(path), f"{os.path.basename(path)} is missing"):
-        return
+        return []
     with open(path, errors="replace") as handle:
         lines = handle.read().splitlines()
     faults = [line for line in lines
@@ -261,15 +264,69 @@ def check_load_log(path, part):
         check(False, f"{os.path.basename(path)}: {line.strip()[:200]}")
     if len(faults) > 10:
         check(False, f"{os.path.basename(path)}: {len(faults) - 10} more such messages")
-    check(f"load {part}: 0 faults" in lines, f"{os.path.basename(path)} does not end with 'load {part}: 0 faults'")
-    warnings = sum(1 for line in lines if line.startswith("[WARNING"))
-    print(f"load {part}: {len(lines)} lines, {len(faults)} faults, {warnings} warnings of other kinds")
+    for part in parts:
+        check(f"load {part}: 0 faults" in lines, f"{os.path.basename(path)} does not end with 'load {part}: 0 faults'")
+    warnings = sum(1 for line in lines if re.match(r"\[?WARNING|Warning", line))
+    print(f"{os.path.basename(path)}: {len(lines)} lines, {len(faults)} faults, {warnings} warnings of other kinds")
+    return lines
+
+
+def digest(path):
+    value = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            value.update(block)
+    return value.hexdigest()
+
+
+def signoff_timing(path, layout):
+    """{(mode, corner): {"setup": ns, "hold": ns}} of a sign-off report, which must have judged this layout"""
+    with open(path) as handle:
+        report = json.load(handle)
+    judged = [recorded for name, recorded in report.get("inputs", {}).items()
+              if os.path.realpath(name) == os.path.realpath(layout)]
+    if not check(judged, f"{path} names no {layout} among its inputs"):
+        return {}
+    if not check(judged[0] == digest(layout), f"{path} judged another {layout} (sha256 {judged[0][:16]})"):
+        return {}
+    figures = {}
+    for name, value in report.get("figures", {}).items():
+        match = re.fullmatch(r"(setup|hold)_slack_([a-z]+)_([a-z]+)_\w+_ns", name)
+        if match and match.group(2) in MODES and match.group(3) in CORNERS:
+            figures.setdefault((match.group(2), match.group(3)), {})[match.group(1)] = value
+    return figures
+
+
+def compare_timing(lines, signoff):
+    """the views' worst setup and hold in each mode and corner against sign-off's, within TIMING_BOUND_NS"""
+    views = {}
+    for line in lines:
+        match = re.match(r"load timing (\w+) (\w+): setup (\S+) ns at \S+, hold (\S+) ns at \S+$", line)
+        if match:
+            views[(match.group(1), match.group(2))] = {"setup": float(match.group(3)), "hold": float(match.group(4))}
+    print("worst slack in ns, sign-off against the views, and the difference in ps")
+    print(f"{'mode':6} {'corner':6} {'setup':>8} {'views':>8} {'ps':>6}   {'hold':>8} {'views':>8} {'ps':>6}")
+    for mode in MODES:
+        for corner in CORNERS:
+            ours, theirs = views.get((mode, corner)), signoff.get((mode, corner))
+            if not check(ours and theirs and set(theirs) == {"setup", "hold"},
+                         f"{mode} {corner}: no figure of the views or of sign-off to compare"):
+                continue
+            cells = []
+            for kind in ("setup", "hold"):
+                difference = ours[kind] - theirs[kind]
+                cells.append(f"{theirs[kind]:8.4f} {ours[kind]:8.4f} {difference * 1000:+6.1f}")
+                check(abs(difference) <= TIMING_BOUND_NS + 5e-5,
+                      f"{mode} {corner} {kind}: views {ours[kind]:.4f} ns, sign-off {theirs[kind]:.4f} ns, "
+                      f"{difference * 1000:+.1f} ps apart, more than {TIMING_BOUND_NS * 1000:.0f} ps")
+            print(f"{mode:6} {corner:6} {cells[0]}   {cells[1]}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("handoff")
     parser.add_argument("flow")
+    parser.add_argument("--signoff", required=True, help="report.json of sign-off's timing of the same layout")
     arguments = parser.parse_args()
     handoff, flow = arguments.handoff, arguments.flow
 
@@ -402,6 +459,15 @@ def main():
     # the sessions that loaded the views as chip integration does
     for part in LOAD_PARTS:
         check_load_log(os.path.join(handoff, f"load_{part}.log"), part)
+
+    # the views timed in sign-off's timer, against sign-off's own timing of the layout
+    lines = check_load_log(os.path.join(handoff, "load_timing.log"),
+                           *[f"timing {mode} {corner}" for mode in MODES for corner in CORNERS])
+    signoff = {}
+    if check(os.path.isfile(arguments.signoff), f"sign-off report {arguments.signoff} is missing"):
+        signoff = signoff_timing(arguments.signoff, layout)
+    if lines and signoff:
+        compare_timing(lines, signoff)
 
     for failure in failures:
         print(f"FAIL {failure}")

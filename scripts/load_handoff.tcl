@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. flow platform.tcl]
 
-# LOAD_PART: abstract (die LEF and Liberty beside the kit's), netlist (final netlist, SPEF and SDC), scan
+# LOAD_PART: abstract (die LEF and Liberty beside the kit's), netlist (final netlist, SPEF and SDC), scan,
+# timing (one mode at one corner, LOAD_MODE and LOAD_CORNER)
 set part $::env(LOAD_PART)
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 set work_dir $handoff_dir/work
@@ -132,13 +133,48 @@ switch $part {
     # parasitics on every driven net
     report_parasitic_annotation -report_unannotated
 
-    # constraints complete in each mode, then the worst slacks
+    # constraints complete in each mode
     foreach mode $modes {
       set_mode $mode
       check_setup -verbose > $work_dir/check_setup_$mode.txt
     }
-    puts "load netlist: worst of the nine scenes, setup [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
-      hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+  }
+
+  timing {
+    # The layout tool's timer gives a path launched on one clock edge and caught on the other less credit
+    # for the clock tree that they share than sign-off does (21 ps on scan_lockup_0_0 at the fast corner).
+    # This part runs in sign-off's timer, with one mode and one corner in a session, as sign-off times them.
+    set mode $::env(LOAD_MODE)
+    set corner $::env(LOAD_CORNER)
+    set part "timing $mode $corner"
+    foreach file [concat $corner_files($corner) [list $handoff_dir/bondpad_70x70.lib]] {
+      read_liberty $file
+    }
+    read_verilog $handoff_dir/blanes_corr.v
+    link_design blanes_corr
+    read_spef $handoff_dir/blanes_corr_$corner.spef
+    read_sdc $handoff_dir/blanes_corr_$mode.sdc
+    report_parasitic_annotation -report_unannotated
+
+    # worst setup and hold as sign-off gives them, without recovery and removal
+    foreach side {max min} {
+      set worst($side) {}
+      foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+        if {[$end check_role] in {recovery removal}} {
+          continue
+        }
+        set slack [expr {[$end slack] * 1e9}]
+        if {![llength $worst($side)] || $slack < [lindex $worst($side) 0]} {
+          set worst($side) [list $slack [sta::get_full_name [$end pin]]]
+        }
+      }
+    }
+    if {[llength $worst(max)] && [llength $worst(min)]} {
+      puts [format "load timing %s %s: setup %.4f ns at %s, hold %.4f ns at %s" $mode $corner \
+        {*}$worst(max) {*}$worst(min)]
+    } else {
+      fault "$mode $corner: no setup or no hold check was timed"
+    }
   }
 
   scan {

@@ -278,4 +278,12 @@ name = "handoff_spef_net"
 build = "sed -i 's/^\\(\\*[0-9]* \\)spi_miso$/\\1spi_miso_cut/' build/handoff/blanes_corr_typ.spef"
 command = "make handoff-check"
 says = "FAIL load_netlist.log:"
-needs = ["build/handoff/blanes_corr.gds", "build/handoff/blanes_corr.v", "build/handoff/blanes_corr_scan.v", "build/handoff/blanes_corr.lef", "build/handoff/blanes_corr_slow.lib", "build/handoff/blanes_corr_typ.lib", "build/handoff/blanes_corr_fast.lib", "build/handoff/blanes_corr_slow.spef", "build/handoff/blanes_corr_typ.spef", "build/handoff/blanes_corr_fast.spef", "build/handoff/blanes_corr_func.sdc", "build/handoff/blanes_corr_shift.sdc", "build/handoff/blanes_corr_bist.sdc", "build/handoff/bondpad_70x70.lib", "build/handoff/bondpad_70x70.v", "build/flow/7_final.def", "build/flow/7_final.gds", "build/flow/7_final.v"]
+needs = ["build/handoff/blanes_corr.gds", "build/handoff/blanes_corr.v", "build/handoff/blanes_corr_scan.v", "build/handoff/blanes_corr.lef", "build/handoff/blanes_corr_slow.lib", "build/handoff/blanes_corr_typ.lib", "build/handoff/blanes_corr_fast.lib", "build/handoff/blanes_corr_slow.spef", "build/handoff/blanes_corr_typ.spef", "build/handoff/blanes_corr_fast.spef", "build/handoff/blanes_corr_func.sdc", "build/handoff/blanes_corr_shift.sdc", "build/handoff/blanes_corr_bist.sdc", "build/handoff/bondpad_70x70.lib", "build/handoff/bondpad_70x70.v", "build/flow/7_final.def", "build/flow/7_final.gds", "build/flow/7_final.v", "build/handoff/work/signoff_slack.json"]
+
+# hand-off views: the functional SDC view with 0.1 ns more of spi_miso's output budget than the constraints
+[[fault]]
+name = "handoff_timing"
+build = "sed -i 's/^set_output_delay 22.5000 -clock \\[get_clocks {spi_sck}\\] -max /set_output_delay 22.6000 -clock [get_clocks {spi_sck}] -max /' build/handoff/blanes_corr_func.sdc"
+command = "make handoff-check"
+says = "ps apart, more than 10 ps"
+needs = ["build/handoff/blanes_corr.gds", "build/handoff/blanes_corr.v", "build/handoff/blanes_corr_scan.v", "build/handoff/blanes_corr.lef", "build/handoff/blanes_corr_slow.lib", "build/handoff/blanes_corr_typ.lib", "build/handoff/blanes_corr_fast.lib", "build/handoff/blanes_corr_slow.spef", "build/handoff/blanes_corr_typ.spef", "build/handoff/blanes_corr_fast.spef", "build/handoff/blanes_corr_func.sdc", "build/handoff/blanes_corr_shift.sdc", "build/handoff/blanes_corr_bist.sdc", "build/handoff/bondpad_70x70.lib", "build/handoff/bondpad_70x70.v", "build/flow/7_final.def", "build/flow/7_final.gds", "build/flow/7_final.v", "build/handoff/work/signoff_slack.json"]
