@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import subprocess
 import sys
+import tomllib
 
 CORNERS = [("slow", "slow_1p08V_125C", "max RC"), ("typ", "typ_1p20V_25C", "nominal RC"),
            ("fast", "fast_1p32V_m40C", "min RC")]
 MODES = ["func", "shift", "bist"]
+SIGNOFF_CONFIG = "signoff/blanes_corr.toml"
 
 
 def entries():
@@ -43,8 +46,48 @@ def entries():
         ("load_abstract.log", "LEF and Liberty loaded beside the kit's", "every corner", "this folder"),
         ("load_netlist.log", "netlist linked, SPEF and SDC read", "every mode and corner", "this folder"),
         ("load_scan.log", "scan-inserted netlist linked, shift SDC read", "shift", "this folder"),
+        ("load_timing.log", "final netlist timed with the SPEF and SDC in sign-off's timer", "every mode and corner",
+         "this folder"),
     ]
     return rows
+
+
+def signoff_files():
+    """{key: path} of the sign-off configuration's [files], with its [vars] put in"""
+    with open(SIGNOFF_CONFIG, "rb") as handle:
+        settings = tomllib.load(handle)
+    files = {}
+    for key, path in settings.get("files", {}).items():
+        for name, value in settings.get("vars", {}).items():
+            path = path.replace(f"${name}", value)
+        files[key] = path
+    return files
+
+
+def signoff_inputs(handoff, report):
+    """The files that sign-off reads, with their checksums here and in a sign-off report, and the hand-off files"""
+    files = signoff_files()
+    with open(report) as handle:
+        recorded = json.load(handle).get("inputs", {})
+    lines = [f"files that sign-off reads ({SIGNOFF_CONFIG}, [files]) and in the report {report}"]
+    for key, checks in (("gds", "drc and lvs"),
+                        ("def", "the layout and timing checks, and equiv by the netlist that sign-off writes from it"),
+                        ("synth", "equiv, as the reference")):
+        path = files.get(key, "")
+        if not os.path.isfile(path):
+            lines.append(f"  files.{key}: {path or 'not set'} is missing")
+            continue
+        value = digest(path)
+        seen = recorded.get(path)
+        state = ("the same file" if seen == value else f"sha256 {seen[:16]}, another file" if seen
+                 else "not among its inputs")
+        lines.append(f"  files.{key} {path}  sha256 {value[:16]}  in the report: {state}; read by {checks}")
+    gds = os.path.join(handoff, "blanes_corr.gds")
+    same = os.path.isfile(files.get("gds", "")) and digest(gds) == digest(files["gds"])
+    lines.append(f"  blanes_corr.gds is {'the same content as' if same else 'not the same content as'} files.gds")
+    lines.append("  blanes_corr.v and blanes_corr_scan.v are not read by sign-off, which proves a netlist that it "
+                 "writes itself from files.def")
+    return lines
 
 
 def digest(path):
@@ -68,6 +111,7 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--run", default="")
     parser.add_argument("--commit", default="")
+    parser.add_argument("--signoff", required=True, help="report.json of a sign-off run on the layout")
     arguments = parser.parse_args()
 
     head = git("rev-parse", "--short", "HEAD")
@@ -78,6 +122,8 @@ def main():
         head += " with uncommitted changes"
 
     missing = [row[0] for row in entries() if not os.path.isfile(os.path.join(arguments.handoff, row[0]))]
+    if not os.path.isfile(arguments.signoff):
+        missing.append(arguments.signoff)
     if missing:
         print(f"manifest: missing {', '.join(missing)}", file=sys.stderr)
         return 1
@@ -96,6 +142,8 @@ def main():
     for name, content, scope, source in entries():
         lines.append(f"{name:{width}}  {digest(os.path.join(arguments.handoff, name))[:16]}  {scope or '-':30}  "
                      f"{content}; {source}")
+    lines.append("")
+    lines += signoff_inputs(arguments.handoff, arguments.signoff)
     output = os.path.join(arguments.handoff, "manifest.txt")
     with open(output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
