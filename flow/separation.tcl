@@ -35,8 +35,9 @@ proc row_copy {row_number} {
 }
 
 # free intervals of every row, in sites
-# Row segments give the placeable area; hard blockages and fixed cells are taken out of it.
-proc free_rows {} {
+# Row segments give the placeable area; hard blockages and fixed cells are taken out of it. Given a dict of
+# cells about to move, every other placed cell is taken out too.
+proc free_rows {{movable ""}} {
   global row_free row_orient row_y site_width row_height core_y
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -71,6 +72,23 @@ proc free_rows {} {
     for {set number $first} {$number <= $last} {incr number} {
       if {[info exists row_free($number)]} {
         set row_free($number) [cut_interval $row_free($number) $x0 $x1]
+      }
+    }
+  }
+  if {$movable ne ""} {
+    array set taken {}
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || ![$inst isPlaced] || [dict exists $movable $inst]
+          || ![string match CORE* [[$inst getMaster] getType]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set number [expr {([$box yMin] - $core_y) / $row_height}]
+      lappend taken($number) [list [expr {[$box xMin] / $site_width}] [expr {([$box xMax] + $site_width - 1) / $site_width}]]
+    }
+    foreach number [array names taken] {
+      if {[info exists row_free($number)]} {
+        set row_free($number) [cut_sorted $row_free($number) [lsort -integer -index 0 $taken($number)]]
       }
     }
   }
@@ -124,6 +142,31 @@ proc cut_interval {intervals x0 x1} {
     }
     if {$x1 < $end} {
       lappend result [list $x1 $end]
+    }
+  }
+  return $result
+}
+
+# free intervals less taken intervals sorted by their start, in one sweep
+proc cut_sorted {intervals taken} {
+  set result {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval start end
+    foreach block $taken {
+      lassign $block x0 x1
+      if {$x1 <= $start} {
+        continue
+      }
+      if {$x0 >= $end} {
+        break
+      }
+      if {$start < $x0} {
+        lappend result [list $start $x0]
+      }
+      set start $x1
+    }
+    if {$start < $end} {
+      lappend result [list $start $end]
     }
   }
   return $result
@@ -270,4 +313,232 @@ proc check_copy_bands {} {
     error "copy bands: $misplaced registers outside their copy's band"
   }
   puts "copy bands: every copy register in its band, [expr {[llength [copy_cells]] / 2}] in all"
+
+  # buffers of the copies' clock and scan enable trees
+  set cells [copy_tree_cells]
+  dict for {inst index} $cells {
+    lassign [$inst getLocation] x y
+    set number [expr {($y - $core_y) / $row_height}]
+    if {($y - $core_y) % $row_height || [row_copy $number] != $index} {
+      incr misplaced
+      if {$misplaced <= 5} {
+        puts "copy bands: tree cell [$inst getName] of copy $index lies in row $number"
+      }
+    }
+  }
+  if {$misplaced} {
+    error "copy bands: $misplaced tree cells outside their copy's band"
+  }
+  puts "copy bands: every tree cell of a copy in its band, [dict size $cells] in all"
+}
+
+# clock and scan enable trees of the copies
+# The trees start at the pads of these ports and pass through buffers, inverters, delay cells, clock muxes
+# and clock gates. A copy root is the first cell on a path from the pad whose own name places it in a copy:
+# a copy's clock gate, or a root buffer that stitching or the clock tree stage inserts. Every buffer,
+# inverter and delay cell below a root, down to the registers, is a cell of the root's copy and takes the
+# same bands as the copy's registers, so that one strike on a tree cell reaches one copy only.
+set tree_ports {core_clk samp_clk spi_sck scan_en}
+
+# what a master does in a tree: gate and mux pass their clock pins, buffer has one input and one output
+proc tree_kind {master} {
+  global tree_kinds
+  set name [$master getName]
+  if {![info exists tree_kinds($name)]} {
+    set kind ""
+    if {[$master getType] ne "CORE"} {
+      set kind ""
+    } elseif {[string match *lgcp* $name]} {
+      set kind gate
+    } elseif {[string match *mux2* $name]} {
+      set kind mux
+    } else {
+      set inputs 0
+      set outputs 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        switch [$mterm getIoType] {
+          INPUT {incr inputs}
+          OUTPUT {incr outputs}
+        }
+      }
+      if {$inputs == 1 && $outputs == 1} {
+        set kind buffer
+      }
+    }
+    set tree_kinds($name) $kind
+  }
+  return $tree_kinds($name)
+}
+
+# output pin through which a tree passes a cell from the given input pin, or NULL at a register or other sink
+proc tree_output {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  switch [tree_kind [$inst getMaster]] {
+    gate {
+      return [expr {$pin eq "CLK" ? [$inst findITerm GCLK] : "NULL"}]
+    }
+    mux {
+      return [expr {$pin in {A0 A1} ? [$inst findITerm X] : "NULL"}]
+    }
+    buffer {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          return $output
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# nets that the tree ports' pads drive into the core
+proc tree_sources {} {
+  global tree_ports
+  set block [ord::get_db_block]
+  set sources {}
+  foreach port $tree_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "copy trees: no port $port"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set pad [$iterm getInst]
+      if {[string match PAD* [[$pad getMaster] getType]]} {
+        lappend sources [[$pad findITerm p2c] getNet]
+      }
+    }
+  }
+  return $sources
+}
+
+# buffers, inverters and delay cells at or below copy roots, as a dict from instance to copy index
+proc copy_tree_cells {} {
+  set cells {}
+  set seen {}
+  set pending [lmap net [tree_sources] {list $net -1}]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net index
+    if {[dict exists $seen $net]} {
+      if {[dict get $seen $net] != $index} {
+        error "copy trees: [$net getName] lies below roots of copies [dict get $seen $net] and $index"
+      }
+      continue
+    }
+    dict set seen $net $index
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [tree_output $iterm]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set cell [$iterm getInst]
+      set below $index
+      if {$below < 0} {
+        set copy [copy_of [$cell getName]]
+        if {[llength $copy]} {
+          set below [lindex $copy 0]
+        }
+      }
+      if {$below >= 0 && [tree_kind [$cell getMaster]] eq "buffer"} {
+        dict set cells $cell $below
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [list [$output getNet] $below]
+      }
+    }
+  }
+  return $cells
+}
+
+# Each tree cell of a copy that does not stand in a row of its copy's band goes to the nearest site of those
+# rows that no other cell takes, and every tree cell of a copy is then held (FIRM and dont_touch), so that
+# repair cannot remove it and legalization moves only the other cells.
+proc place_tree_bands {} {
+  global row_free row_orient row_y site_width row_height core_y band_period band_rows gap_rows
+  set block [ord::get_db_block]
+  set core_y [[$block getCoreArea] yMin]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set cells [copy_tree_cells]
+  set moving {}
+  dict for {inst index} $cells {
+    lassign [$inst getLocation] x y
+    if {($y - $core_y) % $row_height || [row_copy [expr {($y - $core_y) / $row_height}]] != $index
+        || [$inst getPlacementStatus] ne "FIRM"} {
+      dict set moving $inst $index
+    }
+  }
+  free_rows $moving
+  set total_shift 0.0
+  set largest 0.0
+  dict for {inst index} $moving {
+    lassign [$inst getLocation] x y
+    set width [expr {([[$inst getMaster] getWidth] + $site_width - 1) / $site_width}]
+    set desired [expr {round(double($x) / $site_width)}]
+    set here [expr {round(double($y - $core_y) / $row_height)}]
+    set base [expr {$here - $here % $band_period + $index * ($band_rows + $gap_rows)}]
+    set best {}
+    set periods {-1 0 1}
+    for {set reach 2} {$best eq "" && $reach < 100} {incr reach} {
+      foreach period $periods {
+        for {set row 0} {$row < $band_rows} {incr row} {
+          set number [expr {$base + $period * $band_period + $row}]
+          set place [nearest_site $number $desired $width]
+          if {$place eq ""} {
+            continue
+          }
+          set cost [expr {[lindex $place 0] * $site_width + abs($number - $here) * $row_height}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $number [lindex $place 1]]
+          }
+        }
+      }
+      set periods [list [expr {-$reach}] $reach]
+    }
+    if {$best eq ""} {
+      error "no free place in the band of copy $index for [$inst getName]"
+    }
+    lassign $best cost number site
+    set row_free($number) [cut_interval $row_free($number) $site [expr {$site + $width}]]
+    $inst setOrient $row_orient($number)
+    $inst setLocation [expr {$site * $site_width}] $row_y($number)
+    $inst setPlacementStatus FIRM
+    set shift [expr {double($cost) / [$block getDbUnitsPerMicron]}]
+    set total_shift [expr {$total_shift + $shift}]
+    set largest [expr {max($largest, $shift)}]
+  }
+  dict for {inst index} $cells {
+    $inst setDoNotTouch 1
+  }
+  set counts [lrepeat 3 0]
+  dict for {inst index} $cells {
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+  }
+  puts [format "tree bands: %d tree cells of copies 0, 1 and 2 (%s), %d moved into their bands, mean move %.1f um, largest %.1f um" \
+    [dict size $cells] [join $counts ", "] [dict size $moving] [expr {$total_shift / max(1, [dict size $moving])}] $largest]
+}
+
+# unit of a copy register: its name above the level or array that holds the copies, as the database writes it
+proc copy_unit {name} {
+  set key_elements [split [lindex [copy_of $name] 1] ./]
+  set unit {}
+  set position 0
+  foreach token [regexp -all -inline {[^./]+|[./]} [string map {\\ ""} $name]] {
+    if {$token in {. /}} {
+      append unit $token
+      continue
+    }
+    if {$token ne [lindex $key_elements $position]} {
+      break
+    }
+    append unit $token
+    incr position
+  }
+  return [string map {[ \\[ ] \\]} [string trimright $unit ./]]
 }
