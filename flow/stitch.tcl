@@ -333,78 +333,105 @@ if {[llength $sinks] - $gates != $flop_count || $gates != $all_gates} {
   error "stitch: scan_en misses [expr {$flop_count - [llength $sinks] + $gates}] scan flops and [expr {$all_gates - $gates}] clock gates"
 }
 
-# clusters of eight in a serpentine, level by level, each driven by a buffer at its centre
-# The first level takes each copy's pins apart from the other copies', so that a transient on one leaf
-# buffer in the functional mode never reaches two copies of a bit.
+# clusters of eight in a serpentine over the loads' own area, each driven by a buffer at its centre
+# Returns the buffers' inputs, which are left on the pad's net as loads of the next level. A level of
+# one cluster takes the root's name when one is given.
 set fanout 8
-set level 0
-set loads [lmap iterm $sinks {list $iterm {*}[location $iterm]}]
-set tree_buffers 0
-while {[llength $loads] > $fanout} {
-  set band [expr {int(sqrt($core_area * $fanout / [llength $loads]))}]
-  set groups {}
+proc cluster_level {loads prefix level {root ""}} {
+  global block db dbu fanout enable_net
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], $dbu)}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], $dbu)}]
+  set band [expr {max(1, int(sqrt(double($width) * $height * $fanout / [llength $loads])))}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set keyed {}
   foreach load $loads {
-    set copy [expr {$level == 0 ? [copy_of [[[lindex $load 0] getInst] getName]] : {}}]
-    dict lappend groups [expr {[llength $copy] ? "copy[lindex $copy 0]" : "other"}] $load
+    lassign $load iterm x y
+    set row [expr {($y - $bottom) / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $load]
   }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set cell [$db findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
   set next {}
-  set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
-  dict for {group members} $groups {
-    set keyed {}
-    foreach load $members {
-      lassign $load iterm x y
-      set row [expr {($y - [$core yMin]) / $band}]
-      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $load]
+  for {set i 0} {$i < [llength $keyed]} {incr i $fanout} {
+    set cluster [lmap item [lrange $keyed $i [expr {$i + $fanout - 1}]] {lindex $item 2}]
+    set sum_x 0
+    set sum_y 0
+    foreach load $cluster {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
     }
-    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    for {set i 0} {$i < [llength $keyed]} {incr i $fanout} {
-      set cluster [lmap item [lrange $keyed $i [expr {$i + $fanout - 1}]] {lindex $item 2}]
-      set sum_x 0
-      set sum_y 0
-      foreach load $cluster {
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-      }
-      set x [expr {$sum_x / double([llength $cluster] * $dbu)}]
-      set y [expr {$sum_y / double([llength $cluster] * $dbu)}]
-      set buffer [odb::dbInst_create $block [$db findMaster $cell] scan_enable_buffer_${level}_$tree_buffers]
-      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $buffer setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block scan_enable_${level}_$tree_buffers]
-      [$buffer findITerm X] connect $branch
-      foreach load $cluster {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $branch
-      }
-      set input [$buffer findITerm A]
-      $input connect $enable_net
-      lappend next [list $input {*}[location $input]]
-      incr tree_buffers
+    set number [expr {$i / $fanout}]
+    if {$root ne "" && [llength $keyed] <= $fanout} {
+      set buffer [odb::dbInst_create $block $cell $root]
+      set branch [odb::dbNet_create $block $prefix.net]
+    } else {
+      set buffer [odb::dbInst_create $block $cell ${prefix}_buffer_${level}_$number]
+      set branch [odb::dbNet_create $block ${prefix}_${level}_$number]
     }
+    $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $branch
+    foreach load $cluster {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    set input [$buffer findITerm A]
+    $input connect $enable_net
+    lappend next [list $input {*}[location $input]]
   }
-  puts "stitch: scan_en level $level, [llength $next] buffers of $cell"
-  set loads $next
+  return $next
+}
+
+# per-copy trees
+# The pins of each unit's copy (its registers and clock gate) get a tree of their own up to a root buffer
+# of that copy, named under the unit so that its name gives the copy, and a transient below the root
+# reaches one copy alone. Units stand apart on the die, so each copy's tree stays local to its unit.
+set copy_loads {}
+set shared_loads {}
+foreach iterm $sinks {
+  set name [[$iterm getInst] getName]
+  set copy [copy_of $name]
+  if {[llength $copy]} {
+    dict lappend copy_loads [list [copy_unit $name] [lindex $copy 0]] [list $iterm {*}[location $iterm]]
+  } else {
+    lappend shared_loads [list $iterm {*}[location $iterm]]
+  }
+}
+set copy_buffers 0
+dict for {group loads} $copy_loads {
+  lassign $group unit index
+  set prefix $unit.scan_enable_copy$index
+  set level 0
+  while {$level == 0 || [llength $loads] > 1} {
+    set loads [cluster_level $loads $prefix $level $prefix.root]
+    incr copy_buffers [llength $loads]
+    incr level
+  }
+  lappend shared_loads {*}$loads
+}
+puts "stitch: scan_en trees of [dict size $copy_loads] unit copies, $copy_buffers buffers with their roots"
+
+# shared tree over the roots and the pins outside the copies
+set level 0
+set loads $shared_loads
+set shared_buffers 0
+while {[llength $loads] > $fanout} {
+  set loads [cluster_level $loads scan_enable $level]
+  incr shared_buffers [llength $loads]
+  puts "stitch: shared scan_en level $level, [llength $loads] buffers"
   incr level
 }
-puts "stitch: scan_en tree of $level levels, $tree_buffers buffers"
+puts "stitch: shared scan_en tree of $level levels, $shared_buffers buffers, [llength $loads] loads on the pad's net"
+place_tree_bands
 
 # long scan wires and the pad nets
+# A buffer that repair puts below a copy's root joins that copy's tree, so it is taken into the bands too.
 estimate_parasitics -placement
 repair_design
-
-# leaf buffers of the scan enable tree kept
-# Setup repair removes buffers, and a removed leaf hands its pins to the net above it, where they meet
-# other copies' pins. The leaves are therefore left untouched, while hold repair can still add delay
-# on any net of the tree.
-set kept 0
-foreach inst [$block getInsts] {
-  if {[string match scan_enable_buffer_0_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
-puts "stitch: $kept scan_en leaf buffers kept from repair"
+place_tree_bands
 
 detailed_placement
 optimize_mirroring
