@@ -34,17 +34,84 @@ source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp* sg13g2_antennanp}
 
+# per-copy clock roots
+# A copy's registers that no clock gate of their own copy serves are taken off the shared clock net and
+# given a root buffer of that copy, one for each unit, clock and copy, named under the unit so that its
+# name gives the copy. The roots are held in their copy's bands, and the tree builder keeps them and builds
+# each copy's tree below its root, balanced against the rest of the clock.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_mode func
+set root_groups {}
+foreach cell [sequential_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  set copy [copy_of [$inst getName]]
+  set pin [$inst findITerm CLK]
+  if {![llength $copy] || $pin eq "NULL" || [tree_kind [$inst getMaster]] eq "gate"} {
+    continue
+  }
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [tree_kind [[$driver getInst] getMaster]] eq "gate"
+      && [lindex [copy_of [[$driver getInst] getName]] 0] eq [lindex $copy 0]} {
+    continue
+  }
+  set clock [get_name [lindex [get_property [get_pins "[$inst getName]/CLK"] clocks] 0]]
+  dict lappend root_groups [list [copy_unit [$inst getName]] [lindex $copy 0] $clock [$pin getNet]] $pin
+}
+dict for {group pins} $root_groups {
+  lassign $group unit index clock net
+  set name $unit.${clock}_copy$index
+  set buffer [odb::dbInst_create $block [$db findMaster [expr {[llength $pins] > 8 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]] $name.root]
+  if {$buffer eq "NULL"} {
+    error "cts: two clock nets for the registers of $name"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] _ x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block $name.clock]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $branch
+  }
+}
+puts "cts: [dict size $root_groups] per-copy clock roots"
+
+# cells outside the copies behind a copy's clock gate move up to the gate's input
+# A lockup latch is clocked from the flop before it, which may be behind a lane copy's gate. Clocked
+# earlier, ahead of the gate, it still opens only after the launching edge.
+foreach inst [$block getInsts] {
+  if {[tree_kind [$inst getMaster]] ne "gate" || ![llength [copy_of [$inst getName]]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![llength [copy_of [[$iterm getInst] getName]]]} {
+      puts "cts: [[$iterm getInst] getName] moved ahead of [$inst getName]"
+      $iterm disconnect
+      $iterm connect [[$inst findITerm CLK] getNet]
+    }
+  }
+}
+place_tree_bands
+
 # clock trees: core_clk, samp_clk and spi_sck
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+place_tree_bands
 
 # sram clocks early
 # Each macro gets one clock buffer beside its pins, driving A_CLK and A_BIST_CLK. The buffer's input
 # then moves up its tree to the net, with a free place under the fanout limit, whose arrival at the
 # pins comes closest to 0.5 ns before the registers' mean.
-set block [ord::get_db_block]
-set db [ord::get_db]
 set sram_lead 0.5
 set_scene func_slow
 estimate_parasitics -placement
@@ -161,6 +228,7 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_design
+place_tree_bands
 detailed_placement
 check_placement -verbose
 
@@ -174,6 +242,18 @@ foreach mode $modes {
 }
 report_clock_skew >> $reports_dir/5_cts_skew.rpt
 report_design_area
+
+# nets of the copies' trees kept from the repairs of routing, which would leave new buffers outside the bands
+set kept_nets 0
+foreach inst [dict keys [copy_tree_cells]] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr kept_nets
+    }
+  }
+}
+puts "cts: $kept_nets nets of the copies' trees kept"
 
 check_copy_bands
 write_stage 5_cts
