@@ -10,7 +10,8 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
-        copy-count copy-distance check-top-layer equiv-placed early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die
+        copy-count copy-distance check-top-layer equiv-placed early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die \
+        copy-trees copy-trees-final copy-skew copy-skew-final
 
 all: place report picture
 
@@ -263,7 +264,8 @@ power-corners: $(FLOW)/7_final.gds
 # every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final upset handoff power-corners miso-pad
+FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final copy-trees-final copy-skew-final upset handoff power-corners \
+               miso-pad
 
 # The pinout, the hand-off views and the drop results are built first, since the run compares the committed
 # pinout with the built one and its faults check damages copies of the others.
@@ -315,6 +317,28 @@ copy-distance: $(COPY_DISTANCE_DESIGN)
 copy-distance-final: $(FLOW)/7_final.gds
 	$(MAKE) --no-print-directory copy-distance COPY_DISTANCE_DESIGN=$(FLOW)/7_final.odb
 
+# below each copy's root the clock and scan enable trees reach that copy alone, and their cells stand at
+# least 10 um from the other copies' tree cells and registers; the stitched database holds the scan enable
+# tree alone, since the clock trees are built at the next stage
+COPY_TREES_DESIGN ?= $(FLOW)/4_stitch.odb
+COPY_TREES_SCOPE ?= scan_enable
+
+copy-trees: $(COPY_TREES_DESIGN)
+	COPY_TREES_DESIGN=$(COPY_TREES_DESIGN) COPY_TREES_SCOPE=$(COPY_TREES_SCOPE) $(PNR) scripts/copy_trees.tcl
+
+copy-trees-final: $(FLOW)/7_final.gds
+	$(MAKE) --no-print-directory copy-trees COPY_TREES_DESIGN=$(FLOW)/7_final.odb COPY_TREES_SCOPE=all
+
+# spread of the clock arrival over the three copies of each bit, in the functional mode at both corners
+COPY_SKEW_DESIGN ?= $(FLOW)/5_cts.odb
+
+copy-skew: $(COPY_SKEW_DESIGN)
+	COPY_SKEW_DESIGN=$(COPY_SKEW_DESIGN) COPY_SKEW_REPORT=$(FLOW)/reports/copy_skew_$(basename $(notdir $(COPY_SKEW_DESIGN))).rpt \
+	  $(PNR) scripts/copy_skew.tcl
+
+copy-skew-final: $(FLOW)/7_final.gds
+	$(MAKE) --no-print-directory copy-skew COPY_SKEW_DESIGN=$(FLOW)/7_final.odb
+
 # pictures drawn from the final database: the die with its lanes, macros, keep-out and pad ring, and one
 # lane's three copies in their colours (make picture-die PICTURE_DIE=runs/NAME.png)
 PICTURE_DIE ?= $(FLOW)/die.png
@@ -355,7 +379,8 @@ early: $(FLOW)/4_place.odb
 	signoff run signoff/blanes_corr.toml --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early
 
 # continuous integration: every check, then a count of passes and failures
-CI_STEPS = model-check vectors-check unit upset bench mutants synth copy-count place flow-checks check-floorplan copy-distance equiv-placed reset-x bist-netlist early
+CI_STEPS = model-check vectors-check unit upset bench mutants synth copy-count place flow-checks check-floorplan copy-distance copy-trees \
+           equiv-placed reset-x bist-netlist early
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -253,6 +253,20 @@ says = "pairs are closer than 10.0 um"
 needs = ["build/flow/4_stitch.odb"]
 
 [[fault]]
+name = "tree_joined_copies"
+build = "make -f tests/faults/faults.mk tree-joined-copies"
+command = "make -o build/flow/4_stitch.odb copy-trees"
+says = "below a copy root reach another copy or a cell of no copy"
+needs = ["build/flow/4_stitch.odb"]
+
+[[fault]]
+name = "tree_roots_abutting"
+build = "make -f tests/faults/faults.mk tree-roots-abutting"
+command = "make -o build/flow/4_stitch.odb copy-trees"
+says = "pairs of a tree cell and a cell of another copy are closer than 10.0 um"
+needs = ["build/flow/4_stitch.odb"]
+
+[[fault]]
 name = "hot_strap"
 build = "make -f tests/faults/faults.mk hot-strap"
 command = "make -o build/ir_em/kept -o build/flow/7_final.def ir-em"

@@ -3,9 +3,10 @@ include tools/tools.mk
 
 PYTHON ?= python3
 
-.PHONY: keepout-cell open-supply twin-register lane-register-out merged-register hot-strap top-layer-wire
+.PHONY: keepout-cell open-supply twin-register lane-register-out tree-joined-copies tree-roots-abutting merged-register hot-strap \
+        top-layer-wire
 
-keepout-cell open-supply twin-register lane-register-out:
+keepout-cell open-supply twin-register lane-register-out tree-joined-copies tree-roots-abutting:
 	$(PNR) tests/faults/$(subst -,_,$@).tcl
 
 merged-register hot-strap top-layer-wire:
