@@ -36,9 +36,9 @@ set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sighold sg13g2_l
 
 # per-copy clock roots
 # A copy's registers that no clock gate of their own copy serves are taken off the shared clock net and
-# given a root buffer of that copy, one for each unit, clock and copy, named under the unit so that its
-# name gives the copy. The roots are held in their copy's bands, and the tree builder keeps them and builds
-# each copy's tree below its root, balanced against the rest of the clock.
+# given a root buffer of that copy, one for each unit, clock, copy and place, named under the unit so that
+# its name gives the copy. The roots are held in their copy's bands, and the tree builder keeps them and
+# builds each copy's tree below its root, balanced against the rest of the clock.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_mode func
@@ -56,34 +56,42 @@ foreach cell [sequential_cells] {
     continue
   }
   set clock [get_name [lindex [get_property [get_pins "[$inst getName]/CLK"] clocks] 0]]
-  dict lappend root_groups [list [copy_unit [$inst getName]] [lindex $copy 0] $clock [$pin getNet]] $pin
+  lassign [$pin getAvgXY] _ x y
+  dict lappend root_groups [list [copy_unit [$inst getName]] [lindex $copy 0] $clock [$pin getNet]] [list $pin $x $y]
 }
-dict for {group pins} $root_groups {
+set root_count 0
+dict for {group loads} $root_groups {
   lassign $group unit index clock net
   set name $unit.${clock}_copy$index
-  set buffer [odb::dbInst_create $block [$db findMaster [expr {[llength $pins] > 8 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]] $name.root]
-  if {$buffer eq "NULL"} {
-    error "cts: two clock nets for the registers of $name"
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [$pin getAvgXY] _ x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block $name.clock]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $branch
+  set places [split_places $loads]
+  foreach place $places {
+    set suffix [expr {[llength $places] > 1 ? "_[incr place_number($name)]" : ""}]
+    set master [$db findMaster [expr {[llength $place] > 8 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
+    set buffer [odb::dbInst_create $block $master $name.root$suffix]
+    if {$buffer eq "NULL"} {
+      error "cts: two clock nets for the registers of $name"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach load $place {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $place]}] [expr {$sum_y / [llength $place]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block $name.clock$suffix]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach load $place {
+      set pin [lindex $load 0]
+      $pin disconnect
+      $pin connect $branch
+    }
+    incr root_count
   }
 }
-puts "cts: [dict size $root_groups] per-copy clock roots"
+puts "cts: $root_count per-copy clock roots"
 
 # cells outside the copies behind a copy's clock gate move up to the gate's input
 # A lockup latch is clocked from the flop before it, which may be behind a lane copy's gate. Clocked
@@ -103,9 +111,11 @@ foreach inst [$block getInsts] {
 place_tree_bands
 
 # clock trees: core_clk, samp_clk and spi_sck
-# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most.
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most. The
+# tree spends no skew on data paths: the three copies of a bit feed each other's voters every cycle, and
+# a tree built for timing had slowed one copy's root of lane 1 by 130 ps with half-size buffers.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -no_timing
 place_tree_bands
 
 # sram clocks early

@@ -542,3 +542,46 @@ proc copy_unit {name} {
   }
   return [string map {[ \\[ ] \\]} [string trimright $unit ./]]
 }
+
+# places of a group of loads, each {object x y} in database units: loads in neighbouring squares of
+# place_side join one place; returns the places from west to east
+# A unit's copy can stand in separate places (the sample distribution beside each lane, the register file
+# in the shared band and by the SPI pads), and a tree of one copy over both would run its leaves across.
+set place_side 200.0
+
+proc split_places {loads} {
+  global place_side
+  set side [expr {round($place_side * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set squares {}
+  foreach load $loads {
+    lassign $load object x y
+    dict lappend squares "[expr {$x / $side}] [expr {$y / $side}]" $load
+  }
+  set places {}
+  set seen {}
+  dict for {square members} $squares {
+    if {[dict exists $seen $square]} {
+      continue
+    }
+    dict set seen $square 1
+    set place {}
+    set pending [list $square]
+    while {[llength $pending]} {
+      set pending [lassign $pending current]
+      lappend place {*}[dict get $squares $current]
+      lassign $current sx sy
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set next "[expr {$sx + $dx}] [expr {$sy + $dy}]"
+          if {[dict exists $squares $next] && ![dict exists $seen $next]} {
+            dict set seen $next 1
+            lappend pending $next
+          }
+        }
+      }
+    }
+    set west [tcl::mathfunc::min {*}[lmap load $place {lindex $load 1}]]
+    lappend places [list $west $place]
+  }
+  return [lmap item [lsort -integer -index 0 $places] {lindex $item 1}]
+}

@@ -337,7 +337,7 @@ if {[llength $sinks] - $gates != $flop_count || $gates != $all_gates} {
 # Returns the buffers' inputs, which are left on the pad's net as loads of the next level. A level of
 # one cluster takes the root's name when one is given.
 set fanout 8
-proc cluster_level {loads prefix level {root ""}} {
+proc cluster_level {loads base level {root ""}} {
   global block db dbu fanout enable_net
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
@@ -365,10 +365,10 @@ proc cluster_level {loads prefix level {root ""}} {
     set number [expr {$i / $fanout}]
     if {$root ne "" && [llength $keyed] <= $fanout} {
       set buffer [odb::dbInst_create $block $cell $root]
-      set branch [odb::dbNet_create $block $prefix.net]
+      set branch [odb::dbNet_create $block ${root}_net]
     } else {
-      set buffer [odb::dbInst_create $block $cell ${prefix}_buffer_${level}_$number]
-      set branch [odb::dbNet_create $block ${prefix}_${level}_$number]
+      set buffer [odb::dbInst_create $block $cell ${base}_buffer_${level}_$number]
+      set branch [odb::dbNet_create $block ${base}_${level}_$number]
     }
     $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
     $buffer setPlacementStatus PLACED
@@ -386,9 +386,9 @@ proc cluster_level {loads prefix level {root ""}} {
 }
 
 # per-copy trees
-# The pins of each unit's copy (its registers and clock gate) get a tree of their own up to a root buffer
-# of that copy, named under the unit so that its name gives the copy, and a transient below the root
-# reaches one copy alone. Units stand apart on the die, so each copy's tree stays local to its unit.
+# The pins of each unit's copy (its registers and clock gate) get a tree of their own for each place where
+# the copy stands, up to a root buffer of that copy, named under the unit so that its name gives the copy,
+# and a transient below the root reaches one copy alone. Each copy's tree stays local to its unit.
 set copy_loads {}
 set shared_loads {}
 foreach iterm $sinks {
@@ -401,18 +401,25 @@ foreach iterm $sinks {
   }
 }
 set copy_buffers 0
+set copy_roots 0
 dict for {group loads} $copy_loads {
   lassign $group unit index
-  set prefix $unit.scan_enable_copy$index
-  set level 0
-  while {$level == 0 || [llength $loads] > 1} {
-    set loads [cluster_level $loads $prefix $level $prefix.root]
-    incr copy_buffers [llength $loads]
-    incr level
+  set name $unit.scan_enable_copy$index
+  set places [split_places $loads]
+  set number 0
+  foreach place $places {
+    set suffix [expr {[llength $places] > 1 ? "_[incr number]" : ""}]
+    set level 0
+    while {$level == 0 || [llength $place] > 1} {
+      set place [cluster_level $place $name$suffix $level $name.root$suffix]
+      incr copy_buffers [llength $place]
+      incr level
+    }
+    lappend shared_loads {*}$place
+    incr copy_roots
   }
-  lappend shared_loads {*}$loads
 }
-puts "stitch: scan_en trees of [dict size $copy_loads] unit copies, $copy_buffers buffers with their roots"
+puts "stitch: scan_en trees of [dict size $copy_loads] unit copies in $copy_roots places, $copy_buffers buffers with their roots"
 
 # shared tree over the roots and the pins outside the copies
 set level 0

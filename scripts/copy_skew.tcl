@@ -81,6 +81,13 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
   }
   set spreads [lsort -real -decreasing -index 0 $spreads]
   set count [llength $spreads]
+  foreach index {0 1 2} {
+    set arrivals [lmap item $spreads {lindex $item 2 $index}]
+    set line [format "func %s: copy %d insertion delay mean %.3f ns, %.3f to %.3f ns" $corner $index \
+      [expr {[tcl::mathop::+ {*}$arrivals] / $count}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    puts $line
+    puts $report $line
+  }
   set line [format "func %s: %d triples, worst %.1f ps, median %.1f ps, 90%% within %.1f ps, 99%% within %.1f ps" \
     $corner $count [lindex $spreads 0 0] [lindex $spreads [expr {$count / 2}] 0] \
     [lindex $spreads [expr {$count / 10}] 0] [lindex $spreads [expr {$count / 100}] 0]]

@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
   if {![string match *.scan_enable_copy0.root [$inst getName]]} {
     continue
   }
-  set neighbour [$block findInst [string map {scan_enable_copy0.root scan_enable_copy1.root} [$inst getName]]]
+  set neighbour [$block findInst [string map {scan_enable_copy0 scan_enable_copy1} [$inst getName]]]
   if {$neighbour eq "NULL"} {
     continue
   }
