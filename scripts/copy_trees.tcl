@@ -180,7 +180,7 @@ set cell_counts [lrepeat 3 0]
 dict for {cell index} $tree_cells {
   lset cell_counts $index [expr {[lindex $cell_counts $index] + 1}]
 }
-puts "copy trees: [dict size $roots] roots (copies 0, 1 and 2: [join $root_counts {, }]), [dict size $tree_cells] buffers below them\
+puts "copy trees: [dict size $roots] roots (copies 0, 1 and 2: [join $root_counts {, }]), [dict size $tree_cells] buffers at or below them\
   ([join $cell_counts {, }]), $shared_cells buffers and gates in the shared part above them"
 
 # tree cells against the other copies' tree cells and registers, over a grid of the limit's size
