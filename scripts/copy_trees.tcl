@@ -96,20 +96,21 @@ foreach port $ports {
     puts "FAIL no pad drives $port into the core"
     exit 1
   }
-  lappend pending [list [[[lindex $pads 0] findITerm p2c] getNet] NULL -1 NULL]
+  lappend pending [list [[[lindex $pads 0] findITerm p2c] getNet] NULL -1 NULL [expr {$port eq "scan_en" ? "scan enable" : "clock"}]]
 }
 
 set net_state {}
 set net_parent {}
 set roots {}
 set tree_cells {}
-set shared_cells 0
+set shared_cells {}
+set tree_kinds {}
 set foreign {}
 set shared_copy_pins {}
 set misnamed {}
 while {[llength $pending]} {
   set pending [lassign $pending item]
-  lassign $item net root index parent
+  lassign $item net root index parent kind
   if {[dict exists $net_state $net]} {
     if {[dict get $net_state $net] ne [list $root $index]} {
       lappend foreign [list $net "below two roots"]
@@ -145,11 +146,12 @@ while {[llength $pending]} {
     }
     if {$cell_index >= 0 && ![dict exists $registers $cell]} {
       dict set tree_cells $cell $cell_index
+      dict set tree_kinds $cell $kind
     } elseif {$cell_index < 0} {
-      incr shared_cells
+      dict set shared_cells $cell $kind
     }
     if {[$output getNet] ne "NULL"} {
-      lappend pending [list [$output getNet] $cell_root $cell_index $net]
+      lappend pending [list [$output getNet] $cell_root $cell_index $net $kind]
     }
   }
 }
@@ -171,17 +173,24 @@ dict for {net reason} $joined {
   }
 }
 
-# counts by copy
-set root_counts [lrepeat 3 0]
-dict for {cell index} $roots {
-  lset root_counts $index [expr {[lindex $root_counts $index] + 1}]
+# counts by tree and copy
+foreach kind {clock "scan enable"} {
+  set root_counts [lrepeat 3 0]
+  set cell_counts [lrepeat 3 0]
+  dict for {cell index} $roots {
+    if {[dict exists $tree_kinds $cell] ? [dict get $tree_kinds $cell] eq $kind : $kind eq "clock"} {
+      lset root_counts $index [expr {[lindex $root_counts $index] + 1}]
+    }
+  }
+  dict for {cell index} $tree_cells {
+    if {[dict get $tree_kinds $cell] eq $kind} {
+      lset cell_counts $index [expr {[lindex $cell_counts $index] + 1}]
+    }
+  }
+  set shared [llength [lsearch -all -exact [dict values $shared_cells] $kind]]
+  puts "copy trees, $kind: roots of copies 0, 1 and 2 [join $root_counts {, }], buffers at or below them\
+    [join $cell_counts {, }], $shared cells in the shared part"
 }
-set cell_counts [lrepeat 3 0]
-dict for {cell index} $tree_cells {
-  lset cell_counts $index [expr {[lindex $cell_counts $index] + 1}]
-}
-puts "copy trees: [dict size $roots] roots (copies 0, 1 and 2: [join $root_counts {, }]), [dict size $tree_cells] buffers at or below them\
-  ([join $cell_counts {, }]), $shared_cells buffers and gates in the shared part above them"
 
 # tree cells against the other copies' tree cells and registers, over a grid of the limit's size
 set step [expr {round($limit * $dbu)}]
