@@ -174,7 +174,7 @@ dict for {net reason} $joined {
 }
 
 # counts by tree and copy
-foreach kind {clock "scan enable"} {
+foreach kind [expr {$scope eq "all" ? {clock "scan enable"} : {"scan enable"}}] {
   set root_counts [lrepeat 3 0]
   set cell_counts [lrepeat 3 0]
   dict for {cell index} $roots {
