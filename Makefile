@@ -329,15 +329,18 @@ copy-trees: $(COPY_TREES_DESIGN)
 copy-trees-final: $(FLOW)/7_final.gds
 	$(MAKE) --no-print-directory copy-trees COPY_TREES_DESIGN=$(FLOW)/7_final.odb COPY_TREES_SCOPE=all
 
-# spread of the clock arrival over the three copies of each bit, in the functional mode at both corners
+# spread of the clock arrival over the three copies of each bit, in the functional mode at both corners;
+# on the final layout with the parasitics of the last sign-off run
 COPY_SKEW_DESIGN ?= $(FLOW)/5_cts.odb
+COPY_SKEW_PARASITICS ?=
+COPY_SKEW_SIGNOFF ?= $(SIGNOFF_OUT)/blanes_corr
 
 copy-skew: $(COPY_SKEW_DESIGN)
-	COPY_SKEW_DESIGN=$(COPY_SKEW_DESIGN) COPY_SKEW_REPORT=$(FLOW)/reports/copy_skew_$(basename $(notdir $(COPY_SKEW_DESIGN))).rpt \
-	  $(PNR) scripts/copy_skew.tcl
+	COPY_SKEW_DESIGN=$(COPY_SKEW_DESIGN) COPY_SKEW_PARASITICS=$(COPY_SKEW_PARASITICS) \
+	  COPY_SKEW_REPORT=$(FLOW)/reports/copy_skew_$(basename $(notdir $(COPY_SKEW_DESIGN))).rpt $(PNR) scripts/copy_skew.tcl
 
 copy-skew-final: $(FLOW)/7_final.gds
-	$(MAKE) --no-print-directory copy-skew COPY_SKEW_DESIGN=$(FLOW)/7_final.odb
+	$(MAKE) --no-print-directory copy-skew COPY_SKEW_DESIGN=$(FLOW)/7_final.odb COPY_SKEW_PARASITICS=$(COPY_SKEW_SIGNOFF)/parasitics
 
 # pictures drawn from the final database: the die with its lanes, macros, keep-out and pad ring, and one
 # lane's three copies in their colours (make picture-die PICTURE_DIE=runs/NAME.png)

@@ -26,27 +26,45 @@ foreach corner {slow fast} {
     read_liberty $file
   }
 }
+# a sign-off run's parasitics for each corner where a folder of them is given, else extracted wires on a
+# routed database, else estimates
+set parasitics [expr {[info exists ::env(COPY_SKEW_PARASITICS)] ? $::env(COPY_SKEW_PARASITICS) : ""}]
+set scene_options {}
+if {$parasitics ne ""} {
+  foreach corner {slow fast} {
+    set files [glob -nocomplain $parasitics/${corner}_*.spef]
+    if {[llength $files] != 1} {
+      puts "FAIL no single $corner corner SPEF in $parasitics"
+      exit 1
+    }
+    read_spef -name $corner [lindex $files 0]
+    dict set scene_options $corner [list -spef $corner]
+  }
+  set wires "the parasitics of $parasitics"
+}
 set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
 foreach corner {slow fast} {
-  define_scene func_$corner -mode func -liberty $corner_files($corner)
+  define_scene func_$corner -mode func -liberty $corner_files($corner) {*}[expr {$parasitics ne "" ? [dict get $scene_options $corner] : ""}]
 }
 set_mode func
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-
-# extracted wires on a routed database, estimates on a placed one
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
+if {$parasitics eq ""} {
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
   }
-}
-if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
+  if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    set wires "extracted wires"
+  } else {
+    estimate_parasitics -placement
+    set wires "estimated wires"
+  }
 }
 
 # clock pins of every same-bit triple
@@ -68,7 +86,7 @@ if {![dict size $pins]} {
 
 # spread of the arrival over the three copies: latest arrivals at the slow corner, earliest at the fast one
 set report [open $report_path w]
-puts $report "copy skew of $design ([expr {$routed ? "extracted wires" : "estimated wires"}])"
+puts $report "copy skew of $design ($wires)"
 foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
   set spreads {}
   dict for {key copies} $pins {
