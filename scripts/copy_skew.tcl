@@ -70,6 +70,7 @@ if {$parasitics eq ""} {
 # clock pins of every same-bit triple
 source [file join [file dirname [info script]] .. flow copies.tcl]
 set pins {}
+set gates {}
 foreach cell [sequential_cells] {
   set inst [sta::sta_to_db_inst $cell]
   set copy [copy_of [$inst getName]]
@@ -78,6 +79,9 @@ foreach cell [sequential_cells] {
   }
   set clock_pin [lindex [lmap name {CLK GATE_N GATE} {expr {[$inst findITerm $name] ne "NULL" ? $name : [continue]}}] 0]
   dict set pins [lindex $copy 1] [lindex $copy 0] [get_pins "[$inst getName]/$clock_pin"]
+  if {[get_property [get_property $cell liberty_cell] is_clock_gate]} {
+    dict set gates [lindex $copy 1] 1
+  }
 }
 if {![dict size $pins]} {
   puts "FAIL no register of a copy in $design"
@@ -111,6 +115,14 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
     [lindex $spreads [expr {$count / 10}] 0] [lindex $spreads [expr {$count / 100}] 0]]
   puts $line
   puts $report $line
+  foreach item $spreads {
+    if {![dict exists $gates [lindex $item 1]]} {
+      set line [format "func %s: worst over registers alone, clock gates aside, %.1f ps" $corner [lindex $item 0]]
+      puts $line
+      puts $report $line
+      break
+    }
+  }
   set edges {10 20 50 100 200}
   set histogram [lrepeat [expr {[llength $edges] + 1}] 0]
   foreach item $spreads {
