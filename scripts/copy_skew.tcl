@@ -71,6 +71,7 @@ if {$parasitics eq ""} {
 source [file join [file dirname [info script]] .. flow copies.tcl]
 set pins {}
 set gates {}
+set data_pins {}
 foreach cell [sequential_cells] {
   set inst [sta::sta_to_db_inst $cell]
   set copy [copy_of [$inst getName]]
@@ -81,6 +82,8 @@ foreach cell [sequential_cells] {
   dict set pins [lindex $copy 1] [lindex $copy 0] [get_pins "[$inst getName]/$clock_pin"]
   if {[get_property [get_property $cell liberty_cell] is_clock_gate]} {
     dict set gates [lindex $copy 1] 1
+  } elseif {[$inst findITerm D] ne "NULL"} {
+    lappend data_pins [get_pins "[$inst getName]/D"]
   }
 }
 if {![dict size $pins]} {
@@ -145,5 +148,19 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
   puts [format "FIGURE copy_skew_%s_worst_ps %.1f" $corner [lindex $spreads 0 0]]
   puts [format "FIGURE copy_skew_%s_median_ps %.1f" $corner [lindex $spreads [expr {$count / 2}] 0]]
 }
+# hold at the copies' data inputs, which the voters feed from all three copies
+set hold_slack inf
+set hold_pin ""
+foreach pin $data_pins {
+  set slack [get_property $pin slack_min]
+  if {$slack < $hold_slack} {
+    set hold_slack $slack
+    set hold_pin [get_full_name $pin]
+  }
+}
+set line [format "func: worst hold slack at the copies' data inputs %.3f ns (%s), both corners" $hold_slack $hold_pin]
+puts $line
+puts $report $line
+puts [format "FIGURE copy_hold_slack_ns %.3f" $hold_slack]
 close $report
 puts "copy skew: report in $report_path"
