@@ -3,7 +3,8 @@ include tools/tools.mk
 
 PYTHON ?= python3
 
-LAYOUT_FAULTS = keepout-cell open-supply twin-register lane-register-out capture-register-far spare-group-removed
+LAYOUT_FAULTS = keepout-cell open-supply twin-register lane-register-out capture-register-far spare-group-removed \
+  tree-joined-copies tree-roots-abutting
 
 .PHONY: $(LAYOUT_FAULTS) merged-register hot-strap top-layer-wire
 
