@@ -8,7 +8,7 @@ FLOW = build/flow
 STAMP = build/stamp
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
+.PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route eco final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
         copy-count copy-distance check-top-layer equiv-placed early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die \
         spares spares-final copy-trees copy-trees-final copy-skew copy-skew-final
@@ -29,7 +29,9 @@ STAMP_INPUTS_place = flow/place.tcl flow/spares.tcl flow/platform.tcl flow/separ
 STAMP_INPUTS_stitch = flow/stitch.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_place.odb $(SYNTH_DIR)/blanes_corr.sdc
 STAMP_INPUTS_cts = flow/cts.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_stitch.odb $(wildcard constraints/*.sdc)
 STAMP_INPUTS_route = flow/route.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/5_cts.odb $(wildcard constraints/*.sdc)
-STAMP_INPUTS_final = flow/finish.tcl flow/fill.py flow/platform.tcl $(FLOW)/6_route.odb
+STAMP_INPUTS_eco = flow/eco.tcl flow/extraction.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/6_route.odb \
+                   $(wildcard constraints/*.sdc)
+STAMP_INPUTS_final = flow/finish.tcl flow/fill.py flow/platform.tcl $(FLOW)/6_eco.odb
 
 $(STAMP)/floorplan.sha: $(SYNTH_DIR)/blanes_corr.v
 $(STAMP)/scan.sha: $(FLOW)/1_floorplan.odb
@@ -38,7 +40,8 @@ $(STAMP)/place.sha: $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
 $(STAMP)/stitch.sha: $(FLOW)/4_place.odb $(SYNTH_DIR)/blanes_corr.sdc
 $(STAMP)/cts.sha: $(FLOW)/4_stitch.odb
 $(STAMP)/route.sha: $(FLOW)/5_cts.odb
-$(STAMP)/final.sha: $(FLOW)/6_route.odb
+$(STAMP)/eco.sha: $(FLOW)/6_route.odb
+$(STAMP)/final.sha: $(FLOW)/6_eco.odb
 
 # reference model and vectors
 model-check:
@@ -82,6 +85,7 @@ $(FLOW)/4_place.odb: $(STAMP)/place.sha
 stitch: $(FLOW)/4_stitch.odb
 cts: $(FLOW)/5_cts.odb
 route: $(FLOW)/6_route.odb
+eco: $(FLOW)/6_eco.odb
 final: $(FLOW)/7_final.gds
 
 $(FLOW)/4_stitch.odb: $(STAMP)/stitch.sha
@@ -92,6 +96,10 @@ $(FLOW)/5_cts.odb: $(STAMP)/cts.sha
 
 $(FLOW)/6_route.odb: $(STAMP)/route.sha
 	$(PNR) flow/route.tcl > $(FLOW)/6_route.log 2>&1 || { tail -n 20 $(FLOW)/6_route.log; exit 1; }
+
+# timing on the extracted wires, and repair of what they miss, routed again
+$(FLOW)/6_eco.odb: $(STAMP)/eco.sha
+	$(PNR) flow/eco.tcl > $(FLOW)/6_eco.log 2>&1 || { tail -n 20 $(FLOW)/6_eco.log; exit 1; }
 
 # seal ring, GDS merge and density fill
 $(FLOW)/7_final.gds: $(STAMP)/final.sha
@@ -137,7 +145,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_SIGNOFF)
 	$(PYTHON) scripts/manifest.py $(HANDOFF) --layout $(FLOW)/7_final.gds --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)" \
 	  --signoff $(HANDOFF_SIGNOFF)
 
-STAMP_INPUTS_handoff = flow/handoff.tcl flow/platform.tcl $(FLOW)/7_final.odb $(wildcard constraints/*.sdc)
+STAMP_INPUTS_handoff = flow/handoff.tcl flow/extraction.tcl flow/platform.tcl $(FLOW)/7_final.odb $(wildcard constraints/*.sdc)
 STAMP_INPUTS_handoff_scan = flow/handoff.tcl flow/platform.tcl $(FLOW)/4_stitch.odb
 
 $(STAMP)/handoff.sha: $(FLOW)/7_final.gds

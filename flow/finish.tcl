@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] platform.tcl]
 
 read_kit_lefs
-read_db [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$results_dir/6_route.odb"}]
+read_db [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$results_dir/6_eco.odb"}]
 set block [ord::get_db_block]
 
 # filler cells

@@ -10,21 +10,15 @@ file mkdir $handoff_dir $work_dir
 set default_input [expr {$view eq "scan_netlist" ? "$results_dir/4_stitch.odb" : "$results_dir/7_final.odb"}]
 read_kit_lefs
 
-# cut resistance of the technology LEF, which the database no longer holds
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "CUT"} {
-    set cut_resistance([$layer getName]) [$layer getResistance]
-  }
-}
+source [file join [file dirname [info script]] extraction.tcl]
 
 read_db [expr {[info exists ::env(HANDOFF_INPUT)] ? $::env(HANDOFF_INPUT) : $default_input}]
 set block [ord::get_db_block]
 
-# extraction corners
-# Every corner is extracted with the kit's one rules file at nominal RC. The slow and fast files scale its
-# capacitance by 1.12 and 0.88 in the C_UNIT line, which are the max and min RC corners of sign-off.
-set rc_rules $platform_dir/rcx_patterns.rules
-array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
+# Every corner is extracted with the kit's own rules file at nominal RC, which sign-off also takes, not the
+# flow platform's copy. The slow and fast files scale its capacitance by 1.12 and 0.88 in the C_UNIT line,
+# which are the max and min RC corners of sign-off.
+set rc_rules [kit_path PDK_ROOT]/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # netlist without the layout-only cells of the given types
 proc write_netlist {block types file} {
@@ -60,75 +54,7 @@ switch $view {
     if {![info exists capacitance_scale($corner)]} {
       error "handoff: unknown corner $corner"
     }
-    # The flow's RC settings put each via at a tenth of its resistance, and the routed database keeps
-    # them. Extraction takes via resistance from the database, so the cuts get the LEF's values back, which
-    # are those of sign-off.
-    foreach layer [[ord::get_db_tech] getLayers] {
-      if {[info exists cut_resistance([$layer getName])]} {
-        $layer setResistance $cut_resistance([$layer getName])
-      }
-    }
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $work_dir/nominal_$corner.spef
-
-    # nets of a pad and its bond pad alone
-    # These have no wire. The extraction counts the pads' pin metal on them, which the pads' Liberty
-    # already holds and sign-off does not extract, so they keep their resistors and lose their capacitance.
-    set pad_nets {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || ![llength [$net getITerms]]} {
-        continue
-      }
-      set inside [lmap pin [$net getITerms] {
-        if {[regexp {^(PAD|COVER)} [[[$pin getMTerm] getMaster] getType]]} continue
-        set pin
-      }]
-      if {![llength $inside]} {
-        lappend pad_nets [$net getName]
-      }
-    }
-
-    # corner's capacitance scale in the header, pad nets without capacitance
-    set input [open $work_dir/nominal_$corner.spef]
-    set output [open $handoff_dir/blanes_corr_$corner.spef w]
-    set scaled 0
-    set pad_indices {}
-    set cleared 0
-    set in_pad_net 0
-    set in_capacitance 0
-    while {[gets $input line] >= 0} {
-      if {[string index $line 0] ne "*"} {
-        if {$in_capacitance} {
-          regsub {\S+\s*$} $line 0 line
-        }
-      } elseif {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-        set line "*C_UNIT $capacitance_scale($corner) PF"
-        set scaled 1
-      } elseif {[regexp {^(\*\d+)\s+(\S+)$} $line -> index name]} {
-        if {[string map {\\ {}} $name] in $pad_nets} {
-          dict set pad_indices $index 1
-        }
-      } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> index]} {
-        set in_pad_net [dict exists $pad_indices $index]
-        if {$in_pad_net} {
-          set line "*D_NET $index 0"
-          incr cleared
-        }
-      } else {
-        set in_capacitance [expr {$in_pad_net && [string match {\*CAP*} $line]}]
-      }
-      puts $output $line
-    }
-    close $input
-    close $output
-    file delete $work_dir/nominal_$corner.spef
-    if {!$scaled} {
-      error "handoff: no '*C_UNIT 1 PF' line in the extracted SPEF"
-    }
-    if {$cleared != [llength $pad_nets]} {
-      error "handoff: [llength $pad_nets] pad nets in the layout, $cleared of them in the extracted SPEF"
-    }
-    puts "handoff: $cleared pad nets written without capacitance"
+    write_corner_spef $block $rc_rules $corner $handoff_dir/blanes_corr_$corner.spef
   }
 
   liberty {

@@ -97,10 +97,6 @@ detailed_route -output_drc $reports_dir/6_route_drc.rpt -bottom_routing_layer Me
 
 check_antennas -report_file $reports_dir/6_route_antenna.rpt
 
-# The database is written ahead of extraction, which drops the router's patches.
+# Timing on the extracted wires is the next stage's (flow/eco.tcl).
 check_copy_bands
 write_stage 6_route
-
-# timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_scenes 6_route

@@ -1,0 +1,132 @@
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] separation.tcl]
+
+read_kit_lefs
+
+source [file join [file dirname [info script]] extraction.tcl]
+
+read_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$results_dir/6_route.odb"}]
+set block [ord::get_db_block]
+
+# slow and fast libraries
+set kit_libs [file dirname $sram_dir]
+set corner_files(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_libs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set corner_files(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_libs/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  lappend corner_files(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend corner_files(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+foreach corner {slow fast} {
+  foreach file $corner_files($corner) {
+    read_liberty $file
+  }
+}
+
+# extraction as sign-off does it
+# The routes' own estimates missed a lane path by 0.25 ns at the slow corner, which only the extracted
+# wires show.
+set rc_rules [kit_path PDK_ROOT]/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+proc extract_corners {stage} {
+  global block rc_rules results_dir
+  foreach corner {slow fast} {
+    write_corner_spef $block $rc_rules $corner $results_dir/${stage}_$corner.spef
+  }
+}
+
+# every mode at both corners on the extracted wires
+# The constraints go first: a port load set after the parasitics is timed wrongly (spi_miso's 10 pF
+# then showed -3.6 ns).
+proc define_scenes {stage} {
+  global corner_files modes sdc_dir results_dir
+  foreach mode $modes {
+    read_sdc -mode $mode $sdc_dir/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  foreach corner {slow fast} {
+    read_spef -name ${stage}_$corner $results_dir/${stage}_$corner.spef
+  }
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty $corner_files($corner) -spef ${stage}_$corner
+    }
+  }
+  set_mode func
+}
+
+proc report_scenes {stage} {
+  global reports_dir modes
+  set report [open $reports_dir/$stage.rpt w]
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      set line [format "%-11s setup WNS %7.3f ns, TNS %9.3f ns, hold WNS %7.3f ns, TNS %9.3f ns" $scene \
+        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+        [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+      puts $report $line
+      puts $line
+    }
+  }
+  close $report
+}
+
+proc worst_slacks {} {
+  global modes
+  set setup inf
+  set hold inf
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      set setup [expr {min($setup, [sta::worst_slack -max -scene ${mode}_$corner])}]
+      set hold [expr {min($hold, [sta::worst_slack -min -scene ${mode}_$corner])}]
+    }
+  }
+  return [list $setup $hold]
+}
+
+set ::clock_tree_built 1
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set modes {func shift bist}
+extract_corners 6_eco_before
+define_scenes 6_eco_before
+report_scenes 6_eco_before
+lassign [worst_slacks] setup_slack hold_slack
+
+# repair on the extracted wires, then the changed nets routed again
+# Sign-off extracts with another extractor and times with another timer. On lane 1's code generator, where
+# size-1 cells drive 100 fF nets, it read -0.074 ns where this session reads +0.060, so setup is repaired
+# to 0.15 ns. Hold agrees within 10 ps. Repair estimates the nets that it changes from the global routes.
+set setup_margin 0.15
+set hold_margin 0.05
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+  set_global_routing_layer_adjustment Metal1 0.5
+  set_global_routing_layer_adjustment Metal2-Metal3 0.4
+  set_global_routing_layer_adjustment Metal4-Metal5 0.1
+  set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp* sg13g2_antennanp}
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $reports_dir/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $reports_dir/6_eco_antenna.rpt
+} else {
+  puts "eco: setup $setup_slack ns and hold $hold_slack ns on the extracted wires need no repair"
+}
+
+check_copy_bands
+write_stage 6_eco
+
+# timing on the wires as written
+extract_corners 6_eco
+define_scenes 6_eco
+report_scenes 6_eco
+foreach name [glob -nocomplain $results_dir/6_eco_before_*.spef] {
+  file delete $name
+}
