@@ -105,6 +105,9 @@ foreach {pad name source} $enable_paths {
   [$source getNet] setDoNotTouch 1
 }
 
+# the buffers that repair put on each copy's reset net into that copy's band
+place_tree_bands
+
 # legal placement
 detailed_placement
 optimize_mirroring

@@ -398,13 +398,14 @@ proc check_copy_bands {} {
   puts "copy bands: every tree cell of a copy in its band, [dict size $cells] in all"
 }
 
-# clock and scan enable trees of the copies
+# clock, scan enable and reset trees of the copies
 # The trees start at the pads of these ports and pass through buffers, inverters, delay cells, clock muxes
 # and clock gates. A copy root is the first cell on a path from the pad whose own name places it in a copy:
-# a copy's clock gate, or a root buffer that stitching or the clock tree stage inserts. Every buffer,
-# inverter and delay cell below a root, down to the registers, is a cell of the root's copy and takes the
-# same bands as the copy's registers, so that one strike on a tree cell reaches one copy only.
-set tree_ports {core_clk samp_clk spi_sck scan_en}
+# a copy's clock gate, a root buffer that stitching or the clock tree stage inserts, or the bypass mux at
+# the output of a copy's core reset synchronizer. Every buffer, inverter and delay cell below a root, down
+# to the registers, is a cell of the root's copy and takes the same bands as the copy's registers, so that
+# one strike on a tree cell reaches one copy only.
+set tree_ports {core_clk samp_clk spi_sck scan_en rst_n}
 
 # what a master does in a tree: gate and mux pass their clock pins, buffer has one input and one output
 proc tree_kind {master} {

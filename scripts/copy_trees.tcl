@@ -8,11 +8,11 @@ if {![file exists $design]} {
 }
 switch $scope {
   all {
-    set ports {core_clk samp_clk spi_sck scan_en}
+    set ports {core_clk samp_clk spi_sck scan_en rst_n}
   }
   scan_enable {
-    set ports {scan_en}
-    puts "copy trees: the scan enable tree alone, since the clock trees are built at the clock tree stage"
+    set ports {scan_en rst_n}
+    puts "copy trees: the scan enable and reset trees alone, since the clock trees are built at the clock tree stage"
   }
   default {
     puts "FAIL unknown scope $scope, expected all or scan_enable"
@@ -96,7 +96,8 @@ foreach port $ports {
     puts "FAIL no pad drives $port into the core"
     exit 1
   }
-  lappend pending [list [[[lindex $pads 0] findITerm p2c] getNet] NULL -1 NULL [expr {$port eq "scan_en" ? "scan enable" : "clock"}]]
+  lappend pending [list [[[lindex $pads 0] findITerm p2c] getNet] NULL -1 NULL \
+    [dict get {scan_en "scan enable" rst_n reset core_clk clock samp_clk clock spi_sck clock} $port]]
 }
 
 set net_state {}
@@ -108,6 +109,7 @@ set tree_kinds {}
 set foreign {}
 set shared_copy_pins {}
 set misnamed {}
+set reset_vote_pins {}
 while {[llength $pending]} {
   set pending [lassign $pending item]
   lassign $item net root index parent kind
@@ -127,7 +129,14 @@ while {[llength $pending]} {
     set output [passes $iterm]
     if {$output eq "NULL"} {
       set copy [copy_of [$cell getName]]
-      if {$index < 0 && [llength $copy]} {
+      if {$kind eq "reset" && $index < 0 && [string match {u_reset_control.core_reset*} [$cell getName]]} {
+        # the chip reset reaches each copy's synchronizer, which is that copy's reset root
+        continue
+      } elseif {$kind eq "reset" && $index >= 0 && ![llength $copy] && ![regexp {^sg13g2_(s?df|dl[hl])} [[$cell getMaster] getName]]} {
+        # the vote of the three copies' resets for the registers kept once
+        dict set reset_vote_pins "[$cell getName]/[[$iterm getMTerm] getName]" $index
+        continue
+      } elseif {$index < 0 && [llength $copy]} {
         lappend shared_copy_pins "[$cell getName]/[[$iterm getMTerm] getName]"
       } elseif {$index >= 0 && (![llength $copy] || [lindex $copy 0] != $index)} {
         lappend foreign [list $net "[$cell getName]/[[$iterm getMTerm] getName] of [expr {[llength $copy] ? "copy [lindex $copy 0]" : "no copy"}]"]
@@ -174,7 +183,7 @@ dict for {net reason} $joined {
 }
 
 # counts by tree and copy
-foreach kind [expr {$scope eq "all" ? {clock "scan enable"} : {"scan enable"}}] {
+foreach kind [expr {$scope eq "all" ? {clock "scan enable" reset} : {"scan enable" reset}}] {
   set root_counts [lrepeat 3 0]
   set cell_counts [lrepeat 3 0]
   dict for {cell index} $roots {
@@ -255,6 +264,7 @@ puts "FIGURE copy_tree_joined_buffers $joined_cells"
 puts "FIGURE copy_tree_shared_copy_pins [llength $shared_copy_pins]"
 puts "FIGURE copy_tree_misnamed_buffers [llength $misnamed]"
 puts "FIGURE copy_tree_close_pairs [dict size $close]"
+puts "copy trees, reset: [dict size $reset_vote_pins] pins of the reset vote for registers kept once below the copies' reset roots"
 if {$minimum < inf} {
   puts [format "FIGURE copy_tree_min_distance_um %.3f" $minimum]
   puts [format "closest: %.2f um between %s of copy %d and %s of copy %d" $minimum \

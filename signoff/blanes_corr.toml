@@ -274,6 +274,13 @@ says = "below a copy root reach another copy or a cell of no copy"
 needs = ["build/flow/4_stitch.odb"]
 
 [[fault]]
+name = "reset_tree_joined"
+build = "make -f tests/faults/faults.mk reset-tree-joined"
+command = "make -o build/flow/4_stitch.odb copy-trees"
+says = "RESET_B of copy 1"
+needs = ["build/flow/4_stitch.odb"]
+
+[[fault]]
 name = "tree_roots_abutting"
 build = "make -f tests/faults/faults.mk tree-roots-abutting"
 command = "make -o build/flow/4_stitch.odb copy-trees"
