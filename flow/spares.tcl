@@ -279,5 +279,82 @@ foreach region $region_names {
     }
   }
 }
+# spare flops on clocks without a gate
+# A fix to a register that no gate clocks (a lane's sequencer and ports, the register file) needs spares on
+# the same clock. Two triples a lane and four under the register file copies take the clock of a register of
+# their copy and unit that no gate clocks, so the clock tree stage gives them that copy's root.
+proc free_clock_net {prefix} {
+  global spare_block
+  foreach inst [$spare_block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![string match $prefix [$inst getName]]
+        || [string match *spare* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"
+        && ![string match sg13g2_slgcp* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      return $net
+    }
+  }
+  error "spares: no register of $prefix on a clock without a gate"
+}
+
+proc spare_flop {name region x y copy clock} {
+  global band_period band_rows gap_rows core_y row_height flops flop_area
+  set here [expr {int(($y - $core_y) / $row_height)}]
+  set base [expr {$here - $here % $band_period}]
+  set rows {}
+  foreach period {0 -1 1 -2 2} {
+    for {set band_row 0} {$band_row < $band_rows} {incr band_row} {
+      lappend rows [expr {$base + $period * $band_period + $copy * ($band_rows + $gap_rows) + $band_row}]
+    }
+  }
+  set flop [spare_cell sg13g2_sdfrbpq_1 $name]
+  spare_put $flop $region $x $y $rows
+  set flop_area [expr {$flop_area + [spare_area $flop]}]
+  [$flop findITerm CLK] connect $clock
+  lassign [$flop getLocation] flop_x flop_y
+  set flop_x [expr {$flop_x + [[$flop getMaster] getWidth] / 2}]
+  set flop_y [expr {$flop_y + $row_height / 2}]
+  set low [spare_tie sg13g2_tielo ${name}_tielo ${name}_low $region $flop_x $flop_y \
+    [lmap pin {D SCD SCE} {$flop findITerm $pin}]]
+  set high [spare_tie sg13g2_tiehi ${name}_tiehi ${name}_high $region $flop_x $flop_y \
+    [list [$flop findITerm RESET_B]]]
+  set flop_area [expr {$flop_area + [spare_area $low] + [spare_area $high]}]
+  incr flops
+}
+
+set free_triples {}
+foreach region $region_names {
+  if {![string match lane* $region]} {
+    continue
+  }
+  set lane [string range $region 4 end]
+  set boxes [dict get $spare_regions $region]
+  set lx [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set ly [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set ux [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set uy [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  foreach fraction {0.25 0.75} number {0 1} {
+    lappend free_triples [list $region [expr {($lx + $ux) / 2}] [expr {$ly + $fraction * ($uy - $ly)}] \
+      "lane_slice\\\[$lane\\\].u_lane.copy\\\[%d\\\].core/spare_free_flop_$number" \
+      "lane_slice\\\\\\\[$lane\\\\\\\].u_lane.copy\\\\\\\[%d\\\\\\\].core/*"]
+  }
+}
+set boxes [dict get $spare_regions shared]
+set band [lindex $boxes 1]
+foreach fraction {0.125 0.375 0.625 0.875} number {0 1 2 3} {
+  lappend free_triples [list shared [expr {[lindex $band 0] + $fraction * ([lindex $band 2] - [lindex $band 0])}] \
+    [expr {([lindex $band 1] + [lindex $band 3]) / 2}] \
+    "u_control.u_reg_file.g_copy\\\[%d\\\].u_copy/spare_free_flop_$number" \
+    "u_control.u_reg_file.g_copy\\\\\\\[%d\\\\\\\].u_copy/*"]
+}
+foreach triple $free_triples {
+  lassign $triple region x y name_format prefix_format
+  for {set copy 0} {$copy < 3} {incr copy} {
+    spare_flop [format $name_format $copy] $region $x $y $copy [free_clock_net [format $prefix_format $copy]]
+  }
+}
+
 puts [format "spares: %d flops in triples with their tie cells, %.0f um2; %.0f um2 of spares in all" \
   $flops $flop_area [expr {$group_area + $flop_area}]]

@@ -253,10 +253,18 @@ if {$sites_beyond} {
   fail [format "%d row sites are farther than %.1f um from a gate group, the farthest %.2f um" $sites_beyond $reach $site_distance]
 }
 
-# flop triples: one member in each copy, each in its band and its lane's region, apart, on its copy's clock gate
+# flop triples: one member in each copy, each in its band and its unit's region, apart, below its copy's root
 set core_y [$core yMin]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set triples {}
+set unrooted 0
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match *_copy*.root* [$inst getName]] && ![string match *scan_enable* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
 foreach inst $flops {
   set name [plain [$inst getName]]
   set found [copy_of $name]
@@ -267,7 +275,7 @@ foreach inst $flops {
   lassign $found index key
   dict lappend triples $key $index $inst
   set lane [region_by_name $name]
-  if {![string match lane* $lane] || [dict get $region $inst] ne $lane} {
+  if {[dict get $region $inst] ne $lane} {
     fail "spare flop $name of $lane stands in region [dict get $region $inst]"
   }
   set y [expr {[lindex [$inst getLocation] 1] - $core_y}]
@@ -275,20 +283,30 @@ foreach inst $flops {
   if {$y % $row_height || [row_copy $number] != $index} {
     fail "spare flop $name of copy $index lies in row $number, outside its copy's band"
   }
+  # its copy's root: the first cell above it that a copy's name holds, its clock gate or a root buffer
   set net [[$inst findITerm CLK] getNet]
   set source NULL
+  set root {}
   while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
     set source [[$net getFirstOutput] getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} {
+    set root [copy_of [$source getName]]
+    if {[llength $root] || ![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} {
       break
     }
     set net [[$source findITerm A] getNet]
   }
-  set gate_copy [expr {$source eq "NULL" ? {} : [copy_of [$source getName]]}]
-  if {$source eq "NULL" || ![string match sg13g2_slgcp* [[$source getMaster] getName]]
-      || [region_by_name [$source getName]] ne $lane || [lindex $gate_copy 0] ne $index} {
-    fail "spare flop $name is not clocked by the clock gate of copy $index of $lane"
+  if {[llength $root]} {
+    if {[lindex $root 0] != $index || [region_by_name [$source getName]] ne $lane} {
+      fail "spare flop $name of copy $index is clocked below [$source getName], a root of copy [lindex $root 0]"
+    }
+  } elseif {$tree_built} {
+    fail "spare flop $name is clocked below no root of copy $index"
+  } else {
+    incr unrooted
   }
+}
+if {$unrooted} {
+  puts "spares: $unrooted spare flops on clocks without a gate wait for their copies' roots, which the clock tree stage builds"
 }
 set closest Inf
 dict for {key members} $triples {
