@@ -482,7 +482,8 @@ proc tree_sources {} {
   return $sources
 }
 
-# buffers, inverters and delay cells at or below copy roots, as a dict from instance to copy index
+# buffers, inverters, delay cells and reset bypass muxes at or below copy roots, as a dict from instance to
+# copy index
 proc copy_tree_cells {} {
   set cells {}
   set seen {}
@@ -513,7 +514,7 @@ proc copy_tree_cells {} {
           set below [lindex $copy 0]
         }
       }
-      if {$below >= 0 && [tree_kind [$cell getMaster]] eq "buffer"} {
+      if {$below >= 0 && [tree_kind [$cell getMaster]] in {buffer mux}} {
         dict set cells $cell $below
       }
       if {[$output getNet] ne "NULL"} {
