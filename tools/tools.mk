@@ -14,6 +14,7 @@ SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM = poppy sim --threads $(THREADS)
 EQUIV = eqcheck
+TIMER = sta -no_init -no_splash -threads 1 -exit
 
 SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -85,7 +86,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/blanes_corr.v
 # the tools and kit folders every step needs
 .PHONY: tools-check
 tools-check:
-	@for tool in gatesyn laypnr poppy eqcheck openroad verilator; do \
+	@for tool in gatesyn laypnr poppy eqcheck openroad sta verilator; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@for folder in $(KIT_LIBS)/sg13g2_stdcell $(KIT_LIBS)/sg13g2_io $(SRAM_DIR) $(PLATFORM_DIR); do \
