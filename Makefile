@@ -193,8 +193,7 @@ $(HANDOFF_WORK)/signoff_slack.json: $(SLACK_RUN)/report.json
 	mkdir -p $(HANDOFF_WORK)
 	cp $< $@
 
-# the timer that sign-off runs, one mode and one corner a session
-HANDOFF_TIMER = sta -no_init -no_splash -threads 1 -exit
+# the timer that sign-off runs (TIMER), one mode and one corner a session
 HANDOFF_TIMING_LOGS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/load_timing_$(mode)_%.log))
 
 # every view loaded by fresh sessions as chip integration loads them, the views timed against sign-off,
@@ -208,7 +207,7 @@ handoff-check:
 	done; \
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    LOAD_PART=timing LOAD_MODE=$$mode LOAD_CORNER=$$corner $(HANDOFF_TIMER) scripts/load_handoff.tcl \
+	    LOAD_PART=timing LOAD_MODE=$$mode LOAD_CORNER=$$corner $(TIMER) scripts/load_handoff.tcl \
 	      > $(HANDOFF_WORK)/load_timing_$${mode}_$$corner.log 2>&1 & \
 	  done; \
 	  wait; \
