@@ -107,8 +107,14 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   set_global_routing_layer_adjustment Metal4-Metal5 0.1
   set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp* sg13g2_antennanp}
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  # Hold repair pads paths that already meet the margin, for coupling, with hundreds of buffers, so it
+  # runs only where the extracted wires miss it.
+  if {$hold_slack < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
