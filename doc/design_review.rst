@@ -3,10 +3,13 @@ Blanes-CORR design review
 =========================
 
 The plan was reviewed twice, each time by working concrete cases through it
-and recomputing its budgets, and the copy separation method once more before
-its first run.
-Rows R1 to R8 come from the first review, rows S1 to S6 from the second and
-rows T1 to T6 from the review of copy separation.
+and recomputing its budgets, the copy separation method once more before its
+first run, and the release 1.1 layout method (lane regions, per-copy trees
+and spare cells) twice.
+Rows R1 to R8 come from the first review, rows S1 to S6 from the second,
+rows T1 to T6 from the review of copy separation, rows U1 to U5 from the
+review of the release 1.1 plan and rows V1 to V6 from the review of its method
+as written, before the first recorded run.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 The testbench runs, unit benches and scripts are described in the
@@ -197,19 +200,18 @@ README's table of targets and results.
        on such a leaf in the functional mode loads two copies' scan inputs.
      - medium
      - The leaf level of the scan enable tree clusters each copy's pins
-       apart. The levels above still reach every copy, which the
-       specification lists as not covered.
+       apart. From release 1.1 the whole tree below each copy's root serves
+       that copy alone (row U2).
      - ``make copy-distance``, which fails on any scan enable net that
-       reaches two copies (933 in the trial)
+       reaches two copies (933 in the trial), and ``make copy-trees``
    * - T3
      - Registers of the copies that have no clock gate of their own share
        clock leaf buffers (251 leaf nets clock two or three copies of 489
        bits), so an extra edge from one strike on a leaf reaches two copies.
      - low
-     - None in this release. The lane registers behind each copy's gate have
-       separate leaves. The shared leaves are listed under what is not
-       covered in the specification.
-     - not covered
+     - None in release 1.0. From release 1.1 every copy register that its own
+       gate does not clock hangs from a root buffer of its copy (row V2).
+     - ``make copy-trees-final``
    * - T4
      - The last cell before one copy's register can stand next to another
        copy's register of the same bit (703 abutting in the trial), so one
@@ -231,3 +233,118 @@ README's table of targets and results.
      - low
      - ``make signoff`` runs the copy distance check on the final database.
      - ``make copy-distance-final``
+   * - U1
+     - Lane regions from the core's south edge up to the sample buffer's halo
+       leave 47,700 um2 for the shared logic, which needs about 377,000 um2.
+       The SPI logic and the ``scan_en`` roots fall inside lane regions, and
+       the ``spi_miso`` enable inverter, which decides the worst setup path,
+       would be legalized about 2 mm from its pad.
+     - high
+     - The regions are sized by area. The lanes end at y = 1,270 um, the
+       shared logic takes the band under the sample buffer and a strip by the
+       sample pads, the SPI slave the strip by the SPI pads, and lane 2 the
+       space beside the keep-out. The enable inverter stays between its pads,
+       and its nets are kept from repair.
+     - ``make check-floorplan`` (each region's density, each lane's
+       containment), run ``route-regions`` (``spi_miso`` path)
+   * - U2
+     - The three per-copy ``scan_en`` roots sit on one net and the placer
+       abuts them. One strike across two roots pulses the scan enable of two
+       copies at a clock edge, about 2,200 registers of each load their chain
+       neighbour, and the voters write that into the third copy.
+     - medium
+     - Every buffer of a per-copy clock, scan enable or reset tree, roots
+       included, is a cell of its copy, placed in its copy's band and held
+       there.
+     - ``make copy-trees`` (CI) and ``make copy-trees-final``, seen failing
+       on the faults ``tree_roots_abutting`` and ``tree_joined_copies``
+   * - U3
+     - Spare plain flops break the flow's rule that every flop is a scan flop,
+       and spare scan flops would be chained by stitching, so that a later
+       change that uses one breaks a chain.
+     - medium
+     - Spare flip-flops are scan flops with their test pins tied, named as
+       spares, which stitching, the floorplan check and the scan report skip.
+     - ``make check-floorplan``, the stitching stage's count check and
+       ``make scan-shift-final``, whose report lists the spares apart
+   * - U4
+     - A metal-only fix to a lane register needs three flops, one in each
+       copy's band on its own copy's clock, and spares without a copy in
+       their names escape the copy checks.
+     - medium
+     - Spare flip-flops come in triples, one member in each copy's band,
+       clocked from its own copy's tree and named under its copy.
+     - ``make spares``, and the copy distance and copy trees checks, which
+       measure the spare triples
+   * - U5
+     - 1.5% of the cell area gives about 87 groups at a 181 um pitch, which
+       leaves a cell 128 um from a group.
+     - low
+     - About 3% of the cell area: 140 gate groups on 13 x 13 tiles of
+       134.4 um and 28 flop triples, 37,290 um2 in all.
+     - ``make spares``, which measures every cell and row site, seen failing
+       on the fault ``spare_group_removed``
+   * - V1
+     - The reset trees were outside the per-copy trees. In the 1.0 layout
+       ``load_slew8282`` (copy 0's reset) abuts ``load_slew8629`` (copy 1's),
+       and both reset lane 1's ``dump_port.q[15]``. 130 pairs of reset buffers
+       of different copies stood closer than 10 um. One strike on such a pair
+       clears two copies of a bit and the vote writes the reset value into
+       the third.
+     - high
+     - The reset trees are copy trees. Each copy's root is the bypass mux of
+       its core reset synchronizer, and every buffer below it is held in the
+       copy's band.
+     - ``make copy-trees``, which walks ``rst_n`` from its pad, seen failing
+       on the fault ``reset_tree_joined``
+   * - V2
+     - Each lane copy's gate leaves 357 registers a lane on the free clock
+       (sequencer and port registers). In the 1.0 clock tree 265 lane bits
+       had two or three copies on one leaf net, for example
+       ``dump_port.q[0]`` of all three copies of lane 0 on one leaf, and
+       these leaves were below no copy root.
+     - high
+     - Every copy register that its own gate does not clock hangs from a root
+       buffer of its copy, one for each unit, clock and place.
+     - ``make copy-trees-final``, which fails on a copy register's pin on the
+       shared part
+   * - V3
+     - The band step took the first row with any free site, not the nearest
+       site. Twelve sample buffer capture registers moved 379 to 948 um along
+       a row, 14 got a buffer before them, and the stages of
+       ``u_bist_mode_sync`` stood 1,595 um apart.
+     - medium
+     - The search goes outwards until no nearer site can remain. Capture
+       registers are placed first, from their macro's pin, and each
+       synchronizer's second stage beside its first.
+     - ``make check-floorplan``: capture registers within 50 um of their pin
+       with nothing between, synchronizer stages within 20 um, seen failing
+       on the fault ``capture_register_far``
+   * - V4
+     - Repair added 132 buffers below the 1.0 scan enable leaves, each
+       serving one copy, 29 of them outside their copy's band and 19 within
+       10 um of another copy's register. A name does not tell them apart.
+     - medium
+     - After every repair, the cells below each root are found by walking the
+       tree, moved into their copy's band and held, and the nets below the
+       roots are kept from later repair.
+     - the band check of every flow stage and ``make copy-trees``, which
+       walk the trees rather than read names
+   * - V5
+     - Spare flip-flops only on the lanes' gated clocks cannot serve the
+       2,259 copy registers that no gate clocks (1,188 in the shared region,
+       1,071 in the lanes), and a gated spare would break the rule that
+       control registers are never gated.
+     - medium
+     - Two more triples a lane on the lane copies' free clock and four under
+       the register file copies.
+     - ``make spares``, which fails on a member below another copy's root
+   * - V6
+     - A regular 141 um grid loses its points in macro halos, the keep-out
+       and the pad channels, and then leaves a cell 126.6 um from its
+       nearest group.
+     - low
+     - Each of 13 x 13 tiles that holds free sites takes a group at the free
+       site nearest its centre, and the reach is measured rather than
+       assumed.
+     - ``make spares``, at every placed cell and row site

@@ -198,6 +198,8 @@ The read data then has 7.519 + 0.5 - 0.23 - 5.2 = 2.59 ns for the wire and the
 setup of the capture register beside the macro.
 Clock gates stand behind the ``clock_gate`` wrapper, one for each register
 copy.
+Below each copy's gate or root buffer the clock tree serves that copy alone,
+and the copies' trees are built to one insertion delay (see `Copy trees`_).
 
 The levels on ``irq``, ``err_corr``, ``err_uncorr``, ``bist_done`` and
 ``bist_fail`` change only on every second core cycle, at a free-running phase
@@ -862,8 +864,58 @@ routing moves only the other cells.
 Each stage after placement stops if a copy cell has left its band, and the
 copy distance check measures every same-bit pair on the placed and the final
 database.
-The leaf level of the scan enable tree takes each copy's pins apart from the
-other copies', so no leaf buffer reaches two copies of a bit.
+Copy trees
+----------
+
+An upset pulse on a buffer that drives registers of two copies of a bit
+defeats the vote as an upset in two registers does.
+Below each copy's root, the clock tree, the scan enable tree and the core
+reset tree therefore serve that copy alone.
+The trees are traced from the pads of ``core_clk``, ``samp_clk``,
+``spi_sck``, ``scan_en`` and ``rst_n`` through buffers, inverters, delay
+cells, clock gates (from their clock pin) and clock muxes (from their data
+pins).
+A copy root is the first cell on such a path whose own name places it in a
+copy:
+
+* each lane copy's clock gate (``copy[k].core/gate``),
+* a clock root buffer that the clock tree stage inserts for the registers of
+  a copy that its gate does not clock (``NAME.core_clk_copyK.root``), one for
+  each unit, clock and place where the copy stands,
+* a scan enable root buffer that stitching inserts for each unit's copy
+  (``NAME.scan_enable_copyK.root``),
+* the bypass mux at the output of each copy's core reset synchronizer
+  (``u_reset_control.core_reset[k].u_sync.u_bypass``).
+
+A place is a group of the copy's registers joined through neighbouring
+200 um squares, because the sample distribution stands beside each lane and
+the register file both in the shared band and by the SPI pads, and one tree
+over both would run its leaves 800 um across.
+The shared part above the roots feeds roots and cells outside the copies, and
+reaches no copy register, with one exception: ``rst_n`` reaches the
+synchronizers of all three copies, which take the chip reset by design.
+Below a reset root, the vote of the three copies' resets for the registers
+kept once (``u_single_reset_vote``) is the one cell of no copy.
+
+Every buffer, inverter and delay cell below a root, the root included, is a
+cell of its copy.
+Each stage from placement on moves it to the nearest free site of its
+copy's band and holds it there, and marks the nets below the roots as not to
+be changed, so that repair can neither join two copies nor move a tree cell
+out of its band.
+Tree cells of different copies therefore stand 11.34 um or more apart, as
+registers do.
+The clock tree builder spends no skew on timing, because the copies feed each
+other's voters every cycle and their trees are built to one insertion delay.
+
+The copy trees check (``scripts/copy_trees.tcl``) walks the trees of the
+stitched database (scan enable and reset) and of the final one (all five).
+It fails on a net or buffer below a root that reaches another copy, on a copy
+register's pin on the shared part, on a cell named in one copy below another
+copy's root, and on a tree cell closer than 10 um to a tree cell or register
+of another copy.
+``scripts/copy_skew.tcl`` gives the spread of clock arrival over the three
+copies of every bit and the hold margin at the copies' data inputs.
 
 What is not covered
 -------------------
@@ -883,14 +935,16 @@ What is not covered
 * A word with three or more bit errors may decode as clean or correctable.
 * A strike at grazing incidence, or one whose charge spreads over more than
   10 um, can still upset two copies of a bit.
-* The clock tree above the copies' clock gates is shared, so a transient on
-  a shared clock buffer reaches all three copies in the same cycle.
-  Registers of copies without a clock gate of their own can share a clock
-  leaf buffer with the same bit's other copies.
-* The scan enable tree above its leaf level is shared by the copies.
-* The last cell before one copy's register may stand next to another copy's
-  register of the same bit, since the separation rule holds register
-  outlines only.
+* The shared parts of the clock, scan enable and reset trees above the copy
+  roots (the pads, the clock trunks, the upper scan enable tree and the
+  ``rst_n`` net) reach all three copies' roots, so a transient there reaches
+  every copy in the same cycle.
+  For the clock and reset this acts on all copies alike, and the scan enable
+  is held low in the functional mode.
+* The combinational cells that feed each copy's registers are not separated.
+  The last cell before one copy's register may stand next to another copy's
+  register of the same bit, since the separation rule holds register and tree
+  cell outlines only.
 
 Floorplan
 =========
@@ -940,6 +994,9 @@ The die area of 6,130,576 um2 is a goal of the sign-off limits.
      - core + 2 x 362.88 um, rounded up to a whole micrometre
 
 Rounding the core up to whole sites and rows leaves 52.9% utilization.
+The spare cells (see `Spare cells`_) are counted apart from the design's
+cells, as are the cells that repair, the clock tree and the copy trees add
+after the floorplan.
 The 362.88 um on each side of the core hold the seal ring (70 um), the bond
 pads (70 um), the 180 um pads and 40 um for the core ring.
 The 360 um are rounded up to a multiple of eight rows so that the core corner
@@ -1130,6 +1187,109 @@ Its power is measured by sign-off from the workload's activity, and the drop
 and electromigration figures are kept in the README's table of targets and
 results.
 
+Spare cells
+===========
+
+The core carries spare cells for metal-only changes, about 3% of the cell
+area, counted apart from the design's cells.
+They are placed after global placement, on legal sites, and held there.
+Their inputs are tied and their outputs left open, and repair leaves them
+untouched.
+
+Gate groups
+-----------
+
+A gate group stands at the free site nearest the centre of each of 13 x 13
+tiles over the core (134.44 x 134.63 um), inside the region of that site.
+A point of a tile is at most half the tile's diagonal, 95.13 um, from its
+centre, which leaves about 5 um of the 100 um reach for the group's own
+outline and its move to a free site.
+Twelve tiles a side would leave 103.06 um, so 13 is the fewest that holds the
+reach.
+Tiles that lie wholly in the keep-out (9) or over the lane macros and their
+halos (20) get no group, which leaves 140 groups.
+A group whose tile centre falls on a halo, a channel or the keep-out edge
+moves to the nearest free site.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 44
+
+   * - Cells of a group
+     - Count
+     - Use
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 + 2
+     - general logic that can drive some new wire
+   * - ``sg13g2_inv_2``
+     - 2
+     - polarity
+   * - ``sg13g2_buf_4``
+     - 1
+     - rebuffering or splitting a net
+   * - ``sg13g2_mux2_2``
+     - 2
+     - choosing between an old and a new value
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 2 + 1
+     - Hsiao encoders and code generators
+   * - ``sg13g2_nand3_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 + 1 + 1
+     - AND-OR logic in one cell
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 + 1
+     - ties for the 32 inputs, eight each (the kit's fanout limit), and a
+       spare constant
+
+A group holds 20 cells and 219.54 um2, so the 140 groups take 30,736 um2.
+
+Spare flip-flops
+----------------
+
+A fix to a triplicated register needs one flip-flop in each copy, each on its
+own copy's clock.
+Spare flip-flops therefore come in triples, one member in each copy's band at
+least 10 um from the others, named under its copy so that the copy distance
+and copy trees checks measure it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Triples
+     - Count
+     - Clock and name
+   * - each lane, gated
+     - 6 a lane
+     - the lane copy's clock gate, ``lane_slice[i].u_lane.copy[k].core/spare_flop_N``
+   * - each lane, not gated
+     - 2 a lane
+     - the clock of the lane copy's sequencer and ports, which no gate clocks,
+       ``lane_slice[i].u_lane.copy[k].core/spare_free_flop_N``
+   * - register file
+     - 4
+     - the register file copy's clock, ``u_control.u_reg_file.g_copy[k].u_copy/spare_free_flop_N``
+
+The gated triples stand at the centres of two columns and three rows of their
+lane region's outline, the others in the middle of the lane region and across
+the shared band.
+Six gated triples allow a 6-bit fix, or two 3-bit fixes, in any lane.
+The 84 flip-flops are scan flip-flops (``sg13g2_sdfrbpq_1``) with ``D``,
+``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high, each with tie cells of
+its own, 6,554 um2 in all.
+They stay outside the scan chains: stitching, the floorplan check and the
+scan report skip them by name.
+
+The spares take 37,290 um2, 3.13% of the placed design's 1,192,482 um2 of
+cells.
+The spare check (``scripts/spares.tcl``) measures the distance from every
+placed cell and every row site to its nearest gate group and fails above
+100 um, and fails on a triple that is not whole, a member outside its copy's
+band or under 10 um from another, or a member clocked below another copy's
+root.
+On the final layout it writes the spare list with each cell's place and
+region for the hand-off.
+
 Test
 ====
 
@@ -1266,14 +1426,26 @@ through every chain) run on the netlists of the flow.
 same-bit registers of different copies and fails below 10 um, or on a scan
 enable net that reaches two copies, from the stitched database on (see
 `Copy separation in placement`_).
+``scripts/copy_trees.tcl`` holds the copies' clock, scan enable and reset
+trees to `Copy trees`_, and ``scripts/copy_skew.tcl`` gives the spread of
+clock arrival over the three copies of each bit.
+The floorplan check also holds each lane's registers and 95% of its cell
+area inside its region (`Lane regions`_), every capture register within
+50 um of its macro's pin with nothing between, and the two stages of every
+synchronizer within 20 um of each other.
+``scripts/spares.tcl`` holds the spare cells to `Spare cells`_.
 ``scripts/check_top_layer.tcl`` fails on any signal or clock wire, via or
 port shape above Metal5 in the final layout other than the bond pads' own
 pins, and ``scripts/miso_pad.py`` simulates the ``spi_miso`` pad's netlist
 into the board's load and times the output budget with it.
-The copy count, floorplan, flow, copy distance, top layer, IR and EM, pinout
-and hand-off checks each have a planted fault under ``tests/faults`` or in
-the sign-off configuration that the sign-off command's faults check shows
-them failing on.
+The copy count, floorplan (keep-out, lane region, capture register), flow,
+copy distance, copy trees (joined copies, abutting roots, joined reset
+trees), spare, top layer, IR and EM, pinout, hand-off and hand-off timing
+checks each have a planted fault under ``tests/faults`` or in the sign-off
+configuration that the sign-off command's faults check shows them failing
+on.
+The synchronizer stage rule of the floorplan check was seen failing on a
+placement trial (run ``route-regions``) and has no planted fault.
 The MISO pad check was shown failing on five bad inputs by hand (run
 ``miso-pad``) and has no such entry.
 Their results are in the README's table of targets and results.
