@@ -12,6 +12,7 @@ COLOURS = {
     "pad": (150, 150, 150),
     "cell": (80, 80, 80),
     "shared": (120, 120, 120),
+    "spi": (150, 150, 110),
     "region": (230, 230, 230),
     "spare": (250, 220, 40),
     "macro": (40, 70, 150),
@@ -25,7 +26,7 @@ COLOURS = {
     "tree1": (170, 255, 170),
     "tree2": (170, 200, 255),
 }
-ORDER = ["die", "core", "blockage", "pad", "macro", "cell", "shared", "lane0", "lane1", "lane2",
+ORDER = ["die", "core", "blockage", "pad", "macro", "cell", "shared", "spi", "lane0", "lane1", "lane2",
          "copy0", "copy1", "copy2", "tree0", "tree1", "tree2", "spare", "region"]
 
 
@@ -60,7 +61,7 @@ def main():
             boxes.append((label, *map(float, numbers)))
     x0, y0, x1, y1 = options.area if options.area else boxes[0][1:]
     if options.copies:
-        boxes = [("cell", *box[1:]) if box[0].startswith("lane") or box[0] == "shared" else box for box in boxes]
+        boxes = [("cell", *box[1:]) if box[0].startswith("lane") or box[0] in ("shared", "spi") else box for box in boxes]
     width = int((x1 - x0) * options.scale)
     height = int((y1 - y0) * options.scale)
     image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
