@@ -15,6 +15,7 @@ PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM = poppy sim --threads $(THREADS)
 EQUIV = eqcheck
 TIMER = sta -no_init -no_splash -threads 1 -exit
+EXTRACT = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
