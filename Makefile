@@ -99,6 +99,7 @@ $(FLOW)/6_route.odb: $(STAMP)/route.sha
 
 # timing on the extracted wires, and repair of what they miss, routed again
 $(FLOW)/6_eco.odb: $(STAMP)/eco.sha
+	ECO_STEP=extract $(PNR) flow/eco.tcl > $(FLOW)/6_eco_extract.log 2>&1 || { tail -n 20 $(FLOW)/6_eco_extract.log; exit 1; }
 	$(PNR) flow/eco.tcl > $(FLOW)/6_eco.log 2>&1 || { tail -n 20 $(FLOW)/6_eco.log; exit 1; }
 
 # seal ring, GDS merge and density fill
@@ -145,7 +146,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_SIGNOFF)
 	$(PYTHON) scripts/manifest.py $(HANDOFF) --layout $(FLOW)/7_final.gds --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)" \
 	  --signoff $(HANDOFF_SIGNOFF)
 
-STAMP_INPUTS_handoff = flow/handoff.tcl flow/extraction.tcl flow/platform.tcl $(FLOW)/7_final.odb $(wildcard constraints/*.sdc)
+STAMP_INPUTS_handoff = flow/handoff.tcl flow/handoff_spef.tcl flow/extraction.tcl flow/platform.tcl $(FLOW)/7_final.odb $(wildcard constraints/*.sdc)
 STAMP_INPUTS_handoff_scan = flow/handoff.tcl flow/platform.tcl $(FLOW)/4_stitch.odb
 
 $(STAMP)/handoff.sha: $(FLOW)/7_final.gds
@@ -169,8 +170,12 @@ $(HANDOFF)/blanes_corr_scan.v: $(STAMP)/handoff_scan.sha
 $(HANDOFF)/blanes_corr.lef: $(STAMP)/handoff.sha
 	$(call handoff_view,lef,lef)
 
+# The SPEF comes from the final DEF by the extractor that sign-off runs: the layout tool's own extraction
+# put the views' timing up to 12.8 ps from sign-off's (run handoff-4).
 $(HANDOFF)/blanes_corr_%.spef: $(STAMP)/handoff.sha
-	$(call handoff_view,spef,spef_$*,HANDOFF_CORNER=$*)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_CORNER=$* $(EXTRACT) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
 
 $(HANDOFF)/blanes_corr_%.lib: $(STAMP)/handoff.sha $(HANDOFF)/blanes_corr_%.spef
 	$(call handoff_view,liberty,liberty_$*,HANDOFF_CORNER=$*)

@@ -88,7 +88,18 @@ proc worst_slacks {} {
 set ::clock_tree_built 1
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set modes {func shift bist}
-extract_corners 6_eco_before
+
+# Extraction drops the router's patches from the database in memory, so the wires that this session
+# writes back are extracted in a session of their own (ECO_STEP=extract) ahead of it.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  extract_corners 6_eco_before
+  exit
+}
+foreach corner {slow fast} {
+  if {![file exists $results_dir/6_eco_before_$corner.spef]} {
+    error "eco: $results_dir/6_eco_before_$corner.spef is missing; run the extraction step first"
+  }
+}
 define_scenes 6_eco_before
 report_scenes 6_eco_before
 lassign [worst_slacks] setup_slack hold_slack
@@ -129,7 +140,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
 check_copy_bands
 write_stage 6_eco
 
-# timing on the wires as written
+# timing on the wires as written, after the database is written
 extract_corners 6_eco
 define_scenes 6_eco
 report_scenes 6_eco

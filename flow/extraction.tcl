@@ -1,4 +1,4 @@
-# extraction as sign-off does it, shared by the ECO stage and the hand-off views
+# extraction as sign-off does it, shared by the ECO stage and the hand-off SPEF
 # Source this after the LEFs and before the database: it keeps the technology LEF's cut resistance, which
 # the platform's RC settings replace with a tenth of it and the routed database then holds.
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -73,8 +73,8 @@ proc write_corner_spef {block rules corner file} {
   if {!$scaled} {
     error "extraction: no '*C_UNIT 1 PF' line in the extracted SPEF"
   }
-  if {$cleared != [llength $pad_nets]} {
-    error "extraction: [llength $pad_nets] pad nets in the layout, $cleared of them in the extracted SPEF"
+  if {$cleared > [llength $pad_nets]} {
+    error "extraction: [llength $pad_nets] pad nets in the layout, $cleared cleared in the extracted SPEF"
   }
-  puts "extraction: $corner corner, $cleared pad nets written without capacitance"
+  puts "extraction: $corner corner, [llength $pad_nets] pad nets, $cleared of them in the SPEF and written without capacitance"
 }

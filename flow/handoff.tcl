@@ -10,15 +10,8 @@ file mkdir $handoff_dir $work_dir
 set default_input [expr {$view eq "scan_netlist" ? "$results_dir/4_stitch.odb" : "$results_dir/7_final.odb"}]
 read_kit_lefs
 
-source [file join [file dirname [info script]] extraction.tcl]
-
 read_db [expr {[info exists ::env(HANDOFF_INPUT)] ? $::env(HANDOFF_INPUT) : $default_input}]
 set block [ord::get_db_block]
-
-# Every corner is extracted with the kit's own rules file at nominal RC, which sign-off also takes, not the
-# flow platform's copy. The slow and fast files scale its capacitance by 1.12 and 0.88 in the C_UNIT line,
-# which are the max and min RC corners of sign-off.
-set rc_rules [kit_path PDK_ROOT]/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # netlist without the layout-only cells of the given types
 proc write_netlist {block types file} {
@@ -47,14 +40,6 @@ switch $view {
   netlist {
     # Bond pads and antenna diodes stay, because the SPEF connects them.
     write_netlist $block {PAD_SPACER CORE_SPACER CORE_WELLTAP} $handoff_dir/blanes_corr.v
-  }
-
-  spef {
-    set corner $::env(HANDOFF_CORNER)
-    if {![info exists capacitance_scale($corner)]} {
-      error "handoff: unknown corner $corner"
-    }
-    write_corner_spef $block $rc_rules $corner $handoff_dir/blanes_corr_$corner.spef
   }
 
   liberty {

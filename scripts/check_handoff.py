@@ -258,8 +258,22 @@ def check_load_log(path, *parts):
         return []
     with open(path, errors="replace") as handle:
         lines = handle.read().splitlines()
-    faults = [line for line in lines
-              if not re.match(FILE_NOTE, line) and any(re.search(pattern, line) for pattern in LOAD_FAULTS)]
+    # the spare cells' outputs are left open, so their drivers have no parasitics
+    spare_outputs = set()
+    for index, line in enumerate(lines):
+        found = re.match(r"^Found (\d+) unannotated drivers\.", line)
+        if found:
+            names = []
+            for listed in lines[index + 1:]:
+                if not listed.startswith(" "):
+                    break
+                names.append(listed.strip())
+            if len(names) == int(found.group(1)) and all("spare_" in name for name in names):
+                spare_outputs.add(index)
+                print(f"{os.path.basename(path)}: {len(names)} unannotated drivers, every one an open output of a spare cell")
+    faults = [line for index, line in enumerate(lines)
+              if index not in spare_outputs and not re.match(FILE_NOTE, line)
+              and any(re.search(pattern, line) for pattern in LOAD_FAULTS)]
     for line in faults[:10]:
         check(False, f"{os.path.basename(path)}: {line.strip()[:200]}")
     if len(faults) > 10:
