@@ -186,16 +186,44 @@ for {set j 0} {$j < $tiles} {incr j} {
         spare_put $inst $region $x $y
         lappend gates $inst
         set group_area [expr {$group_area + [spare_area $inst]}]
+        set inputs_of($inst) {}
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} {
+            lappend inputs_of($inst) $iterm
             lappend inputs $iterm
           }
         }
       }
     }
-    for {set k 0} {$k * $tie_loads < [llength $inputs]} {incr k} {
-      set pins [lrange $inputs [expr {$k * $tie_loads}] [expr {($k + 1) * $tie_loads - 1}]]
-      set tie [spare_tie sg13g2_tielo spare_group_${group}_tielo_$k spare_group_${group}_low_$k $region $x $y $pins]
+
+    # Each input goes to the tie with the fewest loads among those that no other input of its gate takes,
+    # so that no tie net joins two pins of one gate. Sign-off's extraction of the final DEF split four tie
+    # nets that joined three pins of an a21oi, an o21ai and a nand3, which the layout tool's extraction and
+    # LVS found whole.
+    set tie_count [expr {([llength $inputs] + $tie_loads - 1) / $tie_loads}]
+    set tie_pins [lrepeat $tie_count {}]
+    foreach gate $gates {
+      set taken {}
+      foreach iterm $inputs_of($gate) {
+        set best -1
+        for {set k 0} {$k < $tie_count} {incr k} {
+          if {$k in $taken || [llength [lindex $tie_pins $k]] >= $tie_loads} {
+            continue
+          }
+          if {$best < 0 || [llength [lindex $tie_pins $k]] < [llength [lindex $tie_pins $best]]} {
+            set best $k
+          }
+        }
+        if {$best < 0} {
+          error "spares: no tie left for [$gate getName]/[[$iterm getMTerm] getName]"
+        }
+        lset tie_pins $best [concat [lindex $tie_pins $best] [list $iterm]]
+        lappend taken $best
+      }
+    }
+    for {set k 0} {$k < $tie_count} {incr k} {
+      set tie [spare_tie sg13g2_tielo spare_group_${group}_tielo_$k spare_group_${group}_low_$k $region $x $y \
+        [lindex $tie_pins $k]]
       set group_area [expr {$group_area + [spare_area $tie]}]
     }
     set tie [spare_cell sg13g2_tiehi spare_group_${group}_tiehi_0]
