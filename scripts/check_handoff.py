@@ -28,6 +28,8 @@ COMPARED_OUTPUT = ("spi_miso", "spi_sck")
 BOARD_LOAD_PF = 10.0
 
 failures = []
+HANDOFF = ["build/handoff"]
+NETLIST = {}
 
 
 def check(condition, message):
@@ -252,14 +254,39 @@ def instances(path):
     return found
 
 
+def unloaded(handoff, driver):
+    """whether the net on a driver pin of the hand-off netlist has no other pin"""
+    path = os.path.join(handoff, "blanes_corr.v")
+    if not os.path.isfile(path):
+        return False
+    if "text" not in NETLIST:
+        with open(path) as handle:
+            NETLIST["text"] = handle.read()
+    text = NETLIST["text"]
+    instance, pin = driver.rsplit("/", 1)
+    escaped = instance if re.fullmatch(r"\w+", instance) else "\\" + re.sub(r"([\[\]])", r"\\\1", instance)
+    block = re.search(r"\s" + re.escape(escaped) + r"\s*\(([^;]*)\);", text)
+    if not block:
+        return False
+    connection = re.search(r"\." + pin + r"\(\s*([^()\s]+)\s*\)", block.group(1))
+    if not connection:
+        return False
+    net = connection.group(1)
+    uses = len(re.findall(r"(?<![\w\\])" + re.escape(net) + r"(?![\w\[])", text))
+    declared = len(re.findall(r"^\s*wire\s+" + re.escape(net) + r"\s*;", text, re.MULTILINE))
+    return uses - declared == 1
+
+
 def check_load_log(path, *parts):
     """every line of a loading session's log against LOAD_FAULTS, and the closing line of each session in it"""
     if not check(os.path.isfile(path), f"{os.path.basename(path)} is missing"):
         return []
     with open(path, errors="replace") as handle:
         lines = handle.read().splitlines()
-    # the spare cells' outputs are left open, so their drivers have no parasitics
-    spare_outputs = set()
+    # Drivers without parasitics that are no fault: the open outputs of spare cells, the ports and the
+    # pads' outside pins, whose nets to the bond pads have no wire and which sign-off leaves out too, and
+    # outputs that drive no load.
+    excused = set()
     for index, line in enumerate(lines):
         found = re.match(r"^Found (\d+) unannotated drivers\.", line)
         if found:
@@ -267,12 +294,23 @@ def check_load_log(path, *parts):
             for listed in lines[index + 1:]:
                 if not listed.startswith(" "):
                     break
-                names.append(listed.strip())
-            if len(names) == int(found.group(1)) and all("spare_" in name for name in names):
-                spare_outputs.add(index)
-                print(f"{os.path.basename(path)}: {len(names)} unannotated drivers, every one an open output of a spare cell")
+                names.append(unescape(listed.strip()))
+            kinds = {"spare": 0, "port": 0, "pad": 0, "unloaded": 0}
+            for name in names:
+                if "spare_" in name:
+                    kinds["spare"] += 1
+                elif "/" not in name:
+                    kinds["port"] += 1
+                elif name.endswith("/pad"):
+                    kinds["pad"] += 1
+                elif unloaded(HANDOFF[0], name):
+                    kinds["unloaded"] += 1
+            if len(names) == int(found.group(1)) and sum(kinds.values()) == len(names):
+                excused.add(index)
+                print(f"{os.path.basename(path)}: {len(names)} unannotated drivers: {kinds['spare']} open outputs of spare "
+                      f"cells, {kinds['port']} ports, {kinds['pad']} pad pins, {kinds['unloaded']} outputs without a load")
     faults = [line for index, line in enumerate(lines)
-              if index not in spare_outputs and not re.match(FILE_NOTE, line)
+              if index not in excused and not re.match(FILE_NOTE, line)
               and any(re.search(pattern, line) for pattern in LOAD_FAULTS)]
     for line in faults[:10]:
         check(False, f"{os.path.basename(path)}: {line.strip()[:200]}")
@@ -343,6 +381,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="report.json of sign-off's timing of the same layout")
     arguments = parser.parse_args()
     handoff, flow = arguments.handoff, arguments.flow
+    HANDOFF[0] = handoff
 
     layout = os.path.join(flow, "7_final.def")
     if not os.path.isfile(layout):

@@ -314,10 +314,10 @@ command = "make pinout-check"
 says = "pinout: doc/pinout.rst differs from the table built from build/flow/7_final.def"
 needs = ["build/flow/7_final.def"]
 
-# hand-off views: a net of the typical SPEF that the netlist does not have
+# hand-off views: a net of the typical SPEF that the netlist does not have (the spi_miso pad's enable)
 [[fault]]
 name = "handoff_spef_net"
-build = "sed -i 's/^\\(\\*[0-9]* \\)spi_miso$/\\1spi_miso_cut/' build/handoff/blanes_corr_typ.spef"
+build = "sed -i 's/^\\(\\*[0-9]* \\)_13241_$/\\1_13241_cut/' build/handoff/blanes_corr_typ.spef"
 command = "make handoff-check"
 says = "FAIL load_netlist.log:"
 needs = ["build/handoff/blanes_corr.gds", "build/handoff/blanes_corr.v", "build/handoff/blanes_corr_scan.v", "build/handoff/blanes_corr.lef", "build/handoff/blanes_corr_slow.lib", "build/handoff/blanes_corr_typ.lib", "build/handoff/blanes_corr_fast.lib", "build/handoff/blanes_corr_slow.spef", "build/handoff/blanes_corr_typ.spef", "build/handoff/blanes_corr_fast.spef", "build/handoff/blanes_corr_func.sdc", "build/handoff/blanes_corr_shift.sdc", "build/handoff/blanes_corr_bist.sdc", "build/handoff/bondpad_70x70.lib", "build/handoff/bondpad_70x70.v", "build/flow/7_final.def", "build/flow/7_final.gds", "build/flow/7_final.v", "build/handoff/work/signoff_slack.json"]
