@@ -11,9 +11,8 @@ It takes 3-bit I and Q samples of L1 and L5 from the RF front end and gives
 1 ms early, prompt and late I/Q dumps of each channel to a host over SPI.
 The pins, registers and word layouts are given in the Blanes-CORR interface,
 and the design behind them in the Blanes-CORR specification.
-The figures below come from the layout of run ``route-bands``, its whole
-sign-off run ``signoff-whole-4`` and the hand-off run ``handoff-3`` made in
-it, and each names its run.
+The figures below come from the layout of release 1.1, made and judged in its
+closing run ``signoff-whole-6``, unless another run is named.
 
 Die and pad ring
 ================
@@ -100,7 +99,7 @@ ring by a strap as wide as its rail.
 The currents below come from the sign-off command's static drop analysis of
 the final layout at the peak workload (all channels tracking noise-like
 samples while the scrubber and dump reads run), read by ``make ir-em`` in run
-``handoff-3``.
+``signoff-whole-6``.
 The pads of each rail carry the rail's whole current.
 
 .. list-table::
@@ -115,75 +114,75 @@ The pads of each rail carry the rail's whole current.
    * - 8
      - ``VSS``
      - west
-     - 10.9
-     - 13.6
+     - 11.6
+     - 14.5
    * - 9
      - ``VDD``
      - west
-     - 8.3
-     - 10.4
+     - 9.0
+     - 11.2
    * - 24
      - ``VDD``
      - south
-     - 12.2
-     - 15.2
+     - 13.2
+     - 16.5
    * - 25
      - ``VSS``
      - south
-     - 13.4
-     - 16.7
+     - 14.5
+     - 18.1
    * - 36
      - ``VDD``
      - east
-     - 9.4
-     - 11.7
+     - 10.4
+     - 12.9
    * - 37
      - ``VSS``
      - east
-     - 8.9
-     - 11.2
+     - 9.8
+     - 12.2
    * - 42
      - ``VDD``
      - east
-     - 11.6
-     - 14.4
+     - 11.7
+     - 14.6
    * - 43
      - ``VSS``
      - east
-     - 7.4
-     - 9.3
+     - 7.5
+     - 9.4
    * - 54
      - ``VSS``
      - north
-     - 7.1
-     - 8.9
+     - 7.8
+     - 9.8
    * - 55
      - ``VDD``
      - north
-     - 7.8
-     - 9.8
+     - 8.6
+     - 10.8
    * - 59
      - ``VSS``
      - north
-     - 11.2
-     - 14.1
+     - 11.8
+     - 14.8
    * - 60
      - ``VDD``
      - north
-     - 9.8
-     - 12.2
+     - 10.2
+     - 12.7
 
-At 1.25 times the workload's power the worst static drop is 0.555% on
-``VDD`` and 0.558% on ``VSS``, against 2% per rail, and the worst strap,
-via array and pad connection carry 0.439, 0.308 and 0.104 of 70% of the
-technology LEF's DC limits (``handoff-3``, report
+At 1.25 times the workload's power the worst static drop is 0.609% on
+``VDD`` and 0.610% on ``VSS``, against 2% per rail, and the worst strap,
+via array and pad connection carry 0.475, 0.334 and 0.111 of 70% of the
+technology LEF's DC limits (``signoff-whole-6``, report
 ``blanes_corr_ir_em.rpt``).
 
 The power of the peak workload comes from the sign-off power check on the
 final netlist, with extracted wires and the workload's activity.
-The typical corner is that of ``signoff-whole-4``, and the slow and fast
+The typical corner is that of ``signoff-whole-6``, and the slow and fast
 corners are the same check run alone with its corner changed
-(``make power-corners``, run ``handoff-3``).
+(``make power-corners``, in the same run).
 Glitch power is left out, because the activity comes from a simulation
 without cell delays.
 
@@ -199,31 +198,33 @@ without cell delays.
      - Leakage (mW)
      - Run
    * - slow (1.08 V, 125 C)
-     - 59.5
-     - 14.0
+     - 62.4
+     - 16.8
      - 1.7
-     - 1.3
-     - 0.07
-     - ``handoff-3``
+     - 0.3
+     - 0.08
+     - ``signoff-whole-6``
    * - typical (1.2 V, 25 C)
-     - 72.4
-     - 17.3
+     - 75.9
+     - 20.6
      - 1.9
-     - 1.6
+     - 0.3
      - 0.02
-     - ``signoff-whole-4``
+     - ``signoff-whole-6``
    * - fast (1.32 V, -40 C)
-     - 89.3
-     - 21.3
+     - 93.4
+     - 25.1
      - 3.4
-     - 2.0
+     - 0.4
      - 0.04
-     - ``handoff-3``
+     - ``signoff-whole-6``
 
-The core rail carries 70.8 mW of the typical figure, and the pads' own
+The core rail carries 75.6 mW of the typical figure, and the pads' own
 power is the rest.
 The drop and the pad currents above are taken at 1.25 times the core rail's
-share, 88.5 mW.
+share, 94.5 mW.
+The pads' power reads 0.3 mW where release 1.0 read 1.6 mW; the cause was
+not examined.
 
 Keep-out for the analog group
 =============================
@@ -441,8 +442,8 @@ Memory BIST
    normal operation, which initializes the memories again.
 
 ``bist_done`` rises 2,571 core cycles after the release of ``rst_n``, which is
-19.33 us at 132.99 MHz (simulation of the final netlist of ``route-bands``,
-run ``handoff-3``).
+19.33 us at 132.99 MHz (simulation of the final netlist, run
+``signoff-whole-6``).
 During BIST the registers can be read over SPI, and memory accesses are
 refused.
 Every response then has INIT set, and READY shows as usual.
@@ -514,7 +515,9 @@ and output delay against ``core_clk``.
      - 2,049
      - 2 (to the SPI tree and back)
 
-One load takes 2,051 shifts, 102.5 us at 20 MHz (``route-bands``).
+One load takes 2,051 shifts, 102.5 us at 20 MHz (``signoff-whole-6``).
+The 84 spare flip-flops stand outside the chains with their scan enables
+tied low, and the scan report lists them apart.
 The order of every chain, its first and last flops and its lockup latches
 come with the scan-inserted netlist in ``blanes_corr_scan_chains.txt`` and
 ``blanes_corr_scan.rpt``.
@@ -537,12 +540,30 @@ Strikes at grazing incidence are outside it.
 
 Placement keeps each copy's registers and clock gates in row bands of their
 own, with three empty rows (11.34 um) between bands of different copies.
-In the final layout every same-bit pair of the 6,615 registers in copies
-stands at least 11.34 um apart (``route-bands``).
-The leaves of the scan enable tree each serve one copy.
-The clock leaves of copies without a gate of their own, the upper levels of
-the scan enable tree and the cells that drive each copy's registers are
-shared or not separated.
+Below each copy's root, its clock gate or a root buffer, the clock tree, the
+scan enable tree and the core reset tree serve that copy alone, and their
+buffers stand in the copy's bands as its registers do.
+In the final layout every same-bit pair of registers, and every tree buffer
+against the other copies' tree buffers and registers, stands at least
+11.34 um apart (``signoff-whole-6``).
+The shared parts of the trees above the roots (the pads, the clock trunks,
+the upper scan enable tree and the ``rst_n`` net) and the cells that drive
+each copy's registers are not separated.
+
+Spare cells
+===========
+
+The core carries 140 gate groups on a grid of 13 x 13 tiles, every standard
+cell within 100 um of one, and 28 triples of spare scan flip-flops, one
+member in each copy's band, on its copy's clock and named under its copy.
+``make handoff`` writes ``blanes_corr_spares.txt`` with the name, cell, copy,
+place and region of every spare cell.
+A metal-only change connects a group's gates and ties, or all three members
+of a triple for a triplicated register.
+The spares' inputs are tied low, the flip-flops' resets high, and their
+outputs open.
+The Blanes-CORR specification, section Spare cells, gives the grid and the
+contents.
 
 Hand-off views
 ==============
@@ -607,10 +628,21 @@ a model written with several corners loaded takes the slow corner's delays.
      - BIST simulation of the final netlist with clean macros and with one
        stuck data bit
      - the BIST procedure and its result
+   * - ``blanes_corr_spares.txt``
+     - the spare check of the final layout
+     - metal-only changes
 
-The extraction uses the kit's one rules file at nominal RC.
+The SPEF is extracted from the final DEF by the extractor that sign-off
+runs, with the kit's rules file at nominal RC and the technology LEF's cut
+resistance.
 The slow and fast SPEF carry its capacitance scaled by 1.12 and 0.88 in their
 ``C_UNIT`` line, which are the max and min RC corners of sign-off.
+The 35 nets between a pad and its bond pad or port have no wire, and the
+SPEF, like sign-off's, leaves them out, since the pads' Liberty holds their
+pins' capacitance.
+The open outputs of the spare cells and one inverter output without a load
+left by repair (``rebuffer10174``, on the ``spi_miso`` enable net) have no
+parasitics either.
 The setup and hold arcs of the inputs and the clock pins' limits include
 the 5% derates of the constraints, but the clock-to-output arcs do not.
 The models also leave out the exceptions that end at ports (the two-cycle
@@ -627,16 +659,24 @@ net.
 The first session reads the die's LEF and its three models beside the kit's
 and links a netlist holding one die.
 The second links ``blanes_corr.v`` against the kit's libraries, reads the
-three SPEF files and the three SDC files and times the nine combinations.
+three SPEF files and the three SDC files and checks that every driven net is
+annotated.
 The third links ``blanes_corr_scan.v`` and reads the ``shift`` constraints.
 Their logs stay in ``build/handoff`` as ``load_abstract.log``,
 ``load_netlist.log`` and ``load_scan.log``.
-It also checks that the LEF holds every pin on its layer and obstructs the
-keep-out, that every model holds all ports and the arcs of every port with a
-budget in ``func``, and that each SPEF holds every routed net and no other.
+Nine more sessions time ``blanes_corr.v`` with one SPEF and one SDC each, in
+the timer that sign-off runs, and ``make handoff-check`` fails where a mode's
+worst setup or hold slack at a corner differs from sign-off's on the same
+layout by more than 10 ps.
+Timing with several corners loaded in one session, or in the layout tool's
+own timer, gives other figures (see ``handoff-4``).
+The check also holds the LEF to every pin on its layer and an obstruction
+over the keep-out, every model to all ports and the arcs of every port with a
+budget in ``func``, and each SPEF to every routed net and no other.
 The clock-to-output of ``spi_miso`` at 10 pF must fall from the slow through
-the typical to the fast model, and reads 7.892, 4.780 and 3.200 ns
-(``handoff-3``).
+the typical to the fast model.
+The manifest gives the checksums of the GDS and DEF that sign-off's DRC, LVS
+and timing read, beside those of the handed-over files.
 
 Known limits
 ============
@@ -651,9 +691,9 @@ Known limits
      - The board's 10 pF and the pad's own pin give 10.25 pF, beyond the
        10 pF end of the tables of every tri-state pad in the kit.
        The kit's netlist of the pad, simulated into 10.25 pF, is 0.02 to
-       0.04 ns slower than into 10 pF, and ``spi_miso`` keeps +0.162 ns on
+       0.04 ns slower than into 10 pF, and ``spi_miso`` keeps +0.172 ns on
        its enable path at the slow corner with the table's delay plus that
-       increase (``signoff-whole-4``, ``make miso-pad``).
+       increase (``signoff-whole-6``, ``make miso-pad``).
    * - mutants
      - 14 of 30 mutants of the whole design and 8 of 20 of the control logic
        are caught (``mutants-3``).
@@ -666,6 +706,16 @@ Known limits
        signal wires above Metal5.
        ``make check-top-layer`` finds no signal or clock wire, via or port
        shape above Metal5 besides those pins.
+   * - copy skew
+     - The copies' trees are built to one insertion delay, but their buffers
+       then move into their copies' bands. The three copies of a bit are
+       clocked 82 ps apart at the median and 214 ps at worst at the slow
+       corner, which sign-off times on every path between copies
+       (``trees-1``).
+   * - shared tree parts
+     - The clock trunks, the scan enable tree above the copy roots and the
+       ``rst_n`` net reach all three copies, and the cells that drive each
+       copy's registers are not separated.
 
 The README's table of targets and results gives the measured figures with
 their runs and states whether the design is signed off.

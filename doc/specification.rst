@@ -1242,6 +1242,8 @@ moves to the nearest free site.
        spare constant
 
 A group holds 20 cells and 219.54 um2, so the 140 groups take 30,736 um2.
+Each input goes to the tie with the fewest loads among those that no other
+input of its gate takes, so that no tie net joins two inputs of one gate.
 
 Spare flip-flops
 ----------------
