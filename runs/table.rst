@@ -206,3 +206,66 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - 0
      - cells 1,218,466 um2
+   * - route-regions
+     - 268360f to cc8fc3f
+     - placement trials with lane regions, to global route and one routed
+     - +0.052 at placement, +0.172 after the clock tree
+     - 0.000
+     - +0.100 (fast, clock tree)
+     - 49 to 53 tracks, cleared
+     - 0 (router)
+     - 57.0% placed utilization, spares apart
+   * - trees-1
+     - 226cd3f to 727559d, 07d2f34, 938d272
+     - per-copy clock, scan enable and reset trees, routed
+     - +0.091 (sign-off, first trees run)
+     - 0.000
+     - +0.066 (sign-off, fast)
+     - 28 tracks, cleared
+     - 0 (router)
+     - not reported
+   * - spares-1
+     - cf5ad6d to a7fd775, 1f4b91d
+     - spare cells placed and checked, routed
+     - +0.052 at placement
+     - 0.000
+     - not reported
+     - not reported
+     - 0 (router)
+     - spares 37,290 um2
+   * - eco-1
+     - cc8fc3f, ac220a6, 4ff9002
+     - sign-off slack on the routed layout, then the ECO stage
+     - -0.074 (sign-off) before the stage, +0.140 after
+     - -0.074, then 0.000
+     - +0.068 (sign-off, fast)
+     - 0 (routed)
+     - 0
+     - 12 cells resized
+   * - handoff-4
+     - d244611 to 5abd130
+     - hand-off views of the 1.0 layout timed against sign-off
+     - +0.1585 (views) against +0.1604 (sign-off)
+     - not reported
+     - +0.0658 (views) against +0.0725 (sign-off)
+     - not run
+     - not run
+     - not reported
+   * - signoff-whole-5
+     - 30d4804
+     - clean checkout: layout, whole sign-off run, project checks, SIGNOFF FAIL (parasitics, faults)
+     - +0.140 (func and bist, slow)
+     - 0.000
+     - +0.068
+     - 0 (routed)
+     - 0
+     - cells 1,276,000 um2
+   * - signoff-whole-6
+     - e196aab
+     - clean checkout: layout, whole sign-off run, project checks, SIGNOFF OPEN
+     - +0.076 (func and bist, slow)
+     - 0.000
+     - +0.054
+     - 0 (routed)
+     - 0
+     - cells 1,282,218 um2
