@@ -269,3 +269,12 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - 0
      - cells 1,282,218 um2
+   * - release-2
+     - e196aab
+     - release run on the layout of signoff-whole-6, SIGNOFF FAIL (mutants, routing, electrical)
+     - +0.076 (func and bist, slow)
+     - 0.000
+     - +0.054
+     - 0 (routed)
+     - 0
+     - cells 1,282,218 um2

@@ -91,7 +91,8 @@ clocked 0.30 ns before copies 0 and 2.
 The spread moves with the placement, because the tree buffers are moved into
 their bands after the tree is built, and sign-off times it on every path
 between copies.
-The worst hold in ``shift`` is that of signoff-whole-6.
+The hold margin of the whole design in signoff-whole-6 is +0.054 ns in
+``func``, ``bist`` and ``shift`` at the fast corner and +0.290 ns at slow.
 
 Not done
 --------
