@@ -49,7 +49,7 @@ $(SYNTH_DIR)/blanes_corr.sdc: build/stamp/synth_sdc.sha
 
 # equivalence of a netlist with the RTL; EQUIV_SCAN=1 for a netlist with stitched chains
 EQUIV_NETLIST ?= $(SYNTH_DIR)/blanes_corr.v
-EQUIV_DIR = build/equiv
+EQUIV_DIR ?= build/equiv
 EQUIV_SCAN ?= 0
 
 # The pads are boxes to the checker, so scan_en's pad is made a wire in both designs, or the constant on
@@ -58,31 +58,39 @@ EQUIV_SCAN_EN_PAD = s{\bsg13g2_IOPadIn\s+pad_s_scan_en\s*\(([^;]*)\);}{my $$c = 
 EQUIV_SCAN_OUT = s{^(module\s+blanes_corr\s*\()([^)]*)\)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ")"}me; \
   s{^(\s*)output\s+(\[3:0\]\s+)?scan_out\s*;}{$$1wire $$2scan_out;}m;
 EQUIV_SCAN_DATA = s{(\n *sg13g2_sdf\w+ +\S+ *\()([^;]*)\);}{index($$2, ".SCD(") < 0 ? "$$1$$2,\n    .SCD(1\x27b0));" : "$$1$$2);"}ge;
+# In a stitched netlist the scan output pads carry the chains' ends, where the RTL ties them low until
+# stitching: with scan_en held at 0 nothing else reads the chains, so these pads leave both designs. The
+# bond pads of a handed-over netlist are metal with one pin on a port's net and no function; they leave it.
+EQUIV_SCAN_OUT_PADS = s{\n\s*sg13g2_IOPad\w+\s+pad_s_scan_out_\d+\s*\([^;]*\);}{}g;
+EQUIV_BOND_PADS = s{\n\s*bondpad_70x70\s+\S+\s*\([^;]*\);}{}g;
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/blanes_corr.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	set -e; \
+	@set -e; \
 	work=$$(realpath $(EQUIV_DIR)); \
 	remove=""; constants=""; ignored=""; \
 	if [ "$(EQUIV_SCAN)" = 1 ]; then \
 	  remove="--remove-port scan_out"; constants="scan_en: 0"; \
 	  ignored="'sg13g2_fill_1', 'sg13g2_fill_2', 'sg13g2_decap_4', 'sg13g2_decap_8', 'sg13g2_antennanp'"; \
-	  perl -0777 -p -e '$(EQUIV_SCAN_OUT) $(EQUIV_SCAN_DATA) $(EQUIV_SCAN_EN_PAD)' $(EQUIV_NETLIST) > $$work/in/net.v; \
+	  perl -0777 -p -e '$(EQUIV_SCAN_OUT) $(EQUIV_SCAN_DATA) $(EQUIV_SCAN_EN_PAD) $(EQUIV_SCAN_OUT_PADS) $(EQUIV_BOND_PADS)' \
+	    $(EQUIV_NETLIST) > $$work/in/net.v; \
 	else \
-	  cp $(EQUIV_NETLIST) $$work/in/net.v; \
+	  perl -0777 -p -e '$(EQUIV_BOND_PADS)' $(EQUIV_NETLIST) > $$work/in/net.v; \
 	fi; \
 	gatesyn ref --top blanes_corr $(SLOW_LIBS:%=--lib %) -G LANES=$(LANES) --ignore-assertions --all-boxes $$remove \
 	  -o $$work/in/ref.v --findings $$work/in/ref.found -f $(SYNTH_DIR)/sources.f 2> $$work/ref.log; \
-	if [ "$(EQUIV_SCAN)" = 1 ]; then perl -0777 -pi -e '$(EQUIV_SCAN_EN_PAD)' $$work/in/ref.v; fi; \
+	if [ "$(EQUIV_SCAN)" = 1 ]; then perl -0777 -pi -e '$(EQUIV_SCAN_EN_PAD) $(EQUIV_SCAN_OUT_PADS)' $$work/in/ref.v; fi; \
 	liberty=$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//'); \
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $$work/in/ref.found; then golden_x=dont_care; fi; \
 	sed -e "s|@LIBERTY@|$$liberty|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@CONSTANTS@|$$constants|" \
 	    -e "s|@IGNORED@|$$ignored|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/job.yaml > $$work/job.yaml; \
-	cd $$work && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }; \
-	grep 'Verdict' run.log
+	cd $$work && $(EQUIV) --config job.yaml > run.log 2>&1 \
+	  || { tail -n 5 run.log; echo "equivalence: FAIL for $(EQUIV_NETLIST) (log in $(EQUIV_DIR)/run.log)"; exit 1; }; \
+	grep 'Verdict' run.log; \
+	echo "equivalence: PASS for $(EQUIV_NETLIST)"
 
 # the tools and kit folders every step needs
 .PHONY: tools-check
