@@ -10,7 +10,7 @@ SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route eco final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
-        copy-count copy-distance check-top-layer equiv-placed early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die \
+        copy-count copy-distance check-top-layer equiv-placed equiv-handoff early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die \
         spares spares-final copy-trees copy-trees-final copy-skew copy-skew-final
 
 all: place report picture
@@ -311,7 +311,7 @@ power-corners: $(FLOW)/7_final.gds
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final copy-trees-final copy-skew-final spares-final \
-               upset handoff power-corners miso-pad
+               upset handoff equiv-handoff power-corners miso-pad
 
 # The pinout, the hand-off views, sign-off's timing for them and the drop results are built first, since the
 # run compares the committed pinout with the built one and its faults check damages copies of the others.
@@ -352,6 +352,13 @@ flow-checks: $(FLOW)/4_place.odb
 
 equiv-placed: $(FLOW)/4_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/4_place.v EQUIV_SCAN=1
+
+# the handed-over netlists, final and scan-inserted, each against the RTL with scan held off
+equiv-handoff: $(HANDOFF)/blanes_corr.v $(HANDOFF)/blanes_corr_scan.v
+	$(MAKE) --no-print-directory -o $(HANDOFF)/blanes_corr.v equiv EQUIV_NETLIST=$(HANDOFF)/blanes_corr.v \
+	  EQUIV_SCAN=1 EQUIV_DIR=build/equiv-handoff
+	$(MAKE) --no-print-directory -o $(HANDOFF)/blanes_corr_scan.v equiv EQUIV_NETLIST=$(HANDOFF)/blanes_corr_scan.v \
+	  EQUIV_SCAN=1 EQUIV_DIR=build/equiv-handoff-scan
 
 # same-bit registers of different copies at least 10 um apart, and no scan enable leaf shared by two
 # copies, from the stitched database on (the scan enable tree is built at stitching)

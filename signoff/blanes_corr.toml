@@ -322,6 +322,14 @@ command = "make handoff-check"
 says = "FAIL load_netlist.log:"
 needs = ["build/handoff/blanes_corr.gds", "build/handoff/blanes_corr.v", "build/handoff/blanes_corr_scan.v", "build/handoff/blanes_corr.lef", "build/handoff/blanes_corr_slow.lib", "build/handoff/blanes_corr_typ.lib", "build/handoff/blanes_corr_fast.lib", "build/handoff/blanes_corr_slow.spef", "build/handoff/blanes_corr_typ.spef", "build/handoff/blanes_corr_fast.spef", "build/handoff/blanes_corr_func.sdc", "build/handoff/blanes_corr_shift.sdc", "build/handoff/blanes_corr_bist.sdc", "build/handoff/bondpad_70x70.lib", "build/handoff/bondpad_70x70.v", "build/flow/7_final.def", "build/flow/7_final.gds", "build/flow/7_final.v", "build/handoff/work/signoff_slack.json"]
 
+# hand-off netlists: one gate of the SPI slave's bit counter in the final netlist made a NAND in place of a NOR
+[[fault]]
+name = "handoff_netlist_gate"
+build = "perl -0777 -pi -e 's/sg13g2_nor2_1( \\S+ \\(\\.A\\(\\\\u_control\\.u_spi_slave\\.bit_count\\[5\\] \\))/sg13g2_nand2_1$1/' build/handoff/blanes_corr.v"
+command = "make -o build/handoff/blanes_corr.v -o build/handoff/blanes_corr_scan.v -o build/synth/blanes_corr.v equiv-handoff"
+says = "equivalence: FAIL for build/handoff/blanes_corr.v"
+needs = ["build/handoff/blanes_corr.v", "build/handoff/blanes_corr_scan.v", "build/synth/blanes_corr.v", "build/synth/sources.f"]
+
 # hand-off views: the functional SDC view with 0.1 ns more of spi_miso's output budget than the constraints
 [[fault]]
 name = "handoff_timing"
