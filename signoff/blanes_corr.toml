@@ -246,6 +246,27 @@ says = "cells are farther than 100.0 um from a gate group"
 needs = ["build/flow/4_place.odb"]
 
 [[fault]]
+name = "synchronizer_apart"
+build = "make -f tests/faults/faults.mk synchronizer-apart"
+command = "make -o build/flow/4_place.odb check-floorplan"
+says = "synchronizer stages of u_control.u_spi_slave.u_bist_sync.stage1"
+needs = ["build/flow/4_place.odb"]
+
+[[fault]]
+name = "spare_triple_broken"
+build = "make -f tests/faults/faults.mk spare-triple-broken"
+command = "make -o build/flow/4_place.odb spares"
+says = "holds copies 0 1, not one of each of 0, 1 and 2"
+needs = ["build/flow/4_place.odb"]
+
+[[fault]]
+name = "spare_flop_out_of_band"
+build = "make -f tests/faults/faults.mk spare-flop-out-of-band"
+command = "make -o build/flow/4_place.odb spares"
+says = "outside its copy's band"
+needs = ["build/flow/4_place.odb"]
+
+[[fault]]
 name = "open_supply"
 build = "make -f tests/faults/faults.mk open-supply"
 command = "make -o build/flow/4_place.odb flow-checks"

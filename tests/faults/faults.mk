@@ -4,7 +4,7 @@ include tools/tools.mk
 PYTHON ?= python3
 
 LAYOUT_FAULTS = keepout-cell open-supply twin-register lane-register-out capture-register-far spare-group-removed \
-  tree-joined-copies tree-roots-abutting reset-tree-joined
+  tree-joined-copies tree-roots-abutting reset-tree-joined synchronizer-apart spare-triple-broken spare-flop-out-of-band
 
 .PHONY: $(LAYOUT_FAULTS) merged-register hot-strap top-layer-wire
 
