@@ -393,15 +393,19 @@ copy-trees: $(COPY_TREES_DESIGN)
 copy-trees-final: $(FLOW)/7_final.gds
 	$(MAKE) --no-print-directory copy-trees COPY_TREES_DESIGN=$(FLOW)/7_final.odb COPY_TREES_SCOPE=all
 
-# spread of the clock arrival over the three copies of each bit, in the functional mode at both corners;
-# on the final layout with the parasitics of the last sign-off run
+# spread of the clock arrival over the three copies of each bit, in the functional and shift modes at both
+# corners, one session a mode; on the final layout with the parasitics of the last sign-off run
 COPY_SKEW_DESIGN ?= $(FLOW)/5_cts.odb
 COPY_SKEW_PARASITICS ?=
 COPY_SKEW_SIGNOFF ?= $(SIGNOFF_OUT)/blanes_corr
+COPY_SKEW_MODES ?= func shift
 
 copy-skew: $(COPY_SKEW_DESIGN)
-	COPY_SKEW_DESIGN=$(COPY_SKEW_DESIGN) COPY_SKEW_PARASITICS=$(COPY_SKEW_PARASITICS) \
-	  COPY_SKEW_REPORT=$(FLOW)/reports/copy_skew_$(basename $(notdir $(COPY_SKEW_DESIGN))).rpt $(PNR) scripts/copy_skew.tcl
+	@set -e; for mode in $(COPY_SKEW_MODES); do \
+	  echo "copy skew in mode $$mode"; \
+	  COPY_SKEW_MODE=$$mode COPY_SKEW_DESIGN=$(COPY_SKEW_DESIGN) COPY_SKEW_PARASITICS=$(COPY_SKEW_PARASITICS) \
+	    COPY_SKEW_REPORT=$(FLOW)/reports/copy_skew_$(basename $(notdir $(COPY_SKEW_DESIGN)))_$$mode.rpt $(PNR) scripts/copy_skew.tcl; \
+	done
 
 copy-skew-final: $(FLOW)/7_final.gds
 	$(MAKE) --no-print-directory copy-skew COPY_SKEW_DESIGN=$(FLOW)/7_final.odb COPY_SKEW_PARASITICS=$(COPY_SKEW_SIGNOFF)/parasitics

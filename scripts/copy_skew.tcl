@@ -10,8 +10,8 @@ if {![file exists $design]} {
 read_kit_lefs
 read_db $design
 
-# the functional mode alone, since the timer's arrival at a pin is the latest and earliest over every scene
-# loaded, and in shift the sample and SPI trees start at the core clock pad
+# one mode a session (COPY_SKEW_MODE, func unless given), since the timer's arrival at a pin is the latest
+# and earliest over every scene loaded, and in shift the sample and SPI trees start at the core clock pad
 set kit_libs [file dirname $sram_dir]
 set corner_files(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_libs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
@@ -43,11 +43,16 @@ if {$parasitics ne ""} {
   set wires "the parasitics of $parasitics"
 }
 set ::clock_tree_built 1
-read_sdc -mode func constraints/func.sdc
-foreach corner {slow fast} {
-  define_scene func_$corner -mode func -liberty $corner_files($corner) {*}[expr {$parasitics ne "" ? [dict get $scene_options $corner] : ""}]
+set mode [expr {[info exists ::env(COPY_SKEW_MODE)] ? $::env(COPY_SKEW_MODE) : "func"}]
+if {![file exists constraints/$mode.sdc]} {
+  puts "FAIL no constraints for mode $mode"
+  exit 1
 }
-set_mode func
+read_sdc -mode $mode constraints/$mode.sdc
+foreach corner {slow fast} {
+  define_scene ${mode}_$corner -mode $mode -liberty $corner_files($corner) {*}[expr {$parasitics ne "" ? [dict get $scene_options $corner] : ""}]
+}
+set_mode $mode
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 if {$parasitics eq ""} {
@@ -93,7 +98,7 @@ if {![dict size $pins]} {
 
 # spread of the arrival over the three copies: latest arrivals at the slow corner, earliest at the fast one
 set report [open $report_path w]
-puts $report "copy skew of $design ($wires)"
+puts $report "copy skew of $design in mode $mode ($wires)"
 foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
   set spreads {}
   dict for {key copies} $pins {
@@ -108,19 +113,19 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
   set count [llength $spreads]
   foreach index {0 1 2} {
     set arrivals [lmap item $spreads {lindex $item 2 $index}]
-    set line [format "func %s: copy %d insertion delay mean %.3f ns, %.3f to %.3f ns" $corner $index \
+    set line [format "%s %s: copy %d insertion delay mean %.3f ns, %.3f to %.3f ns" $mode $corner $index \
       [expr {[tcl::mathop::+ {*}$arrivals] / $count}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     puts $line
     puts $report $line
   }
-  set line [format "func %s: %d triples, worst %.1f ps, median %.1f ps, 90%% within %.1f ps, 99%% within %.1f ps" \
-    $corner $count [lindex $spreads 0 0] [lindex $spreads [expr {$count / 2}] 0] \
+  set line [format "%s %s: %d triples, worst %.1f ps, median %.1f ps, 90%% within %.1f ps, 99%% within %.1f ps" \
+    $mode $corner $count [lindex $spreads 0 0] [lindex $spreads [expr {$count / 2}] 0] \
     [lindex $spreads [expr {$count / 10}] 0] [lindex $spreads [expr {$count / 100}] 0]]
   puts $line
   puts $report $line
   foreach item $spreads {
     if {![dict exists $gates [lindex $item 1]]} {
-      set line [format "func %s: worst over registers alone, clock gates aside, %.1f ps" $corner [lindex $item 0]]
+      set line [format "%s %s: worst over registers alone, clock gates aside, %.1f ps" $mode $corner [lindex $item 0]]
       puts $line
       puts $report $line
       break
@@ -145,8 +150,8 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
     lassign $item spread key arrivals
     puts $report [format "  %6.1f ps  %s  %s" $spread [string map {\\ ""} $key] [lmap value $arrivals {format %.3f $value}]]
   }
-  puts [format "FIGURE copy_skew_%s_worst_ps %.1f" $corner [lindex $spreads 0 0]]
-  puts [format "FIGURE copy_skew_%s_median_ps %.1f" $corner [lindex $spreads [expr {$count / 2}] 0]]
+  puts [format "FIGURE copy_skew_%s%s_worst_ps %.1f" [expr {$mode eq "func" ? "" : "${mode}_"}] $corner [lindex $spreads 0 0]]
+  puts [format "FIGURE copy_skew_%s%s_median_ps %.1f" [expr {$mode eq "func" ? "" : "${mode}_"}] $corner [lindex $spreads [expr {$count / 2}] 0]]
 }
 # hold at the copies' data inputs, which the voters feed from all three copies
 set hold_slack inf
@@ -158,9 +163,9 @@ foreach pin $data_pins {
     set hold_pin [get_full_name $pin]
   }
 }
-set line [format "func: worst hold slack at the copies' data inputs %.3f ns (%s), both corners" $hold_slack $hold_pin]
+set line [format "%s: worst hold slack at the copies' data inputs %.3f ns (%s), both corners" $mode $hold_slack $hold_pin]
 puts $line
 puts $report $line
-puts [format "FIGURE copy_hold_slack_ns %.3f" $hold_slack]
+puts [format "FIGURE copy_hold_slack%s_ns %.3f" [expr {$mode eq "func" ? "" : "_$mode"}] $hold_slack]
 close $report
 puts "copy skew: report in $report_path"
