@@ -87,8 +87,12 @@ foreach cell [sequential_cells] {
   dict set pins [lindex $copy 1] [lindex $copy 0] [get_pins "[$inst getName]/$clock_pin"]
   if {[get_property [get_property $cell liberty_cell] is_clock_gate]} {
     dict set gates [lindex $copy 1] 1
-  } elseif {[$inst findITerm D] ne "NULL"} {
-    lappend data_pins [get_pins "[$inst getName]/D"]
+  } else {
+    foreach name {D SCD} {
+      if {[$inst findITerm $name] ne "NULL"} {
+        lappend data_pins [get_pins "[$inst getName]/$name"]
+      }
+    }
   }
 }
 if {![dict size $pins]} {
@@ -153,7 +157,7 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
   puts [format "FIGURE copy_skew_%s%s_worst_ps %.1f" [expr {$mode eq "func" ? "" : "${mode}_"}] $corner [lindex $spreads 0 0]]
   puts [format "FIGURE copy_skew_%s%s_median_ps %.1f" [expr {$mode eq "func" ? "" : "${mode}_"}] $corner [lindex $spreads [expr {$count / 2}] 0]]
 }
-# hold at the copies' data inputs, which the voters feed from all three copies
+# hold at the copies' data and scan inputs, which the voters and the chains feed
 set hold_slack inf
 set hold_pin ""
 foreach pin $data_pins {
