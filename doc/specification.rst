@@ -199,7 +199,8 @@ setup of the capture register beside the macro.
 Clock gates stand behind the ``clock_gate`` wrapper, one for each register
 copy.
 Below each copy's gate or root buffer the clock tree serves that copy alone,
-and the copies' trees are built to one insertion delay (see `Copy trees`_).
+and the copies' roots are balanced to one mean insertion delay (see
+`Copy trees`_).
 
 The levels on ``irq``, ``err_corr``, ``err_uncorr``, ``bist_done`` and
 ``bist_fail`` change only on every second core cycle, at a free-running phase
@@ -906,7 +907,36 @@ out of its band.
 Tree cells of different copies therefore stand 11.34 um or more apart, as
 registers do.
 The clock tree builder spends no skew on timing, because the copies feed each
-other's voters every cycle and their trees are built to one insertion delay.
+other's voters every cycle and are to be clocked together.
+
+The builder balances the clock as a whole, but each copy's tree below its
+root is built on its own and its cells then move into the copy's bands, so
+the three trees of a unit come out with other depths and wires.
+The copies' roots are therefore balanced twice: in the clock tree stage on
+estimated wires, and in the ECO stage on the extracted wires of the routed
+layout, before its repair.
+The roots whose registers hold the three copies of the same bits form a
+group, and each root's arrival is the mean over its registers' clock pins,
+the latest at the slow corner and the earliest at the fast one, with every
+mode loaded.
+A sample clock root takes ``core_clk`` in shift mode through the clock mux
+above all three roots, so the copies' differences hold in every mode.
+A root more than 20 ps earlier at slow, or 10 ps at fast, than the latest
+of its group is slowed.
+The buffers and inverters at the top of its tree (a root buffer itself, or
+the cells that a clock gate drives) take the kit size, never wider than
+their own, that brings the root nearest the group's latest, counting the
+slow gap and twice the fast gap.
+A size is refused where the slew at the slow corner would pass 150 ps at
+the root's registers or 300 ps inside the tree.
+Where the root stays early, the next level below does the same, down to
+three levels.
+Narrower cells keep their places in the bands, so no cell moves and none is
+added, and a root that is late can only be matched by slowing the others.
+The balance evens the roots' mean arrivals; the spread inside one root's
+tree remains as the tree builder left it.
+Narrower clock cells carry less charge and are upset more easily, which the
+vote of the three copies covers as for any other tree cell of one copy.
 
 The copy trees check (``scripts/copy_trees.tcl``) walks the trees of the
 stitched database (scan enable and reset) and of the final one (all five).
@@ -915,7 +945,8 @@ register's pin on the shared part, on a cell named in one copy below another
 copy's root, and on a tree cell closer than 10 um to a tree cell or register
 of another copy.
 ``scripts/copy_skew.tcl`` gives the spread of clock arrival over the three
-copies of every bit and the hold margin at the copies' data inputs.
+copies of every bit and the hold margin at the copies' data inputs, in the
+``func`` and ``shift`` modes, one mode a session.
 
 What is not covered
 -------------------

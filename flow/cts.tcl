@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] separation.tcl]
+source [file join [file dirname [info script]] balance.tcl]
 
 read_kit_lefs
 read_db [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "$results_dir/4_stitch.odb"}]
@@ -211,6 +212,12 @@ foreach mode $modes {
   set_propagated_clock [all_clocks]
 }
 set_mode func
+estimate_parasitics -placement
+
+# the copies' trees to one insertion delay
+balance_copy_trees
+place_tree_bands
+detailed_placement
 estimate_parasitics -placement
 
 proc report_scenes {stage} {

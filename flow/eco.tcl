@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] separation.tcl]
+source [file join [file dirname [info script]] balance.tcl]
 
 read_kit_lefs
 
@@ -102,30 +103,33 @@ foreach corner {slow fast} {
 }
 define_scenes 6_eco_before
 report_scenes 6_eco_before
-lassign [worst_slacks] setup_slack hold_slack
 
-# repair on the extracted wires, then the changed nets routed again
+# the copies' trees balanced again, repair on the extracted wires, then the changed nets routed again
+# The clock tree stage balances the copies on estimated wires, which routing changes, so the balance runs
+# again here on the extracted wires, which a swap between sizes keeps.
 # Sign-off extracts with another extractor and times with another timer. On lane 1's code generator, where
 # size-1 cells drive 100 fF nets, it read -0.074 ns where this session reads +0.060, so setup is repaired
 # to 0.15 ns. Hold agrees within 10 ps. Repair estimates the nets that it changes from the global routes.
 set setup_margin 0.15
 set hold_margin 0.05
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
-  source $platform_dir/setRC.tcl
-  set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-  set_global_routing_layer_adjustment Metal1 0.5
-  set_global_routing_layer_adjustment Metal2-Metal3 0.4
-  set_global_routing_layer_adjustment Metal4-Metal5 0.1
-  set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp* sg13g2_antennanp}
-  global_route -start_incremental
-  if {$setup_slack < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
-  }
-  # Hold repair pads paths that already meet the margin, for coupling, with hundreds of buffers, so it
-  # runs only where the extracted wires miss it.
-  if {$hold_slack < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set_global_routing_layer_adjustment Metal1 0.5
+set_global_routing_layer_adjustment Metal2-Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp* sg13g2_antennanp}
+global_route -start_incremental
+set resized [balance_copy_trees 0]
+lassign [worst_slacks] setup_slack hold_slack
+if {$setup_slack < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+# Hold repair pads paths that already meet the margin, for coupling, with hundreds of buffers, so it
+# runs only where the extracted wires miss it.
+if {$hold_slack < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+if {$resized || $setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
@@ -134,6 +138,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     -droute_end_iter 64 -verbose 1
   check_antennas -report_file $reports_dir/6_eco_antenna.rpt
 } else {
+  global_route -end_incremental
   puts "eco: setup $setup_slack ns and hold $hold_slack ns on the extracted wires need no repair"
 }
 
