@@ -349,7 +349,7 @@ name = "handoff_netlist_gate"
 build = "perl -0777 -pi -e 's/sg13g2_nor2_1( \\S+ \\(\\.A\\(\\\\u_control\\.u_spi_slave\\.bit_count\\[5\\] \\))/sg13g2_nand2_1$1/' build/handoff/blanes_corr.v"
 command = "make -o build/handoff/blanes_corr.v -o build/handoff/blanes_corr_scan.v -o build/synth/blanes_corr.v equiv-handoff"
 says = "equivalence: FAIL for build/handoff/blanes_corr.v"
-needs = ["build/handoff/blanes_corr.v", "build/handoff/blanes_corr_scan.v", "build/synth/blanes_corr.v", "build/synth/sources.f"]
+needs = ["build/handoff/blanes_corr.v", "build/handoff/blanes_corr_scan.v", "build/synth/blanes_corr.v", "build/synth/sources.f", "build/synth/stages/adders.v", "build/synth/stages/cells.v", "build/synth/stages/clean.v", "build/synth/stages/filled.v", "build/synth/stages/gathered.v", "build/synth/stages/hints.lec", "build/synth/stages/joined.v", "build/synth/stages/ladder.txt", "build/synth/stages/mapped.v", "build/synth/stages/merged.v", "build/synth/stages/picked.v", "build/synth/stages/read.v", "build/synth/stages/sized.v", "build/synth/stages/spread.v", "build/synth/stages/sums.v", "build/synth/stages/swept.v", "build/synth/stages/tidied.v", "build/synth/stages/w1.v", "build/synth/stages/w2.v", "build/synth/stages/w3.v", "build/synth/stages/w4.v", "build/synth/stages/w5.v", "build/synth/stages/w6.v", "build/synth/stages/words.v"]
 
 # hand-off views: the functional SDC view with 0.1 ns more of spi_miso's output budget than the constraints
 [[fault]]
