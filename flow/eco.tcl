@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] antenna.tcl]
 source [file join [file dirname [info script]] separation.tcl]
 source [file join [file dirname [info script]] balance.tcl]
 
@@ -7,6 +8,7 @@ read_kit_lefs
 source [file join [file dirname [info script]] extraction.tcl]
 
 read_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$results_dir/6_route.odb"}]
+sram_antenna_gates
 set block [ord::get_db_block]
 
 # slow and fast libraries

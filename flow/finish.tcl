@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] antenna.tcl]
 
 read_kit_lefs
 read_db [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$results_dir/6_eco.odb"}]
+sram_antenna_gates
 set block [ord::get_db_block]
 
 # filler cells

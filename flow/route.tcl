@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] antenna.tcl]
 source [file join [file dirname [info script]] separation.tcl]
 
 read_kit_lefs
 read_db [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$results_dir/5_cts.odb"}]
+sram_antenna_gates
 
 # slow and fast libraries
 set kit_libs [file dirname $sram_dir]
