@@ -4,12 +4,13 @@ Blanes-CORR design review
 
 The plan was reviewed twice, each time by working concrete cases through it
 and recomputing its budgets, the copy separation method once more before its
-first run, and the release 1.1 layout method (lane regions, per-copy trees
-and spare cells) twice.
+first run, the release 1.1 layout method (lane regions, per-copy trees
+and spare cells) twice, and the balance of the copies' clock trees once.
 Rows R1 to R8 come from the first review, rows S1 to S6 from the second,
 rows T1 to T6 from the review of copy separation, rows U1 to U5 from the
-review of the release 1.1 plan and rows V1 to V6 from the review of its method
-as written, before the first recorded run.
+review of the release 1.1 plan, rows V1 to V6 from the review of its method
+as written, before the first recorded run, and rows W1 to W7 from the review
+of the balance as first written.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 The testbench runs, unit benches and scripts are described in the
@@ -348,3 +349,63 @@ README's table of targets and results.
        site nearest its centre, and the reach is measured rather than
        assumed.
      - ``make spares``, at every placed cell and row site
+   * - W1
+     - The balance evens each root's mean arrival, not each bit. The spread
+       inside one root's tree stays as the tree builder left it, up to
+       about 125 ps at slow on estimated wires, and no check holds the
+       spread over a bit's three copies to a figure.
+     - medium
+     - None in the flow: a tree rebuilt for each root would be needed. The
+       spread is measured in ``func`` and ``shift`` at both corners on
+       sign-off's parasitics, and sign-off times every path between copies
+       with it. Listed as a known limit.
+     - ``make copy-skew-final``, runs balance-1 and signoff-whole-7
+   * - W2
+     - A root can only be slowed, in steps of one kit size, and a root that
+       no step brings nearer stays early without a failure.
+     - low
+     - Every root left early is written to the stage's log with its gap at
+       both corners. One root of a single register (lane 1's
+       ``core_clk_copy0.root_2``) stays 85 ps early at slow.
+     - the ``balance:`` lines of the clock tree and ECO logs, run balance-1
+   * - W3
+     - The first method balanced only roots of ``core_clk``, for a reason
+       that does not hold: a sample clock root takes ``core_clk`` in shift
+       mode through the mux above all three roots, so the copies'
+       differences are kept.
+     - low
+     - Every group of three roots is balanced, and a group of fewer is
+       written to the log.
+     - run balance-1
+   * - W4
+     - A narrower head cell can break the clock slew limit, and the copy
+       trees are kept from repair.
+     - medium
+     - A size is refused where the slow corner's slew would pass 150 ps at
+       the root's registers or 300 ps inside the tree.
+     - sign-off ``clocks`` and ``electrical`` in signoff-whole-7
+   * - W5
+     - The balance ran on estimated wires before routing, which moved the
+       arrivals again (168 ps worst at the clock tree stage, 190 ps on
+       sign-off's parasitics).
+     - medium
+     - The ECO stage balances again on the extracted wires of the routed
+       layout, before its repair.
+     - run balance-1
+   * - W6
+     - Only the slow corner started a balance, while hold is signed off at
+       the fast one.
+     - medium
+     - A root is slowed when it is 20 ps early at slow or 10 ps at fast, and
+       a size is judged by the larger of the slow gap and 2.5 times the fast
+       gap, and refused where it would carry the root past the group's
+       latest.
+     - run balance-1
+   * - W7
+     - The specification said the copies' trees are built to one insertion
+       delay, with no figure, and the hold margin at the copies' inputs left
+       out their scan data pins, where the chip's worst hold lies.
+     - low
+     - The specification states the balance and its limit, and the copy skew
+       script takes the scan data pins.
+     - ``make copy-skew-final``

@@ -678,6 +678,13 @@ the typical to the fast model.
 The manifest gives the checksums of the GDS and DEF that sign-off's DRC, LVS
 and timing read, beside those of the handed-over files.
 
+Sign-off proves its own netlist, written from the same DEF, equal to the RTL.
+``make equiv-handoff`` proves the handed-over ``blanes_corr.v`` and
+``blanes_corr_scan.v`` equal to the RTL as well, with ``scan_en`` held low.
+The scan output pads, which carry the chains' ends in these netlists and a
+constant in the RTL, and the bond pads, which have no function, are left out
+of the comparison.
+
 Known limits
 ============
 
@@ -707,11 +714,12 @@ Known limits
        ``make check-top-layer`` finds no signal or clock wire, via or port
        shape above Metal5 besides those pins.
    * - copy skew
-     - The copies' trees are built to one insertion delay, but their buffers
-       then move into their copies' bands. The three copies of a bit are
-       clocked 82 ps apart at the median and 214 ps at worst at the slow
-       corner, which sign-off times on every path between copies
-       (``trees-1``).
+     - The copies' roots are balanced to one mean insertion delay after the
+       clock tree and again on the extracted wires, but the spread inside
+       each root's tree remains. The three copies of a bit are clocked
+       61 ps apart at the median and 196 ps at worst at the slow corner
+       (25 and 79 ps at fast), which sign-off times on every path between
+       copies (``balance-1``).
    * - shared tree parts
      - The clock trunks, the scan enable tree above the copy roots and the
        ``rst_n`` net reach all three copies, and the cells that drive each

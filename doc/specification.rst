@@ -976,6 +976,10 @@ What is not covered
   The last cell before one copy's register may stand next to another copy's
   register of the same bit, since the separation rule holds register and tree
   cell outlines only.
+* The copies' roots are balanced in their mean arrival, but the spread
+  inside each copy's tree remains, so the three copies of a bit may be
+  clocked up to about 200 ps apart at the slow corner.
+  No limit is set on it; sign-off times every path between copies with it.
 
 Floorplan
 =========
@@ -1461,7 +1465,10 @@ enable net that reaches two copies, from the stitched database on (see
 `Copy separation in placement`_).
 ``scripts/copy_trees.tcl`` holds the copies' clock, scan enable and reset
 trees to `Copy trees`_, and ``scripts/copy_skew.tcl`` gives the spread of
-clock arrival over the three copies of each bit.
+clock arrival over the three copies of each bit and the hold margin at the
+copies' data and scan inputs, in ``func`` and ``shift``.
+``make equiv-handoff`` proves the handed-over final and scan-inserted
+netlists equal to the RTL with ``scan_en`` held low.
 The floorplan check also holds each lane's registers and 95% of its cell
 area inside its region (`Lane regions`_), every capture register within
 50 um of its macro's pin with nothing between, and the two stages of every
@@ -1471,14 +1478,13 @@ synchronizer within 20 um of each other.
 port shape above Metal5 in the final layout other than the bond pads' own
 pins, and ``scripts/miso_pad.py`` simulates the ``spi_miso`` pad's netlist
 into the board's load and times the output budget with it.
-The copy count, floorplan (keep-out, lane region, capture register), flow,
-copy distance, copy trees (joined copies, abutting roots, joined reset
-trees), spare, top layer, IR and EM, pinout, hand-off and hand-off timing
-checks each have a planted fault under ``tests/faults`` or in the sign-off
-configuration that the sign-off command's faults check shows them failing
-on.
-The synchronizer stage rule of the floorplan check was seen failing on a
-placement trial (run ``route-regions``) and has no planted fault.
+The copy count, floorplan (keep-out, lane region, capture register,
+synchronizer stages), flow, copy distance, copy trees (joined copies,
+abutting roots, joined reset trees), spare (a group removed, a triple
+broken, a flop out of its band), top layer, IR and EM, pinout, hand-off,
+hand-off timing and hand-off netlist equivalence checks each have a planted
+fault under ``tests/faults`` or in the sign-off configuration that the
+sign-off command's faults check shows them failing on.
 The MISO pad check was shown failing on five bad inputs by hand (run
 ``miso-pad``) and has no such entry.
 Their results are in the README's table of targets and results.
