@@ -278,3 +278,30 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - 0
      - cells 1,282,218 um2
+   * - retry-1
+     - 160e7b4
+     - the sign-off command's routing and mutants checks again on the layout of signoff-whole-6, both still open
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - cells 1,282,218 um2
+   * - balance-1
+     - 20fb18e
+     - copy trees balanced in the clock tree and ECO stages, attempts A to F, sign-off slack on C, E and F
+     - +0.170 (F, func and bist, slow)
+     - 0.000
+     - +0.048
+     - 0 (routed)
+     - not run
+     - not recorded
+   * - signoff-whole-7
+     - 6b02cf4
+     - clean checkout: layout and whole sign-off run, failed on one antenna, stopped
+     - +0.170 (func and bist, slow)
+     - 0.000
+     - +0.048
+     - 0 (routed)
+     - not run (stopped)
+     - not recorded
