@@ -11,8 +11,8 @@ It takes 3-bit I and Q samples of L1 and L5 from the RF front end and gives
 1 ms early, prompt and late I/Q dumps of each channel to a host over SPI.
 The pins, registers and word layouts are given in the Blanes-CORR interface,
 and the design behind them in the Blanes-CORR specification.
-The figures below come from the layout of release 1.1, made and judged in its
-closing run ``signoff-whole-6``, unless another run is named.
+The figures below come from the layout of release 1.2, made and judged in its
+closing run ``signoff-whole-8``, unless another run is named.
 
 Die and pad ring
 ================
@@ -99,7 +99,7 @@ ring by a strap as wide as its rail.
 The currents below come from the sign-off command's static drop analysis of
 the final layout at the peak workload (all channels tracking noise-like
 samples while the scrubber and dump reads run), read by ``make ir-em`` in run
-``signoff-whole-6``.
+``signoff-whole-8``.
 The pads of each rail carry the rail's whole current.
 
 .. list-table::
@@ -114,43 +114,43 @@ The pads of each rail carry the rail's whole current.
    * - 8
      - ``VSS``
      - west
-     - 11.6
-     - 14.5
+     - 11.5
+     - 14.4
    * - 9
      - ``VDD``
      - west
-     - 9.0
+     - 8.9
      - 11.2
    * - 24
      - ``VDD``
      - south
-     - 13.2
-     - 16.5
+     - 13.1
+     - 16.4
    * - 25
      - ``VSS``
      - south
-     - 14.5
-     - 18.1
+     - 14.4
+     - 18.0
    * - 36
      - ``VDD``
      - east
-     - 10.4
+     - 10.3
      - 12.9
    * - 37
      - ``VSS``
      - east
-     - 9.8
+     - 9.7
      - 12.2
    * - 42
      - ``VDD``
      - east
-     - 11.7
-     - 14.6
+     - 11.6
+     - 14.5
    * - 43
      - ``VSS``
      - east
-     - 7.5
-     - 9.4
+     - 7.4
+     - 9.3
    * - 54
      - ``VSS``
      - north
@@ -160,27 +160,27 @@ The pads of each rail carry the rail's whole current.
      - ``VDD``
      - north
      - 8.6
-     - 10.8
+     - 10.7
    * - 59
      - ``VSS``
      - north
-     - 11.8
-     - 14.8
+     - 11.7
+     - 14.7
    * - 60
      - ``VDD``
      - north
-     - 10.2
-     - 12.7
+     - 10.1
+     - 12.6
 
-At 1.25 times the workload's power the worst static drop is 0.609% on
-``VDD`` and 0.610% on ``VSS``, against 2% per rail, and the worst strap,
-via array and pad connection carry 0.475, 0.334 and 0.111 of 70% of the
-technology LEF's DC limits (``signoff-whole-6``, report
+At 1.25 times the workload's power the worst static drop is 0.585% on
+``VDD`` and 0.600% on ``VSS``, against 2% per rail, and the worst strap,
+via array and pad connection carry 0.471, 0.332 and 0.110 of 70% of the
+technology LEF's DC limits (``signoff-whole-8``, report
 ``blanes_corr_ir_em.rpt``).
 
 The power of the peak workload comes from the sign-off power check on the
 final netlist, with extracted wires and the workload's activity.
-The typical corner is that of ``signoff-whole-6``, and the slow and fast
+The typical corner is that of ``signoff-whole-8``, and the slow and fast
 corners are the same check run alone with its corner changed
 (``make power-corners``, in the same run).
 Glitch power is left out, because the activity comes from a simulation
@@ -198,31 +198,31 @@ without cell delays.
      - Leakage (mW)
      - Run
    * - slow (1.08 V, 125 C)
-     - 62.4
-     - 16.8
+     - 62.1
+     - 16.6
      - 1.7
      - 0.3
      - 0.08
-     - ``signoff-whole-6``
+     - ``signoff-whole-8``
    * - typical (1.2 V, 25 C)
-     - 75.9
-     - 20.6
+     - 75.5
+     - 20.3
      - 1.9
      - 0.3
      - 0.02
-     - ``signoff-whole-6``
+     - ``signoff-whole-8``
    * - fast (1.32 V, -40 C)
-     - 93.4
-     - 25.1
+     - 92.8
+     - 24.7
      - 3.4
      - 0.4
      - 0.04
-     - ``signoff-whole-6``
+     - ``signoff-whole-8``
 
-The core rail carries 75.6 mW of the typical figure, and the pads' own
+The core rail carries 75.1 mW of the typical figure, and the pads' own
 power is the rest.
 The drop and the pad currents above are taken at 1.25 times the core rail's
-share, 94.5 mW.
+share, 93.9 mW.
 The pads' power reads 0.3 mW where release 1.0 read 1.6 mW; the cause was
 not examined.
 
@@ -443,7 +443,7 @@ Memory BIST
 
 ``bist_done`` rises 2,571 core cycles after the release of ``rst_n``, which is
 19.33 us at 132.99 MHz (simulation of the final netlist, run
-``signoff-whole-6``).
+``signoff-whole-8``).
 During BIST the registers can be read over SPI, and memory accesses are
 refused.
 Every response then has INIT set, and READY shows as usual.
@@ -515,7 +515,7 @@ and output delay against ``core_clk``.
      - 2,049
      - 2 (to the SPI tree and back)
 
-One load takes 2,051 shifts, 102.5 us at 20 MHz (``signoff-whole-6``).
+One load takes 2,051 shifts, 102.5 us at 20 MHz (``signoff-whole-8``).
 The 84 spare flip-flops stand outside the chains with their scan enables
 tied low, and the scan report lists them apart.
 The order of every chain, its first and last flops and its lockup latches
@@ -545,7 +545,7 @@ scan enable tree and the core reset tree serve that copy alone, and their
 buffers stand in the copy's bands as its registers do.
 In the final layout every same-bit pair of registers, and every tree buffer
 against the other copies' tree buffers and registers, stands at least
-11.34 um apart (``signoff-whole-6``).
+11.34 um apart (``signoff-whole-8``).
 The shared parts of the trees above the roots (the pads, the clock trunks,
 the upper scan enable tree and the ``rst_n`` net) and the cells that drive
 each copy's registers are not separated.
@@ -700,7 +700,7 @@ Known limits
        The kit's netlist of the pad, simulated into 10.25 pF, is 0.02 to
        0.04 ns slower than into 10 pF, and ``spi_miso`` keeps +0.172 ns on
        its enable path at the slow corner with the table's delay plus that
-       increase (``signoff-whole-6``, ``make miso-pad``).
+       increase (``signoff-whole-8``, ``make miso-pad``).
    * - mutants
      - 14 of 30 mutants of the whole design and 8 of 20 of the control logic
        are caught (``mutants-3``).
@@ -724,6 +724,13 @@ Known limits
      - The clock trunks, the scan enable tree above the copy roots and the
        ``rst_n`` net reach all three copies, and the cells that drive each
        copy's registers are not separated.
+   * - sign-off equivalence
+     - Sign-off's equivalence check passes, but 3,441 of its 26,576 compare
+       points (the first it names is ``A_DIN[57]`` of lane 2's state macro)
+       rest on 20,000 random cycles rather than a proof
+       (``signoff-whole-8``; 3,446 in ``signoff-whole-6``). The project's own
+       equivalence runs on the placed and the handed-over netlists end in a
+       full proof, with scan held off.
 
 The README's table of targets and results gives the measured figures with
 their runs and states whether the design is signed off.

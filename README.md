@@ -6,43 +6,46 @@ receivers in IHP SG13G2. It takes 3-bit I/Q samples of L1 and L5 at
 each, and gives 1 ms early, prompt and late I/Q dumps to a host over SPI.
 Every lane register is triplicated with voters in its feedback, the registers
 and clock, scan enable and reset trees of the three copies stand at least
-10 um apart, and the state and dump memories hold Hsiao (64,57) codewords
+10 um apart, the copies' clock roots are balanced to one mean insertion
+delay, and the state and dump memories hold Hsiao (64,57) codewords
 written through three encoders and a vote. The design is one flat level,
 `blanes_corr`, with a 64-pad ring around a core clocked at 132.99 MHz, each
 lane's logic in a region over its own column, and spare cells for metal-only
 changes. `LANES` is 3, which gives 6 x 3 = 18 channels and eight SRAM macros.
 
-<img src="runs/signoff-whole-6-die.png" width="320" alt="blanes_corr release 1.1: pad ring, macros in blue, keep-out in dark red at the northeast, lanes 0, 1 and 2 in orange, teal and purple in their regions, shared logic in grey, spare cells in yellow">
+<img src="runs/signoff-whole-8-die.png" width="320" alt="blanes_corr release 1.2: pad ring, macros in blue, keep-out in dark red at the northeast, lanes 0, 1 and 2 in orange, teal and purple in their regions, shared logic in grey, spare cells in yellow">
 
-The picture shows the die of release 1.1 (run signoff-whole-6): the pad ring,
+The picture shows the die of release 1.2 (run signoff-whole-8): the pad ring,
 the six 64x64 macros along the south edge and the two sample buffer macros at
 the north (blue), the northeast keep-out (dark red), the region outlines
 (white), the cells of lanes 0, 1 and 2 (orange, teal, purple), the shared
 logic and the SPI strip (greys), the clock and repair buffers (dark grey) and
-the spare cells (yellow). `runs/signoff-whole-6-copies.png` shows lane 1's
+the spare cells (yellow). `runs/signoff-whole-8-copies.png` shows lane 1's
 column with the registers of its three copies (red, green, blue) and their
 tree buffers (pale red, green, blue).
 
 ## Status
 
-The design is **not signed off**. Release 1.1 is commit e196aab, whose
-closing run from a clean checkout (run signoff-whole-6, `make signoff
+The design is **not signed off**. Release 1.2 is commit a536508, whose
+closing run from a clean checkout (run signoff-whole-8, `make signoff
 THREADS=4 SIGNOFF_ARGS=--record`) gives SIGNOFF OPEN with the three open items
 of release 1.0 and no other; the project's checks after it passed. Later
-commits change only records and documents. A first closing run
-(signoff-whole-5) failed the parasitics and faults checks, and its record
-gives the causes and fixes. The release run (`signoff run
-signoff/blanes_corr.toml --release`, run release-2) fails on the same three
-items, as it must while they are open.
+commits change only records and documents. A first closing run of the same
+layout (signoff-whole-7) failed the antenna check on one SRAM address pin, and
+its record gives the cause and fix. The release run (`signoff run
+signoff/blanes_corr.toml --release`, run release-3) fails on the same three
+items, as it must while they are open. The two items that the sign-off
+command cannot serve were run again with it and stay open (retry-1).
 
 | Open item | Figure | Cause | What was tried |
 |---|---|---|---|
-| mutants | 14 of 30 and 8 of 20 caught, against 26 and 14 | 20 survivors lie in one copy of triplicated logic, which the voters mask at every pin, and the command's proof of each stops at a fixed CPU limit; 7 of the other 8 are out of reach of the pins by reading and carry an RTL assertion of the reason; mutant 104 needs two adjacent dump word errors that error injection cannot set up | the proof's limit is fixed (no setting lengthens it); `tests/cases/vote_add` and `make upset` stand in for the survivors in the copies (run mutants-3) |
+| mutants | 14 of 30 and 8 of 20 caught, against 26 and 14 | 20 survivors lie in one copy of triplicated logic, which the voters mask at every pin, and the command's proof of each stops at a fixed CPU limit; 7 of the other 8 are out of reach of the pins by reading and carry an RTL assertion of the reason; mutant 104 needs two adjacent dump word errors that error injection cannot set up | the proof's limit is fixed (no setting lengthens it); `tests/cases/vote_add` and `make upset` stand in for the survivors in the copies (runs mutants-3 and retry-1) |
 | routing `top_layer` | 35 nets above Metal5 | the check counts ports, and the chip's signal ports are the bond pads' pins, which the kit draws on TopMetal2 (a fault of the command for a padded die) | `make check-top-layer` stands in and finds no signal or clock wire, via or port above Metal5 besides those pins |
-| electrical `spi_miso` | 10.25 pF on the pad pin, tables end at 10 pF | the board's 10 pF plus the tri-state pad's own pin; the 4, 16 and 30 mA tri-state pads all add their own, and a push-pull pad cannot release the shared SPI bus | the kit's pad netlist simulated into 10.25 pF: 0.02 to 0.04 ns slower than into 10 pF, and `spi_miso` keeps +0.172 ns at slow with it (`make miso-pad`, runs miso-pad and signoff-whole-6) |
+| electrical `spi_miso` | 10.25 pF on the pad pin, tables end at 10 pF | the board's 10 pF plus the tri-state pad's own pin; the 4, 16 and 30 mA tri-state pads all add their own, and a push-pull pad cannot release the shared SPI bus | the kit's pad netlist simulated into 10.25 pF: 0.02 to 0.04 ns slower than into 10 pF, and `spi_miso` keeps +0.172 ns at slow with it (`make miso-pad`, runs miso-pad and signoff-whole-8) |
 
 RTL freeze is declared at commit f5e0774, the last change to the logic in
-`rtl/`, and release 1.1 changes only the layout, the flow and its checks. The
+`rtl/`, and releases 1.1 and 1.2 change only the layout, the flow and its
+checks. The
 outline is fixed: core 1,747.68 x 1,750.14 um and die 2,476 x 2,476 um
 (6,130,576 um2, a goal of the sign-off limits; Blanes-CORR specification,
 section Outline).
@@ -53,59 +56,65 @@ section Outline).
 |---|---|---|---|
 | 1.0 | 4c8b553 | signoff-whole-4, at commit 02d097e | first release: RTL at freeze, copy bands, hand-off views |
 | 1.1 | e196aab | signoff-whole-6, at commit e196aab | lanes in regions over their columns, clock, scan enable and reset trees per copy, spare cells, an ECO stage on extracted wires, hand-off views timed within 10 ps of sign-off |
+| 1.2 | a536508 | signoff-whole-8, at commit a536508 | the copies' clock roots balanced to one mean insertion delay in the clock tree and ECO stages, SRAM antenna gates counted on Metal2, the handed-over netlists proved equal to the RTL, copy skew in `func` and `shift`, four more planted faults |
 
 Each release stays buildable from its commit: in a clone checked out at the
 commit, with `build/` linked to an empty scratch folder, `make signoff
 SIGNOFF_ARGS=--record` rebuilds its layout, hand-off views and closing run,
-with `THREADS=4` for release 1.1 and `THREADS=8` for release 1.0, the counts
+with `THREADS=4` for releases 1.1 and 1.2 and `THREADS=8` for release 1.0, the counts
 at which they were closed (the layout repeats exactly at a fixed count).
 
 ## Targets and results
 
-Figures are those of run signoff-whole-6 unless another run is named.
+Figures are those of run signoff-whole-8 unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Channels | 6 x `LANES` | 18 at `LANES` 3 | synth-lanes |
 | Size | about 66,000 logic cells (first synthesis at `LANES` 3) | 65,581 logic cells, 68,437 in all; spares apart: 3,052 cells, 37,290 um2 | synth-lanes, spares-1 |
-| Setup with extracted parasitics, every mode and corner | met, 0.23 ns uncertainty, 5% OCV | +0.076 ns (func and bist, slow) | signoff-whole-6 |
-| Hold, every mode and corner | met, 50 ps, 5% OCV | +0.054 ns (shift, fast) | signoff-whole-6 |
-| Pass length, swap included | at most 550 cycles | 542 | signoff-whole-6, bench run workload |
+| Setup with extracted parasitics, every mode and corner | met, 0.23 ns uncertainty, 5% OCV | +0.170 ns (func and bist, slow) | signoff-whole-8 |
+| Hold, every mode and corner | met, 50 ps, 5% OCV | +0.048 ns (every mode, fast) | signoff-whole-8 |
+| Pass length, swap included | at most 550 cycles | 542 | signoff-whole-8, bench run workload |
 | State word to all three copies | within 5 cycles | 3 cycles, all 972 loads | tests/cases/state_latency |
 | Accumulator vote-and-add | one cycle | one product a cycle, 55,260 steps | tests/cases/vote_add |
-| Utilization at RTL freeze | 53% | 52.9% at the floorplan; 57.7% in the final layout, 59.0% with spares | route-regions, make check-floorplan |
-| Lane regions | each lane's registers and 95% of its cell area in its region | every register inside; 99.2%, 99.5% and 99.1% of the cell area; regions at 57.7 to 60.9% density | make check-floorplan on the final layout |
+| Utilization at RTL freeze | 53% | 52.9% at the floorplan; 57.4% in the final layout, 58.7% with spares | route-regions, make check-floorplan |
+| Lane regions | each lane's registers and 95% of its cell area in its region | every register inside; 99.2%, 99.5% and 99.1% of the cell area; regions at 57.3 to 60.4% density | make check-floorplan on the final layout |
 | Copy separation | same-bit registers of different copies at least 10 um apart | 11.34 um at least over 6,699 registers, spares included | make copy-distance-final |
 | Copy trees | clock, scan enable and reset trees below each copy's root serve that copy alone, 10 um from the other copies | 102 roots and 3,481 tree cells, no shared net, closest 11.34 um | trees-1, make copy-trees-final |
-| Copy skew | one insertion delay for the copies | spread over a bit's three copies 82.3 ps median, 213.6 ps worst (slow); hold at the copies' inputs +0.173 ns | trees-1, make copy-skew-final |
+| Copy skew | one insertion delay for the copies | roots balanced to one mean insertion delay; spread over a bit's three copies 61.1 ps median, 195.9 ps worst at slow (24.8 and 79.2 ps at fast), in `func` and `shift`; hold at the copies' data and scan inputs +0.048 ns | balance-1, make copy-skew-final |
 | Spare cells | every cell within 100 um of a gate group, triples in the copies | 140 groups and 28 triples; farthest cell 96.65 um | spares-1, make spares-final |
 | Three copies kept as three | equal register counts | equal in every triplicated unit | make copy-count |
 | One upset copy never reaches the pins | reset synchronizers and FIFO pointers | 0 of 14 upsets reach the pins; the same upsets in two copies do | upset-1, make upset |
-| Netlist equal to the RTL | proved | placed netlist (CI) and routed netlist (sign-off equiv) | make equiv-placed, signoff-whole-6 |
-| Port budgets and exceptions | specification's limits | pass | signoff-whole-6 |
-| Clock-domain crossings | every crossing listed with its scheme | 14 of 14 | signoff-whole-6 |
+| Netlist equal to the RTL | proved | placed netlist (CI), routed netlist (sign-off equiv), handed-over final and scan-inserted netlists | make equiv-placed, signoff-whole-8, make equiv-handoff |
+| Port budgets and exceptions | specification's limits | pass | signoff-whole-8 |
+| Clock-domain crossings | every crossing listed with its scheme | 14 of 14 | signoff-whole-8 |
 | No control output unknown after reset | four-state simulation | RTL and final netlist pass | make reset-x |
-| Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the final netlist; a March C- run takes 2,571 cycles (19.33 us) | signoff-whole-6 |
-| Scan | four chains balanced to one flop | 2,050, 2,050, 2,049, 2,049; shift simulation passes on the final netlist | signoff-whole-6 |
-| Coverage | 90% of lines and branches | 99.79% of lines, 98.70% of branches | signoff-whole-6 |
-| Mutants | 26 of 30 and 14 of 20 caught | 14 of 30 and 8 of 20 (open, see Status) | mutants-3, signoff-whole-6 |
-| Power of the peak workload | measured at 7.519 ns | 75.9 mW at the typical corner (62.4 slow, 93.4 fast) | signoff-whole-6 |
-| Static IR drop | at most 2% per rail at 1.25 x peak power | 0.609% VDD, 0.610% VSS | signoff-whole-6, make ir-em |
-| Supply electromigration | under 70% of the LEF DC limits at 1.25 x | worst 0.475 of that bound (a Metal5 strap) | signoff-whole-6, make ir-em |
-| Current per core pad | about 12 mA (estimate) | 7.5 to 14.5 mA at the workload's power | signoff-whole-6 |
+| Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the final netlist; a March C- run takes 2,571 cycles (19.33 us) | signoff-whole-8 |
+| Scan | four chains balanced to one flop | 2,050, 2,050, 2,049, 2,049; shift simulation passes on the final netlist | signoff-whole-8 |
+| Coverage | 90% of lines and branches | 99.79% of lines, 98.70% of branches | signoff-whole-8 |
+| Mutants | 26 of 30 and 14 of 20 caught | 14 of 30 and 8 of 20 (open, see Status) | mutants-3, retry-1, signoff-whole-8 |
+| Power of the peak workload | measured at 7.519 ns | 75.5 mW at the typical corner (62.1 slow, 92.8 fast) | signoff-whole-8 |
+| Static IR drop | at most 2% per rail at 1.25 x peak power | 0.585% VDD, 0.600% VSS | signoff-whole-8, make ir-em |
+| Supply electromigration | under 70% of the LEF DC limits at 1.25 x | worst 0.471 of that bound (a Metal5 strap) | signoff-whole-8, make ir-em |
+| Current per core pad | about 12 mA (estimate) | 7.4 to 14.4 mA at the workload's power | signoff-whole-8 |
 | Signal layers | Metal1 to Metal5 | none above Metal5 but the bond pads' pins | make check-top-layer |
-| LVS | clean | 24 of 24 items | signoff-whole-6 |
-| DRC | clean | clean, density rules included, with the kit's extra rules not run (over 10,000 cells) | signoff-whole-6 |
-| Hand-off views against sign-off | within 10 ps | 0.0 ps in every mode and corner | handoff-4, signoff-whole-6 |
-| MISO load | 10 pF | 10.25 pF with the pad's own pin, beyond the 10 pF end of every tri-state pad table in the kit (open) | signoff-whole-6, miso-pad |
+| LVS | clean | 24 of 24 items | signoff-whole-8 |
+| DRC | clean | clean, density rules included, with the kit's extra rules not run (over 10,000 cells) | signoff-whole-8 |
+| Hand-off views against sign-off | within 10 ps | 0.0 ps in every mode and corner | handoff-4, signoff-whole-8 |
+| MISO load | 10 pF | 10.25 pF with the pad's own pin, beyond the 10 pF end of every tri-state pad table in the kit (open) | signoff-whole-8, miso-pad |
 
-Against release 1.0 the routed wire is 15.9% longer (5,884,438 against
+Against release 1.0 the routed wire is 16.0% longer (5,886,973 against
 5,076,537 um): each lane's cells stand in a tall region over its column, the
 shared logic across a band 1,085 um wide, and the SPI slave by its pads,
 700 um from the host access logic (route-regions). The typical power is
-3.51 mW (4.9%) higher, 3.29 mW of it in the clock: the copy trees, with 342
+3.05 mW (4.2%) higher, 3.03 mW of it in the clock: the copy trees, with 342
 more clock buffers held in their copies' bands, and the spare flip-flops on
-the clocks (signoff-whole-6).
+the clocks (signoff-whole-6, signoff-whole-8). Release 1.2 keeps the
+placement of 1.1 up to the clock tree. Its balance narrowed clock tree cells
+29 times in the clock tree stage and 21 times in the ECO stage, which took
+0.26 mW off the clock and 614 um2 off the clock cells, and its ECO stage
+needed no setup repair, so setup at slow is +0.170 ns against +0.076 ns in
+1.1 (signoff-whole-8).
 
 Each run above has a record in `runs/`, and `runs/table.rst` lists them.
 `runs/signoff.csv` holds the closing run's figures, written by the sign-off
@@ -126,11 +135,12 @@ Make `build/` a link to a scratch folder before the first run.
 | `make bench` | the sign-off command's lock, design and testbench checks |
 | `make unit` | the unit benches in `tests/cases/` |
 | `make vectors` | the testbench vectors from the reference model (`model/`) |
-| `make final` | the layout through clock tree, routing, the ECO on extracted wires, seal ring and fill to `build/flow/7_final.gds` |
+| `make final` | the layout through clock tree (with the copy tree balance), routing, the ECO on extracted wires (balance again, repair), seal ring and fill to `build/flow/7_final.gds` |
 | `make signoff` | the layout, the hand-off views, the whole sign-off run, then the project's checks of the final layout and `make handoff` |
 | `make handoff` | the hand-off views and reports in `build/handoff/` (Blanes-CORR integration notes, section Hand-off views) |
 | `make copy-distance` | the copy separation of the stitched database (`COPY_DISTANCE_DESIGN` names another) |
-| `make copy-trees copy-skew` | the copies' trees of the stitched database, and the copy skew after the clock tree |
+| `make copy-trees copy-skew` | the copies' trees of the stitched database, and the copy skew after the clock tree in `func` and `shift` |
+| `make equiv-handoff` | the handed-over final and scan-inserted netlists proved equal to the RTL |
 | `make check-floorplan spares` | floorplan, region, capture register and scan rules, and the spare cells, of the placed database |
 | `make upset` | the upset bench and its two-copy variants that must fail |
 | `make miso-pad` | the `spi_miso` pad's kit netlist simulated into 10.25 pF and the output budget with it |
