@@ -45,10 +45,9 @@ command cannot serve were run again with it and stay open (retry-1).
 
 RTL freeze is declared at commit f5e0774, the last change to the logic in
 `rtl/`, and releases 1.1 and 1.2 change only the layout, the flow and its
-checks. The
-outline is fixed: core 1,747.68 x 1,750.14 um and die 2,476 x 2,476 um
-(6,130,576 um2, a goal of the sign-off limits; Blanes-CORR specification,
-section Outline).
+checks. The outline is fixed: core 1,747.68 x 1,750.14 um and die 2,476 x
+2,476 um (6,130,576 um2, a goal of the sign-off limits; Blanes-CORR
+specification, section Outline).
 
 ## Releases
 
@@ -61,8 +60,9 @@ section Outline).
 Each release stays buildable from its commit: in a clone checked out at the
 commit, with `build/` linked to an empty scratch folder, `make signoff
 SIGNOFF_ARGS=--record` rebuilds its layout, hand-off views and closing run,
-with `THREADS=4` for releases 1.1 and 1.2 and `THREADS=8` for release 1.0, the counts
-at which they were closed (the layout repeats exactly at a fixed count).
+with `THREADS=4` for releases 1.1 and 1.2 and `THREADS=8` for release 1.0,
+the counts at which they were closed (the layout repeats exactly at a fixed
+count).
 
 ## Targets and results
 
