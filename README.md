@@ -33,8 +33,9 @@ of release 1.0 and no other; the project's checks after it passed. Later
 commits change only records and documents. A first closing run of the same
 layout (signoff-whole-7) failed the antenna check on one SRAM address pin, and
 its record gives the cause and fix. The release run (`signoff run
-signoff/blanes_corr.toml --release`, run release-3) fails on the same three
-items, as it must while they are open. The two items that the sign-off
+signoff/blanes_corr.toml --release`, run release-4) fails on the same three
+items, as it must while they are open; its first attempt (release-3) also
+failed the faults check for want of disk space. The two items that the sign-off
 command cannot serve were run again with it and stay open (retry-1).
 
 | Open item | Figure | Cause | What was tried |
@@ -125,7 +126,10 @@ command.
 The project needs the sign-off command `signoff` (version 1.6d), the IHP
 SG13G2 kit under `$PDK_ROOT`, the flow platform under `$FLOW_HOME` and the
 tools named in `tools/README.rst`, which also says which tool runs each step.
-Make `build/` a link to a scratch folder before the first run.
+Make `build/` a link to a scratch folder before the first run. A whole
+sign-off run copies the project once for each planted fault, in parallel, into
+the temporary folder: leave more than 40 GB free on its disk (run release-3
+ran out of space there with about 36 GB free).
 
 | Command | Result |
 |---|---|
