@@ -305,3 +305,30 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - not run (stopped)
      - not recorded
+   * - signoff-whole-8
+     - a536508
+     - clean checkout: layout, whole sign-off run, project checks, SIGNOFF OPEN
+     - +0.170 (func and bist, slow)
+     - 0.000
+     - +0.048
+     - 0 (routed)
+     - 0
+     - cells 1,274,425 um2
+   * - release-3
+     - a536508
+     - release run on the layout of signoff-whole-8, SIGNOFF FAIL (mutants, routing, electrical, and faults for want of disk space)
+     - +0.170 (func and bist, slow)
+     - 0.000
+     - +0.048
+     - 0 (routed)
+     - 0
+     - cells 1,274,425 um2
+   * - release-4
+     - a536508
+     - release run on the layout of signoff-whole-8, SIGNOFF FAIL (mutants, routing, electrical)
+     - +0.170 (func and bist, slow)
+     - 0.000
+     - +0.048
+     - 0 (routed)
+     - 0
+     - cells 1,274,425 um2
