@@ -44,5 +44,6 @@ of its 19 copies stopped on ``[Errno 28] No space left on device``, so those
 faults did not run (``ERROR faults 4 of 19 items passed``).
 Every other check passed, record 17 of 17 among them.
 Old build folders outside the project were deleted, which left 65 GB free,
-and release-4 ran the command again unchanged; the free space fell to 25 GB
-during its faults check.
+and release-4 ran the command again unchanged.
+Early in its faults check the free space fell to 25 GB, and more old build
+folders were deleted while it ran, which left 69 GB.
