@@ -1,19 +1,20 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+include part.mk
 include tools/tools.mk
 
 PYTHON ?= python3
-FLOW = build/flow
-STAMP = build/stamp
-BASE = build/base
-ECO = build/eco
+FLOW = $(BUILD)/flow
+STAMP = $(BUILD)/stamp
+BASE = $(BUILD)/base
+ECO = $(BUILD)/eco
 BASE_COMMIT ?= a536508
-SIGNOFF_OUT = build/signoff
+SIGNOFF_OUT = $(BUILD)/signoff
 
 # Release 1.3 takes its final layout from the metal-only change on release 1.2's base (build/base, build/eco);
-# FINAL_FROM=rtl takes it through the whole flow from the RTL, as CI does up to placement.
-FINAL_FROM ?= eco
+# FINAL_FROM=rtl takes it through the whole flow from the RTL, as CI does up to placement, and as the four-lane
+# derivative, which has no frozen start, always does.
 
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route eco final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
@@ -58,17 +59,17 @@ vectors:
 	$(PYTHON) model/gen_vectors.py tb/vectors
 
 vectors-check:
-	rm -rf build/vectors
-	mkdir -p build/vectors
-	$(PYTHON) model/gen_vectors.py build/vectors
-	diff -r tb/vectors build/vectors
+	rm -rf $(BUILD)/vectors
+	mkdir -p $(BUILD)/vectors
+	$(PYTHON) model/gen_vectors.py $(BUILD)/vectors
+	diff -r tb/vectors $(BUILD)/vectors
 
 # sign-off command, function checks
 bench:
-	signoff run signoff/blanes_corr.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	signoff run signoff/blanes_corr.toml --only mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 # layout stages, each with its checkpoint
 floorplan: $(FLOW)/1_floorplan.odb
@@ -162,7 +163,7 @@ $(ECO)/8_patch.proved: $(ECO)/8_patch.odb $(SYNTH_DIR)/blanes_corr.v
 	touch $@
 
 eco-equiv:
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO)/8_patch.v EQUIV_SCAN=1 EQUIV_DIR=build/equiv_eco
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO)/8_patch.v EQUIV_SCAN=1 EQUIV_DIR=$(BUILD)/equiv_eco
 
 STAMP_INPUTS_eco_route = flow/eco_route.tcl flow/antenna.tcl flow/extraction.tcl flow/scenes.tcl flow/platform.tcl \
                          $(ECO_ROUTE_INPUT) $(ECO_NETS) $(wildcard constraints/*.sdc)
@@ -217,17 +218,17 @@ picture-final: $(FLOW)/7_final.gds
 # hand-off views from the routed database, one run of the router for each view, corner and mode
 # The views written by the router follow the content of the routed database and the constraints, not their
 # dates, so a new metal fill alone recopies only the GDS.
-HANDOFF = build/handoff
+HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift bist
-HANDOFF_VIEWS = $(HANDOFF)/blanes_corr.gds $(HANDOFF)/blanes_corr.v $(HANDOFF)/blanes_corr_scan.v $(HANDOFF)/blanes_corr.lef \
-                $(HANDOFF_CORNERS:%=$(HANDOFF)/blanes_corr_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/blanes_corr_%.spef) \
-                $(HANDOFF_MODES:%=$(HANDOFF)/blanes_corr_%.sdc) $(HANDOFF)/bondpad_70x70.lib $(HANDOFF)/bondpad_70x70.v
-HANDOFF_REPORTS = $(HANDOFF)/pinout.rst $(HANDOFF)/blanes_corr_ir_em.rpt $(HANDOFF)/blanes_corr_scan_chains.txt \
-                  $(HANDOFF)/blanes_corr_scan.rpt $(HANDOFF)/blanes_corr_bist_clean.log $(HANDOFF)/blanes_corr_bist_stuck.log \
-                  $(HANDOFF)/blanes_corr_spares.txt \
-                  $(if $(filter eco,$(FINAL_FROM)),$(HANDOFF)/blanes_corr_changed_masks.rpt $(HANDOFF)/blanes_corr_eco_record.rst)
+HANDOFF_VIEWS = $(HANDOFF)/$(PART).gds $(HANDOFF)/$(PART).v $(HANDOFF)/$(PART)_scan.v $(HANDOFF)/$(PART).lef \
+                $(HANDOFF_CORNERS:%=$(HANDOFF)/$(PART)_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/$(PART)_%.spef) \
+                $(HANDOFF_MODES:%=$(HANDOFF)/$(PART)_%.sdc) $(HANDOFF)/bondpad_70x70.lib $(HANDOFF)/bondpad_70x70.v
+HANDOFF_REPORTS = $(HANDOFF)/pinout.rst $(HANDOFF)/$(PART)_ir_em.rpt $(HANDOFF)/$(PART)_scan_chains.txt \
+                  $(HANDOFF)/$(PART)_scan.rpt $(HANDOFF)/$(PART)_bist_clean.log $(HANDOFF)/$(PART)_bist_stuck.log \
+                  $(HANDOFF)/$(PART)_spares.txt \
+                  $(if $(filter eco,$(FINAL_FROM)),$(HANDOFF)/$(PART)_changed_masks.rpt $(HANDOFF)/$(PART)_eco_record.rst)
 
 # the run that made the layout, for the manifest; make final records the layout's commit
 LAYOUT_RUN ?=
@@ -258,30 +259,30 @@ handoff_view = mkdir -p $(HANDOFF_WORK); \
 	HANDOFF_VIEW=$(1) $(3) $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/$(2).log; exit 1; }
 
-$(HANDOFF)/blanes_corr.gds: $(FLOW)/7_final.gds
+$(HANDOFF)/$(PART).gds: $(FLOW)/7_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/blanes_corr.v: $(STAMP)/handoff.sha
+$(HANDOFF)/$(PART).v: $(STAMP)/handoff.sha
 	$(call handoff_view,netlist,netlist)
 
-$(HANDOFF)/blanes_corr_scan.v: $(STAMP)/handoff_scan.sha
+$(HANDOFF)/$(PART)_scan.v: $(STAMP)/handoff_scan.sha
 	$(call handoff_view,scan_netlist,scan_netlist,HANDOFF_INPUT=$(SCAN_DATABASE))
 
-$(HANDOFF)/blanes_corr.lef: $(STAMP)/handoff.sha
+$(HANDOFF)/$(PART).lef: $(STAMP)/handoff.sha
 	$(call handoff_view,lef,lef)
 
 # The SPEF comes from the final DEF by the extractor that sign-off runs: the layout tool's own extraction
 # put the views' timing up to 12.8 ps from sign-off's (run handoff-4).
-$(HANDOFF)/blanes_corr_%.spef: $(STAMP)/handoff.sha
+$(HANDOFF)/$(PART)_%.spef: $(STAMP)/handoff.sha
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_CORNER=$* $(EXTRACT) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/spef_$*.log; exit 1; }
 
-$(HANDOFF)/blanes_corr_%.lib: $(STAMP)/handoff.sha $(HANDOFF)/blanes_corr_%.spef
+$(HANDOFF)/$(PART)_%.lib: $(STAMP)/handoff.sha $(HANDOFF)/$(PART)_%.spef
 	$(call handoff_view,liberty,liberty_$*,HANDOFF_CORNER=$*)
 
-$(HANDOFF)/blanes_corr_%.sdc: $(STAMP)/handoff.sha
+$(HANDOFF)/$(PART)_%.sdc: $(STAMP)/handoff.sha
 	$(call handoff_view,sdc,sdc_$*,HANDOFF_MODE=$*)
 
 # the bond pads' own one-pin view, which the netlist and the SPEF need beside the kit's
@@ -293,7 +294,7 @@ $(HANDOFF)/bondpad_70x70.%: signoff/views/bondpad_70x70.%
 # The report is kept outside the run's folder, because the copies of the build that the faults check makes
 # leave every run folder out.
 $(SLACK_RUN)/report.json: $(FLOW)/7_final.gds
-	signoff run signoff/blanes_corr.toml --only slack --out $(SLACK_RUN)
+	signoff run $(SIGNOFF_CONFIG) --only slack --out $(SLACK_RUN)
 
 $(HANDOFF_WORK)/signoff_slack.json: $(SLACK_RUN)/report.json
 	mkdir -p $(HANDOFF_WORK)
@@ -334,26 +335,26 @@ pinout: $(HANDOFF)/pinout.rst
 pinout-check:
 	mkdir -p $(HANDOFF_WORK)
 	$(PYTHON) scripts/pinout.py $(PINOUT_INPUTS) $(HANDOFF_WORK)/pinout_check.rst
-	@diff -u doc/pinout.rst $(HANDOFF_WORK)/pinout_check.rst > $(HANDOFF_WORK)/pinout_check.diff \
+	@diff -u $(PINOUT_DOC) $(HANDOFF_WORK)/pinout_check.rst > $(HANDOFF_WORK)/pinout_check.diff \
 	  || { head -n 40 $(HANDOFF_WORK)/pinout_check.diff; \
-	       echo "pinout: doc/pinout.rst differs from the table built from $(FLOW)/7_final.def"; exit 1; }
-	@echo "pinout: doc/pinout.rst equals the table built from $(FLOW)/7_final.def"
+	       echo "pinout: $(PINOUT_DOC) differs from the table built from $(FLOW)/7_final.def"; exit 1; }
+	@echo "pinout: $(PINOUT_DOC) equals the table built from $(FLOW)/7_final.def"
 
 pinout-doc: $(HANDOFF)/pinout.rst
-	cp $< doc/pinout.rst
+	cp $< $(PINOUT_DOC)
 
 # static drop and supply electromigration at 1.25 times the workload's power, from the sign-off command's
 # drop results on the final layout
 # The results, report and layout are copied out of the run's folder, because the copies of the build that
 # the faults check makes leave every run folder out.
-IR_KEPT = build/ir_em
+IR_KEPT = $(BUILD)/ir_em
 
 # The sign-off command's power and drop checks run on their own ahead of the whole run, so that the whole
 # run's faults check finds their results in the build.
 IR_RUN = $(SIGNOFF_OUT)/ir
 
 $(IR_RUN)/report.json: $(FLOW)/7_final.gds
-	signoff run signoff/blanes_corr.toml --only power,ir --out $(IR_RUN)
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(IR_RUN)
 
 $(IR_KEPT)/kept: $(IR_RUN)/report.json
 	rm -rf $(IR_KEPT)
@@ -363,44 +364,44 @@ $(IR_KEPT)/kept: $(IR_RUN)/report.json
 	cp $< $(IR_KEPT)/report.json
 	touch $@
 
-$(HANDOFF)/blanes_corr_ir_em.rpt: ir-em
+$(HANDOFF)/$(PART)_ir_em.rpt: ir-em
 
 ir-em: $(IR_KEPT)/kept
 	mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/ir_em.py $(IR_KEPT)/ir --layout $(FLOW)/7_final.def --report $(HANDOFF)/blanes_corr_ir_em.rpt
+	$(PYTHON) scripts/ir_em.py $(IR_KEPT)/ir --layout $(FLOW)/7_final.def --report $(HANDOFF)/$(PART)_ir_em.rpt
 
 # scan chains of the final netlist: the chain file, the shift simulation and a report of both
-$(HANDOFF)/blanes_corr_scan_chains.txt: $(FLOW)/scan_chains.txt
+$(HANDOFF)/$(PART)_scan_chains.txt: $(FLOW)/scan_chains.txt
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/blanes_corr_scan.rpt: $(FLOW)/7_final.v $(FLOW)/scan_chains.txt scripts/scan_report.py \
-                                 constraints/shift.sdc $(wildcard tests/cases/scan_shift/*) $(HANDOFF)/blanes_corr_spares.txt
+$(HANDOFF)/$(PART)_scan.rpt: $(FLOW)/7_final.v $(FLOW)/scan_chains.txt scripts/scan_report.py \
+                                 constraints/shift.sdc $(wildcard tests/cases/scan_shift/*) $(HANDOFF)/$(PART)_spares.txt
 	$(MAKE) --no-print-directory scan-shift-final
 	mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/scan_report.py $(FLOW)/scan_chains.txt build/checks_final/scan_shift.log constraints/shift.sdc $@ \
-	  --spares $(HANDOFF)/blanes_corr_spares.txt
+	$(PYTHON) scripts/scan_report.py $(FLOW)/scan_chains.txt $(BUILD)/checks_final/scan_shift.log constraints/shift.sdc $@ \
+	  --spares $(HANDOFF)/$(PART)_spares.txt
 
 # the metal-only change's masks and record
-$(HANDOFF)/blanes_corr_changed_masks.rpt: $(ECO_MASKS)
+$(HANDOFF)/$(PART)_changed_masks.rpt: $(ECO_MASKS)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/blanes_corr_eco_record.rst: $(ECO)/eco_record.rst
+$(HANDOFF)/$(PART)_eco_record.rst: $(ECO)/eco_record.rst
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
 # spare cells of the final layout with their places
-$(HANDOFF)/blanes_corr_spares.txt: $(FLOW)/7_final.gds scripts/spares.tcl
+$(HANDOFF)/$(PART)_spares.txt: $(FLOW)/7_final.gds scripts/spares.tcl
 	$(MAKE) --no-print-directory spares-final
 
 # memory BIST on the final netlist: clean macros pass, the stuck bit fails and is named
-$(HANDOFF)/blanes_corr_bist_clean.log $(HANDOFF)/blanes_corr_bist_stuck.log &: $(FLOW)/7_final.v \
+$(HANDOFF)/$(PART)_bist_clean.log $(HANDOFF)/$(PART)_bist_stuck.log &: $(FLOW)/7_final.v \
                                                                                $(wildcard tests/cases/bist_netlist/*)
 	$(MAKE) --no-print-directory bist-netlist-final
 	mkdir -p $(HANDOFF)
-	cp build/checks_final/bist_netlist_clean.log $(HANDOFF)/blanes_corr_bist_clean.log
-	cp build/checks_final/bist_netlist_stuck.log $(HANDOFF)/blanes_corr_bist_stuck.log
+	cp $(BUILD)/checks_final/bist_netlist_clean.log $(HANDOFF)/$(PART)_bist_clean.log
+	cp $(BUILD)/checks_final/bist_netlist_stuck.log $(HANDOFF)/$(PART)_bist_stuck.log
 
 # power of the peak workload at the slow and fast corners: the sign-off power check alone, run from a copy
 # of the configuration under build/ with its [power] corner changed
@@ -409,12 +410,12 @@ POWER_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 .PHONY: power-corners
 
 power-corners: $(FLOW)/7_final.gds
-	mkdir -p build/power
+	mkdir -p $(BUILD)/power
 	@for corner in $(POWER_CORNERS); do \
-	  { echo 'name = "blanes_corr"'; sed "s/^\[power\]$$/[power]\ncorner = \"$$corner\"/" signoff/blanes_corr.toml; } \
-	    > build/power/$$corner.toml; \
-	  grep -q "^corner = \"$$corner\"" build/power/$$corner.toml || { echo "power-corners: no [power] table"; exit 1; }; \
-	  signoff run build/power/$$corner.toml --only power --out $(SIGNOFF_OUT)/power_$$corner || exit 1; \
+	  { echo 'name = "$(PART)"'; sed "s/^\[power\]$$/[power]\ncorner = \"$$corner\"/" $(SIGNOFF_CONFIG); } \
+	    > $(BUILD)/power/$$corner.toml; \
+	  grep -q "^corner = \"$$corner\"" $(BUILD)/power/$$corner.toml || { echo "power-corners: no [power] table"; exit 1; }; \
+	  signoff run $(BUILD)/power/$$corner.toml --only power --out $(SIGNOFF_OUT)/power_$$corner || exit 1; \
 	done
 
 # every result from the committed files: the layout to GDS, the whole sign-off run, then the project's own
@@ -431,7 +432,7 @@ FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final copy
 signoff: $(FLOW)/7_final.gds $(FLOW)/4_place.odb $(FLOW)/4_stitch.odb $(HANDOFF)/pinout.rst $(HANDOFF_VIEWS) \
          $(HANDOFF_SIGNOFF) $(IR_KEPT)/kept
 	@status=0; \
-	signoff run signoff/blanes_corr.toml --out $(SIGNOFF_OUT)/blanes_corr $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(PART) $(SIGNOFF_ARGS) || status=1; \
 	for step in $(FINAL_CHECKS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "failed: $$step"; status=1; }; \
@@ -440,7 +441,7 @@ signoff: $(FLOW)/7_final.gds $(FLOW)/4_place.odb $(FLOW)/4_stitch.odb $(HANDOFF)
 
 reset-x-final scan-shift-final bist-netlist-final: $(FLOW)/7_final.gds
 	$(MAKE) --no-print-directory $(@:-final=) CHECK_NETLIST=$(FLOW)/7_final.v SCAN_NETLIST=$(FLOW)/7_final.v \
-	  SCAN_CHAINS=$(FLOW)/scan_chains.txt CHECK_DIR=build/checks_final
+	  SCAN_CHAINS=$(FLOW)/scan_chains.txt CHECK_DIR=$(BUILD)/checks_final
 
 report: $(FLOW)/4_place.odb
 	$(PNR) flow/report.tcl > $(FLOW)/5_report.log 2>&1 || { tail -n 20 $(FLOW)/5_report.log; exit 1; }
@@ -468,11 +469,11 @@ equiv-placed: $(FLOW)/4_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/4_place.v EQUIV_SCAN=1
 
 # the handed-over netlists, final and scan-inserted, each against the RTL with scan held off
-equiv-handoff: $(HANDOFF)/blanes_corr.v $(HANDOFF)/blanes_corr_scan.v
-	$(MAKE) --no-print-directory -o $(HANDOFF)/blanes_corr.v equiv EQUIV_NETLIST=$(HANDOFF)/blanes_corr.v \
-	  EQUIV_SCAN=1 EQUIV_DIR=build/equiv-handoff
-	$(MAKE) --no-print-directory -o $(HANDOFF)/blanes_corr_scan.v equiv EQUIV_NETLIST=$(HANDOFF)/blanes_corr_scan.v \
-	  EQUIV_SCAN=1 EQUIV_DIR=build/equiv-handoff-scan
+equiv-handoff: $(HANDOFF)/$(PART).v $(HANDOFF)/$(PART)_scan.v
+	$(MAKE) --no-print-directory -o $(HANDOFF)/$(PART).v equiv EQUIV_NETLIST=$(HANDOFF)/$(PART).v \
+	  EQUIV_SCAN=1 EQUIV_DIR=$(BUILD)/equiv-handoff
+	$(MAKE) --no-print-directory -o $(HANDOFF)/$(PART)_scan.v equiv EQUIV_NETLIST=$(HANDOFF)/$(PART)_scan.v \
+	  EQUIV_SCAN=1 EQUIV_DIR=$(BUILD)/equiv-handoff-scan
 
 # same-bit registers of different copies at least 10 um apart, and no scan enable leaf shared by two
 # copies, from the stitched database on (the scan enable tree is built at stitching)
@@ -493,7 +494,7 @@ spares: $(SPARES_DESIGN)
 	SPARES_DESIGN=$(SPARES_DESIGN) SPARES_LIST=$(SPARES_LIST) SPARES_FREED=$(SPARES_FREED) $(PNR) scripts/spares.tcl
 
 spares-final: $(FLOW)/7_final.gds
-	$(MAKE) --no-print-directory spares SPARES_DESIGN=$(FLOW)/7_final.odb SPARES_LIST=$(HANDOFF)/blanes_corr_spares.txt \
+	$(MAKE) --no-print-directory spares SPARES_DESIGN=$(FLOW)/7_final.odb SPARES_LIST=$(HANDOFF)/$(PART)_spares.txt \
 	  SPARES_FREED=$(if $(filter eco,$(FINAL_FROM)),$(ECO)/eco_freed.txt)
 
 # below each copy's root the clock and scan enable trees reach that copy alone, and their cells stand at
@@ -512,7 +513,7 @@ copy-trees-final: $(FLOW)/7_final.gds
 # corners, one session a mode; on the final layout with the parasitics of the last sign-off run
 COPY_SKEW_DESIGN ?= $(FLOW)/5_cts.odb
 COPY_SKEW_PARASITICS ?=
-COPY_SKEW_SIGNOFF ?= $(SIGNOFF_OUT)/blanes_corr
+COPY_SKEW_SIGNOFF ?= $(SIGNOFF_OUT)/$(PART)
 COPY_SKEW_MODES ?= func shift
 
 copy-skew: $(COPY_SKEW_DESIGN)
@@ -527,9 +528,9 @@ copy-skew-final: $(FLOW)/7_final.gds
 
 # nets that a metal-only change adds or rewires, traced to the registers they read and feed: none may join
 # two copies other than at a voter's inputs, and every spare put to use is in the ECO record with its copy
-ECO_BASE_NETLIST ?= build/base/7_final.v
-ECO_NETLIST ?= build/eco/8_patch.v
-ECO_RECORD ?= build/eco/eco_record.txt
+ECO_BASE_NETLIST ?= $(BUILD)/base/7_final.v
+ECO_NETLIST ?= $(BUILD)/eco/8_patch.v
+ECO_RECORD ?= $(BUILD)/eco/eco_record.txt
 
 cross-copy:
 	$(PYTHON) scripts/cross_copy.py $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(ECO_RECORD)
@@ -562,7 +563,7 @@ PICTURE_ECO_CELLS ?= $(ECO)/eco_cells.txt
 PICTURE_ECO_NETS ?= $(ECO)/8_patch_nets.txt
 PICTURE_ECO_BASE ?= $(BASE)/7_final.def
 PICTURE_ECO_SCALE ?= 0.8
-PICTURE_ECO_WORK = build/picture_eco
+PICTURE_ECO_WORK = $(BUILD)/picture_eco
 
 picture-eco: $(if $(filter $(FLOW)/7_final,$(PICTURE_ECO_DESIGN)),$(FLOW)/7_final.gds) \
              $(if $(filter $(BASE)/7_final.def,$(PICTURE_ECO_BASE)),$(BASE)/checked)
@@ -582,8 +583,8 @@ check-top-layer: $(FLOW)/7_final.gds
 
 # spi_miso's pad into the board's 10 pF and its own pin: the kit's netlist in transient against the pad's
 # Liberty, then the output budget with the simulated delay, on the last sign-off run's layout and parasitics
-MISO_DIR = build/miso
-MISO_SIGNOFF ?= $(SIGNOFF_OUT)/blanes_corr
+MISO_DIR = $(BUILD)/miso
+MISO_SIGNOFF ?= $(SIGNOFF_OUT)/$(PART)
 
 miso-pad:
 	mkdir -p $(MISO_DIR)
@@ -594,7 +595,7 @@ miso-pad:
 	$(PYTHON) scripts/miso_pad.py --paths $(MISO_DIR) --out $(MISO_DIR)
 
 early: $(FLOW)/4_place.odb
-	signoff run signoff/blanes_corr.toml --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early
 
 # continuous integration: every check, then a count of passes and failures
 CI_STEPS = model-check vectors-check unit upset bench mutants synth copy-count place flow-checks check-floorplan spares \
@@ -641,7 +642,7 @@ $(BASE)/built: $(STAMP)/base.sha
 	rm -rf $(BASE)
 	mkdir -p $(BASE_TREE) $(BASE)/logs
 	git archive $$(cat $(STAMP)/base_commit) | tar -x -C $(BASE_TREE)
-	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_TREE) final build/handoff/blanes_corr.v \
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL -u PART_BUILD -u PART_NAME $(MAKE) -C $(BASE_TREE) final build/handoff/blanes_corr.v \
 	  THREADS=$(BASE_THREADS) > $(BASE)/logs/make.log 2>&1 || { tail -n 20 $(BASE)/logs/make.log; exit 1; }
 	cp $(BASE_TREE)/build/synth/*.log $(BASE_TREE)/build/flow/*.log $(BASE_TREE)/build/handoff/work/*.log $(BASE)/logs/
 	cd $(BASE_TREE)/build && mv $(BASE_KEPT) $(CURDIR)/$(BASE)/
@@ -658,7 +659,8 @@ $(BASE)/checked: $(BASE)/built $(STAMP)/base_check.sha
 base-compare: $(BASE)/built
 	$(PYTHON) scripts/gds_compare.py eco/base_layers.txt $(BASE)/7_final.gds --report $(BASE)/gds_compare.rpt
 
+# the three-lane part's build folder holds the derivative's, which its clean leaves
 clean:
-	rm -rf build/*
+	find $(BUILD) -mindepth 1 -maxdepth 1 ! -name blanes_corr24 -exec rm -rf {} +
 
 FORCE:

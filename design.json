@@ -43,6 +43,9 @@
     "rtl/vote3.sv"
   ],
   "inc": [],
+  "defines": {
+    "BLANES_LANES": "3"
+  },
   "clocks": [
     {
       "port": "core_clk",
@@ -71,6 +74,9 @@
       "tb/tb_blanes_corr.sv"
     ],
     "inc": [],
+    "defines": {
+      "BLANES_LANES": "3"
+    },
     "data": [
       "tb/vectors"
     ],

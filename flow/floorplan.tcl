@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] platform.tcl]
 
 read_kit_lefs
 read_kit_liberty
-set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/blanes_corr.v"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$part_build/synth/blanes_corr.v"}]
 read_verilog $netlist
 link_design blanes_corr
 

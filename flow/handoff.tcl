@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] platform.tcl]
 
 set view $::env(HANDOFF_VIEW)
-set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$part_build/handoff"}]
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set work_dir $handoff_dir/work
 file mkdir $handoff_dir $work_dir
@@ -30,16 +30,16 @@ proc write_netlist {block types file} {
 
 switch $view {
   lef {
-    write_abstract_lef $handoff_dir/blanes_corr.lef
+    write_abstract_lef $handoff_dir/$part_name.lef
   }
 
   scan_netlist {
-    write_netlist $block {COVER PAD_SPACER CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} $handoff_dir/blanes_corr_scan.v
+    write_netlist $block {COVER PAD_SPACER CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} $handoff_dir/${part_name}_scan.v
   }
 
   netlist {
     # Bond pads and antenna diodes stay, because the SPEF connects them.
-    write_netlist $block {PAD_SPACER CORE_SPACER CORE_WELLTAP} $handoff_dir/blanes_corr.v
+    write_netlist $block {PAD_SPACER CORE_SPACER CORE_WELLTAP} $handoff_dir/$part_name.v
   }
 
   liberty {
@@ -89,8 +89,8 @@ switch $view {
     set_propagated_clock [all_clocks]
 
     # the corner's own hand-off parasitics
-    read_spef $handoff_dir/blanes_corr_$corner.spef
-    write_timing_model -library_name blanes_corr_$corner $handoff_dir/blanes_corr_$corner.lib
+    read_spef $handoff_dir/${part_name}_$corner.spef
+    write_timing_model -library_name ${part_name}_$corner $handoff_dir/${part_name}_$corner.lib
   }
 
   sdc {
@@ -98,7 +98,7 @@ switch $view {
     read_kit_liberty
     read_sdc $sdc_dir/$mode.sdc
     set_propagated_clock [all_clocks]
-    write_sdc $handoff_dir/blanes_corr_$mode.sdc
+    write_sdc $handoff_dir/${part_name}_$mode.sdc
   }
 
   default {

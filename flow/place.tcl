@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] regions.tcl]
 read_kit_lefs
 read_kit_liberty
 read_db [expr {[info exists ::env(PLACE_INPUT)] ? $::env(PLACE_INPUT) : "$results_dir/3_pdn.odb"}]
-read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "build/synth/blanes_corr.sdc"}]
+read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$part_build/synth/blanes_corr.sdc"}]
 source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp* sg13g2_antennanp}
 

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] separation.tcl]
 read_kit_lefs
 read_kit_liberty
 read_db [expr {[info exists ::env(STITCH_INPUT)] ? $::env(STITCH_INPUT) : "$results_dir/4_place.odb"}]
-read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "build/synth/blanes_corr.sdc"}]
+read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$part_build/synth/blanes_corr.sdc"}]
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]

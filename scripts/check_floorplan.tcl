@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow platform.tcl]
 
-set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "build/flow/4_place.odb"}]
+set design [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "$results_dir/4_place.odb"}]
 
 if {[file extension $design] eq ".odb"} {
   read_db $design

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow platform.tcl]
 
-set design [expr {[info exists ::env(COPY_DISTANCE_DESIGN)] ? $::env(COPY_DISTANCE_DESIGN) : "build/flow/4_place.odb"}]
+set design [expr {[info exists ::env(COPY_DISTANCE_DESIGN)] ? $::env(COPY_DISTANCE_DESIGN) : "$results_dir/4_place.odb"}]
 
 # the specification's copy separation (Protection)
 set limit 10.0

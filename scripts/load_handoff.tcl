@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow platform.tcl]
 # LOAD_PART: abstract (die LEF and Liberty beside the kit's), netlist (final netlist, SPEF and SDC), scan,
 # timing (one mode at one corner, LOAD_MODE and LOAD_CORNER)
 set part $::env(LOAD_PART)
-set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$part_build/handoff"}]
 set work_dir $handoff_dir/work
 file mkdir $work_dir
 
@@ -31,10 +31,10 @@ set faults 0
 switch $part {
   abstract {
     read_kit_lefs
-    read_lef $handoff_dir/blanes_corr.lef
+    read_lef $handoff_dir/$part_name.lef
     define_corners {*}$corners
     foreach corner $corners {
-      foreach file [concat $corner_files($corner) [list $handoff_dir/blanes_corr_$corner.lib]] {
+      foreach file [concat $corner_files($corner) [list $handoff_dir/${part_name}_$corner.lib]] {
         read_liberty -corner $corner $file
       }
     }
@@ -42,7 +42,7 @@ switch $part {
     # one die in an assembly, connected pin for pin as a package netlist holds it
     set master [[ord::get_db] findMaster blanes_corr]
     if {$master eq "NULL"} {
-      error "load: blanes_corr.lef defines no macro blanes_corr"
+      error "load: $part_name.lef defines no macro blanes_corr"
     }
     set signals {}
     set supplies {}
@@ -81,19 +81,19 @@ switch $part {
 
     # every LEF pin in every corner's model, and no model pin without one
     foreach corner $corners {
-      set cell [get_lib_cells blanes_corr_$corner/blanes_corr]
+      set cell [get_lib_cells ${part_name}_$corner/blanes_corr]
       set model_pins {}
       foreach pin [get_lib_pins -of_objects $cell] {
         lappend model_pins [get_property $pin name]
       }
       foreach name $signals {
         if {$name ni $model_pins} {
-          fault "$corner: pin $name of the LEF is missing from blanes_corr_$corner.lib"
+          fault "$corner: pin $name of the LEF is missing from ${part_name}_$corner.lib"
         }
       }
       foreach name $model_pins {
         if {$name ni $signals && $name ni $supplies} {
-          fault "$corner: pin $name of blanes_corr_$corner.lib is missing from the LEF"
+          fault "$corner: pin $name of ${part_name}_$corner.lib is missing from the LEF"
         }
       }
       puts "load abstract $corner: [llength $model_pins] model pins, [llength $signals] LEF signal pins"
@@ -116,15 +116,15 @@ switch $part {
     foreach corner $corners {
       lappend corner_files($corner) $handoff_dir/bondpad_70x70.lib
     }
-    read_verilog $handoff_dir/blanes_corr.v
+    read_verilog $handoff_dir/$part_name.v
     link_design blanes_corr
     puts "load netlist: [llength [get_cells *]] instances, [llength [get_nets *]] nets"
 
     foreach corner $corners {
-      read_spef -name $corner $handoff_dir/blanes_corr_$corner.spef
+      read_spef -name $corner $handoff_dir/${part_name}_$corner.spef
     }
     foreach mode $modes {
-      read_sdc -mode $mode $handoff_dir/blanes_corr_$mode.sdc
+      read_sdc -mode $mode $handoff_dir/${part_name}_$mode.sdc
       foreach corner $corners {
         define_scene ${mode}_$corner -mode $mode -liberty $corner_files($corner) -spef $corner
       }
@@ -150,10 +150,10 @@ switch $part {
     foreach file [concat $corner_files($corner) [list $handoff_dir/bondpad_70x70.lib]] {
       read_liberty $file
     }
-    read_verilog $handoff_dir/blanes_corr.v
+    read_verilog $handoff_dir/$part_name.v
     link_design blanes_corr
-    read_spef $handoff_dir/blanes_corr_$corner.spef
-    read_sdc $handoff_dir/blanes_corr_$mode.sdc
+    read_spef $handoff_dir/${part_name}_$corner.spef
+    read_sdc $handoff_dir/${part_name}_$mode.sdc
     report_parasitic_annotation -report_unannotated
 
     # worst setup and hold as sign-off gives them, without recovery and removal
@@ -180,9 +180,9 @@ switch $part {
   scan {
     read_kit_lefs
     read_kit_liberty
-    read_verilog $handoff_dir/blanes_corr_scan.v
+    read_verilog $handoff_dir/${part_name}_scan.v
     link_design blanes_corr
-    read_sdc $handoff_dir/blanes_corr_shift.sdc
+    read_sdc $handoff_dir/${part_name}_shift.sdc
     check_setup -verbose > $work_dir/check_setup_scan.txt
     set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
     puts "load scan: [llength [get_cells *]] instances, [llength $scan_flops] scan flops"

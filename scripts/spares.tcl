@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. flow platform.tcl]
 
-set design [expr {[info exists ::env(SPARES_DESIGN)] ? $::env(SPARES_DESIGN) : "build/flow/4_place.odb"}]
-set list_file [expr {[info exists ::env(SPARES_LIST)] ? $::env(SPARES_LIST) : "build/flow/spares.txt"}]
+set design [expr {[info exists ::env(SPARES_DESIGN)] ? $::env(SPARES_DESIGN) : "$results_dir/4_place.odb"}]
+set list_file [expr {[info exists ::env(SPARES_LIST)] ? $::env(SPARES_LIST) : "$results_dir/spares.txt"}]
 
 # the specification's reach of a gate group and copy separation
 set reach 100.0

@@ -1,4 +1,5 @@
 # planted by the sign-off faults check in its own copy of the project and the build
+include part.mk
 include tools/tools.mk
 
 PYTHON ?= python3
