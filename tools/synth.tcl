@@ -1,7 +1,9 @@
-# output folder, lane count, thread count
-set out_dir [lindex $argv 0]
-set lanes [expr {[llength $argv] > 1 ? [lindex $argv 1] : 4}]
-set threads [expr {[llength $argv] > 2 ? [lindex $argv 2] : 4}]
+# output folder, the part's design file, thread count
+if {[llength $argv] != 3} {
+    puts "synth: arguments are the output folder, the design file and the thread count"
+    exit 1
+}
+lassign $argv out_dir design_file threads
 file mkdir $out_dir
 set started [clock seconds]
 set_thread_count $threads
@@ -37,23 +39,31 @@ set dont_use [string map {\\ " "} $dont_use]
 set_dont_use [concat $dont_use {sg13g2_IOPad*}]
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
-# sources: design.json's list, else every file with the packages first
-if {[file exists design.json]} {
-    set handle [open design.json]
-    set design_text [read $handle]
-    close $handle
-    regexp {"files"\s*:\s*\[([^\]]*)\]} $design_text -> file_list
-    set sources [regexp -all -inline {[^",\s]+} $file_list]
-} else {
-    set sources [list rtl/blanes_pkg.sv]
-    foreach file [lsort [glob rtl/*_pkg.sv]] {
-        if {$file ni $sources} { lappend sources $file }
-    }
-    foreach file [lsort [glob rtl/*.sv]] {
-        if {$file ni $sources} { lappend sources $file }
-    }
+# sources and defines from the part's design file; its define of the lane count sets the RTL's LANES default,
+# and no parameter is overridden
+set handle [open $design_file]
+set design_text [read $handle]
+close $handle
+if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design_text -> file_list]} {
+    puts "synth: $design_file lists no files"
+    exit 1
 }
-read_rtl -top blanes_corr -parameter LANES=$lanes -ignore_assertions {*}$sources
+set sources [regexp -all -inline {[^",\s]+} $file_list]
+set define_args {}
+if {![regexp {"defines"\s*:\s*\{([^\}]*)\}} $design_text -> define_list]} {
+    puts "synth: $design_file has no defines"
+    exit 1
+}
+foreach {all name value} [regexp -all -inline {"([A-Za-z_][A-Za-z0-9_]*)"\s*:\s*"?([^",\s]+)"?} $define_list] {
+    lappend define_args -define $name=$value
+    set defined($name) $value
+}
+if {![info exists defined(BLANES_LANES)] || ![string is integer -strict $defined(BLANES_LANES)]} {
+    puts "synth: $design_file defines no lane count BLANES_LANES"
+    exit 1
+}
+set lanes $defined(BLANES_LANES)
+read_rtl -top blanes_corr {*}$define_args -ignore_assertions {*}$sources
 set listing [open $out_dir/sources.f w]
 puts $listing [join $sources \n]
 close $listing

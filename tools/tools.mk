@@ -1,5 +1,4 @@
 THREADS ?= 4
-LANES ?= 3
 
 # kit and platform roots from the environment, else this machine's; every script takes them from here
 PDK_ROOT := $(or $(PDK_ROOT),/opt/pdk)
@@ -22,9 +21,12 @@ SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
             $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
+# the part's defines, from its design file, as every tool that reads the RTL takes them
+RTL_DEFINES := $(shell python3 scripts/part_lanes.py $(DESIGN_FILE) --defines)
+
 # synthesis
-SYNTH_DIR = build/synth
-SYNTH_INPUTS = tools/synth.tcl $(wildcard design.json) $(wildcard rtl/*.sv) \
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_INPUTS = tools/synth.tcl $(DESIGN_FILE) $(wildcard rtl/*.sv) \
                constraints/func.sdc constraints/mission.sdc
 
 .PHONY: synth equiv
@@ -34,22 +36,22 @@ synth: $(SYNTH_DIR)/blanes_corr.v $(SYNTH_DIR)/blanes_corr.sdc
 
 STAMP_INPUTS_synth = $(SYNTH_INPUTS)
 
-$(SYNTH_DIR)/blanes_corr.v: build/stamp/synth.sha
+$(SYNTH_DIR)/blanes_corr.v: $(BUILD)/stamp/synth.sha
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) $(SYNTH_DIR) $(LANES) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_DIR) $(DESIGN_FILE) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
 
 # the flow's copy of the functional constraints, with the shared file written in
 STAMP_INPUTS_synth_sdc = constraints/func.sdc constraints/mission.sdc
 
-$(SYNTH_DIR)/blanes_corr.sdc: build/stamp/synth_sdc.sha
+$(SYNTH_DIR)/blanes_corr.sdc: $(BUILD)/stamp/synth_sdc.sha
 	mkdir -p $(SYNTH_DIR)
 	sed -e '/^source .*mission\.sdc/{' -e 'r constraints/mission.sdc' -e 'd' -e '}' constraints/func.sdc > $@
 
 # equivalence of a netlist with the RTL; EQUIV_SCAN=1 for a netlist with stitched chains
 EQUIV_NETLIST ?= $(SYNTH_DIR)/blanes_corr.v
-EQUIV_DIR ?= build/equiv
+EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_SCAN ?= 0
 
 # The pads are boxes to the checker, so scan_en's pad is made a wire in both designs, or the constant on
@@ -79,7 +81,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/blanes_corr.v
 	else \
 	  perl -0777 -p -e '$(EQUIV_BOND_PADS)' $(EQUIV_NETLIST) > $$work/in/net.v; \
 	fi; \
-	gatesyn ref --top blanes_corr $(SLOW_LIBS:%=--lib %) -G LANES=$(LANES) --ignore-assertions --all-boxes $$remove \
+	gatesyn ref --top blanes_corr $(SLOW_LIBS:%=--lib %) $(RTL_DEFINES) --ignore-assertions --all-boxes $$remove \
 	  -o $$work/in/ref.v --findings $$work/in/ref.found -f $(SYNTH_DIR)/sources.f 2> $$work/ref.log; \
 	if [ "$(EQUIV_SCAN)" = 1 ]; then perl -0777 -pi -e '$(EQUIV_SCAN_EN_PAD) $(EQUIV_SCAN_OUT_PADS)' $$work/in/ref.v; fi; \
 	liberty=$$(printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//'); \
@@ -110,20 +112,20 @@ UNIT_BENCHES = state_latency vote_add
 unit:
 	@for bench in $(UNIT_BENCHES); do \
 	  echo "== $$bench"; \
-	  $(SIM) -f tests/cases/$$bench/files.f --top $${bench}_tb > build/unit_$$bench.log 2>&1 \
-	    || { tail -n 20 build/unit_$$bench.log; exit 1; }; \
-	  grep -E '^[0-9]+ passed, 0 failed$$' build/unit_$$bench.log || { echo "no summary line"; exit 1; }; \
+	  $(SIM) -f tests/cases/$$bench/files.f --top $${bench}_tb > $(BUILD)/unit_$$bench.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/unit_$$bench.log; exit 1; }; \
+	  grep -E '^[0-9]+ passed, 0 failed$$' $(BUILD)/unit_$$bench.log || { echo "no summary line"; exit 1; }; \
 	done
 
 # four-state checks on the RTL and on netlists with the kit's models
 # The netlists are variables, so the routed netlist can replace the placed one.
-CHECK_DIR ?= build/checks
-CHECK_NETLIST ?= build/flow/4_place.v
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_NETLIST ?= $(BUILD)/flow/4_place.v
 RESET_X_NETLIST ?= $(CHECK_NETLIST)
 BIST_NETLIST ?= $(CHECK_NETLIST)
-SCAN_NETLIST ?= build/flow/4_stitch.v
-SCAN_CHAINS ?= build/flow/scan_chains.txt
-RTL_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SCAN_NETLIST ?= $(BUILD)/flow/4_stitch.v
+SCAN_CHAINS ?= $(BUILD)/flow/scan_chains.txt
+RTL_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))') $(RTL_DEFINES)
 
 # $(call sim_check,LOG,ARGUMENTS): passes on exit 0 and a summary line with no failure
 sim_check = $(SIM) -nospecify $(2) > $(CHECK_DIR)/$(1).log 2>&1 \
@@ -167,8 +169,8 @@ upset:
 
 # the ECO's new gates forced and its used flip-flops flipped in one copy must leave every pin as in the clean
 # run; forced together in two copies, all of them, each fix's alone and the flip-flops alone must reach the pins
-UPSET_NETLIST ?= build/flow/7_final.v
-ECO_RECORD ?= build/eco/eco_record.txt
+UPSET_NETLIST ?= $(BUILD)/flow/7_final.v
+ECO_RECORD ?= $(BUILD)/eco/eco_record.txt
 UPSET_ECO_DIR = $(CHECK_DIR)/upset_eco
 UPSET_ECO_FIXES = X1 X2 X3
 UPSET_ECO_SIM = -f tests/cases/upset_eco/files.f +incdir+$(UPSET_ECO_DIR) $(UPSET_NETLIST) --top upset_eco_tb
