@@ -1,7 +1,8 @@
 module blanes_corr
   import blanes_pkg::*;
 #(
-  parameter int LANES = 3
+  // the lane count: the define of the part's design file
+  parameter int LANES = `BLANES_LANES
 ) (
   input  wire        core_clk,
   input  wire        samp_clk,
