@@ -29,17 +29,17 @@ $(STAMP)/%.sha: FORCE
 	@cat $(STAMP_INPUTS_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-STAMP_INPUTS_floorplan = flow/floorplan.tcl flow/platform.tcl $(SYNTH_DIR)/blanes_corr.v
-STAMP_INPUTS_scan = flow/scan.tcl flow/platform.tcl $(FLOW)/1_floorplan.odb
-STAMP_INPUTS_pdn = flow/pdn.tcl flow/platform.tcl $(FLOW)/2_scan.odb
-STAMP_INPUTS_place = flow/place.tcl flow/spares.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl flow/regions.tcl $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
+STAMP_INPUTS_floorplan = flow/floorplan.tcl flow/platform.tcl flow/part.tcl $(SYNTH_DIR)/blanes_corr.v
+STAMP_INPUTS_scan = flow/scan.tcl flow/platform.tcl flow/part.tcl $(FLOW)/1_floorplan.odb
+STAMP_INPUTS_pdn = flow/pdn.tcl flow/platform.tcl flow/part.tcl $(FLOW)/2_scan.odb
+STAMP_INPUTS_place = flow/place.tcl flow/spares.tcl flow/platform.tcl flow/part.tcl flow/separation.tcl flow/copies.tcl flow/regions.tcl $(FLOW)/3_pdn.odb $(SYNTH_DIR)/blanes_corr.sdc
 
-STAMP_INPUTS_stitch = flow/stitch.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_place.odb $(SYNTH_DIR)/blanes_corr.sdc
-STAMP_INPUTS_cts = flow/cts.tcl flow/balance.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_stitch.odb $(wildcard constraints/*.sdc)
-STAMP_INPUTS_route = flow/route.tcl flow/antenna.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/5_cts.odb $(wildcard constraints/*.sdc)
-STAMP_INPUTS_eco = flow/eco.tcl flow/antenna.tcl flow/balance.tcl flow/extraction.tcl flow/scenes.tcl flow/platform.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/6_route.odb \
+STAMP_INPUTS_stitch = flow/stitch.tcl flow/platform.tcl flow/part.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_place.odb $(SYNTH_DIR)/blanes_corr.sdc
+STAMP_INPUTS_cts = flow/cts.tcl flow/balance.tcl flow/platform.tcl flow/part.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/4_stitch.odb $(wildcard constraints/*.sdc)
+STAMP_INPUTS_route = flow/route.tcl flow/antenna.tcl flow/platform.tcl flow/part.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/5_cts.odb $(wildcard constraints/*.sdc)
+STAMP_INPUTS_eco = flow/eco.tcl flow/antenna.tcl flow/balance.tcl flow/extraction.tcl flow/scenes.tcl flow/platform.tcl flow/part.tcl flow/separation.tcl flow/copies.tcl $(FLOW)/6_route.odb \
                    $(wildcard constraints/*.sdc)
-STAMP_INPUTS_final = flow/finish.tcl flow/antenna.tcl flow/fill.py flow/platform.tcl $(FLOW)/6_eco.odb
+STAMP_INPUTS_final = flow/finish.tcl flow/antenna.tcl flow/fill.py flow/platform.tcl flow/part.tcl $(FLOW)/6_eco.odb
 
 $(STAMP)/floorplan.sha: $(SYNTH_DIR)/blanes_corr.v
 $(STAMP)/scan.sha: $(FLOW)/1_floorplan.odb
@@ -143,7 +143,7 @@ ECO_ROUTE_INPUT ?= $(ECO)/8_patch.odb
 ECO_NETS ?= $(ECO)/8_patch_nets.txt
 ECO_FIXES = eco/x1_inject.tcl eco/x2_setup.tcl eco/x3_address_flip.tcl
 
-STAMP_INPUTS_eco_patch = eco/eco.tcl eco/lib.tcl $(ECO_FIXES) flow/platform.tcl $(BASE)/7_final.def $(BASE)/scan_chains.txt
+STAMP_INPUTS_eco_patch = eco/eco.tcl eco/lib.tcl $(ECO_FIXES) flow/platform.tcl flow/part.tcl $(BASE)/7_final.def $(BASE)/scan_chains.txt
 $(STAMP)/eco_patch.sha: $(BASE)/checked
 
 .PHONY: eco-patch eco-equiv eco-compare eco-record cross-copy cross-copy-final
@@ -165,9 +165,9 @@ $(ECO)/8_patch.proved: $(ECO)/8_patch.odb $(SYNTH_DIR)/blanes_corr.v
 eco-equiv:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO)/8_patch.v EQUIV_SCAN=1 EQUIV_DIR=$(BUILD)/equiv_eco
 
-STAMP_INPUTS_eco_route = flow/eco_route.tcl flow/antenna.tcl flow/extraction.tcl flow/scenes.tcl flow/platform.tcl \
+STAMP_INPUTS_eco_route = flow/eco_route.tcl flow/antenna.tcl flow/extraction.tcl flow/scenes.tcl flow/platform.tcl flow/part.tcl \
                          $(ECO_ROUTE_INPUT) $(ECO_NETS) $(wildcard constraints/*.sdc)
-STAMP_INPUTS_eco_final = flow/finish.tcl flow/antenna.tcl flow/fill.py flow/platform.tcl $(ECO)/8_route.odb
+STAMP_INPUTS_eco_final = flow/finish.tcl flow/antenna.tcl flow/fill.py flow/platform.tcl flow/part.tcl $(ECO)/8_route.odb
 
 $(STAMP)/eco_route.sha: $(ECO_ROUTE_INPUT) $(ECO_NETS) $(ECO)/8_patch.proved
 $(STAMP)/eco_final.sha: $(ECO)/8_route.odb
@@ -245,11 +245,11 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_SIGNOFF)
 	$(PYTHON) scripts/manifest.py $(HANDOFF) --layout $(FLOW)/7_final.gds --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)" \
 	  --signoff $(HANDOFF_SIGNOFF) $(if $(filter eco,$(FINAL_FROM)),--base $(BASE)/7_final.def)
 
-STAMP_INPUTS_handoff = flow/handoff.tcl flow/handoff_spef.tcl flow/extraction.tcl flow/platform.tcl $(FLOW)/7_final.odb $(wildcard constraints/*.sdc)
+STAMP_INPUTS_handoff = flow/handoff.tcl flow/handoff_spef.tcl flow/extraction.tcl flow/platform.tcl flow/part.tcl $(FLOW)/7_final.odb $(wildcard constraints/*.sdc)
 # The metal-only change writes its scan-inserted netlist from its own database, which holds the flip-flops
 # that it put into the chains.
 SCAN_DATABASE = $(if $(filter eco,$(FINAL_FROM)),$(FLOW)/7_final.odb,$(FLOW)/4_stitch.odb)
-STAMP_INPUTS_handoff_scan = flow/handoff.tcl flow/platform.tcl $(SCAN_DATABASE)
+STAMP_INPUTS_handoff_scan = flow/handoff.tcl flow/platform.tcl flow/part.tcl $(SCAN_DATABASE)
 
 $(STAMP)/handoff.sha: $(FLOW)/7_final.gds
 $(STAMP)/handoff_scan.sha: $(SCAN_DATABASE)
@@ -642,7 +642,7 @@ $(BASE)/built: $(STAMP)/base.sha
 	rm -rf $(BASE)
 	mkdir -p $(BASE_TREE) $(BASE)/logs
 	git archive $$(cat $(STAMP)/base_commit) | tar -x -C $(BASE_TREE)
-	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL -u PART_BUILD -u PART_NAME $(MAKE) -C $(BASE_TREE) final build/handoff/blanes_corr.v \
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u MAKELEVEL -u PART_BUILD -u PART_NAME -u PART_LANES $(MAKE) -C $(BASE_TREE) final build/handoff/blanes_corr.v \
 	  THREADS=$(BASE_THREADS) > $(BASE)/logs/make.log 2>&1 || { tail -n 20 $(BASE)/logs/make.log; exit 1; }
 	cp $(BASE_TREE)/build/synth/*.log $(BASE_TREE)/build/flow/*.log $(BASE_TREE)/build/handoff/work/*.log $(BASE)/logs/
 	cd $(BASE_TREE)/build && mv $(BASE_KEPT) $(CURDIR)/$(BASE)/

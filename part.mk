@@ -24,3 +24,4 @@ endif
 # the layout scripts take the part's build folder and name from the environment
 export PART_BUILD = $(BUILD)
 export PART_NAME = $(PART)
+export PART_LANES = $(LANES)

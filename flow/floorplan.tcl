@@ -45,9 +45,6 @@ puts "floorplan: removed $removed buffers without a load"
 # and are now fixed, so a later netlist only changes the utilization reported here.
 set target_utilization 0.53
 set keepout_size 450.0
-set core_width 1747.68
-set core_height 1750.14
-set die_side 2476.0
 set core_margin 362.88
 set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1

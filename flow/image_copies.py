@@ -19,6 +19,7 @@ COLOURS = {
     "lane0": (200, 140, 40),
     "lane1": (40, 160, 150),
     "lane2": (160, 80, 170),
+    "lane3": (120, 170, 50),
     "copy0": (230, 60, 50),
     "copy1": (60, 200, 70),
     "copy2": (70, 130, 255),
@@ -26,7 +27,7 @@ COLOURS = {
     "tree1": (170, 255, 170),
     "tree2": (170, 200, 255),
 }
-ORDER = ["die", "core", "blockage", "pad", "macro", "cell", "shared", "spi", "lane0", "lane1", "lane2",
+ORDER = ["die", "core", "blockage", "pad", "macro", "cell", "shared", "spi", "lane0", "lane1", "lane2", "lane3",
          "copy0", "copy1", "copy2", "tree0", "tree1", "tree2", "spare", "region"]
 
 

@@ -12,6 +12,7 @@ set sram_dir [kit_path SRAM_DIR]
 set part_build [expr {[info exists ::env(PART_BUILD)] && $::env(PART_BUILD) ne "" ? $::env(PART_BUILD) : "build"}]
 set part_name [expr {[info exists ::env(PART_NAME)] && $::env(PART_NAME) ne "" ? $::env(PART_NAME) : "blanes_corr"}]
 set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "$part_build/flow"}]
+source [file join [file dirname [info script]] part.tcl]
 set reports_dir [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "$results_dir/reports"}]
 file mkdir $results_dir $reports_dir
 

@@ -4,19 +4,19 @@
 # strip by the SPI pads (east) to itself, so that spi_cs_n's inverter and its loads stay by the pads.
 # Boxes are in micrometres from the core's lower left corner; the specification (Floorplan, Lane regions)
 # derives them.
-set region_names {lane0 lane1 lane2 shared spi}
+set region_names {}
+for {set lane 0} {$lane < $part_lanes} {incr lane} {
+  lappend region_names lane$lane
+}
+lappend region_names shared spi
 
-# the lanes end here, under the shared band
-set lane_top 1270.08
 # strips of the shared region above the outer macros, by the sample and SPI pads
+# The lanes end at lane_top, under the shared band. Above keepout_bottom and capture_bottom, the part's first
+# rows clear of the keep-out and 16 rows under the sample buffer's halo, the last lane keeps only the gap
+# west of the keep-out, and the shared band the rows across its column for the capture registers.
 set west_strip_width 40.32
 set east_strip_width 80.16
 set strip_bottom 797.58
-# first rows clear of the keep-out and of the sample buffer's halo; the shared band under the sample
-# buffer keeps 16 rows across lane 2's column for the capture registers beside the macros' pins
-set keepout_bottom 1296.54
-set sample_bottom 1617.84
-set capture_bottom 1557.36
 
 proc site_floor {value} {
   return [expr {floor($value / 0.48 + 1e-6) * 0.48}]
@@ -24,34 +24,39 @@ proc site_floor {value} {
 
 # {lx ly ux uy} boxes of each region, from the lane columns of the floorplan
 proc region_boxes {} {
-  global lane_top west_strip_width east_strip_width strip_bottom keepout_bottom sample_bottom capture_bottom
+  global lane_top west_strip_width east_strip_width strip_bottom keepout_bottom capture_bottom
+  global core_width core_height part_lanes
   set channel 60.0
-  set core_width 1747.68
-  set core_height 1750.14
-  set column [expr {($core_width - 2 * $channel) / 3}]
-  set x0 $channel
-  set x1 [site_floor [expr {$channel + $column}]]
-  set x2 [site_floor [expr {$channel + 2 * $column}]]
-  set x3 [expr {$core_width - $channel}]
+  set column [expr {($core_width - 2 * $channel) / $part_lanes}]
+  set edges {}
+  for {set lane 0} {$lane <= $part_lanes} {incr lane} {
+    lappend edges [site_floor [expr {$channel + $lane * $column}]]
+  }
+  lset edges end [expr {$core_width - $channel}]
+  set x0 [lindex $edges 0]
+  set last [expr {$part_lanes - 1}]
+  set last_x [lindex $edges $last]
+  set x_end [lindex $edges end]
   set keepout_left [site_floor [expr {$core_width - 450.0}]]
   set west_strip [expr {$x0 + $west_strip_width}]
-  set east_strip [expr {$x3 - $east_strip_width}]
-  return [dict create \
-    lane0 [list \
-      [list $x0 0 $x1 $strip_bottom] \
-      [list $west_strip $strip_bottom $x1 $lane_top]] \
-    lane1 [list \
-      [list $x1 0 $x2 $lane_top]] \
-    lane2 [list \
-      [list $x2 0 $x3 $strip_bottom] \
-      [list $x2 $strip_bottom $east_strip $keepout_bottom] \
-      [list $x2 $keepout_bottom $keepout_left $capture_bottom]] \
-    shared [list \
-      [list $x0 $strip_bottom $west_strip $lane_top] \
-      [list $x0 $lane_top $x2 $capture_bottom] \
-      [list $x0 $capture_bottom $keepout_left $core_height]] \
-    spi [list \
-      [list $east_strip $strip_bottom $x3 $keepout_bottom]]]
+  set east_strip [expr {$x_end - $east_strip_width}]
+  set boxes [dict create]
+  dict set boxes lane0 [list \
+    [list $x0 0 [lindex $edges 1] $strip_bottom] \
+    [list $west_strip $strip_bottom [lindex $edges 1] $lane_top]]
+  for {set lane 1} {$lane < $last} {incr lane} {
+    dict set boxes lane$lane [list [list [lindex $edges $lane] 0 [lindex $edges [expr {$lane + 1}]] $lane_top]]
+  }
+  dict set boxes lane$last [list \
+    [list $last_x 0 $x_end $strip_bottom] \
+    [list $last_x $strip_bottom $east_strip $keepout_bottom] \
+    [list $last_x $keepout_bottom $keepout_left $capture_bottom]]
+  dict set boxes shared [list \
+    [list $x0 $strip_bottom $west_strip $lane_top] \
+    [list $x0 $lane_top $last_x $capture_bottom] \
+    [list $x0 $capture_bottom $keepout_left $core_height]]
+  dict set boxes spi [list [list $east_strip $strip_bottom $x_end $keepout_bottom]]
+  return $boxes
 }
 
 # region of an instance by its name, or {} for a cell that synthesis left without a unit

@@ -218,15 +218,21 @@ proc place_copy_bands {} {
       lappend order [list $x $y $inst $index]
     }
   }
+  # Synchronizer pairs go first: where registers crowd, as the FIFO's do beside the sample buffer's halo,
+  # a second stage placed late found its nearest free site one band period away.
   set queue {}
+  set rest {}
   foreach entry [lsort -integer -index 0 $order] {
-    lappend queue [linsert $entry 0 {}]
     set inst [lindex $entry 2]
     if {[dict exists $seconds $inst]} {
+      lappend queue [linsert $entry 0 {}]
       lassign [dict get $seconds $inst] second second_index
       lappend queue [list $inst 0 0 $second $second_index]
+    } else {
+      lappend rest [linsert $entry 0 {}]
     }
   }
+  set queue [concat $queue $rest]
   set moved 0
   set total_shift 0.0
   set largest 0.0

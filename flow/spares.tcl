@@ -117,14 +117,15 @@ proc spare_area {inst} {
 }
 
 # gate groups
-# One group stands at the free site nearest the centre of each of 13 x 13 tiles that holds free sites,
-# in that site's region. A tile's corner is 95.1 um from its centre, which leaves about 5 um of the
-# 100 um reach to the group's own spread. A tie cell takes eight inputs, the kit's fanout limit.
+# One group stands at the free site nearest the centre of each tile of the part's grid that holds free sites,
+# in that site's region. A tile's corner lies at most 95.1 um from its centre (13 x 13 tiles on the
+# three-lane core, 15 x 15 on the four-lane one), which leaves about 5 um of the 100 um reach to the group's
+# own spread. A tie cell takes eight inputs, the kit's fanout limit.
 set group_cells {
   sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_inv_2 2 sg13g2_buf_4 1 sg13g2_mux2_2 2
   sg13g2_xor2_1 2 sg13g2_xnor2_1 1 sg13g2_nand3_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
 }
-set tiles 13
+set tiles $spare_tiles
 set tie_loads 8
 set tile_x [expr {double([$spare_core dx]) / $tiles}]
 set tile_y [expr {double([$spare_core dy]) / $tiles}]
