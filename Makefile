@@ -242,7 +242,7 @@ HANDOFF_SIGNOFF ?= $(HANDOFF_WORK)/signoff_slack.json
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_SIGNOFF)
 	$(MAKE) --no-print-directory handoff-check pinout-check
-	$(PYTHON) scripts/manifest.py $(HANDOFF) --layout $(FLOW)/7_final.gds --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)" \
+	$(PYTHON) scripts/manifest.py $(HANDOFF) --part $(PART) --build $(BUILD) --layout $(FLOW)/7_final.gds --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)" \
 	  --signoff $(HANDOFF_SIGNOFF) $(if $(filter eco,$(FINAL_FROM)),--base $(BASE)/7_final.def)
 
 STAMP_INPUTS_handoff = flow/handoff.tcl flow/handoff_spef.tcl flow/extraction.tcl flow/platform.tcl flow/part.tcl $(FLOW)/7_final.odb $(wildcard constraints/*.sdc)
@@ -320,7 +320,7 @@ handoff-check:
 	  wait; \
 	done; \
 	cat $(HANDOFF_TIMING_LOGS) > $(HANDOFF)/load_timing.log || status=1; \
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF) $(FLOW) --signoff $(HANDOFF_SIGNOFF) || status=1; \
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF) $(FLOW) --part $(PART) --signoff $(HANDOFF_SIGNOFF) || status=1; \
 	exit $$status
 
 # pinout in CQFP-64 order from the final layout; the committed table must equal it
@@ -456,8 +456,9 @@ picture: $(FLOW)/4_place.odb
 	  openroad -exit -no_init flow/image.tcl > $(FLOW)/picture.log 2>&1
 
 # project checks
+# the part's lanes and macros too: two lane macros a lane and the two of the sample buffer
 copy-count: $(SYNTH_DIR)/blanes_corr.v
-	$(PYTHON) scripts/copy_count.py $(SYNTH_DIR)/blanes_corr.v
+	$(PYTHON) scripts/copy_count.py $(SYNTH_DIR)/blanes_corr.v --lanes $(LANES) --macros $$(( 2 * $(LANES) + 2 ))
 
 check-floorplan: $(FLOW)/4_place.odb
 	CHECK_DESIGN=$(FLOW)/4_place.odb $(PNR) scripts/check_floorplan.tcl
@@ -601,12 +602,20 @@ early: $(FLOW)/4_place.odb
 CI_STEPS = model-check vectors-check unit upset bench mutants synth copy-count place flow-checks check-floorplan spares \
            copy-distance copy-trees equiv-placed reset-x bist-netlist early
 
+# the four-lane part's bench, synthesis and lane, macro and copy count
+CI_STEPS_24 = bench synth copy-count
+
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory FINAL_FROM=rtl $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	for step in $(CI_STEPS_24); do \
+	  echo "== blanes_corr24 $$step"; \
+	  if $(MAKE) --no-print-directory PART=blanes_corr24 $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures blanes_corr24:$$step"; fi; \
 	done; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \

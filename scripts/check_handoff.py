@@ -29,6 +29,7 @@ BOARD_LOAD_PF = 10.0
 
 failures = []
 HANDOFF = ["build/handoff"]
+PART = ["blanes_corr"]
 NETLIST = {}
 
 
@@ -256,7 +257,7 @@ def instances(path):
 
 def unloaded(handoff, driver):
     """whether the net on a driver pin of the hand-off netlist has no other pin"""
-    path = os.path.join(handoff, "blanes_corr.v")
+    path = os.path.join(handoff, f"{PART[0]}.v")
     if not os.path.isfile(path):
         return False
     if "text" not in NETLIST:
@@ -387,9 +388,11 @@ def main():
     parser.add_argument("handoff")
     parser.add_argument("flow")
     parser.add_argument("--signoff", required=True, help="report.json of sign-off's timing of the same layout")
+    parser.add_argument("--part", default="blanes_corr", help="the part, whose name the views' files carry")
     arguments = parser.parse_args()
     handoff, flow = arguments.handoff, arguments.flow
     HANDOFF[0] = handoff
+    PART[0] = part = arguments.part
 
     layout = os.path.join(flow, "7_final.def")
     if not os.path.isfile(layout):
@@ -401,10 +404,10 @@ def main():
     supplies = set(ports) - signals
 
     # the GDS is the layout's own file; the netlist is the routed one with bond pads and antenna diodes
-    path = os.path.join(handoff, "blanes_corr.gds")
-    if check(os.path.isfile(path), "blanes_corr.gds is missing"):
-        check(filecmp.cmp(path, os.path.join(flow, "7_final.gds"), shallow=False), "blanes_corr.gds differs from 7_final.gds")
-    for name, reference in (("blanes_corr.v", "7_final.v"), ("blanes_corr_scan.v", None)):
+    path = os.path.join(handoff, f"{part}.gds")
+    if check(os.path.isfile(path), f"{part}.gds is missing"):
+        check(filecmp.cmp(path, os.path.join(flow, "7_final.gds"), shallow=False), f"{part}.gds differs from 7_final.gds")
+    for name, reference in ((f"{part}.v", "7_final.v"), (f"{part}_scan.v", None)):
         netlist = os.path.join(handoff, name)
         if not check(os.path.isfile(netlist), f"{name} is missing"):
             continue
@@ -422,8 +425,8 @@ def main():
                   f"{name} has other cells than {reference} besides bond pads and antenna diodes")
 
     # abstract
-    lef = os.path.join(handoff, "blanes_corr.lef")
-    if check(os.path.isfile(lef), "blanes_corr.lef is missing"):
+    lef = os.path.join(handoff, f"{part}.lef")
+    if check(os.path.isfile(lef), f"{part}.lef is missing"):
         pins, size, obstructions = read_lef(lef)
         check(size and abs(size[0] - (die[2] - die[0])) < 0.01 and abs(size[1] - (die[3] - die[1])) < 0.01,
               f"LEF size {size} is not the die's")
@@ -441,13 +444,13 @@ def main():
         print(f"lef: {len(pins)} pins of {len(ports)}, keep-out checked on {len(metals)} layers")
 
     # timing models
-    func_sdc = os.path.join(handoff, "blanes_corr_func.sdc")
+    func_sdc = os.path.join(handoff, f"{part}_func.sdc")
     inputs, outputs = budgets(func_sdc) if os.path.isfile(func_sdc) else ({}, {})
-    check(inputs and outputs, "no port budgets found in blanes_corr_func.sdc")
+    check(inputs and outputs, f"no port budgets found in {part}_func.sdc")
     delays = {}
     for corner in CORNERS:
-        path = os.path.join(handoff, f"blanes_corr_{corner}.lib")
-        if not check(os.path.isfile(path), f"blanes_corr_{corner}.lib is missing"):
+        path = os.path.join(handoff, f"{part}_{corner}.lib")
+        if not check(os.path.isfile(path), f"{part}_{corner}.lib is missing"):
             continue
         pins, pg_pins, templates = read_liberty(path)
         if not check(pins is not None, f"{corner}: the Liberty file does not hold exactly one cell"):
@@ -478,7 +481,7 @@ def main():
 
     # parasitics at each extraction corner
     for corner in CORNERS:
-        name = f"blanes_corr_{corner}.spef"
+        name = f"{part}_{corner}.spef"
         spef = os.path.join(handoff, name)
         if not check(os.path.isfile(spef), f"{name} is missing"):
             continue
@@ -506,8 +509,8 @@ def main():
 
     # constraints by mode
     for mode in MODES:
-        path = os.path.join(handoff, f"blanes_corr_{mode}.sdc")
-        if not check(os.path.isfile(path), f"blanes_corr_{mode}.sdc is missing"):
+        path = os.path.join(handoff, f"{part}_{mode}.sdc")
+        if not check(os.path.isfile(path), f"{part}_{mode}.sdc is missing"):
             continue
         with open(path) as handle:
             text = handle.read()

@@ -3,7 +3,9 @@
 
 A copy is an instance path element named copy[k], g_copy[k] or copyK, or an
 instance of a module whose name ends in _copy. The three copies of a unit must
-hold equal, nonzero numbers of flip-flops. Exits 1 and says why otherwise.
+hold equal, nonzero numbers of flip-flops. With --lanes, the triplicated lanes
+must be exactly lane_slice[0] to lane_slice[N-1], and with --macros the netlist
+must hold that many SRAM macros. Exits 1 and says why otherwise.
 """
 
 import argparse
@@ -100,6 +102,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", help="top module (default: the one no other module instantiates)")
     parser.add_argument("--liberty", action="append", help="Liberty files that define the flip-flops")
+    parser.add_argument("--lanes", type=int, help="the part's lane count")
+    parser.add_argument("--macros", type=int, help="the part's SRAM macro count")
     arguments = parser.parse_args()
 
     liberty = arguments.liberty
@@ -121,9 +125,10 @@ def main():
             sys.exit("copy_count: cannot tell the top among " + " ".join(tops))
         top = tops[0]
 
-    # registers under each (unit, copy index)
+    # registers under each (unit, copy index), and the SRAM macros
     counts = defaultdict(lambda: defaultdict(int))
     unindexed = set()
+    macros = []
 
     def walk(module, path, copy_modules):
         for master, instance in modules[module]:
@@ -134,6 +139,8 @@ def main():
                     inside = copy_modules + [len(here)]
                 walk(master, here, inside)
                 continue
+            if master.startswith("RM_IHPSG13_"):
+                macros.append(".".join(here))
             if master not in registers:
                 continue
             marked = False
@@ -167,11 +174,21 @@ def main():
         elif len(set(row)) != 1:
             failures.append(f"{unit}: copies hold {row[0]}, {row[1]} and {row[2]} registers")
 
+    lanes = sorted({int(found.group(1)) for unit in counts
+                    for found in [re.match(r"lane_slice\[(\d+)\]\.u_lane$", unit)] if found})
+    print(f"lanes: {len(lanes)} triplicated ({', '.join(map(str, lanes))}), SRAM macros: {len(macros)}")
+    if arguments.lanes is not None and lanes != list(range(arguments.lanes)):
+        failures.append(f"triplicated lanes {lanes}, expected 0 to {arguments.lanes - 1}")
+    if arguments.macros is not None and len(macros) != arguments.macros:
+        failures.append(f"{len(macros)} SRAM macros, expected {arguments.macros}")
+
     if failures:
         for failure in failures:
             print("FAIL " + failure)
         sys.exit(1)
-    print(f"PASS {len(counts)} triplicated units, copies equal")
+    print(f"PASS {len(counts)} triplicated units, copies equal"
+          + (f", {len(lanes)} lanes" if arguments.lanes is not None else "")
+          + (f", {len(macros)} macros" if arguments.macros is not None else ""))
 
 
 if __name__ == "__main__":
