@@ -19,7 +19,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route eco final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
         copy-count copy-distance check-top-layer equiv-placed equiv-handoff early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die picture-eco \
-        spares spares-final copy-trees copy-trees-final copy-skew copy-skew-final cross-copy
+        spares spares-final registers copy-trees copy-trees-final copy-skew copy-skew-final cross-copy
 
 all: place report picture
 
@@ -456,6 +456,10 @@ picture: $(FLOW)/4_place.odb
 	  openroad -exit -no_init flow/image.tcl > $(FLOW)/picture.log 2>&1
 
 # project checks
+# flip-flops of the floorplan's netlist by unit, each copy of a lane apart
+registers: $(FLOW)/1_floorplan.odb
+	$(PNR) scripts/registers.tcl
+
 # the part's lanes and macros too: two lane macros a lane and the two of the sample buffer
 copy-count: $(SYNTH_DIR)/blanes_corr.v
 	$(PYTHON) scripts/copy_count.py $(SYNTH_DIR)/blanes_corr.v --lanes $(LANES) --macros $$(( 2 * $(LANES) + 2 ))
