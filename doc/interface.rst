@@ -9,9 +9,17 @@ Three held output levels report interrupts and errors, and the test pins
 select scan and memory BIST.
 The arithmetic, the codes and the pass timing behind the pins are in the
 Blanes-CORR specification.
-``LANES`` is 3, which gives 18 channels, and fields whose width follows it
-are given in terms of ``LANES``.
-Channel ``ch`` is slot ``ch mod 6`` of lane ``ch / 6``.
+
+One RTL builds two parts, which differ only in the lane count ``LANES``.
+``blanes_corr`` has three lanes and 18 channels, and ``blanes_corr24`` has
+four lanes and 24 channels.
+Both have the same pins, pad cells, commands and register addresses.
+Fields, addresses and counts that follow the lane count are given in terms of
+``LANES``, with their values for three and four lanes.
+All lanes run in lockstep, so the pass and block cycles and the command
+completion time below are the same for both parts.
+Channel ``ch`` is slot ``ch mod 6`` of lane ``ch / 6``, which puts channels 18
+to 23 in lane 3 of the four-lane part.
 
 Pins
 ====
@@ -365,9 +373,14 @@ Address map
    * - ``0x2000 + lane * 0x40 + word``
      - dump macro of the lane, words 0 to 63, read only
 
+``lane`` runs from 0 to ``LANES - 1``.
+The state macros thus take ``0x1000`` to ``0x10BF`` with three lanes and
+``0x1000`` to ``0x10FF`` with four, and the dump macros ``0x2000`` to
+``0x20BF`` and ``0x2000`` to ``0x20FF``.
 A read outside the map, including register addresses ``0x0D`` to ``0xFF``
-and memory addresses of lanes beyond ``LANES``, returns zero and is not
-refused.
+and the memory addresses of lanes ``LANES`` to 7 (``0x10C0`` to ``0x11FF``
+and ``0x20C0`` to ``0x21FF`` with three lanes, ``0x1100`` to ``0x11FF`` and
+``0x2100`` to ``0x21FF`` with four), returns zero and is not refused.
 A write there is refused.
 A write to a read-only register, to a state word other than words 0 to 2 of a
 slot, or to a dump word, is refused.
@@ -394,7 +407,8 @@ A register marked "write clears" is cleared by any write.
    * - ``0x00``
      - ID
      - R
-     - ``0x0003_424C_4352``
+     - ``0x0003_424C_4352`` (three lanes), ``0x0004_424C_4352`` (four
+       lanes)
      - ``[31:0]`` "BLCR", ``[35:32]`` ``LANES``
    * - ``0x01``
      - CONTROL
@@ -445,7 +459,8 @@ A register marked "write clears" is cleared by any write.
      - CH_ERR
      - R
      - 0
-     - ``[6*LANES-1:0]`` suspended channels, bit ``ch``
+     - ``[6*LANES-1:0]`` suspended channels, bit ``ch`` (``[17:0]`` with
+       three lanes, ``[23:0]`` with four)
    * - ``0x0B``
      - INJECT
      - RW
@@ -457,7 +472,6 @@ A register marked "write clears" is cleared by any write.
      - 0
      - BIST result
 
-The ID reset value is ``0x0000_424C_4352 + (LANES << 32)``.
 CORR_COUNT and UNCORR_COUNT count cycles with at least one event, so several
 events in one cycle count once.
 An overrun is not counted in UNCORR_COUNT.
@@ -527,6 +541,8 @@ bits 1, 3, 5, 7 and 8.
 Each lane reports a bad sample word once in every pass, whether or not the
 pass's channel is enabled, so one bad word is reported six times per block
 (once per pass) by each lane.
+All lanes report it in the same cycle, so one bad word raises CORR_COUNT or
+UNCORR_COUNT by six with three lanes as with four.
 A memory word whose tag differs from its address is uncorrectable for every
 reader.
 The SPI and scrubber reads then set only their UNCORR bit, even where one bit
@@ -622,7 +638,7 @@ events until it is cleared.
      - 0 state, 1 dump
    * - 7:5
      - lane
-     - lane of the macro
+     - lane of the macro, 0 to ``LANES - 1``
    * - 13:8
      - address
      - word address in the macro
@@ -632,6 +648,7 @@ events until it is cleared.
 
 For a sample word the lane field names the lane whose decoders saw it, and
 the macro, address and syndrome fields are zero.
+Bit 7, the top bit of the lane field, is 0 in both parts.
 Where several sources report in one cycle, one is logged, in the order
 scrubber, SPI read, lane state read, lane sample word, and among lanes the
 lowest-numbered lane.
@@ -735,6 +752,17 @@ Each word has the state word's code and tag.
 The dump of epoch ``n`` is written to bank ``n[0]``.
 The first epoch after a restart is number 0.
 
+Each channel closes an epoch about once a millisecond, so with every channel
+enabled the host reads ``3 * 6 * LANES`` dump words a millisecond, 54 with
+three lanes and 72 with four.
+Pipelined reads take one frame more than there are words, and a frame with
+its 0.5 us gap takes 4.1 us at 20 MHz.
+The dumps thus take 55 frames (226 us) of each millisecond with three lanes
+and 73 frames (299 us) with four.
+Writing both frequency words of every channel each millisecond adds 36
+frames (148 us) or 48 frames (197 us), which leaves about 63% or 50% of the
+link free.
+
 Error injection
 ===============
 
@@ -760,7 +788,7 @@ meet`_).
        address
    * - 5:3
      - lane
-     - target lane for kinds 2 to 4
+     - target lane for kinds 2 to 4, 0 to ``LANES - 1``
    * - 11:6
      - bit a
      - codeword bit to flip (0 to 63), or address bit for kind 4
@@ -791,6 +819,9 @@ meet`_).
        address with bit a (0 to 5) flipped, with its codeword unchanged.
        Bit b and both are ignored.
 
+An injection of kind 5 to 7, or of kind 2 to 4 for lane ``LANES`` or
+above (3 to 7 with three lanes, 4 to 7 with four), has no target.
+It stays armed and INJECT keeps its value until the host rewrites it.
 Initialization and scrubber writes are never targets.
 A write-back or dump write takes place only for a channel that is enabled
 and not suspended, so an injection of kind 2 to 4 waits for such a pass.
@@ -824,7 +855,10 @@ BIST results
 ============
 
 With ``bist_en`` high from reset, ``bist_done`` rises when March C- has
-finished on all eight macros and ``bist_fail`` rises on the first mismatch.
+finished on all ``2 * LANES + 2`` macros (eight with three lanes, ten with
+four) and ``bist_fail`` rises on the first mismatch.
+The macros are tested in parallel, so the run takes as long with four lanes
+as with three.
 Both hold until ``rst_n``.
 ``IRQ_STATUS.BIST_DONE`` is set at the end.
 Register reads and writes work in the ``bist`` mode, and memory accesses are
@@ -846,11 +880,14 @@ The status byte has ``INIT`` set throughout.
    * - 3
      - ``sample_ram[1]`` failed
    * - ``4 + 2L``
-     - state macro of lane ``L`` failed
+     - state macro of lane ``L`` failed (``L`` = 0 to ``LANES - 1``)
    * - ``5 + 2L``
      - dump macro of lane ``L`` failed
 
-The failing-macro field is ``[2*LANES+3:2]``, bits 9 to 2 with three lanes.
+The failing-macro field is ``[2*LANES+3:2]``, bits 9 to 2 with three lanes
+and bits 11 to 2 with four.
+Bits 10 and 11 name the state and dump macros of lane 3 and read 0 with
+three lanes.
 
 Requests that meet
 ==================
