@@ -214,6 +214,146 @@ model = ["signoff/views/bondpad_70x70.v"]
 [decks]
 extra_rules = false
 
+# faults in the project's own checks of the layout, each planted in a built file of the copy
+# The checks take their inputs as built (make -o), so that a stamp that differs in the copy cannot
+# start the flow there.
+[[fault]]
+name = "keepout_cell"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk keepout-cell"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_place.odb check-floorplan"
+says = "in the keep-out"
+needs = ["build/blanes_corr24/flow/4_place.odb"]
+
+[[fault]]
+name = "lane_register_out"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk lane-register-out"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_place.odb check-floorplan"
+says = "registers of lane1 stand outside its region"
+needs = ["build/blanes_corr24/flow/4_place.odb"]
+
+[[fault]]
+name = "capture_register_far"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk capture-register-far"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_place.odb check-floorplan"
+says = "capture register lane_slice[0].u_lane.state_ram.dout[0]"
+needs = ["build/blanes_corr24/flow/4_place.odb"]
+
+[[fault]]
+name = "spare_group_removed"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk spare-group-removed"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_place.odb spares"
+says = "cells are farther than 100.0 um from a gate group"
+needs = ["build/blanes_corr24/flow/4_place.odb"]
+
+[[fault]]
+name = "synchronizer_apart"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk synchronizer-apart"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_place.odb check-floorplan"
+says = "synchronizer stages of u_control.u_spi_slave.u_bist_sync.stage1"
+needs = ["build/blanes_corr24/flow/4_place.odb"]
+
+[[fault]]
+name = "spare_triple_broken"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk spare-triple-broken"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_place.odb spares"
+says = "holds copies 0 1, not one of each of 0, 1 and 2"
+needs = ["build/blanes_corr24/flow/4_place.odb"]
+
+[[fault]]
+name = "spare_flop_out_of_band"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk spare-flop-out-of-band"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_place.odb spares"
+says = "outside its copy's band"
+needs = ["build/blanes_corr24/flow/4_place.odb"]
+
+[[fault]]
+name = "open_supply"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk open-supply"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_place.odb flow-checks"
+says = "on no net, expected VDD"
+needs = ["build/blanes_corr24/flow/4_place.odb"]
+
+[[fault]]
+name = "merged_register"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk merged-register"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/synth/blanes_corr.v copy-count"
+says = "copies hold 15, 14 and 15 registers"
+needs = ["build/blanes_corr24/synth/blanes_corr.v"]
+
+[[fault]]
+name = "twin_register"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk twin-register"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_stitch.odb copy-distance"
+says = "pairs are closer than 10.0 um"
+needs = ["build/blanes_corr24/flow/4_stitch.odb"]
+
+[[fault]]
+name = "tree_joined_copies"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk tree-joined-copies"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_stitch.odb copy-trees"
+says = "below a copy root reach another copy or a cell of no copy"
+needs = ["build/blanes_corr24/flow/4_stitch.odb"]
+
+[[fault]]
+name = "reset_tree_joined"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk reset-tree-joined"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_stitch.odb copy-trees"
+says = "RESET_B of copy 1"
+needs = ["build/blanes_corr24/flow/4_stitch.odb"]
+
+[[fault]]
+name = "tree_roots_abutting"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk tree-roots-abutting"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/4_stitch.odb copy-trees"
+says = "pairs of a tree cell and a cell of another copy are closer than 10.0 um"
+needs = ["build/blanes_corr24/flow/4_stitch.odb"]
+
+[[fault]]
+name = "hot_strap"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk hot-strap"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/ir_em/kept -o build/blanes_corr24/flow/7_final.def ir-em"
+says = "wires or via arrays carry more than 0.7 of the DC limit"
+needs = ["build/blanes_corr24/ir_em/ir/VDD.current.csv", "build/blanes_corr24/ir_em/ir/VDD.voltage.csv", "build/blanes_corr24/ir_em/ir/VSS.current.csv", "build/blanes_corr24/ir_em/ir/VSS.voltage.csv", "build/blanes_corr24/ir_em/layout/final.def", "build/blanes_corr24/ir_em/report.json", "build/blanes_corr24/flow/7_final.def"]
+
+[[fault]]
+name = "top_layer_wire"
+build = "make PART=blanes_corr24 -f tests/faults/faults.mk top-layer-wire"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/flow/7_final.gds check-top-layer"
+says = "shapes above Metal5 on 1 signal or clock nets"
+needs = ["build/blanes_corr24/flow/7_final.def"]
+
+# pinout: two signal pads swapped in the layout no longer match the committed table
+[[fault]]
+name = "pinout_swapped_pads"
+build = "sed -i -e 's/( IO_BOND_pad_e_irq pad )/( IO_BOND_swapped pad )/' -e 's/( IO_BOND_pad_e_spi_miso pad )/( IO_BOND_pad_e_irq pad )/' -e 's/( IO_BOND_swapped pad )/( IO_BOND_pad_e_spi_miso pad )/' build/blanes_corr24/flow/7_final.def"
+command = "make PART=blanes_corr24 pinout-check"
+says = "pinout: doc/pinout_blanes_corr24.rst differs from the table built from build/blanes_corr24/flow/7_final.def"
+needs = ["build/blanes_corr24/flow/7_final.def"]
+
+# hand-off views: a net of the typical SPEF that the netlist does not have (the spi_miso pad's enable)
+[[fault]]
+name = "handoff_spef_net"
+build = "sed -i 's/^\\(\\*[0-9]* \\)_16668_$/\\1_16668_cut/' build/blanes_corr24/handoff/blanes_corr24_typ.spef"
+command = "make PART=blanes_corr24 handoff-check"
+says = "FAIL load_netlist.log:"
+needs = ["build/blanes_corr24/handoff/blanes_corr24.gds", "build/blanes_corr24/handoff/blanes_corr24.v", "build/blanes_corr24/handoff/blanes_corr24_scan.v", "build/blanes_corr24/handoff/blanes_corr24.lef", "build/blanes_corr24/handoff/blanes_corr24_slow.lib", "build/blanes_corr24/handoff/blanes_corr24_typ.lib", "build/blanes_corr24/handoff/blanes_corr24_fast.lib", "build/blanes_corr24/handoff/blanes_corr24_slow.spef", "build/blanes_corr24/handoff/blanes_corr24_typ.spef", "build/blanes_corr24/handoff/blanes_corr24_fast.spef", "build/blanes_corr24/handoff/blanes_corr24_func.sdc", "build/blanes_corr24/handoff/blanes_corr24_shift.sdc", "build/blanes_corr24/handoff/blanes_corr24_bist.sdc", "build/blanes_corr24/handoff/bondpad_70x70.lib", "build/blanes_corr24/handoff/bondpad_70x70.v", "build/blanes_corr24/flow/7_final.def", "build/blanes_corr24/flow/7_final.gds", "build/blanes_corr24/flow/7_final.v", "build/blanes_corr24/handoff/work/signoff_slack.json"]
+
+# hand-off netlists: one gate of the SPI slave's bit counter in the final netlist made a NAND in place of a NOR
+[[fault]]
+name = "handoff_netlist_gate"
+build = "perl -0777 -pi -e 's/sg13g2_nor2_1( \\S+ \\(\\.A\\(\\\\u_control\\.u_spi_slave\\.bit_count\\[5\\] \\))/sg13g2_nand2_1$1/' build/blanes_corr24/handoff/blanes_corr24.v"
+command = "make PART=blanes_corr24 -o build/blanes_corr24/handoff/blanes_corr24.v -o build/blanes_corr24/handoff/blanes_corr24_scan.v -o build/blanes_corr24/synth/blanes_corr.v equiv-handoff"
+says = "equivalence: FAIL for build/blanes_corr24/handoff/blanes_corr24.v"
+needs = ["build/blanes_corr24/handoff/blanes_corr24.v", "build/blanes_corr24/handoff/blanes_corr24_scan.v", "build/blanes_corr24/synth/blanes_corr.v", "build/blanes_corr24/synth/sources.f", "build/blanes_corr24/synth/stages/adders.v", "build/blanes_corr24/synth/stages/cells.v", "build/blanes_corr24/synth/stages/clean.v", "build/blanes_corr24/synth/stages/filled.v", "build/blanes_corr24/synth/stages/gathered.v", "build/blanes_corr24/synth/stages/hints.lec", "build/blanes_corr24/synth/stages/joined.v", "build/blanes_corr24/synth/stages/ladder.txt", "build/blanes_corr24/synth/stages/mapped.v", "build/blanes_corr24/synth/stages/merged.v", "build/blanes_corr24/synth/stages/picked.v", "build/blanes_corr24/synth/stages/read.v", "build/blanes_corr24/synth/stages/sized.v", "build/blanes_corr24/synth/stages/spread.v", "build/blanes_corr24/synth/stages/sums.v", "build/blanes_corr24/synth/stages/swept.v", "build/blanes_corr24/synth/stages/tidied.v", "build/blanes_corr24/synth/stages/w1.v", "build/blanes_corr24/synth/stages/w2.v", "build/blanes_corr24/synth/stages/w3.v", "build/blanes_corr24/synth/stages/w4.v", "build/blanes_corr24/synth/stages/w5.v", "build/blanes_corr24/synth/stages/w6.v", "build/blanes_corr24/synth/stages/words.v"]
+
+# hand-off views: the functional SDC view with 0.1 ns more of spi_miso's output budget than the constraints
+[[fault]]
+name = "handoff_timing"
+build = "sed -i 's/^set_output_delay 22.5000 -clock \\[get_clocks {spi_sck}\\] -max /set_output_delay 22.6000 -clock [get_clocks {spi_sck}] -max /' build/blanes_corr24/handoff/blanes_corr24_func.sdc"
+command = "make PART=blanes_corr24 handoff-check"
+says = "ps apart, more than 10 ps"
+needs = ["build/blanes_corr24/handoff/blanes_corr24.gds", "build/blanes_corr24/handoff/blanes_corr24.v", "build/blanes_corr24/handoff/blanes_corr24_scan.v", "build/blanes_corr24/handoff/blanes_corr24.lef", "build/blanes_corr24/handoff/blanes_corr24_slow.lib", "build/blanes_corr24/handoff/blanes_corr24_typ.lib", "build/blanes_corr24/handoff/blanes_corr24_fast.lib", "build/blanes_corr24/handoff/blanes_corr24_slow.spef", "build/blanes_corr24/handoff/blanes_corr24_typ.spef", "build/blanes_corr24/handoff/blanes_corr24_fast.spef", "build/blanes_corr24/handoff/blanes_corr24_func.sdc", "build/blanes_corr24/handoff/blanes_corr24_shift.sdc", "build/blanes_corr24/handoff/blanes_corr24_bist.sdc", "build/blanes_corr24/handoff/bondpad_70x70.lib", "build/blanes_corr24/handoff/bondpad_70x70.v", "build/blanes_corr24/flow/7_final.def", "build/blanes_corr24/flow/7_final.gds", "build/blanes_corr24/flow/7_final.v", "build/blanes_corr24/handoff/work/signoff_slack.json"]
+
 # the committed pinout is the one built from the final layout (make pinout PART=blanes_corr24)
 [[rebuilt]]
 committed = "doc/pinout_blanes_corr24.rst"
