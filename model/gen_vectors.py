@@ -22,6 +22,7 @@ MAX_EPOCHS = 32
 
 # room for 5 lanes, the most the design allows, of which the bench uses 6 * LANES channels
 CHANNELS = 30
+THREE_LANE_CHANNELS = 18
 PLAN_WORDS = 16
 
 L1_HZ = 1575.42e6
@@ -145,6 +146,7 @@ def reset_core():
     s.channel(8, ca_setup(9), carrier_increment(-2500.0), FAST_THREE_QUARTERS)
     s.channel(13, ca_setup(13), carrier_increment(4100.0), FAST_HALF)
     s.channel(17, ca_setup(21), carrier_increment(-900.0), FAST_SIX_TENTHS)
+    s.channel(23, ca_setup(31), carrier_increment(-1700.0), FAST_SIX_TENTHS)
     for ch in s.config:
         s.run(0, ch, [(0, s.plan[0])], s.plan[1])
     return s
@@ -169,12 +171,14 @@ def reset_sample():
     s.channel(9, ca_setup(11), carrier_increment(-3300.0), FAST_HALF)
     s.channel(16, ca_setup(17), carrier_increment(250.0), FAST_SIX_TENTHS)
     s.channel(11, ca_setup(23), carrier_increment(-4800.0), FAST_THREE_QUARTERS)
+    s.channel(22, ca_setup(29), carrier_increment(3900.0), FAST_SIX_TENTHS)
     pieces = [(origin, blocks) for origin, blocks, _, _ in SAMPLE_RESET_SEGMENTS]
     for ch in s.config:
         s.run(0, ch, pieces, None)
 
-    # lane-owned words of one channel after each segment, read while the lanes are idle
-    order = sorted(s.config)
+    # lane-owned words of one channel after each segment, read while the lanes are idle, from the
+    # channels that every part has
+    order = sorted(ch for ch in s.config if ch < THREE_LANE_CHANNELS)
     for j in range(len(pieces) - 1):
         s.states.append((order[j % len(order)], pieces[:j + 1]))
     return s
@@ -186,18 +190,24 @@ def reset_spi():
     s.plan[1] = 2
     s.channel(1, ca_setup(2), carrier_increment(-1500.0), FAST_HALF)
     s.channel(14, ca_setup(30), carrier_increment(3500.0), FAST_SIX_TENTHS)
+    s.channel(20, ca_setup(25), carrier_increment(-3100.0), FAST_SIX_TENTHS)
     for ch in s.config:
         s.run(0, ch, [(0, s.plan[0])], s.plan[1])
     return s
 
 
+# dump errors go to the channel of slot plan[2] in the last lane, so every lane from plan[3] up has one
 def inject():
     s = Scenario("inject")
     s.plan[0] = 80
     s.plan[1] = 2
+    s.plan[2] = 2
+    s.plan[3] = 2
     s.channel(5, ca_setup(6), carrier_increment(2000.0), FAST_THREE_QUARTERS)
     s.channel(7, ca_setup(8), carrier_increment(-700.0), FAST_HALF)
     s.channel(14, ca_setup(15), carrier_increment(3100.0), FAST_THREE_QUARTERS)
+    s.channel(20, ca_setup(27), carrier_increment(-3400.0), FAST_THREE_QUARTERS)
+    s.channel(26, ca_setup(19), carrier_increment(1300.0), FAST_THREE_QUARTERS)
     for ch in s.config:
         s.run(0, ch, [(0, s.plan[0])], s.plan[1])
     return s
@@ -207,11 +217,12 @@ def random_start():
     s = Scenario("random_start")
     s.plan[0] = 12
     s.plan[1] = 2
-    starts = ((2, 6), (11, 8), (12, 10), (7, 12))
+    starts = ((2, 6), (11, 8), (12, 10), (7, 12), (18, 13))
     s.channel(2, ca_setup(3), carrier_increment(-2000.0), FAST_ONE)
     s.channel(11, ca_setup(12), carrier_increment(600.0), FAST_THREE_QUARTERS)
     s.channel(12, ca_setup(14), carrier_increment(4400.0), FAST_ONE)
     s.channel(7, ca_setup(24), carrier_increment(-1100.0), FAST_SIX_TENTHS)
+    s.channel(18, ca_setup(28), carrier_increment(-3600.0), FAST_ONE)
     for n, (ch, block) in enumerate(starts):
         s.plan[2 + 2 * n] = ch
         s.plan[3 + 2 * n] = block
@@ -219,10 +230,10 @@ def random_start():
 
     # channel 7 gets a new carrier frequency, used from its swap in block 14 on
     change = 14
-    s.plan[10] = change
-    s.plan[11] = carrier_increment(2300.0)
+    s.plan[12] = change
+    s.plan[13] = carrier_increment(2300.0)
     first = starts[3][1]
-    s.run(0, 7, [(first * m.BLOCK_SAMPLES, change - first), ("carrier", s.plan[11]),
+    s.run(0, 7, [(first * m.BLOCK_SAMPLES, change - first), ("carrier", s.plan[13]),
                   (change * m.BLOCK_SAMPLES, s.plan[0] - (change - first))], s.plan[1])
     return s
 
@@ -236,26 +247,32 @@ def overrun():
     s.plan[4] = 6
     s.channel(4, ca_setup(5), carrier_increment(1900.0), FAST_ONE)
     s.channel(15, ca_setup(16), carrier_increment(-2900.0), FAST_HALF)
+    s.channel(21, ca_setup(22), carrier_increment(2300.0), FAST_HALF)
     for ch in s.config:
         s.run(0, ch, [(0, s.plan[0])], s.plan[1])
         s.run(1, ch, [(s.plan[3], s.plan[4])], s.plan[1])
     return s
 
 
+# the channel of slot plan[2] in the last lane is suspended and restarted, so every lane from plan[5] up has one
 def suspend():
     s = Scenario("suspend")
     s.plan[0] = 44
     s.plan[1] = 1
-    s.plan[2] = 16
+    s.plan[2] = 4
     s.plan[3] = 20
     s.plan[4] = 2
+    s.plan[5] = 2
     s.channel(16, ca_setup(17), carrier_increment(-600.0), FAST_ONE)
+    s.channel(22, ca_setup(20), carrier_increment(4600.0), FAST_ONE)
+    s.channel(28, ca_setup(32), carrier_increment(-2200.0), FAST_ONE)
     s.channel(3, ca_setup(4), carrier_increment(2700.0), FAST_HALF)
     s.channel(10, ca_setup(11), carrier_increment(-4200.0), FAST_SIX_TENTHS)
     for ch in s.config:
         s.run(0, ch, [(0, s.plan[0])], s.plan[1])
     restart = s.plan[3]
-    s.run(1, 16, [(restart * m.BLOCK_SAMPLES, s.plan[0] - restart)], s.plan[4])
+    for lane in range(s.plan[5], CHANNELS // m.SLOTS):
+        s.run(1, lane * m.SLOTS + s.plan[2], [(restart * m.BLOCK_SAMPLES, s.plan[0] - restart)], s.plan[4])
     return s
 
 
@@ -313,10 +330,11 @@ def build(scenario, stream, folder):
     write_hex(prefix + "_plan.hex", 32, scenario.plan)
     write_hex(prefix + "_config.hex", 48, config, "per channel: setup, carrier frequency, code frequency")
     write_hex(prefix + "_dumps.hex", 48, dumps,
-              "payload of (phase * 24 + channel) * %d + epoch, early, prompt, late" % MAX_EPOCHS)
+              "payload of (phase * %d + channel) * %d + epoch, early, prompt, late" % (CHANNELS, MAX_EPOCHS))
     write_hex(prefix + "_counts.hex", 16, counts, "per phase and channel: required epochs, epochs listed")
     write_hex(prefix + "_closes.hex", 32, closes,
-              "(phase * 24 + channel) * %d + epoch: samples the channel has taken when the epoch closes" % MAX_EPOCHS)
+              "(phase * %d + channel) * %d + epoch: samples the channel has taken when the epoch closes"
+              % (CHANNELS, MAX_EPOCHS))
 
 
 def main():

@@ -5,11 +5,15 @@ module tb_blanes_corr;
   // vectors hold 30 channels for up to 5 lanes, and a run uses the first 6 * LANES
   localparam int CHANNELS = 30;
   localparam int SLOTS = 6;
+  localparam int MAX_LANES = CHANNELS / SLOTS;
   localparam int PHASES = 2;
   localparam int MAX_EPOCHS = 32;
   localparam int BLOCK = 512;
   localparam int STREAM_LENGTH = 96 * BLOCK;
   localparam int PASS_LIMIT = 550;
+
+  // the lane count that the part's design file defines, which the ID register must give
+  localparam int PART_LANES = `BLANES_LANES;
 
   localparam logic [7:0] CMD_NOP = 8'h00;
   localparam logic [7:0] CMD_READ = 8'h01;
@@ -89,6 +93,7 @@ module tb_blanes_corr;
 
   // LANES as the ID register gives it, and a loop bound the simulator cannot unroll
   int lanes = 0;
+  int last_lane = 0;
   int channel_total = CHANNELS;
   logic [47:0] id_value;
 
@@ -725,9 +730,14 @@ module tb_blanes_corr;
       fail($sformatf("ID reads %012h", data));
     end else if (lanes == 0) begin
       lanes = int'(data[35:32]);
+      last_lane = lanes - 1;
       channel_total = 6 * lanes;
       id_value = data;
       $display("LANES %0d, %0d channels", lanes, channel_total);
+      if (lanes != PART_LANES) begin
+        fail($sformatf("ID gives LANES %0d, the design file's BLANES_LANES is %0d", lanes, PART_LANES));
+        finish_run();
+      end
     end else if (int'(data[35:32]) != lanes) begin
       fail($sformatf("ID reads %012h after a reset", data));
     end
@@ -751,6 +761,14 @@ module tb_blanes_corr;
       end
     end
     spi_flush();
+  endtask
+
+  // the vectors give a slot a channel in every lane from first_lane up, for parts of each size, and only the
+  // last lane's runs
+  task automatic last_lane_only(input int slot, input int first_lane);
+    for (int lane = first_lane; lane < last_lane; lane++) begin
+      channel_config[(lane * SLOTS + slot) * 3][0] = 1'b0;
+    end
   endtask
 
   task automatic start_all(input int phase);
@@ -807,6 +825,7 @@ module tb_blanes_corr;
 
   task automatic test_workload();
     logic [47:0] data;
+    int tracked;
     bring_up();
     sample_reset_on();
     spi_write(REG_IRQ_ENABLE, 48'h1);
@@ -837,7 +856,16 @@ module tb_blanes_corr;
     end
     expect_register(REG_ERR, 48'h0);
     expect_register(REG_CH_ERR, 48'h0);
-    $display("%0d dumps match the model", verified);
+    tracked = 0;
+    for (int ch = 0; ch < channel_total; ch++) begin
+      if (ch_active[ch] && ch_next[ch] >= required_epochs(ch)) begin
+        tracked++;
+      end
+    end
+    $display("%0d of %0d channels tracked, %0d dumps match the model", tracked, channel_total, verified);
+    if (tracked != channel_total) begin
+      fail($sformatf("%0d of %0d channels tracked in the workload", tracked, channel_total));
+    end
   endtask
 
   // register values after rst_n and a run of the configured channels from sample 0
@@ -1041,6 +1069,8 @@ module tb_blanes_corr;
     logic [47:0] irq_value;
     logic [47:0] word_a;
     logic [47:0] word_b;
+    int channel_b;
+    channel_b = last_lane * SLOTS + 3;
     irq_value = 48'(1 + (round % 7));
     word_a = 48'h0000_1357_0000 | 48'(round * 'h111);
     word_b = 48'h0000_2468_0000 | 48'(round * 'h222);
@@ -1054,10 +1084,10 @@ module tb_blanes_corr;
     addresses[2] = REG_IRQ_ENABLE;
     values[2] = irq_value;
     commands[3] = CMD_WRITE;
-    addresses[3] = state_address(15, 2);
+    addresses[3] = state_address(channel_b, 2);
     values[3] = word_b;
     commands[4] = CMD_READ;
-    addresses[4] = state_address(15, 2);
+    addresses[4] = state_address(channel_b, 2);
     values[4] = word_b;
     commands[5] = CMD_READ;
     addresses[5] = state_address(6, 1);
@@ -1099,7 +1129,7 @@ module tb_blanes_corr;
                      irq_value));
     end
     expect_register(state_address(6, 1), word_a);
-    expect_register(state_address(15, 2), word_b);
+    expect_register(state_address(channel_b, 2), word_b);
   endtask
 
   task automatic test_reset_spi();
@@ -1211,6 +1241,7 @@ module tb_blanes_corr;
     logic [47:0] data;
     logic [47:0] err;
     int target;
+    int dump_target;
     poll_interval = 12000.0;
     check_all_epochs = 1'b1;
 
@@ -1220,6 +1251,8 @@ module tb_blanes_corr;
       stream[n][11:6] = 6'h3F;
     end
     bring_up();
+    dump_target = last_lane * SLOTS + int'(plan[2]);
+    last_lane_only(int'(plan[2]), int'(plan[3]));
     run_configured(0);
     quiet = 1'b0;
     spi_write(REG_IRQ_ENABLE, 48'h2);
@@ -1283,20 +1316,20 @@ module tb_blanes_corr;
     end
     expect_log("single state error", 1'b0, 4'b0110, 0, 1, 13, 18, 14);
 
-    // kind 3, one bit of a dump write of lane 2 (channel 14), flags left from kind 2
+    // kind 3, one bit of a dump write of the last lane, flags left from kind 2
     spi_write(REG_ERR_LOG, 48'h0);
-    ecc_channel = 14;
+    ecc_channel = dump_target;
     ecc_mode = 1;
-    target = ch_next[14] + 1;
-    spi_write(REG_INJECT, 48'h3 | (48'd2 << 3) | (48'd10 << 6));
+    target = ch_next[dump_target] + 1;
+    spi_write(REG_INJECT, 48'h3 | (48'(last_lane) << 3) | (48'd10 << 6));
     spi_flush();
-    while (ch_next[14] < target + 1 && ch_next[14] < available_epochs(14)) begin
+    while (ch_next[dump_target] < target + 1 && ch_next[dump_target] < available_epochs(dump_target)) begin
       service();
       #(1000.0);
     end
     run_for(2.0 * BLOCK * SAMP_NOMINAL);
     ecc_mode = 0;
-    expect_log("single dump error", 1'b0, 4'b1100, 1, 2, 0, 63, 35);
+    expect_log("single dump error", 1'b0, 4'b1100, 1, last_lane, 0, 63, 35);
     spi_read(REG_ERR, err);
     if ((err[8:0] & 9'h050) == 9'd0 || (err[8:0] & 9'h1AB) != 9'd0) begin
       fail($sformatf("single dump error: ERR %012h", err));
@@ -1319,16 +1352,17 @@ module tb_blanes_corr;
     spi_flush();
     wait_pin(PIN_IRQ, 1'b0, 2000.0, "irq after W1C");
 
-    // kind 3, two data bits of a dump write of lane 2 (channel 14), read back as stored
+    // kind 3, two data bits of a dump write of the same channel, read back as stored
     clear_logs();
-    ecc_channel = 14;
+    ecc_channel = dump_target;
     ecc_mode = 2;
     ecc_mask = 48'h3;
     ecc_seen = 0;
-    spi_write(REG_INJECT, 48'h3 | (48'd2 << 3) | (48'd1 << 12) | (48'd1 << 18));
+    spi_write(REG_INJECT, 48'h3 | (48'(last_lane) << 3) | (48'd1 << 12) | (48'd1 << 18));
     spi_flush();
-    target = ch_next[14] + 1;
-    while (ecc_seen == 0 && ch_next[14] < available_epochs(14) && ch_next[14] <= target) begin
+    target = ch_next[dump_target] + 1;
+    while (ecc_seen == 0 && ch_next[dump_target] < available_epochs(dump_target) &&
+           ch_next[dump_target] <= target) begin
       service();
       #(1000.0);
     end
@@ -1338,11 +1372,11 @@ module tb_blanes_corr;
     if (err_uncorr !== 1'b1) begin
       fail("err_uncorr low after a double dump error");
     end
-    expect_log("double dump error", 1'b1, 4'b1100, 1, 2, 0, 63, 12);
+    expect_log("double dump error", 1'b1, 4'b1100, 1, last_lane, 0, 63, 12);
 
     // once the word is overwritten, the flags clear for good
-    target = ch_next[14] + 2;
-    while (ch_next[14] < target && ch_next[14] < available_epochs(14)) begin
+    target = ch_next[dump_target] + 2;
+    while (ch_next[dump_target] < target && ch_next[dump_target] < available_epochs(dump_target)) begin
       service();
       #(1000.0);
     end
@@ -1376,24 +1410,27 @@ module tb_blanes_corr;
 
   // memories from random starts raise no flag, and channels enabled in mid-traffic match the model
 
+  // plan words 2 to 11 hold five channels and their start blocks in time order, and a part runs those it has
   task automatic test_random_start();
     logic [15:0] words [6];
     logic [47:0] state [6];
     int ch;
     poll_interval = 12000.0;
-    words[0] = 16'h1089;
-    words[1] = 16'h10BB;
-    words[2] = 16'h10BF;
+    bring_up();
+    words[0] = 16'h1000 + 16'(last_lane * 64 + 9);
+    words[1] = 16'h1000 + 16'(last_lane * 64 + 59);
+    words[2] = 16'h1000 + 16'(last_lane * 64 + 63);
     words[3] = 16'h2000;
     words[4] = 16'h201F;
     words[5] = 16'h203F;
-    bring_up();
     quiet = 1'b1;
     sample_reset_on();
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 5; n++) begin
       ch = int'(plan[2 + 2 * n]);
-      spi_write(state_address(ch, 1), channel_config[ch * 3 + 1]);
-      spi_write(state_address(ch, 2), channel_config[ch * 3 + 2]);
+      if (ch < channel_total) begin
+        spi_write(state_address(ch, 1), channel_config[ch * 3 + 1]);
+        spi_write(state_address(ch, 2), channel_config[ch * 3 + 2]);
+      end
     end
     spi_flush();
     aligned_start(0);
@@ -1404,12 +1441,14 @@ module tb_blanes_corr;
     expect_register(REG_CORR_COUNT, 48'h0);
     expect_register(REG_UNCORR_COUNT, 48'h0);
     expect_register(REG_ERR_LOG, 48'h0);
-    for (int n = 0; n < 4; n++) begin
-      restart_in_block(int'(plan[2 + 2 * n]), int'(plan[3 + 2 * n]), 0);
+    for (int n = 0; n < 5; n++) begin
+      if (int'(plan[2 + 2 * n]) < channel_total) begin
+        restart_in_block(int'(plan[2 + 2 * n]), int'(plan[3 + 2 * n]), 0);
+      end
     end
 
     // a frequency write to a running channel counts from its next swap
-    timed_write(int'(plan[8]), 1, {16'h0, plan[11]}, int'(plan[10]));
+    timed_write(int'(plan[8]), 1, {16'h0, plan[13]}, int'(plan[12]));
     run_until_done(real'(plan[0]) * real'(BLOCK) * SAMP_NOMINAL);
 
     // a SETUP write with enable 0 stops the channel's dumps and write-back
@@ -1464,13 +1503,13 @@ module tb_blanes_corr;
     read_only[1] = REG_STATUS;
     read_only[2] = REG_CH_ERR;
     read_only[3] = REG_BIST;
-    closed[0] = 16'h1003;
-    closed[1] = 16'h1009;
-    closed[2] = 16'h10BC;
-    closed[3] = 16'h2000;
-    closed[4] = 16'h2060;
     bring_up();
     quiet = 1'b1;
+    closed[0] = 16'h1003;
+    closed[1] = 16'h1009;
+    closed[2] = 16'h1000 + 16'(last_lane * 64 + 60);
+    closed[3] = 16'h2000;
+    closed[4] = 16'h2060;
 
     // reset values
     expect_register(REG_CONTROL, 48'h2);
@@ -1634,6 +1673,8 @@ module tb_blanes_corr;
     spi_command(CMD_READ, 16'h1000, 48'h0, 1'b1);
     spi_command(CMD_READ, 16'h2000, 48'h0, 1'b1);
     spi_command(CMD_WRITE, 16'h1001, 48'h1, 1'b1);
+    spi_command(CMD_READ, 16'h1000 + 16'(last_lane * 64 + 10), 48'h0, 1'b1);
+    spi_command(CMD_READ, 16'h2000 + 16'(last_lane * 64 + 63), 48'h0, 1'b1);
     spi_flush();
 
     wait_pin(PIN_BIST_DONE, 1'b1, 300000.0, "bist_done");
@@ -1667,6 +1708,8 @@ module tb_blanes_corr;
     expect_register(REG_STATUS, 48'h0, 48'h10);
     expect_register(16'h1009, 48'h0);
     expect_register(16'h203F, 48'h0);
+    expect_register(16'h1000 + 16'(last_lane * 64 + 59), 48'h0);
+    expect_register(16'h2000 + 16'(last_lane * 64), 48'h0);
   endtask
 
   // sample clock faster than the lanes
@@ -1704,15 +1747,17 @@ module tb_blanes_corr;
     run_for(3.0 * BLOCK * SAMP_NOMINAL);
     expect_register(REG_ERR, 48'h0);
 
-    // restart both channels on a new stream
+    // restart the channels on a new stream
+    // The SETUP writes wait for the lanes to finish the blocks that SAMPLE_RESET leaves them. A swap in one of
+    // those would take the restart and run the channel on a block of the old stream.
     sample_reset_on();
+    run_for(1.5 * BLOCK * SAMP_NOMINAL);
     for (int ch = 0; ch < channel_total; ch++) begin
       if (channel_config[ch * 3][0]) begin
         spi_write(state_address(ch, 0), channel_config[ch * 3]);
       end
     end
     spi_flush();
-    run_for(1.5 * BLOCK * SAMP_NOMINAL);
     for (int ch = 0; ch < channel_total; ch++) begin
       if (channel_config[ch * 3][0]) begin
         snapshot(ch);
@@ -1724,17 +1769,18 @@ module tb_blanes_corr;
     run_until_done(real'(plan[4] + 4) * real'(BLOCK) * SAMP_NOMINAL);
   endtask
 
-  // a channel with an uncorrectable state word stays suspended until a SETUP write
+  // a channel of the last lane with an uncorrectable state word stays suspended until a SETUP write
 
   task automatic test_suspend();
     logic [47:0] data;
     logic [47:0] held [2][3];
     int ch;
     real deadline;
-    ch = int'(plan[2]);
     poll_interval = 12000.0;
     check_all_epochs = 1'b1;
     bring_up();
+    ch = last_lane * SLOTS + int'(plan[2]);
+    last_lane_only(int'(plan[2]), int'(plan[5]));
     sample_reset_on();
     configure_all();
     aligned_start(0);
@@ -1797,11 +1843,12 @@ module tb_blanes_corr;
   endtask
 
 
-  // scrubber against errors it did not cause, and SETUP restarts in lanes 1 and 2
+  // scrubber against errors it did not cause, and SETUP restarts in lane 1 and the last lane
 
   localparam int SCRUB_WORD_CYCLES = 16;
 
-  int scrub_channels [8] = '{6, 7, 8, 9, 12, 13, 14, 15};
+  // slots 0 to 3 of lane 1, then of the last lane
+  int scrub_channels [8];
 
   // one sweep of every state and dump word, with room for the closed swap windows
   function automatic real sweep_time();
@@ -1870,6 +1917,9 @@ module tb_blanes_corr;
     bit restarted;
     poll_interval = 1.0e12;
     bring_up();
+    for (int n = 0; n < 8; n++) begin
+      scrub_channels[n] = (n < 4 ? SLOTS : last_lane * SLOTS) + n % 4;
+    end
     quiet = 1'b0;
     sample_reset_on();
     spi_write(REG_CONTROL, 48'h1);
@@ -1943,15 +1993,15 @@ module tb_blanes_corr;
     clear_errors();
     clear_logs();
 
-    // SETUP rewritten to channel 8 (lane 1, slot 2) and 15 (lane 2, slot 3) restarts those two alone
+    // SETUP rewritten to lane 1's slot 2 and the last lane's slot 3 restarts those two alone
     blocks_run(earlier);
     for (int n = 1; n < 8; n++) begin
       if (earlier[n] != earlier[0]) begin
         fail($sformatf("channel %0d ran %0d blocks, channel 6 %0d", scrub_channels[n], earlier[n], earlier[0]));
       end
     end
-    spi_write(state_address(8, 0), scrub_setup(8));
-    spi_write(state_address(15, 0), scrub_setup(15));
+    spi_write(state_address(scrub_channels[2], 0), scrub_setup(scrub_channels[2]));
+    spi_write(state_address(scrub_channels[7], 0), scrub_setup(scrub_channels[7]));
     spi_flush();
     spi_read(state_address(8, 0), data);
     spi_read(state_address(9, 0), data);
@@ -1965,7 +2015,7 @@ module tb_blanes_corr;
     blocks_run(later);
     for (int n = 0; n < 8; n++) begin
       ch = scrub_channels[n];
-      restarted = ch == 8 || ch == 15;
+      restarted = n == 2 || n == 7;
       if (!restarted && later[n] != later[0]) begin
         fail($sformatf("channel %0d ran %0d blocks, channel 6 %0d", ch, later[n], later[0]));
       end
@@ -1979,17 +2029,17 @@ module tb_blanes_corr;
     end
     expect_register(REG_ERR, 48'h0);
 
-    // two bits of a dump write of lane 2 stay uncorrected
+    // two bits of a dump write of the last lane stay uncorrected
     clear_logs();
     spi_write(REG_CONTROL, 48'h0);
-    spi_write(REG_INJECT, 48'h3 | (48'd2 << 3) | (48'd0 << 6) | (48'd1 << 12) | (48'd1 << 18));
+    spi_write(REG_INJECT, 48'h3 | (48'(last_lane) << 3) | (48'd0 << 6) | (48'd1 << 12) | (48'd1 << 18));
     wait_injected(12.0 * BLOCK * SAMP_NOMINAL, "double dump error");
     spi_write(REG_CONTROL, 48'h2);
     spi_flush();
     wait_scrub(PIN_UNCORR, "double dump error");
     run_for(500.0);
     expect_register(REG_ERR, 48'h20);
-    expect_log("uncorrectable dump word", 1'b1, 4'b0100, 1, 2, 0, 63, -1);
+    expect_log("uncorrectable dump word", 1'b1, 4'b0100, 1, last_lane, 0, 63, -1);
     spi_read(REG_ERR_LOG, log);
     word = int'(log[13:8]);
     if (word % 32 >= 18 || log[20:14] == 7'd0) begin
@@ -1998,11 +2048,11 @@ module tb_blanes_corr;
     run_for(sweep_time());
     for (int pass = 0; pass < 2; pass++) begin
       allow_ecc_flags = 1'b1;
-      spi_read(16'h2000 + 16'd128 + 16'(word), data);
+      spi_read(16'h2000 + 16'(last_lane * 64 + word), data);
       allow_ecc_flags = 1'b0;
       if (response_status[UNCORR] !== 1'b1 || data[39:0] !== 40'h3) begin
-        fail($sformatf("uncorrectable dump word %0d of lane 2: status %02h, data %012h", word, response_status,
-                       data));
+        fail($sformatf("uncorrectable dump word %0d of lane %0d: status %02h, data %012h", word, last_lane,
+                       response_status, data));
       end
     end
     spi_read(REG_ERR, data);
@@ -2124,12 +2174,15 @@ module tb_blanes_corr;
   localparam int SYNDROME_FIRST = 14;
   localparam int SYNDROME_SECOND = 7;
 
-  // channels 0 and 1 write back in passes 0 and 1, so a second injection queued behind the first lands in pass 1
+  // slots 0 and 1 of every lane write back in passes 0 and 1, so a second injection queued behind the first
+  // lands in pass 1, and the sweep's points take the lanes in turn
   task automatic x1_start();
     bring_up();
     sample_reset_on();
-    configure_channel(0, channel_carrier(0));
-    configure_channel(1, channel_carrier(1));
+    for (int lane = 0; lane < lanes; lane++) begin
+      configure_channel(lane * SLOTS, channel_carrier(lane * SLOTS));
+      configure_channel(lane * SLOTS + 1, channel_carrier(lane * SLOTS + 1));
+    end
     spi_flush();
     locked_stream();
     clear_logs();
@@ -2143,6 +2196,7 @@ module tb_blanes_corr;
     int delta;
     int block;
     int offset;
+    int lane;
     int replaced;
     int queued;
     int failed;
@@ -2161,12 +2215,13 @@ module tb_blanes_corr;
     block = 2;
     for (int n = 0; n < sweep_points; n++) begin
       offset = sweep_first + n * sweep_step;
+      lane = n % lanes;
 
-      // the first after lane 0's last write-back of the block before, the second offset cycles from pass 0's
+      // the first after the lane's last write-back of the block before, the second offset cycles from pass 0's
       frame_ending(pass_time(block - 1, 5, 100), "X1 first INJECT");
-      spi_write(REG_INJECT, INJECT_FIRST);
+      spi_write(REG_INJECT, INJECT_FIRST | (48'(lane) << 3));
       frame_ending(landing(block, 0, WRITE_START + offset), "X1 second INJECT");
-      spi_write(REG_INJECT, INJECT_SECOND);
+      spi_write(REG_INJECT, INJECT_SECOND | (48'(lane) << 3));
 
       // slot 0's word is read at the next block's first swap, slot 1's at its second
       frame_ending(pass_time(block + 1, 1, 30), "X1 reports");
@@ -2179,15 +2234,16 @@ module tb_blanes_corr;
       armed = response_data;
       delta = int'(count[15:0]) - total;
       total = int'(count[15:0]);
-      logged = log[3:0] === 4'b0101 && log[7:4] === 4'h0 && log[13:8] >= 6'd3 && log[13:8] <= 6'd8;
+      logged = log[3:0] === 4'b0101 && log[4] === 1'b0 && int'(log[7:5]) == lane && log[13:8] >= 6'd3 &&
+               log[13:8] <= 6'd8;
       if (verbose) begin
-        $display("X1 write in %s: ERR_LOG %012h, %0d reports, INJECT %012h", cycle_name("X", offset), log, delta,
-                 armed);
+        $display("X1 lane %0d write in %s: ERR_LOG %012h, %0d reports, INJECT %012h", lane, cycle_name("X", offset),
+                 log, delta, armed);
       end
 
       if (armed !== 48'h0) begin
-        fail($sformatf("X1 INJECT write in %s of an applied injection: still armed (%012h) after the next write-back",
-                       cycle_name("X", offset), armed));
+        fail($sformatf("X1 INJECT write to lane %0d in %s of an applied injection: still armed (%012h) after the next write-back",
+                       lane, cycle_name("X", offset), armed));
       end else if (logged && log[20:14] == 7'(SYNDROME_SECOND) && delta == 1) begin
         replaced++;
         last_replaced = offset;
@@ -2197,11 +2253,11 @@ module tb_blanes_corr;
           first_queued = offset;
         end
       end else if (logged && log[20:14] == 7'(SYNDROME_FIRST) && delta == 1) begin
-        fail($sformatf("X1 INJECT write in %s of an applied injection: lost, never applied and INJECT reads 0",
-                       cycle_name("X", offset)));
+        fail($sformatf("X1 INJECT write to lane %0d in %s of an applied injection: lost, never applied and INJECT reads 0",
+                       lane, cycle_name("X", offset)));
       end else begin
-        fail($sformatf("X1 INJECT write in %s of an applied injection: ERR_LOG %012h after %0d corrected reads",
-                       cycle_name("X", offset), log, delta));
+        fail($sformatf("X1 INJECT write to lane %0d in %s of an applied injection: ERR_LOG %012h after %0d corrected reads",
+                       lane, cycle_name("X", offset), log, delta));
       end
 
       // a failed point starts again from reset, so that it cannot spoil the next
@@ -2228,8 +2284,7 @@ module tb_blanes_corr;
 
   // The channel is stopped so that the three outcomes differ in CARRIER_PHASE after pass 0. A restart in the
   // block gives 512 times the new frequency, a restart a block later leaves the stopped phase, and a block run
-  // without a restart adds the two. Slot 0 of the three lanes takes turns, each stopped again for two blocks.
-  int x2_channels [3] = '{0, 6, 12};
+  // without a restart adds the two. Slot 0 of every lane takes its turn and is stopped again in between.
 
   function automatic logic [31:0] x2_carrier(input int point);
     return 32'h0002_0000 + 32'(point * 'h135);
@@ -2237,7 +2292,7 @@ module tb_blanes_corr;
 
   task automatic test_x2_setup();
     logic [47:0] data;
-    logic [31:0] held [3];
+    logic [31:0] held [MAX_LANES];
     logic [31:0] restarted;
     logic [31:0] late;
     int ch;
@@ -2255,33 +2310,33 @@ module tb_blanes_corr;
     first_next = 1000;
     bring_up();
     sample_reset_on();
-    for (int i = 0; i < 3; i++) begin
-      configure_channel(x2_channels[i], {16'h0, x2_carrier(-1)});
+    for (int lane = 0; lane < lanes; lane++) begin
+      configure_channel(lane * SLOTS, {16'h0, x2_carrier(-1)});
     end
     spi_flush();
     locked_stream();
 
     // every channel runs block 0 from restart and is stopped from block 1 on
+    // Only the first point's frequency is written here, and each later one after the point before, so that the
+    // writes fit in the block at four and five lanes.
     frame_ending(pass_time(0, 1, 0), "X2 stop");
-    for (int i = 0; i < 3; i++) begin
-      spi_write(state_address(x2_channels[i], 0), channel_setup(x2_channels[i], 1'b0));
+    for (int lane = 0; lane < lanes; lane++) begin
+      spi_write(state_address(lane * SLOTS, 0), channel_setup(lane * SLOTS, 1'b0));
     end
-    for (int i = 0; i < 3; i++) begin
-      spi_write(state_address(x2_channels[i], 1), {16'h0, x2_carrier(i)});
-    end
+    spi_write(state_address(0, 1), {16'h0, x2_carrier(0)});
     frame_ending(pass_time(1, 1, 30), "X2 phases");
-    for (int i = 0; i < 3; i++) begin
-      spi_read(state_address(x2_channels[i], 3), data);
-      held[i] = data[31:0];
+    for (int lane = 0; lane < lanes; lane++) begin
+      spi_read(state_address(lane * SLOTS, 3), data);
+      held[lane] = data[31:0];
     end
 
     block = 3;
     for (int n = 0; n < sweep_points; n++) begin
       offset = sweep_first + n * sweep_step;
-      ch = x2_channels[n % 3];
+      ch = (n % lanes) * SLOTS;
       restarted = 32'd512 * x2_carrier(n);
-      late = held[n % 3] + restarted;
-      if (restarted == held[n % 3] || late == restarted) begin
+      late = held[n % lanes] + restarted;
+      if (restarted == held[n % lanes] || late == restarted) begin
         fail($sformatf("X2 channel %0d: phases of a restart and of no restart would be equal", ch));
       end
 
@@ -2293,28 +2348,28 @@ module tb_blanes_corr;
       spi_command(CMD_READ, state_address(ch, 3), 48'h0);
       spi_write(state_address(ch, 0), channel_setup(ch, 1'b0));
       data = response_data;
-      spi_write(state_address(x2_channels[(n + 1) % 3], 1), {16'h0, x2_carrier(n + 1)});
+      spi_write(state_address(((n + 1) % lanes) * SLOTS, 1), {16'h0, x2_carrier(n + 1)});
       if (verbose) begin
         $display("X2 grant in %s: channel %0d CARRIER_PHASE %08h (held %08h, restart %08h)", cycle_name("S", offset),
-                 ch, data[31:0], held[n % 3], restarted);
+                 ch, data[31:0], held[n % lanes], restarted);
       end
 
       if (data[31:0] == restarted) begin
         now_count++;
         last_now = offset;
-      end else if (data[31:0] == held[n % 3]) begin
+      end else if (data[31:0] == held[n % lanes]) begin
         next_count++;
         if (first_next > offset) begin
           first_next = offset;
         end
       end else if (data[31:0] == late) begin
         fail($sformatf("X2 SETUP granted in %s, the first pass in S: channel %0d ran the block from its old phase %08h (CARRIER_PHASE %08h) without a restart",
-                       cycle_name("S", offset), ch, held[n % 3], data[31:0]));
+                       cycle_name("S", offset), ch, held[n % lanes], data[31:0]));
       end else begin
         fail($sformatf("X2 SETUP granted in %s: channel %0d CARRIER_PHASE %08h, expected %08h from a restart or %08h before one",
-                       cycle_name("S", offset), ch, data[31:0], restarted, held[n % 3]));
+                       cycle_name("S", offset), ch, data[31:0], restarted, held[n % lanes]));
       end
-      held[n % 3] = data[31:0];
+      held[n % lanes] = data[31:0];
       block++;
     end
     $display("X2: %0d writes restarted the channel in the block (last in %s), %0d in the next (first in %s)",
@@ -2327,32 +2382,44 @@ module tb_blanes_corr;
     end
   endtask
 
-  // X3: kind 4 on every slot and address bit of lane 0, one slot writing back at a time
+  // X3: kind 4 on every slot and address bit, slot s in lane s mod LANES, one slot writing back at a time
 
   // The document does not say which word of the write-back goes astray, so each word's flipped address is read,
   // the first word's first. A word left by an earlier injection counts only if its payload has changed.
   int x3_words [6] = '{3, 8, 4, 5, 6, 7};
 
-  function automatic logic [47:0] x3_word(input int address, input int slot);
+  function automatic int x3_channel(input int slot);
+    return (slot % lanes) * SLOTS + slot;
+  endfunction
+
+  // the SPI word at an address of a lane, zero in a slot that the lane does not run
+  function automatic logic [47:0] x3_word(input int lane, input int address, input int slot);
+    int ch;
+    ch = lane * SLOTS + address / 10;
+    if (ch != x3_channel(address / 10)) begin
+      return 48'h0;
+    end
     case (address % 10)
-      0: return channel_setup(address / 10, address / 10 == slot);
-      1: return channel_carrier(address / 10);
+      0: return channel_setup(ch, address / 10 == slot);
+      1: return channel_carrier(ch);
       default: return 48'h4000_0000;
     endcase
   endfunction
 
   task automatic test_x3_address_flip();
     logic [47:0] data;
-    bit stale [64];
-    logic [47:0] stale_payload [64];
+    bit stale [MAX_LANES * 64];
+    logic [47:0] stale_payload [MAX_LANES * 64];
+    logic [15:0] base;
     int block;
+    int lane;
     int address;
     int found;
     int reported;
     string tried;
     poll_interval = 1.0e12;
     reported = 0;
-    for (int a = 0; a < 64; a++) begin
+    for (int a = 0; a < MAX_LANES * 64; a++) begin
       stale[a] = 1'b0;
     end
     bring_up();
@@ -2360,10 +2427,10 @@ module tb_blanes_corr;
 
     // words 1 and 2 of every slot in advance, so that a slot starts with its SETUP write alone
     for (int slot = 0; slot < SLOTS; slot++) begin
-      spi_write(state_address(slot, 1), channel_carrier(slot));
-      spi_write(state_address(slot, 2), 48'h4000_0000);
+      spi_write(state_address(x3_channel(slot), 1), channel_carrier(x3_channel(slot)));
+      spi_write(state_address(x3_channel(slot), 2), 48'h4000_0000);
     end
-    spi_write(state_address(0, 0), channel_setup(0, 1'b1));
+    spi_write(state_address(x3_channel(0), 0), channel_setup(x3_channel(0), 1'b1));
     spi_flush();
     locked_stream();
 
@@ -2371,68 +2438,70 @@ module tb_blanes_corr;
     allow_ecc_flags = 1'b1;
     block = 0;
     for (int slot = 0; slot < SLOTS; slot++) begin
+      lane = slot % lanes;
+      base = 16'h1000 + 16'(lane * 64);
       for (int bit_index = 0; bit_index < 6; bit_index++) begin
         block = injection_block(slot, block);
         frame_ending(pass_time(block, slot, WRITE_START - 200), "X3 INJECT");
-        spi_write(REG_INJECT, 48'h4 | (48'(bit_index) << 6));
+        spi_write(REG_INJECT, 48'h4 | (48'(lane) << 3) | (48'(bit_index) << 6));
 
         // each response comes with the next frame, so the reads run one ahead
         frame_ending(pass_time(block, slot, WRITE_START + 400), "X3 read");
         found = -1;
         tried = "";
-        spi_command(CMD_READ, 16'h1000 + 16'((slot * 10 + x3_words[0]) ^ (1 << bit_index)), 48'h0);
+        spi_command(CMD_READ, base + 16'((slot * 10 + x3_words[0]) ^ (1 << bit_index)), 48'h0);
         for (int k = 1; k <= 6 && found < 0; k++) begin
           if (k < 6) begin
-            spi_command(CMD_READ, 16'h1000 + 16'((slot * 10 + x3_words[k]) ^ (1 << bit_index)), 48'h0);
+            spi_command(CMD_READ, base + 16'((slot * 10 + x3_words[k]) ^ (1 << bit_index)), 48'h0);
           end else begin
             spi_flush();
           end
           address = (slot * 10 + x3_words[k - 1]) ^ (1 << bit_index);
           tried = {tried, $sformatf(" %0d", address)};
           if (response_status[UNCORR] === 1'b1 &&
-              !(stale[address] && response_data === stale_payload[address])) begin
+              !(stale[lane * 64 + address] && response_data === stale_payload[lane * 64 + address])) begin
             found = address;
             data = response_data;
           end
         end
         if (verbose) begin
-          $display("X3 slot %0d bit %0d in block %0d: read%s, uncorrectable at %0d", slot, bit_index, block, tried,
-                   found);
+          $display("X3 lane %0d slot %0d bit %0d in block %0d: read%s, uncorrectable at %0d", lane, slot, bit_index,
+                   block, tried, found);
         end
 
         if (found < 0) begin
-          fail($sformatf("X3 kind 4, slot %0d, address bit %0d: no uncorrectable word at the flipped addresses (read%s)",
-                         slot, bit_index, tried));
+          fail($sformatf("X3 kind 4, lane %0d, slot %0d, address bit %0d: no uncorrectable word at the flipped addresses (read%s)",
+                         lane, slot, bit_index, tried));
         end else begin
           reported++;
-          stale[found] = 1'b1;
-          stale_payload[found] = data;
+          stale[lane * 64 + found] = 1'b1;
+          stale_payload[lane * 64 + found] = data;
 
           // an SPI word is written again, and a restart passes over a lane-owned word of the slot
           if (found < 60 && found % 10 <= 2) begin
-            spi_write(16'h1000 + 16'(found), x3_word(found, slot));
-            stale[found] = 1'b0;
+            spi_write(base + 16'(found), x3_word(lane, found, slot));
+            stale[lane * 64 + found] = 1'b0;
           end
           if (found < 60 && found / 10 == slot && found % 10 >= 3 && found % 10 <= 8) begin
-            spi_write(state_address(slot, 0), channel_setup(slot, 1'b1));
+            spi_write(state_address(x3_channel(slot), 0), channel_setup(x3_channel(slot), 1'b1));
           end
         end
 
-        // the next slot starts a block before this one stops, and lane 0 writes back one slot at a time
+        // the next slot starts a block before this one stops, and a lane writes back one slot at a time
         if (bit_index == 4 && slot + 1 < SLOTS) begin
-          spi_write(state_address(slot + 1, 0), channel_setup(slot + 1, 1'b1));
+          spi_write(state_address(x3_channel(slot + 1), 0), channel_setup(x3_channel(slot + 1), 1'b1));
         end else if (bit_index == 5) begin
-          spi_write(state_address(slot, 0), channel_setup(slot, 1'b0));
+          spi_write(state_address(x3_channel(slot), 0), channel_setup(x3_channel(slot), 1'b0));
         end
         block++;
       end
     end
     spi_flush();
     allow_ecc_flags = 1'b0;
-    $display("X3: %0d of 36 kind 4 injections left an uncorrectable word", reported);
+    $display("X3: %0d of 36 kind 4 injections left an uncorrectable word, over lanes 0 to %0d", reported, last_lane);
   endtask
 
-  // X4: a state word with a wrong tag and one flipped bit, met first by a lane's swap read
+  // X4: a state word with a wrong tag and one flipped bit, met first by the last lane's swap read
 
   // Kind 4 with both set is the one pin sequence that could make such a word, if it also flipped codeword bit b.
   // Address bit 3 puts word 3 of slot 0 at word 1 of slot 1, or word 8 at word 0 of slot 0, and a swap reads
@@ -2442,19 +2511,21 @@ module tb_blanes_corr;
     logic [47:0] err;
     logic [47:0] log;
     logic [47:0] count;
+    logic [15:0] base;
     int address;
     poll_interval = 1.0e12;
     bring_up();
+    base = 16'h1000 + 16'(last_lane * 64);
     sample_reset_on();
-    configure_channel(0, channel_carrier(0));
-    configure_channel(1, channel_carrier(1));
+    configure_channel(last_lane * SLOTS, channel_carrier(last_lane * SLOTS));
+    configure_channel(last_lane * SLOTS + 1, channel_carrier(last_lane * SLOTS + 1));
     spi_flush();
     locked_stream();
     clear_errors();
     clear_logs();
 
     frame_ending(pass_time(1, 0, WRITE_START - 200), "X4 INJECT");
-    spi_write(REG_INJECT, 48'h4 | (48'd3 << 6) | (48'd40 << 12) | (48'd1 << 18));
+    spi_write(REG_INJECT, 48'h4 | (48'(last_lane) << 3) | (48'd3 << 6) | (48'd40 << 12) | (48'd1 << 18));
     frame_ending(pass_time(2, 1, 30), "X4 flags");
     spi_command(CMD_READ, REG_ERR, 48'h0);
     spi_command(CMD_READ, REG_ERR_LOG, 48'h0);
@@ -2467,23 +2538,24 @@ module tb_blanes_corr;
     // the word as the swap met it, since a word that fails its tag is read back as stored
     address = -1;
     allow_ecc_flags = 1'b1;
-    spi_read(16'h1000 + 16'd11, data);
+    spi_read(base + 16'd11, data);
     if (response_status[UNCORR] === 1'b1) begin
       address = 11;
     end else begin
-      spi_read(16'h1000 + 16'd0, data);
+      spi_read(base, data);
       if (response_status[UNCORR] === 1'b1) begin
         address = 0;
       end
     end
     allow_ecc_flags = 1'b0;
     if (address < 0) begin
-      fail("X4 kind 4 with address bit 3 left no uncorrectable word at address 11 or 0 of lane 0");
+      fail($sformatf("X4 kind 4 with address bit 3 left no uncorrectable word at address 11 or 0 of lane %0d",
+                     last_lane));
     end else if (data[40] === 1'b1) begin
-      $display("X4: word %0d of lane 0 holds %012h with a wrong tag and bit 40 flipped", address, data);
+      $display("X4: word %0d of lane %0d holds %012h with a wrong tag and bit 40 flipped", address, last_lane, data);
     end else begin
-      $display("X4: kind 4 with both left bit 40 of word %0d alone (%012h), so no word with a wrong tag and one flipped bit was made; the flags are those of a wrong tag alone",
-               address, data);
+      $display("X4: kind 4 with both left bit 40 of word %0d of lane %0d alone (%012h), so no word with a wrong tag and one flipped bit was made; the flags are those of a wrong tag alone",
+               address, last_lane, data);
     end
 
     if (err[3:2] === 2'b11) begin
@@ -2492,8 +2564,8 @@ module tb_blanes_corr;
     end else if (err[3:2] !== 2'b10) begin
       fail($sformatf("X4 swap read of a word with a wrong tag: ERR %012h, expected STATE_UNCORR alone", err));
     end
-    if (log[3:0] !== 4'b0111 || log[7:4] !== 4'h0) begin
-      fail($sformatf("X4 ERR_LOG %012h, expected an uncorrectable lane state read of lane 0", log));
+    if (log[3:0] !== 4'b0111 || log[4] !== 1'b0 || int'(log[7:5]) != last_lane) begin
+      fail($sformatf("X4 ERR_LOG %012h, expected an uncorrectable lane state read of lane %0d", log, last_lane));
     end
     if (count[15:0] !== 16'h0) begin
       fail($sformatf("X4 CORR_COUNT %0d, expected 0", count[15:0]));
