@@ -15,6 +15,8 @@ For release 1.3, rows X1 to X4 come from a functional review of release 1.2,
 which traced the host's common operations and the cases where two requests
 meet, and rows Y1 to Y5 from the review of the metal-only ECO that carries
 their fixes.
+Rows Z1 to Z4 come from the review of the plan for the four-lane part, which
+recomputed its outline, columns, pad pitch, pad currents and regions.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 The testbench runs, unit benches and scripts are described in the
@@ -556,6 +558,58 @@ README's table of targets and results.
        hand-off's list of changed masks.
      - the layer-by-layer comparison, with its fault of one base-layer fill
        shape moved (runs base-1 and signoff-whole-10)
+   * - Z1
+     - The two parts share one build tree and one committed pinout. A
+       four-lane synthesis writes ``build/synth/blanes_corr.v``, against which
+       the three-lane metal-only change is then proved, so its equivalence
+       fails, and one pinout table cannot give both dies' bond pads (2,476
+       and 2,684 um, pad pitch 114.75 and 127.75 um).
+     - medium
+     - Each part has its own build folder (``build/`` and
+       ``build/blanes_corr24/``), committed pinout, hand-off file names and
+       sign-off configuration, which names them, and ``make PART=...``
+       chooses the part. The three-lane paths and names stay as released.
+     - after a four-lane build in the same tree, the three-lane ``make final``
+       gives release 1.3's final DEF and netlist checksums (run parts-1), and
+       each part's pinout check in its whole run (runs signoff-whole-11 and
+       signoff-24-1)
+   * - Z2
+     - The lane count is a make variable passed as a parameter override,
+       which wins over the RTL's default. A design file with a define of 4
+       gives four lanes to the sign-off command's bench and netlist-to-RTL
+       check while make synthesizes three, and the gate-level runs pass on
+       the wrong part, since the bench reads the lane count from the ID
+       register. A top module of its own would rename every instance.
+     - medium
+     - The RTL's ``LANES`` default is the define ``BLANES_LANES`` of the
+       part's design file. Synthesis, the equivalence reference, the
+       simulations and the sign-off command take it from there, no parameter
+       is overridden, and no wrapper is used.
+     - ``make copy-count``, which requires the part's lanes and macros (ten
+       macros and four lanes' copies in run synth-24, seen failing when
+       three lanes are asked of the four-lane netlist), and the bench's
+       check of the ID register's lane count against its define (run
+       bench-24)
+   * - Z3
+     - At 1.25 times 100 mW each rail carries 104 mA, 17.4 mA a pad on
+       average, and the three-lane part's pads spread to 1.38 times their
+       average, so the worst four-lane pad carries about 24 mA, not 19 mA.
+     - low
+     - The grid is derived from a worst pad of 24 mA (specification, section
+       Four-lane part, Power grid).
+     - the drop and electromigration run at 1.25 times the four-lane
+       workload's power, which reports every core pad's current (``make
+       ir-em PART=blanes_corr24``, run signoff-24-1)
+   * - Z4
+     - The keep-out cuts lane 3's column above y = 1,508 um and leaves it 69
+       um west of the keep-out, so lane 3's region cannot reach the density
+       of the other lanes' regions sized as in the three-lane part.
+     - low
+     - Every lane region is sized to the density that lane 3's region can
+       hold: lanes 0 to 2 end at y = 1,428.84 um and the rest goes to the
+       shared band.
+     - the floorplan check, which gives every region's box and density
+       (lanes at 61.4 to 63.3% after placement, run signoff-24-1)
 
 The functional review of release 1.2 also found two points that need no
 change to the design and are now stated in the Blanes-CORR interface.

@@ -6,13 +6,15 @@ Blanes-CORR is a radiation-tolerant GNSS baseband correlator in IHP SG13G2.
 It takes a 12-bit sample stream from the RF front end at 20.46 MS/s,
 correlates it in ``LANES`` triplicated lanes of six time-shared channels each,
 and gives 1 ms early, prompt and late I/Q dumps to a host over SPI.
-``LANES`` is 3, so the part has 18 channels.
-The value was set from the cell count of the first synthesis (see
-`Lane count`_).
+``LANES`` is 3 in the released part, which has 18 channels and was set from
+the cell count of the first synthesis (see `Lane count`_).
+The four-lane part, ``blanes_corr24``, has 24 channels and is built from the
+same RTL (see `Four-lane part`_).
 Channel ``ch`` is slot ``ch mod 6`` of lane ``ch / 6``.
 
 The design is one level, ``blanes_corr``, with a 64-pad ring around one flat
-core and eight SRAM macros.
+core and ``2 * LANES + 2`` SRAM macros, eight in the three-lane part and ten
+in the four-lane part.
 The core clock is 132.99 MHz.
 The pins, registers and memory word layouts are given in the Blanes-CORR
 interface, and the pad ring, bring-up and host procedures in the Blanes-CORR
@@ -150,8 +152,10 @@ Three lanes come nearest the plan, so the part has 6 x 3 = 18 channels, which
 is the specification's channel count at ``LANES`` = 3.
 The planned size is corrected to the first synthesis' count at three lanes,
 65,676 logic cells.
-``LANES`` = 4 remains a parameter setting for a larger die, since its 84,073
-cells stay within the sign-off ceiling of 99,000 cells.
+``LANES`` = 4, whose 84,073 cells stay within the sign-off ceiling of 99,000
+cells, is the four-lane part on a larger die (`Four-lane part`_).
+The define ``BLANES_LANES`` of each part's design file sets the RTL's
+``LANES`` default, and no tool overrides it.
 
 Clocks
 ======
@@ -1465,6 +1469,206 @@ again, and ``make eco-compare`` compares the GDS with the base's layer by
 layer and fails on any difference outside Metal1 to Metal5 and Via1 to Via4.
 The layers that differ are the changed masks of the hand-off.
 
+Four-lane part
+==============
+
+The four-lane part, ``blanes_corr24``, is the same RTL with ``LANES`` = 4:
+24 channels, two sample and eight lane macros, on a larger square die in the
+same 64-pad ring and CQFP-64 pinout.
+Its design file (``designs/blanes_corr24.json``) defines ``BLANES_LANES`` as
+4, and synthesis, the equivalence reference, the simulations and the sign-off
+command all take the lane count from it.
+The part has its own build folder (``build/blanes_corr24``), sign-off
+configuration (``signoff/blanes_corr24.toml``), pinout table and hand-off
+file names (``blanes_corr24*``), and ``make PART=blanes_corr24`` builds it.
+The top module, clocks, modes, ports, instance names and supply names are the
+three-lane part's.
+Its floorplan is the three-lane one widened to four columns, and every rule of
+the sections above holds for it unless this section gives another figure.
+
+Four-lane outline
+-----------------
+
+The outline follows the Outline rule at 53% from the part's first synthesis
+(run ``synth-24``, commit ``5c45787``), with flops at their scan size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 42
+
+   * - Item
+     - Value
+     - Derivation
+   * - standard cells
+     - 1,417,603 um2
+     - synthesized netlist, 10,303 flops at scan size
+   * - macros
+     - 502,890 um2
+     - 8 x 784.48 x 64.36 um plus 2 x 416.64 x 118.78 um
+   * - keep-out
+     - 202,500 um2
+     - 450 x 450 um
+   * - core side
+     - 1,956.0 um
+     - sqrt((1,417,603 + 502,890) / 0.53 + 450^2)
+   * - core
+     - 1,956.48 x 1,958.04 um
+     - the side rounded up to whole sites (0.48 um) and rows (3.78 um)
+   * - die
+     - 2,684 um square (7,203,856 um2)
+     - core + 2 x 362.88 um, rounded up to a whole micrometre
+
+Rounding leaves 52.9% utilization.
+The die area is the outline goal of the part's limits once it is added there.
+
+Four-lane macro placement
+-------------------------
+
+Four columns of (1,956.48 - 2 x 60) / 4 = 459.12 um stand between the 60 um
+pad channels, with their edges at x = 60, 519.12, 978.24, 1,437.36 and
+1,896.48 um from the core's south-west corner (lane region edges are rounded
+down to whole sites).
+Each column holds its lane's state macro on the west side (R90, pins east)
+and its dump macro on the east side (R270, pins west), and neighbouring
+lanes' macros stand back to back 20 um apart.
+That leaves about 310 um of logic between a lane's two macros, 320 um in
+the outer columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Lane
+     - State macro x
+     - Dump macro x
+   * - 0
+     - 60.00
+     - 444.48
+   * - 1
+     - 528.96
+     - 903.84
+   * - 2
+     - 987.84
+     - 1,362.72
+   * - 3
+     - 1,447.20
+     - 1,831.68
+
+All eight stand on the core's south edge.
+The two 256x32 macros stand on the north edge at y = 1,837.08 um, at
+x = 551.52 and 987.84 um, with a 19.68 um gap.
+The pair is centred on the core's middle, 978 um, so the sample bus reaches
+the north ends of columns 0 and 3 over equal distances (about 688 um from the
+pair's centre), and those of columns 1 and 2 likewise (about 229 um).
+The keep-out then begins 102 um east of the pair, at x = 1,506.48 um, and
+cuts lane 3's column above y = 1,508.04 um.
+
+Four-lane regions
+-----------------
+
+Lane 3's column keeps only the 69 um between its west edge and the keep-out
+above the keep-out's bottom, so lane 3's region holds less than a full
+column.
+Every lane region is sized to the density that lane 3's region can hold: the
+tops of lanes 0 to 2 lie at 1,428.84 um (378 rows), 76 rows below the
+keep-out, and the rest of the core goes to the shared band.
+Lane 3 reaches up to 1,504.44 um beside the SPI strip and up to 1,765.26 um
+in the gap west of the keep-out, which ends 16 rows under the sample
+buffer's halo like the three-lane part's.
+The densities below are those of the placed design (flops at scan size,
+with the repair buffers of placement), from the floorplan check
+(``make check-floorplan PART=blanes_corr24``) of the placement that run
+``signoff-24-1`` builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 14 22
+
+   * - Region
+     - Boxes (x0, y0, x1, y1)
+     - Free area
+     - Cells placed
+   * - ``lane0``
+     - (60, 0, 518.88, 797.58), (100.32, 797.58, 518.88, 1,428.84)
+     - 503,494 um2
+     - 318,478 um2 (63.3%)
+   * - ``lane1``
+     - (518.88, 0, 978.24, 1,428.84)
+     - 521,593 um2
+     - 322,872 um2 (61.9%)
+   * - ``lane2``
+     - (978.24, 0, 1,437.12, 1,428.84)
+     - 521,290 um2
+     - 321,278 um2 (61.6%)
+   * - ``lane3``
+     - (1,437.12, 0, 1,896.48, 797.58), (1,437.12, 797.58, 1,816.32,
+       1,504.44), (1,437.12, 1,504.44, 1,506.24, 1,765.26)
+     - 525,343 um2
+     - 322,787 um2 (61.4%)
+   * - ``shared``
+     - (60, 797.58, 100.32, 1,428.84), (60, 1,428.84, 1,437.12, 1,765.26),
+       (60, 1,765.26, 1,506.24, 1,958.04)
+     - 652,035 um2
+     - 273,192 um2 (41.9%)
+   * - ``spi``
+     - (1,816.32, 797.58, 1,896.48, 1,504.44)
+     - 56,662 um2
+     - 15,658 um2 (27.6%)
+
+The four lanes lie within two points of each other.
+The shared band is left at a lower density because lane 3 cannot hold more,
+and the spare room lies under the sample buffer, where the sample bus and the
+lanes' register buses turn.
+
+Four-lane pads
+--------------
+
+The pads keep their edges, order and cells.
+Sixteen slots an edge over 2,684 - 2 x (140 + 180) = 2,044 um put the pads at
+a pitch of 127.75 um, against 114.75 um on the three-lane die, so pad 1's
+bond pad stands at y = 2,300 um.
+The four-lane pinout table gives every bond pad's centre.
+The twelve core supply pads stand as before: two ``VDD`` and two ``VSS`` on
+the north and east edges, one of each on the south and west edges.
+The north edge's core supply pads and the east edge's upper ones stand beside
+the keep-out's cut corner, which no strap crosses, so the ring carries their
+current around it.
+
+Four-lane power grid
+--------------------
+
+The grid is the three-lane part's: Metal1 rails, 2 um Metal5 straps at a
+75.6 um pitch, 4 um TopMetal1 and TopMetal2 straps at 100.8 um, the
+TopMetal1 straps over the rotated lane macros and the short Metal5 straps over
+the sample macros, the core ring and a strap as wide as its rail from each of
+the twelve core pads.
+Power grows with the lanes to about 100 mW at the typical corner, so at 1.25
+times that power each rail carries about 104 mA, 17.4 mA a pad on average.
+The three-lane part's pad currents spread to 1.38 times their average
+(18.0 mA on the south ``VSS`` pad against 13.1 mA), so the worst pad is taken
+as 24 mA.
+Scaled from the three-lane grid's figures by the current, the pad connection's
+electromigration rises from 0.111 to about 0.15 of the bound, the worst strap
+from 0.473 to about 0.63, and the drop from 0.60% to about 0.8% of 1.2 V at
+1.25 times the power, against 2% and 1.0.
+The same pitch and width therefore serve, and the run at 1.25 times the
+workload's power checks them.
+
+Four-lane spare cells and scan
+------------------------------
+
+The gate groups stand on 15 x 15 tiles of 130.43 x 130.54 um, whose corners
+lie 92.27 um from their centres; 14 tiles a side would leave 98.86 um, too
+little for a group's own outline and its move to a free site.
+Tiles in the keep-out or over the lane macros get no group, which leaves 193
+groups.
+Each lane has six gated and two ungated spare flip-flop triples and the
+register file four, 36 triples in all.
+The spares take 50,798 um2, 3.33% of the placed design's 1,523,468 um2 of
+cells (``make spares PART=blanes_corr24`` on the same placement).
+The four scan chains hold 2,576, 2,576, 2,576 and 2,575 flops, so one load
+takes about 129 us at 20 MHz.
+
 Test
 ====
 
@@ -1582,6 +1786,21 @@ Blanes-CORR interface and drives only the pins.
      - ``ERR.OVERRUN`` and recovery
    * - ``suspend``
      - uncorrectable state word, ``CH_ERR``, no dumps, restart by ``SETUP``
+   * - ``x1_inject,x2_setup``
+     - ``INJECT`` writes around an applied injection (design review row X1)
+       and ``SETUP`` writes granted just before a block (X2)
+   * - ``x3_address_flip,x4_corr_uncorr``
+     - a kind 4 injection at every slot and bit pair left uncorrectable (X3),
+       and the flags of a lane's swap read (X4)
+
+The bench reads the lane count from the ID register and fails where it
+differs from the define of the part's design file.
+Every run that names a lane or a channel takes it from that count: the last
+lane's channels and macros in ``reset_spi``, ``inject``, ``random_start``,
+``spi_corner``, ``bist``, ``suspend`` and X4, lane ``n mod LANES`` at X1's
+sweep point ``n`` and for X3's slot ``n``, and every lane in turn in X2.
+The same twelve runs thus reach lane 3 and channels 18 to 23 on the four-lane
+part, and take under the sign-off command's 40 s on either part.
 
 The unit benches ``tests/cases/state_latency`` and ``tests/cases/vote_add``
 check the 5-cycle state word latency, the scrubber and SPI around the swap
