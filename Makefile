@@ -293,8 +293,14 @@ $(HANDOFF)/bondpad_70x70.%: signoff/views/bondpad_70x70.%
 # sign-off's timing of the final layout, which the views' timing is held to
 # The report is kept outside the run's folder, because the copies of the build that the faults check makes
 # leave every run folder out.
+# A run that ends in SIGNOFF FAIL (exit 1) still wrote its figures and reports, which a layout that misses
+# timing or drop hands on as they are; any other end stops the build.
+signoff_kept = status=$$?; \
+	if [ $$status -eq 1 ] && [ -s $(1)/report.json ]; then echo "$(2): the run failed a check; its report stands, and the whole run judges it"; \
+	else exit $$status; fi
+
 $(SLACK_RUN)/report.json: $(FLOW)/7_final.gds
-	signoff run $(SIGNOFF_CONFIG) --only slack --out $(SLACK_RUN)
+	signoff run $(SIGNOFF_CONFIG) --only slack --out $(SLACK_RUN); $(call signoff_kept,$(SLACK_RUN),slack)
 
 $(HANDOFF_WORK)/signoff_slack.json: $(SLACK_RUN)/report.json
 	mkdir -p $(HANDOFF_WORK)
@@ -354,7 +360,7 @@ IR_KEPT = $(BUILD)/ir_em
 IR_RUN = $(SIGNOFF_OUT)/ir
 
 $(IR_RUN)/report.json: $(FLOW)/7_final.gds
-	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(IR_RUN)
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(IR_RUN); $(call signoff_kept,$(IR_RUN),power and drop)
 
 $(IR_KEPT)/kept: $(IR_RUN)/report.json
 	rm -rf $(IR_KEPT)
