@@ -317,6 +317,9 @@ foreach inst [$block getInsts] {
   }
 }
 set free_areas [region_free_areas $block]
+dict for {name boxes} [region_boxes] {
+  puts "region $name boxes (um from the core's lower left corner): [join [lmap box $boxes {format {(%s)} [join $box {, }]}] {, }]"
+}
 puts [format "%-7s %10s %10s %8s %9s %10s" region "free um2" "cells um2" density "own cells" "own inside"]
 foreach name $region_names {
   set share [expr {$owned($name) > 0 ? 100.0 * $owned_inside($name) / $owned($name) : 0.0}]
