@@ -19,7 +19,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route eco final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
         copy-count copy-distance check-top-layer equiv-placed equiv-handoff early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die picture-eco \
-        spares spares-final registers copy-trees copy-trees-final copy-skew copy-skew-final cross-copy
+        spares spares-final registers sample-bus copy-trees copy-trees-final copy-skew copy-skew-final cross-copy
 
 all: place report picture
 
@@ -462,6 +462,10 @@ picture: $(FLOW)/4_place.odb
 	  openroad -exit -no_init flow/image.tcl > $(FLOW)/picture.log 2>&1
 
 # project checks
+# the sample bus from the sample distribution into every lane copy, at placement
+sample-bus: $(FLOW)/4_place.odb
+	$(PNR) scripts/sample_bus.tcl
+
 # flip-flops of the floorplan's netlist by unit, each copy of a lane apart
 registers: $(FLOW)/1_floorplan.odb
 	$(PNR) scripts/registers.tcl
