@@ -599,7 +599,9 @@ README's table of targets and results.
        Four-lane part, Power grid).
      - the drop and electromigration run at 1.25 times the four-lane
        workload's power, which reports every core pad's current (``make
-       ir-em PART=blanes_corr24``, run signoff-24-1)
+       ir-em PART=blanes_corr24``, run signoff-24-1): the worst pad carries
+       28.0 mA, more than the 24 mA assumed, with the pad connections at
+       0.043 of the bound and the worst strap at 0.564
    * - Z4
      - The keep-out cuts lane 3's column above y = 1,508 um and leaves it 69
        um west of the keep-out, so lane 3's region cannot reach the density

@@ -1654,6 +1654,21 @@ from 0.473 to about 0.63, and the drop from 0.60% to about 0.8% of 1.2 V at
 The same pitch and width therefore serve, and the run at 1.25 times the
 workload's power checks them.
 
+The first full pass (run ``signoff-24-1``, ``make ir-em PART=blanes_corr24``)
+measured 99.6 mW for the workload at the typical corner and, at 1.25 times
+that power, a worst drop of 0.819% on ``VDD`` and 1.082% on ``VSS``, and
+0.564 of the electromigration bound on the worst Metal5 strap and 0.512 on
+the worst TopVia2 cut.
+Each rail carries 103.4 mA, but the pads spread further than in the
+three-lane part: the south ``VSS`` pad carries 28.0 mA and the upper east
+``VDD`` pad 21.9 mA, 1.63 and 1.27 times the 17.2 mA average, against the
+24 mA assumed above.
+The south edge has one core pad of each rail under the four lanes' macros
+and logic, while the two north pads of each rail stand west of the keep-out
+and carry 14.0 to 18.8 mA.
+The pad connections stay at 0.043 of the bound or less, so the grid keeps
+its margins with the measured currents.
+
 Four-lane spare cells and scan
 ------------------------------
 
