@@ -5,8 +5,9 @@ Blanes-CORR integration notes
 Blanes-CORR is a radiation-tolerant 18-channel GNSS correlator in IHP SG13G2
 with a 64-pad ring that keeps the previous part's CQFP-64 pinout.
 It has three lanes of six channels.
-The planned 24 channels (four lanes) are not reached at the planned size, and
-four lanes remain a parameter setting for a larger die.
+The planned 24 channels (four lanes) are not reached at the planned size.
+A four-lane part with 24 channels on a larger die is built from the same RTL
+and is not yet released (section Four-lane part).
 It takes 3-bit I and Q samples of L1 and L5 from the RF front end and gives
 1 ms early, prompt and late I/Q dumps of each channel to a host over SPI.
 The pins, registers and word layouts are given in the Blanes-CORR interface,
@@ -818,6 +819,57 @@ for 1.3, since its cells, clock tree and supply grid are 1.2's.
    * - Scan chains
      - 2,050, 2,050, 2,049, 2,049 flops
      - 2,050, 2,050, 2,050, 2,051 flops
+
+Four-lane part
+==============
+
+The four-lane part, ``blanes_corr24``, has 24 channels and ten SRAM macros on
+a 2,684 um square die in the same 64-pad ring and CQFP-64 pinout, with the
+same pins, pad cells, commands and register addresses.
+It has reached its first full pass (run ``signoff-24-1``), is not signed off
+and must not be taped out; this section lists what a chip team should
+expect to change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Three lanes (release 1.3)
+     - Four lanes (first full pass)
+   * - die
+     - 2,476 um square
+     - 2,684 um square
+   * - pad pitch, pad 1's bond pad
+     - 114.75 um, y = 2,099 um
+     - 127.75 um, y = 2,300 um
+   * - pinout table
+     - Blanes-CORR pinout (``doc/pinout.rst``)
+     - the four-lane pinout (``doc/pinout_blanes_corr24.rst``)
+   * - ID register
+     - ``0x0003_424C_4352``
+     - ``0x0004_424C_4352``
+   * - BIST macros and fail bits
+     - 8, bits 9 to 2
+     - 10, bits 11 to 2
+   * - dump reads a millisecond
+     - 54 words, 55 frames (226 us)
+     - 72 words, 73 frames (299 us)
+   * - typical power of the workload
+     - 75.7 mW
+     - 99.6 mW
+   * - worst core pad current at 1.25 times that power
+     - 18.0 mA
+     - 28.0 mA
+   * - hand-off views
+     - ``blanes_corr*`` in ``build/handoff``
+     - ``blanes_corr24*`` in ``build/blanes_corr24/handoff``
+
+``make handoff PART=blanes_corr24`` writes the four-lane views, which keep
+the top module and cell names of the three-lane part.
+The Blanes-CORR interface gives every field that follows the lane count for
+both parts, and the Blanes-CORR specification, section Four-lane part, the
+outline, floorplan and grid.
 
 Known limits
 ============
