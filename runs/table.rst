@@ -404,3 +404,30 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - not reported
      - cells 1,274,425 um2 (unchanged)
+   * - synth-24
+     - 5c45787
+     - synthesis of both parts from their design files: four lanes 83,754 logic cells, 10,303 registers, ten macros; outline core 1,956.48 x 1,958.04 um, die 2,684 um
+     - -1.135 (four lanes, estimate)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 1,417,603 cells with scan flops (four lanes)
+   * - bench-24
+     - df15167
+     - testbench at 18 and 24 channels, 17 of 17 on both parts, lane-count check seen failing
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - parts-1
+     - ffa930e
+     - release 1.3 rebuilt (make final) in a tree holding the four-lane build: final DEF and netlist checksums and GDS equal to signoff-whole-10's
+     - not timed
+     - not timed
+     - not timed
+     - 0 (routed)
+     - not run
+     - cells 1,274,425 um2 (unchanged)
