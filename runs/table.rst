@@ -431,3 +431,12 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - not run
      - cells 1,274,425 um2 (unchanged)
+   * - signoff-24-1
+     - ffa930e (layout), 52662d9 (run)
+     - four-lane part: whole flow from the RTL to the filled GDS, hand-off views, whole sign-off run, project checks; SIGNOFF FAIL (mutants, routing, slack, electrical), faults 19 of 19
+     - -0.001 (func and bist, slow)
+     - -0.001
+     - +0.077
+     - 666 tracks on 563 edges, all with free tracks (global route)
+     - 0
+     - cells 1,667,784 um2

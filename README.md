@@ -12,6 +12,9 @@ written through three encoders and a vote. The design is one flat level,
 `blanes_corr`, with a 64-pad ring around a core clocked at 132.99 MHz, each
 lane's logic in a region over its own column, and spare cells for metal-only
 changes. `LANES` is 3, which gives 6 x 3 = 18 channels and eight SRAM macros.
+A four-lane part, `blanes_corr24` (24 channels, ten SRAM macros, a 2,684 um
+die), is built from the same RTL by `make PART=blanes_corr24` and stands at its
+first full pass (section Four-lane part).
 Release 1.3 fixes three faults of release 1.2 that a host sees (design review
 rows X1 to X3) as a metal-only change: spare cells of release 1.2's layout
 reconnected, and only the metal and via layers up to Metal5 changed.
@@ -65,6 +68,58 @@ run that fails on release 1.2 (run bench-x), and makes the change in metal
 only. The outline is fixed: core 1,747.68 x 1,750.14 um and die 2,476 x
 2,476 um (6,130,576 um2, a goal of the sign-off limits; Blanes-CORR
 specification, section Outline).
+
+## Four-lane part
+
+The four-lane part, `blanes_corr24`, is the same RTL with `LANES` 4, chosen by
+the define of its design file (`designs/blanes_corr24.json`), on a 2,684 um
+square die in the same 64-pad ring and CQFP-64 pinout. It has its own build
+folder (`build/blanes_corr24/`), sign-off configuration
+(`signoff/blanes_corr24.toml`), pinout table (`doc/pinout_blanes_corr24.rst`)
+and hand-off names, and the three-lane part's stay as released: after a
+four-lane build in the same tree, the three-lane `make final` gives release
+1.3's final DEF and netlist checksums and GDS (run parts-1). Its first
+synthesis (run synth-24) gave 83,754 logic cells, against the planned 84,000,
+and 10,303 registers, and set the outline by the specification's Outline rule
+at 53% (core 1,956.48 x 1,958.04 um, die 2,684 um, 7,203,856 um2; this die
+area is not yet a goal of the four-lane limits).
+
+The part is **at its first full pass and not signed off**. The whole flow from
+the RTL took it to a routed, sealed and filled GDS with its hand-off views, and
+the whole sign-off run on that layout (run signoff-24-1) gives SIGNOFF FAIL
+with 27 checks passed, faults 19 of 19, DRC, LVS and antenna clean among them.
+Its four failing classes each have a row of `signoff/pending`, so the same
+layout now ends in SIGNOFF OPEN, and the run's record gives each one's cause
+and the fix planned for the closure:
+
+| Class | Figure | Cause | Planned fix |
+|---|---|---|---|
+| slack | -0.001 ns at slow in `func` and `bist`, one of 21,946 endpoints | lane 0's state macro clocked 0.65 ns before the dump port register that launches its write data through an encoder and vote | balance the lane macros' clock pins against the copies' roots; setup margin in the ECO stage's repair |
+| electrical | `spi_miso` at 10.25 pF | as in the three-lane part | none in the layout; `make miso-pad` stands in |
+| routing `top_layer` | 35 nets above Metal5 | the bond pads' pins, as in the three-lane part (`tool:`) | `make check-top-layer PART=blanes_corr24` stands in and passes |
+| mutants | 14 of 30 and 8 of 20 | 20 survivors in one copy of triplicated logic, masked by the voters, and the command's fixed proof limit (`tool:`) | as for the three-lane part; the eight other survivors are still to be read |
+
+| Target | Specification | Four lanes, first pass (signoff-24-1) | Release 1.3 |
+|---|---|---|---|
+| Channels | 6 x `LANES` | 24 | 18 |
+| Size | about 84,000 logic cells | 83,754 at synthesis (synth-24) | 65,719 |
+| Setup, every mode and corner | met | -0.001 ns (`func`, `bist`, slow; one endpoint) | +0.170 ns |
+| Hold, every mode and corner | met | +0.077 ns (fast) | +0.047 ns |
+| Pass length | at most 550 cycles | 542 | 542 |
+| Lane regions | each lane's registers and 95% of its cell area inside | every register inside, 99.0 to 99.6%; lanes at 61.4 to 63.3% density | 57.3 to 60.4% |
+| Copy separation | 10 um | 11.34 um at least | 11.34 um |
+| Copy skew, slow | one mean insertion delay | median 62.1 ps, worst 319.2 ps | 61.0, 194.0 ps |
+| Spare cells | every cell within 100 um of a group | 193 groups, 36 triples, farthest cell 95.46 um | 140 groups, 28 triples |
+| Power of the peak workload, typical | measured | 99.6 mW | 75.7 mW |
+| Static IR drop at 1.25 x | at most 2% per rail | 0.819% `VDD`, 1.082% `VSS` | 0.586%, 0.601% |
+| Electromigration at 1.25 x | under 70% of the DC limits | 0.564 of that bound | 0.473 |
+| Worst core pad at 1.25 x | about 24 mA (plan) | 28.0 mA (south `VSS` pad) | 18.0 mA |
+| Scan | four chains balanced to one flop | 2,576, 2,576, 2,576, 2,575 | 2,050 to 2,051 |
+| Routed wire | | 8,365,899 um | 5,936,972 um |
+| DRC, LVS | clean | clean, 24 of 24 | clean, 24 of 24 |
+| Testbench | 17 runs, under 40 s, 90% coverage | 17 of 17, 35.6 s, 99.79% lines (bench-24, signoff-24-1) | 17 of 17, 26.7 s |
+
+<img src="runs/signoff-24-1-die.png" width="300" alt="blanes_corr24 first full pass: the die by unit, lanes 0 to 3 over their columns, the shared band under the sample buffer and the keep-out in the northeast corner">
 
 ## Errata of release 1.2
 
@@ -177,6 +232,7 @@ ran out of space there with about 36 GB free).
 | Command | Result |
 |---|---|
 | `bash .ci/run` | the test command: every check of the continuous integration, ending in a pass count |
+| `make TARGET PART=blanes_corr24` | any target below for the four-lane part, in `build/blanes_corr24/`; the flow goes from the RTL (`make final`), and `make signoff` runs `signoff/blanes_corr24.toml` |
 | `make synth` | the netlist and its cell counts in `build/synth/` |
 | `make place report picture` | floorplan, scan flops, power grid and placement in `build/flow/`, with timing by mode |
 | `make bench` | the sign-off command's lock, design and testbench checks |
@@ -193,7 +249,8 @@ ran out of space there with about 36 GB free).
 | `make copy-distance` | the copy separation of the stitched database (`COPY_DISTANCE_DESIGN` names another) |
 | `make copy-trees copy-skew` | the copies' trees of the stitched database, and the copy skew after the clock tree in `func` and `shift` |
 | `make equiv-handoff` | the handed-over final and scan-inserted netlists proved equal to the RTL |
-| `make check-floorplan spares` | floorplan, region, capture register and scan rules, and the spare cells, of the placed database |
+| `make check-floorplan spares` | floorplan, region (boxes, densities), capture register and scan rules, and the spare cells, of the placed database |
+| `make registers sample-bus` | flip-flops by unit, and the sample bus's worst slack into every lane copy at placement |
 | `make upset` | the upset bench and its two-copy variants that must fail |
 | `make miso-pad` | the `spi_miso` pad's kit netlist simulated into 10.25 pF and the output budget with it |
 | `make picture-die picture-copies picture-eco` | the pictures of the die, of one lane's three copies and of the metal-only change's cells and nets |
@@ -204,6 +261,7 @@ ran out of space there with about 36 GB free).
 |---|---|
 | `doc/` | specification, interface, integration notes, pinout, design review table |
 | `rtl/` | SystemVerilog, one module per file |
+| `designs/` | the four-lane part's design file; the three-lane part's is `design.json`, and `part.mk` chooses between them |
 | `eco/` | the metal-only change of release 1.3, one script a fault, with release 1.2's checksums and layer digest |
 | `model/` | bit-exact reference model and vector generator |
 | `tb/` | chip-level testbench and its generated vectors |
