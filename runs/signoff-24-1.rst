@@ -88,8 +88,7 @@ which the voters mask, and the eight others (10, 31, 92, 95, 97, 104, 107,
 three-lane draw's survivors lie; they were not each read for this part. A
 ``tool:`` row, as for the three-lane part.
 
-Each failing class has a row of ``signoff/pending`` written after the run,
-so a run of the same layout now ends in SIGNOFF OPEN.
+Each failing class has a row of ``signoff/pending``, written after the run.
 
 The project's checks after the run
 ----------------------------------

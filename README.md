@@ -88,9 +88,9 @@ The part is **at its first full pass and not signed off**. The whole flow from
 the RTL took it to a routed, sealed and filled GDS with its hand-off views, and
 the whole sign-off run on that layout (run signoff-24-1) gives SIGNOFF FAIL
 with 27 checks passed, faults 19 of 19, DRC, LVS and antenna clean among them.
-Its four failing classes each have a row of `signoff/pending`, so the same
-layout now ends in SIGNOFF OPEN, and the run's record gives each one's cause
-and the fix planned for the closure:
+Each of its four failing classes has a row of `signoff/pending`, written
+after the run, and the run's record gives each one's cause and the fix
+planned for the closure:
 
 | Class | Figure | Cause | Planned fix |
 |---|---|---|---|
@@ -117,7 +117,7 @@ and the fix planned for the closure:
 | Scan | four chains balanced to one flop | 2,576, 2,576, 2,576, 2,575 | 2,050 to 2,051 |
 | Routed wire | | 8,365,899 um | 5,936,972 um |
 | DRC, LVS | clean | clean, 24 of 24 | clean, 24 of 24 |
-| Testbench | 17 runs, under 40 s, 90% coverage | 17 of 17, 35.6 s, 99.79% lines (bench-24, signoff-24-1) | 17 of 17, 26.7 s |
+| Testbench | every run passes within 40 s, 90% coverage | 17 of 17 items, 35.6 s, 99.79% of lines (bench-24, signoff-24-1) | 17 of 17, 26.7 s |
 
 <img src="runs/signoff-24-1-die.png" width="300" alt="blanes_corr24 first full pass: the die by unit, lanes 0 to 3 over their columns, the shared band under the sample buffer and the keep-out in the northeast corner">
 
