@@ -89,6 +89,15 @@ three-lane draw's survivors lie; they were not each read for this part. A
 ``tool:`` row, as for the three-lane part.
 
 Each failing class has a row of ``signoff/pending``, written after the run.
+``signoff run signoff/blanes_corr24.toml --only slack,electrical,routing`` on
+the same layout with those rows ends in SIGNOFF PARTIAL with the three checks
+open, each under its row::
+
+   OPEN  electrical   19 of 28 items passed, 513 s
+   OPEN  slack        61 of 63 items passed, 514 s
+   OPEN  routing      5 of 6 items passed, 1384 s
+
+The mutants check, which takes half an hour, was not run again.
 
 The project's checks after the run
 ----------------------------------
