@@ -571,7 +571,7 @@ README's table of targets and results.
        chooses the part. The three-lane paths and names stay as released.
      - after a four-lane build in the same tree, the three-lane ``make final``
        gives release 1.3's final DEF and netlist checksums (run parts-1), and
-       each part's pinout check in its whole run (runs signoff-whole-11 and
+       each part's pinout check in a whole run (runs release-6 and
        signoff-24-1)
    * - Z2
      - The lane count is a make variable passed as a parameter override,

@@ -440,3 +440,12 @@ design area (cells and macros) as the layout tool reports it.
      - 666 tracks on 563 edges, all with free tracks (global route)
      - 0
      - cells 1,667,784 um2
+   * - release-6
+     - df15167
+     - release run on release 1.3's layout rebuilt in a fresh clone (checksums and GDS of signoff-whole-10): SIGNOFF FAIL with only the three open items failed, faults 25 of 25, record 17 of 17
+     - +0.170 (func and bist, slow)
+     - 0.000
+     - +0.047
+     - 0 (routed)
+     - 0
+     - cells 1,274,425 um2 (unchanged)

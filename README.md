@@ -49,8 +49,15 @@ closing run of the same layout (signoff-whole-9) failed the faults check: the
 copies of the build lacked the placed and stitched databases, which the
 metal-only build had taken from the base only on demand, and one planted fault
 of the upset bench was not caught; its record gives the causes and fixes. The
-release run (`signoff run signoff/blanes_corr.toml --release`, run release-5)
-was started on the layout of signoff-whole-10 and stopped unfinished with the session, after 29 checks: it failed the same three items, as it must while they are open, and passed the others that had reported (drc, goals and faults had not). The two items
+release run (`signoff run signoff/blanes_corr.toml --release`) has reached
+its verdict in run release-6, on release 1.3's layout rebuilt from a fresh
+clone of commit df15167 with an empty `build/` (final DEF and netlist with
+signoff-whole-10's checksums, the GDS equal on all 57 layers): SIGNOFF FAIL
+with 30 checks passed, among them drc, goals, faults (25 of 25) and record,
+and only the three open items failed, as they must at a release while they
+are open. Release-5, the first attempt, had stopped unfinished. The closing
+run at that commit (`make signoff SIGNOFF_ARGS=--record` in the same clone)
+has not been run yet, so release 1.3's closing run is still signoff-whole-10. The two items
 that the sign-off command cannot serve were run again with it (signoff 1.6d)
 in signoff-whole-10 and stay open.
 
@@ -142,7 +149,7 @@ sees and how software avoids each on a 1.2 part.
 | 1.0 | 4c8b553 | signoff-whole-4, at commit 02d097e | first release: RTL at freeze, copy bands, hand-off views |
 | 1.1 | e196aab | signoff-whole-6, at commit e196aab | lanes in regions over their columns, clock, scan enable and reset trees per copy, spare cells, an ECO stage on extracted wires, hand-off views timed within 10 ps of sign-off |
 | 1.2 | a536508 | signoff-whole-8, at commit a536508 | the copies' clock roots balanced to one mean insertion delay in the clock tree and ECO stages, SRAM antenna gates counted on Metal2, the handed-over netlists proved equal to the RTL, copy skew in `func` and `shift`, four more planted faults |
-| 1.3 | 38533ce | signoff-whole-10, at commit 38533ce | fixes of review rows X1 to X3 as a metal-only change on release 1.2's rebuilt layout: 156 spare gates and one spare flip-flop triple put to use, only Metal1 to Metal5 and Via1 to Via4 changed; directed bench runs for X1 to X4, the ECO's equivalence, cross-copy, upset and GDS comparison checks, a `[frozen]` sign-off against release 1.2 |
+| 1.3 | 38533ce | signoff-whole-10, at commit 38533ce; release run release-6 on the same layout rebuilt at commit df15167 | fixes of review rows X1 to X3 as a metal-only change on release 1.2's rebuilt layout: 156 spare gates and one spare flip-flop triple put to use, only Metal1 to Metal5 and Via1 to Via4 changed; directed bench runs for X1 to X4, the ECO's equivalence, cross-copy, upset and GDS comparison checks, a `[frozen]` sign-off against release 1.2 |
 
 Each release stays buildable from its commit: in a clone checked out at the
 commit, with `build/` linked to an empty scratch folder, `make signoff
