@@ -39,3 +39,5 @@ fail while the three items are open, as release-4 did for release 1.2.
      - ``fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
        pad_e_spi_miso/pad 1.025e+04 fF (at most 1e+04)``, in 9 mode and corner
        items
+
+The run was repeated to its verdict in run release-6.
