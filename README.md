@@ -158,7 +158,11 @@ with `THREADS=4` for releases 1.1, 1.2 and 1.3 and `THREADS=8` for release
 1.0, the counts at which they were closed (the layout repeats exactly at a
 fixed count). Release 1.3's build first rebuilds release 1.2's final layout
 from commit a536508 (`make base`) and fails unless it is release 1.2's, so a
-clone of release 1.3 needs that commit in its history.
+clone of release 1.3 needs that commit in its history. The specification's
+limits now include the four-lane part's, which commits before 9ea0ec5 lack,
+so the sign-off command's lock check fails at a release's own commit; the
+layout still rebuilds there, and release 1.3's layout, rebuilt at commit
+df15167 with the same checksums, was judged there instead (run release-6).
 
 ## Targets and results
 
