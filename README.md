@@ -37,9 +37,12 @@ copies; release 1.3 keeps that placement.
 The design is **not signed off**. Release 1.3 is commit 38533ce, whose
 closing run from a clean checkout (run signoff-whole-10, `make signoff
 THREADS=4 SIGNOFF_ARGS=--record`) gives SIGNOFF OPEN with the three open items
-of release 1.0 and no other; later commits change only records, documents
-and the wording of the mutants row of `signoff/pending`, which named one
-survivor wrongly (run mutants-4). It passes `frozen` against release
+of release 1.0 and no other. Later commits correct the wording of the
+mutants row of `signoff/pending`, which named one survivor wrongly (run
+mutants-4), and add the four-lane part: one RTL change (the lane count taken
+from the design file's define), part-aware flow scripts and checks, and a
+testbench that follows the lane count, all of which leave the three-lane
+layout as released (runs parts-1 and release-6). Release 1.3 passes `frozen` against release
 1.2's rebuilt
 final database (no cell added, removed, resized or moved; ports, clock tree,
 placement, base layers, pins, pin order and outline held) and `equiv`, `rtl`
@@ -59,7 +62,7 @@ are open. Release-5, the first attempt, had stopped unfinished. The closing
 run at that commit (`make signoff SIGNOFF_ARGS=--record` in the same clone)
 has not been run yet, so release 1.3's closing run is still signoff-whole-10. The two items
 that the sign-off command cannot serve were run again with it (signoff 1.6d)
-in signoff-whole-10 and stay open.
+in signoff-whole-10 and release-6 and stay open.
 
 | Open item | Figure | Cause | What was tried |
 |---|---|---|---|
