@@ -27,8 +27,31 @@ module scrubber #(
   output logic [6:0]             event_syndrome
 );
 
+  import blanes_pkg::*;
+
   // cycles from the grant cycle to read data at the lane's rdata
   localparam int READ_LATENCY = 2;
+
+  // addresses that hold a word: words 0 to 8 of each slot, and three dump words a channel in each bank
+  function automatic logic [63:0] held_words(input bit dump);
+    logic [63:0] mask;
+    mask = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int w = 0; w <= W_ACC_LATE; w++) begin
+        if (!dump) mask[slot * STATE_WORDS + w] = 1'b1;
+      end
+      for (int w = 0; w < 3; w++) begin
+        if (dump) begin
+          mask[slot * 3 + w] = 1'b1;
+          mask[DUMP_BANK_STRIDE + slot * 3 + w] = 1'b1;
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  localparam logic [63:0] STATE_HELD = held_words(1'b0);
+  localparam logic [63:0] DUMP_HELD = held_words(1'b1);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -59,6 +82,7 @@ module scrubber #(
   logic [6:0]       found_syndrome;
   logic [2:0][56:0] corrected_data;
   logic [2:0][63:0] codeword;
+  logic             unused_word;
 
   // addressed macro
   always_comb begin
@@ -81,6 +105,10 @@ module scrubber #(
   );
 
   assign tag_mismatch = (decoded[56:51] != word);
+
+  // An unused address can only hold its zero word, so a bad word there is replaced by it, or it would be
+  // reported again at every sweep until reset.
+  assign unused_word = macro_dump ? !DUMP_HELD[word] : !STATE_HELD[word];
 
   // write-back word: three copies, three encoders, voted
   for (genvar i = 0; i < 3; i++) begin : g_copy
@@ -161,7 +189,7 @@ module scrubber #(
 
         DECODE: begin
           for (int i = 0; i < 3; i++) begin
-            corrected_data[i] <= decoded;
+            corrected_data[i] <= unused_word ? {word, 51'd0} : decoded;
           end
           single_error <= decode_corrected && !tag_mismatch;
           double_error <= decode_uncorrectable || tag_mismatch;
@@ -174,7 +202,8 @@ module scrubber #(
           event_lane <= lane;
           event_word <= word;
           event_syndrome <= found_syndrome;
-          if (single_error) begin
+          uncorrectable <= double_error;
+          if (single_error || (double_error && unused_word)) begin
             we <= 1'b1;
             for (int l = 0; l < LANES; l++) begin
               state_req[l] <= !macro_dump && (lane == 3'(l));
@@ -183,7 +212,6 @@ module scrubber #(
             state <= WRITE;
           end else begin
             lock <= 1'b0;
-            uncorrectable <= double_error;
             state <= NEXT;
           end
         end
@@ -194,7 +222,7 @@ module scrubber #(
             dump_req <= '0;
             we <= 1'b0;
             lock <= 1'b0;
-            corrected <= 1'b1;
+            corrected <= single_error;
             state <= NEXT;
           end
         end
