@@ -19,7 +19,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route eco final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \
         copy-count copy-distance check-top-layer equiv-placed equiv-handoff early signoff miso-pad clean FORCE copy-distance-final picture-copies picture-die picture-eco \
-        spares spares-final registers sample-bus copy-trees copy-trees-final copy-skew copy-skew-final cross-copy
+        spares spares-final registers sample-bus copy-trees copy-trees-final copy-skew copy-skew-final cross-copy spi-reset
 
 all: place report picture
 
@@ -428,7 +428,7 @@ power-corners: $(FLOW)/7_final.gds
 # checks of the final layout and the hand-off views; a failure of the run does not stop the checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 FINAL_CHECKS = check-top-layer reset-x-final copy-count copy-distance-final copy-trees-final copy-skew-final spares-final \
-               upset handoff equiv-handoff power-corners miso-pad \
+               upset handoff equiv-handoff power-corners miso-pad spi-reset \
                $(if $(filter eco,$(FINAL_FROM)),cross-copy-final eco-compare upset-eco)
 
 # The pinout, the hand-off views, sign-off's timing for them and the drop results are built first, since the
@@ -608,6 +608,25 @@ miso-pad:
 	    $(PNR) scripts/miso_path.tcl > $(MISO_DIR)/path_$$corner.log 2>&1 || { tail -n 20 $(MISO_DIR)/path_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/miso_pad.py --paths $(MISO_DIR) --out $(MISO_DIR)
+
+# the spi side's release from rst_n, timed as recovery at the first spi_sck edge that the interface allows,
+# on sign-off's layout and parasitics, in func and bist at both corners
+SPI_RESET_DIR = $(BUILD)/spi_reset
+SPI_RESET_SIGNOFF ?= $(SIGNOFF_OUT)/$(PART)
+SPI_RESET_SDC ?= constraints
+
+spi-reset:
+	rm -rf $(SPI_RESET_DIR)
+	mkdir -p $(SPI_RESET_DIR)
+	for mode in func bist; do \
+	  for corner in slow fast; do \
+	    RELEASE_CORNER=$$corner RELEASE_LAYOUT=$(SPI_RESET_SIGNOFF)/layout/final.def \
+	      RELEASE_SPEF=$$(ls $(SPI_RESET_SIGNOFF)/parasitics/$${corner}_*.spef) RELEASE_SDC=$(SPI_RESET_SDC)/$$mode.sdc \
+	      $(PNR) scripts/spi_reset_path.tcl > $(SPI_RESET_DIR)/path_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(SPI_RESET_DIR)/path_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/spi_reset.py $(SPI_RESET_DIR)
 
 early: $(FLOW)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def --out $(SIGNOFF_OUT)/early

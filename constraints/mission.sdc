@@ -63,10 +63,15 @@ if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*" *
 }
 
 # reset pin
-# rst_n asserts asynchronously everywhere and is released through the core and sample synchronizers; the spi
-# side leaves reset while spi_sck is idle. Bound to one core period.
-set_max_delay 7.519 -ignore_clock_latency -from [get_ports rst_n]
-# an asynchronous pin has no hold relation to any clock
+# rst_n asserts asynchronously everywhere. The core and sample sides leave reset through their synchronizers,
+# which the release reaches within one core period.
+set_max_delay 7.519 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {core_clk samp_clk}]
+# The spi side leaves reset straight from the pin. The host gives no rising spi_sck edge in the 30 ns after
+# rst_n rises (interface, SPI timing), so the release must meet recovery at an edge 30 ns after the pin,
+# counted with the spi_sck tree's insertion delay.
+set_max_delay 30.0 -from [get_ports rst_n] -to [get_clocks spi_sck]
+# An asynchronous pin has no hold relation to any clock. A spi_sck edge before the release belongs to no frame
+# that the interface allows.
 set_false_path -hold -from [get_ports rst_n]
 
 # crossings

@@ -159,7 +159,7 @@ mode = "func"
 scheme = "other"
 from = ["rst_n"]
 to = ["u_control.u_spi_slave.*"]
-reason = "the SPI domain has no reset synchronizer because SCK runs only during frames; the host keeps SCK idle while rst_n rises (interface, SPI frame timing), so the release meets no clock edge"
+reason = "the SPI side has no reset synchronizer because SCK runs only during frames; the host gives no rising SCK edge in the 30 ns after rst_n rises (interface, SPI timing), and the constraints time the release as recovery at that edge, with the SCK tree counted"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -178,9 +178,14 @@ from = ["u_control.u_host_access.core_busy", "u_control.u_spi_slave.request_togg
 reason = "core busy flag into the SPI domain; SPI request toggle into the core; the sample FIFO's Gray pointers each way"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_host_access.core_bist", "u_reset_control.samp_running"]
+reason = "the BIST flag into the SPI side's data synchronizer (u_bist_sync), and the sample side's running flag into the core's data synchronizer (u_samp_release_sync)"
+
+[[crossing]]
 scheme = "reset"
-from = ["u_control.u_host_access.core_bist", "u_control.u_reg_file.g_copy[*].u_copy.control", "u_reset_control.samp_running"]
-reason = "the BIST flag and the SAMPLE_RESET control bit reach only reset synchronizers of the other domain"
+from = ["u_control.u_reg_file.g_copy[*].u_copy.control"]
+reason = "the SAMPLE_RESET control bit reaches only the sample side's reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
