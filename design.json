@@ -94,7 +94,7 @@
       "+test=overrun",
       "+test=suspend",
       "+test=x1_inject,x2_setup",
-      "+test=x3_address_flip,x4_corr_uncorr"
+      "+test=x3_address_flip,x4_corr_uncorr,scrub_unused"
     ]
   },
   "spec": "doc/specification.rst",

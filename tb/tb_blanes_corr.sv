@@ -400,6 +400,18 @@ module tb_blanes_corr;
     end
   end
 
+  // the last rise of each level, so that a report between two looks at the pins is not missed
+  real uncorr_rise = -1.0;
+  real irq_rise = -1.0;
+
+  always @(posedge err_uncorr) begin
+    uncorr_rise = $realtime;
+  end
+
+  always @(posedge irq) begin
+    irq_rise = $realtime;
+  end
+
   function automatic logic pin_level(input int which);
     case (which)
       0: return irq;
@@ -432,6 +444,10 @@ module tb_blanes_corr;
   int ecc_mode = 0;
   logic [47:0] ecc_mask = 48'h0;
   int ecc_seen = 0;
+
+  // the late word of one epoch that lost a pass to a misplaced write-back, taken as written
+  int lost_channel = -1;
+  int lost_epoch = -1;
   bit irq_driven = 1'b0;
   real poll_interval = 20000.0;
   real last_poll = 0.0;
@@ -605,6 +621,11 @@ module tb_blanes_corr;
         end else if (!injected && (uncorrectable !== 1'b0 ||
                                    (corrected !== 1'b0 && !(ch == ecc_channel && ecc_mode == 1)))) begin
           fail($sformatf("channel %0d epoch %0d word %0d read with status %02h", ch, epoch, k, flags[i * 3 + k]));
+        end else if (!injected && got !== want && ch == lost_channel && epoch == lost_epoch && k == 2 &&
+                     got !== old && got[47:40] == 8'(epoch)) begin
+          fresh++;
+          ch_bank[ch][bank][k] = got;
+          $display("channel %0d epoch %0d: late dump %012h, model %012h, one pass lost", ch, epoch, got, want);
         end else if (!injected && got === want) begin
           fresh++;
           ch_bank[ch][bank][k] = got;
@@ -809,14 +830,17 @@ module tb_blanes_corr;
     start_channel(ch, phase, block * BLOCK);
   endtask
 
-  task automatic load_vectors();
+  task automatic load_vectors(input string name = "");
+    if (name == "") begin
+      name = test_name;
+    end
     $readmemh("tb/vectors/samples.hex", stream);
-    $readmemh({"tb/vectors/", test_name, "_plan.hex"}, plan);
-    $readmemh({"tb/vectors/", test_name, "_config.hex"}, channel_config);
-    $readmemh({"tb/vectors/", test_name, "_dumps.hex"}, expected_dump);
-    $readmemh({"tb/vectors/", test_name, "_counts.hex"}, expected_count);
-    $readmemh({"tb/vectors/", test_name, "_closes.hex"}, expected_close);
-    if (test_name == "reset_sample") begin
+    $readmemh({"tb/vectors/", name, "_plan.hex"}, plan);
+    $readmemh({"tb/vectors/", name, "_config.hex"}, channel_config);
+    $readmemh({"tb/vectors/", name, "_dumps.hex"}, expected_dump);
+    $readmemh({"tb/vectors/", name, "_counts.hex"}, expected_count);
+    $readmemh({"tb/vectors/", name, "_closes.hex"}, expected_close);
+    if (name == "reset_sample") begin
       $readmemh("tb/vectors/reset_sample_states.hex", expected_state);
     end
   endtask
@@ -1242,6 +1266,9 @@ module tb_blanes_corr;
     logic [47:0] err;
     int target;
     int dump_target;
+    bit host_first;
+    real err_cleared;
+    real irq_cleared;
     poll_interval = 12000.0;
     check_all_epochs = 1'b1;
 
@@ -1390,6 +1417,8 @@ module tb_blanes_corr;
 
     // kind 4, the last word of lane 0's next write-back (channel 5, word 58) lands at 58 ^ 4 = 62
     // bit 2 is used because no slot owns 62, while bit 3 would hit channel 5's SETUP at 50 and suspend it
+    // The scrubber, on from reset, usually meets the word before the host's read and writes the zero word of 62
+    // over it, so the read may find either. Only the log shows then where the word landed.
     clear_logs();
     ch_active[5] = 1'b0;
     spi_write(REG_INJECT, 48'h4 | (48'd0 << 3) | (48'd2 << 6));
@@ -1398,13 +1427,40 @@ module tb_blanes_corr;
     allow_ecc_flags = 1'b1;
     spi_read(16'h1000 + 16'd62, data);
     allow_ecc_flags = 1'b0;
-    if (response_status[UNCORR] !== 1'b1) begin
-      fail($sformatf("read of the misplaced word 62 of lane 0: status %02h", response_status));
+    host_first = response_status[UNCORR] === 1'b1;
+    if (!host_first && (data !== 48'h0 || response_status[CORRECTED] !== 1'b0 || response_status[UNCORR] !== 1'b0)) begin
+      fail($sformatf("read of the misplaced word 62 of lane 0: %012h with status %02h", data, response_status));
     end
+    $display("misplaced word 62 of lane 0 first read by the %s", host_first ? "host" : "scrubber");
     wait_pin(PIN_UNCORR, 1'b1, 1000.0, "err_uncorr after the misplaced write");
-    expect_log("misplaced write", 1'b1, 4'b1100, 0, 0, 62, 62, -1);
+    expect_log("misplaced write", 1'b1, host_first ? 4'b1000 : 4'b0100, 0, 0, 62, 62, -1);
     spi_read(16'h1000 + 16'd58, data);
     wait_pin(PIN_IRQ, 1'b1, 1000.0, "irq with IRQ_ENABLE.ERROR");
+
+    // reported once by its first reader, and by the scrubber's write of the zero word if that came later
+    run_for(sweep_time());
+    spi_read(REG_ERR, err);
+    spi_read(REG_UNCORR_COUNT, data);
+    if (err[8:0] !== (host_first ? 9'h0A0 : 9'h020) || data[15:0] !== (host_first ? 16'd2 : 16'd1)) begin
+      fail($sformatf("misplaced word 62, first read by the %s: ERR %012h, UNCORR_COUNT %0d a sweep later",
+                     host_first ? "host" : "scrubber", err, data[15:0]));
+    end
+    spi_write(REG_ERR, 48'h1FF);
+    err_cleared = $realtime;
+    spi_write(REG_ERR_LOG, 48'h0);
+    spi_write(REG_IRQ_STATUS, 48'h2);
+    irq_cleared = $realtime;
+    spi_flush();
+    run_for(2.0 * sweep_time());
+    if (uncorr_rise > err_cleared || irq_rise > irq_cleared || err_uncorr !== 1'b0 || irq !== 1'b0) begin
+      fail($sformatf("misplaced word 62: err_uncorr %b, irq %b after the host's clear", err_uncorr, irq));
+    end
+    expect_register(REG_ERR_LOG, 48'h0);
+    expect_register(REG_ERR, 48'h0);
+    spi_read(16'h1000 + 16'd62, data);
+    if (data !== 48'h0) begin
+      fail($sformatf("word 62 of lane 0 reads %012h after the scrubber's sweep", data));
+    end
     run_until_done(real'(plan[0]) * real'(BLOCK) * SAMP_NOMINAL);
   endtask
 
@@ -2085,7 +2141,7 @@ module tb_blanes_corr;
   int sweep_points = 0;
   int sweep_step = 1;
 
-  task automatic locked_stream();
+  task automatic locked_stream(input logic [47:0] control = 48'h0);
     real edge_time;
     @(posedge core_clk);
     edge_time = $realtime;
@@ -2093,7 +2149,7 @@ module tb_blanes_corr;
     cycle = $realtime - edge_time;
     stop_samples();
     samp_period = 6.5 * cycle;
-    spi_write(REG_CONTROL, 48'h0);
+    spi_write(REG_CONTROL, control);
     spi_flush();
     #(500.0);
     @(posedge core_clk);
@@ -2576,6 +2632,159 @@ module tb_blanes_corr;
   endtask
 
 
+  // a misplaced word at an unused state address, found by the scrubber and answered by the host
+
+  // Channels 2 and 3 of lane 0 both run channel 3 of the suspend vectors, so the model's dumps hold for both.
+  // Kind 4 puts word 8 of slot 3 at 39 with address bit 0, or word 8 of slot 2 at 60 with bit 5.
+  task automatic scrub_unused_case(input int slot, input int bit_index);
+    logic [47:0] err;
+    logic [47:0] log;
+    logic [47:0] ch_err;
+    logic [47:0] count;
+    logic [47:0] irq_status;
+    logic [47:0] data;
+    logic [7:0] status;
+    int address;
+    int block;
+    real landed;
+    real deadline;
+    real err_cleared;
+    real irq_cleared;
+    string name;
+    address = (slot * 10 + 8) ^ (1 << bit_index);
+    name = $sformatf("scrub_unused, address %0d", address);
+
+    bring_up();
+    sample_reset_on();
+    spi_write(REG_IRQ_ENABLE, 48'h2);
+    configure(2);
+    configure(3);
+    spi_flush();
+    locked_stream(48'h2);
+    start_channel(2, 0);
+    start_channel(3, 0);
+
+    // INJECT ahead of the slot's write-back in block 1
+    block = injection_block(slot, 1);
+    idle_until(pass_time(block, slot, WRITE_START - 200) - frame_length() - spi_gap - 100.0, 1'b1);
+    frame_ending(pass_time(block, slot, WRITE_START - 200), "scrub_unused INJECT");
+    spi_write(REG_INJECT, 48'h4 | (48'(bit_index) << 6));
+    spi_flush();
+    landed = pass_time(block, slot, WRITE_START + 5);
+
+    // Word 8 stays at its own address as written a block earlier, so the slot's channel loses the late
+    // accumulation of this block in the epoch still open after it.
+    lost_channel = slot;
+    lost_epoch = 0;
+    while (int'(expected_close[slot * MAX_EPOCHS + lost_epoch]) <= (block + 1) * BLOCK) begin
+      lost_epoch++;
+    end
+
+    // only the scrubber reads the address, within one sweep
+    deadline = landed + sweep_time() + 2000.0;
+    while (err_uncorr !== 1'b1 && $realtime < deadline) begin
+      service();
+      #(200.0);
+    end
+    if (err_uncorr !== 1'b1) begin
+      fail($sformatf("%s: no report within a sweep (%0.1f us) of the misplaced write", name, sweep_time() / 1000.0));
+      return;
+    end
+    $display("%s: found %0.1f us after the misplaced write", name, (uncorr_rise - landed) / 1000.0);
+    if (uncorr_rise < landed - 1000.0 || irq !== 1'b1) begin
+      fail($sformatf("%s: err_uncorr rose at %0.1f us, the write at %0.1f us, irq %b", name, uncorr_rise / 1000.0,
+                     landed / 1000.0, irq));
+    end
+
+    // the host's response to err_uncorr
+    spi_command(CMD_READ, REG_ERR, 48'h0);
+    spi_command(CMD_READ, REG_ERR_LOG, 48'h0);
+    err = response_data;
+    spi_command(CMD_READ, REG_CH_ERR, 48'h0);
+    log = response_data;
+    spi_command(CMD_READ, REG_UNCORR_COUNT, 48'h0);
+    ch_err = response_data;
+    spi_write(REG_ERR, 48'h1FF);
+    count = response_data;
+    err_cleared = $realtime;
+    spi_write(REG_ERR_LOG, 48'h0);
+    spi_write(REG_IRQ_STATUS, 48'h2);
+    irq_cleared = $realtime;
+    spi_flush();
+    if (err[8:0] !== 9'h020 || ch_err !== 48'h0 || count[15:0] == 16'd0) begin
+      fail($sformatf("%s: ERR %012h, CH_ERR %012h, UNCORR_COUNT %0d at the first report", name, err, ch_err,
+                     count[15:0]));
+    end
+    if (log[3:0] !== 4'b1011 || log[4] !== 1'b0 || log[7:5] !== 3'd0 || int'(log[13:8]) != address ||
+        log[47:14] !== 34'd0) begin
+      fail($sformatf("%s: ERR_LOG %012h, expected the scrubber, lane 0's state macro, the address and syndrome 0",
+                     name, log));
+    end
+
+    // two sweeps with nothing to report
+    run_for(2.0 * sweep_time());
+    if (uncorr_rise > err_cleared || irq_rise > irq_cleared || err_uncorr !== 1'b0 || irq !== 1'b0) begin
+      fail($sformatf("%s: err_uncorr back %0.1f us and irq %0.1f us after the host's clear, in two sweeps of %0.1f us",
+                     name, (uncorr_rise - err_cleared) / 1000.0, (irq_rise - irq_cleared) / 1000.0,
+                     sweep_time() / 1000.0));
+    end
+    spi_command(CMD_READ, REG_ERR, 48'h0);
+    spi_command(CMD_READ, REG_ERR_LOG, 48'h0);
+    err = response_data;
+    spi_command(CMD_READ, REG_UNCORR_COUNT, 48'h0);
+    log = response_data;
+    spi_command(CMD_READ, REG_IRQ_STATUS, 48'h0);
+    data = response_data;
+    spi_flush();
+    irq_status = response_data;
+    if (err !== 48'h0 || log !== 48'h0 || data[15:0] !== count[15:0] || irq_status[1] !== 1'b0) begin
+      fail($sformatf("%s: ERR %012h, ERR_LOG %012h, UNCORR_COUNT %0d (%0d at the report), IRQ_STATUS %012h two sweeps after the host's clear",
+                     name, err, log, data[15:0], count[15:0], irq_status));
+    end
+
+    // the address now holds its zero word
+    allow_ecc_flags = 1'b1;
+    spi_read(16'h1000 + 16'(address), data);
+    allow_ecc_flags = 1'b0;
+    status = response_status;
+    spi_read(REG_ERR, err);
+    if (data !== 48'h0 || status[CORRECTED] !== 1'b0 || status[UNCORR] !== 1'b0 || err !== 48'h0) begin
+      fail($sformatf("%s: the host's read gives %012h with status %02h, then ERR %012h", name, data, status, err));
+    end
+
+    // dumps read to the last one due
+    poll_dumps();
+    for (int ch = 2; ch <= 3; ch++) begin
+      if (ch_next[ch] < 1 || (ch_next[ch] < available_epochs(ch) && $realtime > dump_due(ch) + 1000.0)) begin
+        fail($sformatf("%s: channel %0d gave %0d dumps that match the model", name, ch, ch_next[ch]));
+      end
+    end
+    $display("%s: channels 2 and 3 gave %0d and %0d dumps that match the model, %0.1f us of sweeps watched", name,
+             ch_next[2], ch_next[3], 2.0 * sweep_time() / 1000.0);
+  endtask
+
+  task automatic test_scrub_unused();
+    poll_interval = 12000.0;
+    check_all_epochs = 1'b1;
+    quiet = 1'b0;
+    load_vectors("suspend");
+    for (int k = 0; k < 3; k++) begin
+      channel_config[2 * 3 + k] = channel_config[3 * 3 + k];
+    end
+    expected_count[2] = expected_count[3];
+    for (int epoch = 0; epoch < MAX_EPOCHS; epoch++) begin
+      expected_close[2 * MAX_EPOCHS + epoch] = expected_close[3 * MAX_EPOCHS + epoch];
+      for (int k = 0; k < 3; k++) begin
+        expected_dump[(2 * MAX_EPOCHS + epoch) * 3 + k] = expected_dump[(3 * MAX_EPOCHS + epoch) * 3 + k];
+      end
+    end
+    scrub_unused_case(3, 0);
+    scrub_unused_case(2, 5);
+    check_all_epochs = 1'b0;
+    lost_channel = -1;
+  endtask
+
+
   // watchdog
   real watchdog = 2.0e6;
 
@@ -2610,6 +2819,9 @@ module tb_blanes_corr;
           "x4_corr_uncorr": begin
             watchdog += 0.3e6;
           end
+          "scrub_unused": begin
+            watchdog += 1.0e6;
+          end
           default: begin
             fail($sformatf("unknown test %s", name));
             return;
@@ -2627,7 +2839,8 @@ module tb_blanes_corr;
           "x1_inject": test_x1_inject();
           "x2_setup": test_x2_setup();
           "x3_address_flip": test_x3_address_flip();
-          default: test_x4_corr_uncorr();
+          "x4_corr_uncorr": test_x4_corr_uncorr();
+          default: test_scrub_unused();
         endcase
       end
     end
@@ -2693,11 +2906,7 @@ module tb_blanes_corr;
       end
       default: begin
         // a directed run may hold several, separated by commas
-        if (test_name.substr(0, 0) == "x") begin
-          run_directed(test_name);
-        end else begin
-          fail($sformatf("unknown test %s", test_name));
-        end
+        run_directed(test_name);
       end
     endcase
     finish_run();
