@@ -193,6 +193,32 @@ foreach chain $chains {
 }
 set chains $balanced
 
+# A synchronizer's first stage must feed its second stage alone, so no lockup latch may follow it. Where one
+# would, the nearest earlier flop of the same tree takes its place.
+set ordered {}
+foreach chain $chains {
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    set before [lindex $chain [expr {$i - 1}]]
+    set root [lindex $before 1]
+    if {$root eq [lindex $chain $i 1] || ![string match *stage1* [[lindex $before 0] getName]]} {
+      continue
+    }
+    set j [expr {$i - 2}]
+    while {$j >= 0 && [lindex $chain $j 1] eq $root && [string match *stage1* [[lindex $chain $j 0] getName]]} {
+      incr j -1
+    }
+    if {$j < 0 || [lindex $chain $j 1] ne $root} {
+      error "stitch: no flop of its tree can follow [[lindex $before 0] getName] ahead of a lockup latch"
+    }
+    set other [lindex $chain $j]
+    lset chain $j $before
+    lset chain [expr {$i - 1}] $other
+    puts "stitch: [[lindex $other 0] getName] ends its segment in place of [[lindex $before 0] getName]"
+  }
+  lappend ordered $chain
+}
+set chains $ordered
+
 # scan data nets
 proc output_net {iterm prefix} {
   global block
