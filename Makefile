@@ -12,9 +12,9 @@ ECO = $(BUILD)/eco
 BASE_COMMIT ?= a536508
 SIGNOFF_OUT = $(BUILD)/signoff
 
-# Release 1.3 takes its final layout from the metal-only change on release 1.2's base (build/base, build/eco);
-# FINAL_FROM=rtl takes it through the whole flow from the RTL, as CI does up to placement, and as the four-lane
-# derivative, which has no frozen start, always does.
+# Both parts take their final layout through the whole flow from the RTL. FINAL_FROM=eco is release 1.3's
+# metal-only change on release 1.2's base (build/base, build/eco), which builds only at commit 97998a3 and
+# before, since the RTL after it differs from the one its patch was proved against.
 
 .PHONY: all ci ir-em reset-x-final scan-shift-final bist-netlist-final stitch cts route eco final report-final picture-final vectors vectors-check model-check bench mutants synth-checks \
         floorplan scan pdn place report picture flow-checks check-floorplan \

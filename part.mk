@@ -1,12 +1,12 @@
-# The part: the three-lane blanes_corr (release 1.3) by default, or PART=blanes_corr24, the four-lane
+# The part: the three-lane blanes_corr by default, or PART=blanes_corr24, the four-lane
 # derivative. Each part has its design file, whose define of the lane count sets the RTL's LANES default,
-# its own build folder, sign-off configuration and committed pinout; the three-lane part's stay as released.
+# its own build folder, sign-off configuration and committed pinout. Both parts are laid out from the RTL.
 PART ?= blanes_corr
 ifeq ($(PART),blanes_corr)
 DESIGN_FILE = design.json
 BUILD = build
 PINOUT_DOC = doc/pinout.rst
-FINAL_FROM ?= eco
+FINAL_FROM ?= rtl
 else ifeq ($(PART),blanes_corr24)
 DESIGN_FILE = designs/blanes_corr24.json
 BUILD = build/blanes_corr24

@@ -10,14 +10,6 @@ synth = "build/synth/blanes_corr.v"
 def = "$layout/7_final.def"
 gds = "$layout/7_final.gds"
 
-# release 1.3 is a metal-only change on release 1.2's base, rebuilt by make base from that release's commit;
-# the layers listed are held, and the metal and via layers up to Metal5 are free
-[frozen]
-start = "build/base/7_final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the fixes of X1 to X3 go in by spare cells and metal only: no cell is added, moved, resized or removed, and only the metal and via layers up to Metal5 change"
-
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
@@ -201,7 +193,7 @@ reason = "held frame, read by the core only after the request toggle's synchroni
 [[crossing]]
 scheme = "other"
 from = ["u_control.u_host_access.response", "u_control.u_host_access.acknowledge_toggle"]
-reason = "held response: the acknowledge toggle is compared at the frame's first SCK edge (frame_match) and the response loaded at the second, a full SCK period later; the host keeps spi_cs_n high at least 0.5 us between frames, so the toggle is settled before the first edge (interface, SPI frame timing)"
+reason = "held response: the acknowledge toggle is compared at the frame's first SCK edge (frame_match) and the response loaded at the second, a full SCK period later; the host keeps spi_cs_n high at least 0.5 us between frames, so the toggle is settled before the first edge (interface, SPI timing)"
 
 # lockup latches of the scan chains
 [[allow]]
@@ -335,53 +327,6 @@ command = "make -o build/flow/7_final.gds check-top-layer"
 says = "shapes above Metal5 on 1 signal or clock nets"
 needs = ["build/flow/7_final.def"]
 
-# metal-only change: one spare gate of copy 0 also drives a pin of copy 1, and a spare put to use with no
-# line in the ECO record
-[[fault]]
-name = "cross_copy_shared_gate"
-build = "make -f tests/faults/faults.mk cross-copy-shared-gate"
-command = "make cross-copy"
-says = "joins copy 0 and copy 1"
-needs = ["build/base/7_final.v", "build/eco/8_patch.v", "build/eco/eco_record.txt"]
-
-[[fault]]
-name = "cross_copy_unrecorded_spare"
-build = "sed -i '0,/^ *[^# ]/{/^ *[^# ]/d}' build/eco/eco_record.txt"
-command = "make cross-copy"
-says = "is put to use but has no line in the ECO record"
-needs = ["build/base/7_final.v", "build/eco/8_patch.v", "build/eco/eco_record.txt"]
-
-# rebuilt base of the metal-only ECO: one tile of the Activ and GatPoly fill moved in its GDS
-[[fault]]
-name = "base_fill_moved"
-build = "make -f tests/faults/faults.mk base-fill-moved"
-command = "make -o build/base/built base-compare"
-says = "differs outside the free layers: Activ.filler"
-needs = ["build/base/7_final.gds", "build/base/built"]
-
-# the metal-only change: the final GDS with one base-layer fill tile moved, and the patched netlist with one
-# connection of the patch dropped
-[[fault]]
-name = "eco_fill_moved"
-build = "make -f tests/faults/faults.mk eco-fill-moved"
-command = "make -o build/base/checked eco-compare"
-says = "differs outside the free layers: Activ.filler"
-needs = ["build/base/7_final.gds", "build/base/checked", "build/flow/7_final.gds"]
-
-[[fault]]
-name = "eco_connection_dropped"
-build = "make -f tests/faults/faults.mk eco-connection-dropped"
-command = "make eco-equiv"
-says = "equivalence: FAIL for build/eco/8_patch.v"
-needs = ["build/eco/8_patch.v", "build/synth/blanes_corr.v", "build/synth/sources.f", "build/synth/stages/adders.v", "build/synth/stages/cells.v", "build/synth/stages/clean.v", "build/synth/stages/filled.v", "build/synth/stages/gathered.v", "build/synth/stages/hints.lec", "build/synth/stages/joined.v", "build/synth/stages/ladder.txt", "build/synth/stages/mapped.v", "build/synth/stages/merged.v", "build/synth/stages/picked.v", "build/synth/stages/read.v", "build/synth/stages/sized.v", "build/synth/stages/spread.v", "build/synth/stages/sums.v", "build/synth/stages/swept.v", "build/synth/stages/tidied.v", "build/synth/stages/w1.v", "build/synth/stages/w2.v", "build/synth/stages/w3.v", "build/synth/stages/w4.v", "build/synth/stages/w5.v", "build/synth/stages/w6.v", "build/synth/stages/words.v"]
-
-[[fault]]
-name = "eco_gate_shared"
-build = "make -f tests/faults/faults.mk eco-gate-shared"
-command = "make -o build/flow/7_final.v -o build/eco/eco_record.txt upset-eco"
-says = "copy 1 reached the pins"
-needs = ["build/flow/7_final.v", "build/eco/eco_record.txt"]
-
 # the committed pinout is the one built from the final layout (make pinout)
 [[rebuilt]]
 committed = "doc/pinout.rst"
@@ -398,7 +343,7 @@ needs = ["build/flow/7_final.def"]
 # hand-off views: a net of the typical SPEF that the netlist does not have (the spi_miso pad's enable)
 [[fault]]
 name = "handoff_spef_net"
-build = "sed -i 's/^\\(\\*[0-9]* \\)_13241_$/\\1_13241_cut/' build/handoff/blanes_corr_typ.spef"
+build = "sed -i 's/^\\(\\*[0-9]* \\)_13110_$/\\1_13110_cut/' build/handoff/blanes_corr_typ.spef"
 command = "make handoff-check"
 says = "FAIL load_netlist.log:"
 needs = ["build/handoff/blanes_corr.gds", "build/handoff/blanes_corr.v", "build/handoff/blanes_corr_scan.v", "build/handoff/blanes_corr.lef", "build/handoff/blanes_corr_slow.lib", "build/handoff/blanes_corr_typ.lib", "build/handoff/blanes_corr_fast.lib", "build/handoff/blanes_corr_slow.spef", "build/handoff/blanes_corr_typ.spef", "build/handoff/blanes_corr_fast.spef", "build/handoff/blanes_corr_func.sdc", "build/handoff/blanes_corr_shift.sdc", "build/handoff/blanes_corr_bist.sdc", "build/handoff/bondpad_70x70.lib", "build/handoff/bondpad_70x70.v", "build/flow/7_final.def", "build/flow/7_final.gds", "build/flow/7_final.v", "build/handoff/work/signoff_slack.json"]

@@ -193,7 +193,7 @@ reason = "held frame, read by the core only after the request toggle's synchroni
 [[crossing]]
 scheme = "other"
 from = ["u_control.u_host_access.response", "u_control.u_host_access.acknowledge_toggle"]
-reason = "held response: the acknowledge toggle is compared at the frame's first SCK edge (frame_match) and the response loaded at the second, a full SCK period later; the host keeps spi_cs_n high at least 0.5 us between frames, so the toggle is settled before the first edge (interface, SPI frame timing)"
+reason = "held response: the acknowledge toggle is compared at the frame's first SCK edge (frame_match) and the response loaded at the second, a full SCK period later; the host keeps spi_cs_n high at least 0.5 us between frames, so the toggle is settled before the first edge (interface, SPI timing)"
 
 # lockup latches of the scan chains
 [[allow]]
