@@ -34,7 +34,20 @@ copies; release 1.3 keeps that placement.
 
 ## Status
 
-The design is **not signed off**. Release 1.3 is commit 38533ce, whose
+The design is **not signed off**, and the commits after 97998a3 have no
+release. They mend the scrubber, which now replaces a bad word at an unused
+state or dump address with that address's zero word so that the host's clear
+ends the report, time the SPI side's release from `rst_n` as recovery at the
+first `spi_sck` edge that the interface allows (`make spi-reset`), correct
+two crossing entries, and lay the three-lane part out from the RTL, since
+spare cells cannot carry the mend. On that layout (run layout-14-1) slack,
+crossings, constraints and `make spi-reset` pass, and electrical has a new
+miss: the `bist_en` input pad drives a 1.222 ns slew at slow (limit 1.2 ns),
+which needs a buffer after the pad. Its whole sign-off run has not been made.
+The metal-only change of release 1.3 (`eco/`, `FINAL_FROM=eco`) stays in the
+tree outside the build and CI, and builds at commit 97998a3 and before.
+
+Release 1.3 is commit 38533ce, whose
 closing run from a clean checkout (run signoff-whole-10, `make signoff
 THREADS=4 SIGNOFF_ARGS=--record`) gives SIGNOFF OPEN with the three open items
 of release 1.0 and no other. Later commits correct the wording of the
@@ -58,9 +71,11 @@ clone of commit df15167 with an empty `build/` (final DEF and netlist with
 signoff-whole-10's checksums, the GDS equal on all 57 layers): SIGNOFF FAIL
 with 30 checks passed, among them drc, goals, faults (25 of 25) and record,
 and only the three open items failed, as they must at a release while they
-are open. Release-5, the first attempt, had stopped unfinished. The closing
-run at that commit (`make signoff SIGNOFF_ARGS=--record` in the same clone)
-has not been run yet, so release 1.3's closing run is still signoff-whole-10. The two items
+are open. Release-5, the first attempt, had stopped unfinished. Its closing
+run was repeated in a fresh clone of commit 97998a3 (run signoff-whole-11,
+`make signoff THREADS=4 SIGNOFF_ARGS=--record`): the same DEF and netlist
+checksums, SIGNOFF OPEN with the same three open items, and every final check
+passed. The two items
 that the sign-off command cannot serve were run again with it (signoff 1.6d)
 in signoff-whole-10 and release-6 and stay open.
 
@@ -152,14 +167,14 @@ sees and how software avoids each on a 1.2 part.
 | 1.0 | 4c8b553 | signoff-whole-4, at commit 02d097e | first release: RTL at freeze, copy bands, hand-off views |
 | 1.1 | e196aab | signoff-whole-6, at commit e196aab | lanes in regions over their columns, clock, scan enable and reset trees per copy, spare cells, an ECO stage on extracted wires, hand-off views timed within 10 ps of sign-off |
 | 1.2 | a536508 | signoff-whole-8, at commit a536508 | the copies' clock roots balanced to one mean insertion delay in the clock tree and ECO stages, SRAM antenna gates counted on Metal2, the handed-over netlists proved equal to the RTL, copy skew in `func` and `shift`, four more planted faults |
-| 1.3 | 38533ce | signoff-whole-10, at commit 38533ce; release run release-6 on the same layout rebuilt at commit df15167 | fixes of review rows X1 to X3 as a metal-only change on release 1.2's rebuilt layout: 156 spare gates and one spare flip-flop triple put to use, only Metal1 to Metal5 and Via1 to Via4 changed; directed bench runs for X1 to X4, the ECO's equivalence, cross-copy, upset and GDS comparison checks, a `[frozen]` sign-off against release 1.2 |
+| 1.3 | 38533ce | signoff-whole-10, at commit 38533ce; release run release-6 on the same layout rebuilt at commit df15167; signoff-whole-11 at commit 97998a3 | fixes of review rows X1 to X3 as a metal-only change on release 1.2's rebuilt layout: 156 spare gates and one spare flip-flop triple put to use, only Metal1 to Metal5 and Via1 to Via4 changed; directed bench runs for X1 to X4, the ECO's equivalence, cross-copy, upset and GDS comparison checks, a `[frozen]` sign-off against release 1.2 |
 
 Each release stays buildable from its commit: in a clone checked out at the
 commit, with `build/` linked to an empty scratch folder, `make signoff
 SIGNOFF_ARGS=--record` rebuilds its layout, hand-off views and closing run,
 with `THREADS=4` for releases 1.1, 1.2 and 1.3 and `THREADS=8` for release
 1.0, the counts at which they were closed (the layout repeats exactly at a
-fixed count). Release 1.3's build first rebuilds release 1.2's final layout
+fixed count). Release 1.3's build (at its commit, or at 97998a3 and before) first rebuilds release 1.2's final layout
 from commit a536508 (`make base`) and fails unless it is release 1.2's, so a
 clone of release 1.3 needs that commit in its history. The specification's
 limits now include the four-lane part's, which commits before 9ea0ec5 lack,
