@@ -341,7 +341,8 @@ release needs ``core_clk`` and ``samp_clk`` running.
        after the pin rises
      - samples are taken, no block starts before initialization ends
    * - SPI
-     - at once, with ``spi_sck`` idle
+     - at once, with ``spi_sck`` low until at least 30 ns after the pin
+       rises
      - frames answer with ``INIT`` set until initialization ends
 
 ``test_mode``, ``scan_en`` and ``bist_en`` are held low for normal operation.
@@ -363,7 +364,8 @@ A typical bring-up takes these steps:
    until SAMPLE_RESET_ACTIVE is 0.
 
 Every configured channel then restarts at its first swap, with its carrier
-and code phases at zero on the first sample taken after the release.
+and code phases at zero on sample 0 of the first block after the release
+(Blanes-CORR interface, section Sample port).
 That sample is the host's time reference for all channels.
 
 A ``SETUP`` write restarts a channel, for example to change its signal or
@@ -396,14 +398,25 @@ Each channel writes its early, prompt and late dumps at the end of every code
 epoch (1 ms for both L1 C/A and L5) and sets ``IRQ_STATUS.EPOCH``.
 The channels' epochs are not aligned with each other, so the host reads on a
 schedule rather than on each interrupt.
-For each channel it keeps the number ``n`` of the next epoch it expects and
-reads the three words of bank ``n[0]`` at dump address
+For each channel it keeps the number ``n`` of the next epoch it expects, 0
+after a restart, and reads the three words of bank ``n[0]`` at dump address
 ``0x2000 + lane * 0x40 + n[0] * 32 + slot * 3 + k``.
-A word whose epoch field equals ``n[7:0]`` belongs to epoch ``n``.
+From epoch 2 on, a word whose epoch field equals ``n[7:0]`` belongs to epoch
+``n``.
 A word with an older number means the epoch has not closed yet, and the host
 reads again later.
 The bank is rewritten two epochs later, so the host has about 2 ms to read a
 dump.
+
+Epochs 0 and 1 need one more check, because until the new run overwrites
+them the banks hold the zero words of the memory initialization or the
+former run's dumps, whose epoch field can also read 0 or 1.
+The host takes the words of epoch ``n`` = 0 or 1 only once word 4 of the
+channel (CODE_PHASE, epoch count in ``[47:32]``) shows a count above ``n``.
+Word 4 holds the new run's count from 30 us after the end of the ``SETUP``
+frame while blocks arrive, and at bring-up from 50 us after the end of the
+frame that clears ``SAMPLE_RESET``.
+A read of word 4 before then can return the former run's count.
 
 The reads are pipelined, since each frame carries the next READ and returns
 the previous one's data.
@@ -419,9 +432,27 @@ Errors and interrupts
 ``err_corr`` reports a corrected error, which needs no action, since the
 scrubber and the lanes' write-back repair memory words.
 ``err_uncorr`` needs the host's attention.
-It reads ERR, ERR_LOG and CH_ERR, rewrites words 1, 2 and 0 of each channel
-set in CH_ERR, which restarts them, then clears ERR and ERR_LOG, and last
-clears ``IRQ_STATUS.ERROR``.
+It reads ERR, ERR_LOG and CH_ERR, and rewrites words 1, 2 and 0 of each
+channel set in CH_ERR, with ``enable`` = 1 in SETUP, which restarts it.
+The restarted channel must run, because only a processed pass rewrites words
+3 to 8, and a disabled channel's swap still checks them and would find the
+bad word again at every block.
+Once the channels have run one pass, 30 us after the end of the last
+``SETUP`` frame while blocks arrive, the host clears ERR and ERR_LOG, and last
+``IRQ_STATUS.ERROR``.
+A channel that is to stay off is then disabled by a further ``SETUP`` write.
+
+An uncorrectable dump word is left as it is by this response, since dump
+words are read only and a disabled channel writes no dumps.
+The scrubber reports it at every sweep (``ERR.SCRUB_UNCORR``), and CH_ERR
+stays empty.
+The host takes the lane, address and bank from ERR_LOG (bank ``address /
+32``, slot ``(address mod 32) / 3``) and runs the owning channel, enabled and
+with its frequency words set, until it has closed an epoch into that bank.
+After a restart that is when word 4 shows a count above the bank number,
+about 2 ms at most at the nominal code rate.
+The host then clears the error registers as above.
+
 ``ERR.OVERRUN`` means the sample stream was broken, and the host discards the
 dumps closed in the blocks around it.
 A bad sample word is reported in every pass by every lane, so the error

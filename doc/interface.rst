@@ -188,9 +188,11 @@ The sample word is taken on each rising edge of ``samp_clk``.
 Each field is 3-bit two's complement (-4 to 3).
 ``samp_data`` changes between 2 ns and 22 ns after a rising edge of
 ``samp_clk``.
-The first sample taken after the sample side leaves reset (``rst_n`` or
-``SAMPLE_RESET``) is sample 0, the even sample of a new block, and the side
-leaves reset two or three ``samp_clk`` edges after the reset is released.
+Sample 0, the even sample of a new block, is the sample on the third rising
+``samp_clk`` edge after the release of the sample side's reset, or on the
+fourth where the release falls just before the first edge.
+The release is the rise of ``rst_n`` or the core's clear of
+``SAMPLE_RESET``.
 Samples presented while the sample side is in reset are dropped.
 
 SPI
@@ -264,6 +266,9 @@ the pins, with ``spi_miso`` loaded by 10 pF.
    * - fall of ``spi_cs_n`` to the first rising ``spi_sck`` edge
      - 30 ns
      -
+   * - rise of ``rst_n`` to the first rising ``spi_sck`` edge
+     - 30 ns
+     -
    * - 72nd rising ``spi_sck`` edge to the rise of ``spi_cs_n``
      - 0 ns
      -
@@ -308,7 +313,8 @@ Commands
 
 Every response carries its command's address.
 A read of a memory returns the corrected payload ``[47:0]``.
-The data field of the response to a NOP or a write is zero.
+The data field of the response to a NOP, a write or a refused command is
+zero.
 
 Status byte
 -----------
@@ -355,6 +361,7 @@ The next response then has READY = 0, INIT = 1 if the core was in reset or
 initialization, and the other fields of the last stored response.
 A frame that ends in BIST is performed.
 ``rst_n`` clears the stored response to zero.
+The first frame after ``rst_n`` shows the zero response, INIT included.
 
 Address map
 ===========
@@ -384,8 +391,8 @@ and ``0x20C0`` to ``0x21FF`` with three lanes, ``0x1100`` to ``0x11FF`` and
 A write there is refused.
 A write to a read-only register, to a state word other than words 0 to 2 of a
 slot, or to a dump word, is refused.
-A memory access stalls while the lane's state macro is closed for a swap (see
-`Requests that meet`_).
+An access to a state macro stalls while it is closed for a swap, and a dump
+access does not (see `Requests that meet`_).
 
 Registers
 =========
@@ -649,6 +656,7 @@ events until it is cleared.
 For a sample word the lane field names the lane whose decoders saw it, and
 the macro, address and syndrome fields are zero.
 Bit 7, the top bit of the lane field, is 0 in both parts.
+An overrun sets ``ERR.OVERRUN`` and ``IRQ_STATUS.ERROR`` and is not logged.
 Where several sources report in one cycle, one is logged, in the order
 scrubber, SPI read, lane state read, lane sample word, and among lanes the
 lowest-numbered lane.
@@ -685,7 +693,7 @@ specification, section Error-correcting codes).
      - SPI
      - SETUP
      - ``[0]`` enable, ``[1]`` system (0 L1 C/A, 1 L5 I), ``[14:2]`` code
-       init, other bits zero.
+       init.
        The code init holds the G2 initial state in ``[11:2]`` with
        ``[14:12]`` zero for C/A, and the XB initial state for L5.
    * - 1
@@ -709,7 +717,8 @@ specification, section Error-correcting codes).
      - CODE_STATE
      - ``[12:0]`` register A (C/A G1 in ``[9:0]``, L5 XA), ``[25:13]``
        register B (C/A G2 in ``[22:13]``, L5 XB), ``[39:26]`` chip index of
-       the prompt chip, ``[40]`` previous chip bit
+       the prompt chip, ``[40]`` previous chip bit, ``[47:41]`` zero, and
+       ``[12:10]`` and ``[25:23]`` zero for C/A
    * - 6
      - lane
      - ACC_EARLY
@@ -723,6 +732,8 @@ specification, section Error-correcting codes).
      - ACC_LATE
      - ``[19:0]`` I, ``[39:20]`` Q
 
+In words 0 to 2, payload bits outside these fields are stored and read back
+as written, and the lane ignores them.
 The SPI writes only words 0 to 2 and the lane writes only words 3 to 8.
 A lane-owned word read over SPI is the state at the end of the channel's last
 processed pass.
@@ -751,6 +762,9 @@ Each word has the state word's code and tag.
 
 The dump of epoch ``n`` is written to bank ``n[0]``.
 The first epoch after a restart is number 0.
+Until a new run overwrites them, the banks hold the zero words of the
+memory initialization or the dumps of the channel's former run, and nothing
+in a dump word tells a new run from an old one.
 
 Each channel closes an epoch about once a millisecond, so with every channel
 enabled the host reads ``3 * 6 * LANES`` dump words a millisecond, 54 with
@@ -799,6 +813,9 @@ meet`_).
      - both
      - 1 flips bit b as well as bit a
 
+Bit b differs from bit a where ``both`` is 1, and bit a is 0 to 5 for kind 4.
+Other values are not allowed.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -812,7 +829,10 @@ meet`_).
      - the next state write of the lane by its swap write-back,
        codeword bits a and b
    * - 3 dump write
-     - the next dump write of the lane, codeword bits a and b
+     - the next dump write of the lane, codeword bits a and b.
+       The three words of a dump are written early, prompt, late, and the
+       injection takes the next of them to be written (early when armed
+       before the dump).
    * - 4 state write address
      - the last word of the lane's next state write-back (word 8, address
        ``slot * 10 + 8``, written in cycle 541 of the pass) goes to the
@@ -958,10 +978,20 @@ and arbitration.
        normally read already.
        The host therefore does not choose the bank from word 4.
        It keeps the number ``n`` of the next epoch it expects for each
-       channel (0 after a restart), reads bank ``n[0]`` and takes the words
-       whose epoch field equals ``n[7:0]``, reading again later while the
-       field is older (see the Blanes-CORR integration notes, section Dump
-       reads).
+       channel (0 after a restart) and reads bank ``n[0]``.
+       From epoch 2 on, the words whose epoch field equals ``n[7:0]``
+       belong to epoch ``n``, and an older field means that the epoch has
+       not closed yet.
+       The words of epochs 0 and 1 are taken only once word 4 shows a
+       count above ``n``, since the bank may still hold a zero word or a
+       dump of the former run with field 0 or 1.
+       Word 4 holds the new run's count from 30 us after the end of the
+       ``SETUP`` frame while blocks arrive, and at bring-up from 50 us after
+       the end of the frame that clears ``SAMPLE_RESET`` (Blanes-CORR
+       specification, section Channel restart, skip and suspension).
+       An earlier read can return the former run's count.
+       The Blanes-CORR integration notes, section Dump reads, give the
+       host's procedure.
    * - SPI read of a lane-owned state word of a loaded channel
      - Returns the word written back at the end of the channel's last pass,
        not the lane's live value.
@@ -1010,7 +1040,10 @@ and arbitration.
      - They use different halves.
        On an overrun ``ERR.OVERRUN`` is set and the finished block stays
        ready, and the lanes take it next after one idle cycle.
-       The writer drops words until the buffer being read is free, then
-       fills it from word 0.
+       The writer drops words until the buffer being read is free.
+       It is free in the lanes' idle cycle after their block (cycle 3,264
+       from the block's first pass start), and the first word that the
+       writer takes from the FIFO in that cycle or later is word 0 of the
+       refilled block.
    * - ``spi_cs_n`` rising while the core performs the command
      - The command completes and its response is shown in the next frame.

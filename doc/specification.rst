@@ -111,7 +111,13 @@ It cannot happen at the specified clock rates (see `Block and pass timing`_).
 If it does, ``ERR.OVERRUN`` is set and the finished block stays ready, and the
 lanes take it next, one idle cycle after their current block ends.
 The writer drops the sample words that arrive until the buffer being read is
-free, then fills it from word 0.
+free.
+The buffer is free in the lanes' idle cycle after their block, cycle 3,264
+from the block's first pass start, when the block sequencer's active flag
+is low.
+The first word that the writer takes from the FIFO in that cycle or later is
+word 0 of the refilled block, and every word taken before it is dropped
+(run ``scrub-rate-1``, overrun mode).
 The sample stream thus has a gap, and the dumps closed around an overrun
 cannot be trusted.
 
@@ -253,9 +259,16 @@ The outputs ``irq``, ``err_corr``, ``err_uncorr``, ``bist_done`` and
 When ``rst_n`` rises, each core copy leaves reset through a separate two-stage
 synchronizer, the sample domain through one more, and the SPI domain at once.
 
-The SPI domain needs no release synchronizer.
-Its registers under ``rst_n`` are the held command, the request toggle and the
-acknowledge synchronizer, and none of them changes at the release.
+The SPI domain has no release synchronizer, since its clock runs only in a
+frame.
+Its flops under ``rst_n`` (the bit counter, shift register and MISO flop, the
+held command, the request toggle, the response flags, ``frame_match`` and the
+synchronizers of the acknowledge toggle, busy and BIST flags) leave reset
+straight from the pin.
+The first rising ``spi_sck`` edge must therefore come at least 30 ns after
+``rst_n`` rises (Blanes-CORR interface, section Timing), so that the release
+has reached these flops before it.
+An earlier edge can meet the release, and the frame is then lost.
 The request toggle moves only on the 72nd edge of a frame, and the acknowledge
 toggle it follows is itself held by the core reset.
 
@@ -298,8 +311,11 @@ Writing 0 releases the core side first and the sample side two or three
 synchronized back to the core.
 It therefore falls no earlier than two ``samp_clk`` edges after the release,
 and it stays 1 while ``samp_clk`` is stopped.
-The first sample presented on the first rising ``samp_clk`` edge after the
-sample side's release is sample 0 (even) of a new block.
+Sample 0 (even) of the new block is the sample on the third rising
+``samp_clk`` edge after the core's clear of ``SAMPLE_RESET``, or on the fourth
+where the clear falls just before the first edge.
+The first edge sets the synchronizer's first stage, the second releases the
+sample side, and the third takes the even sample.
 The lanes resume at the first whole block.
 
 An SPI frame reset
@@ -323,19 +339,20 @@ Access in the first cycle after a reset
      - Access
      - Outcome
    * - ``rst_n``
-     - sample on the first rising ``samp_clk`` edge after the sample side's
-       release
+     - sample on the third rising ``samp_clk`` edge after ``rst_n`` rises,
+       or the fourth where the rise falls just before the first edge
      - sample 0 (even) of the first block
    * - ``rst_n``
-     - SPI frame with its first ``spi_sck`` edge in the first cycle after
+     - SPI frame with its first rising ``spi_sck`` edge 30 ns after
        ``rst_n`` rises
      - All 72 bits are received.
        The command is performed, because at 20 MHz the frame ends 3.6 us
        later, after initialization (about 0.5 us).
        A frame ending before then is discarded with ``INIT`` set.
    * - ``SAMPLE_RESET``
-     - sample on the first rising ``samp_clk`` edge after the sample side's
-       release
+     - sample on the third rising ``samp_clk`` edge after the core's clear
+       of ``SAMPLE_RESET``, or the fourth where the clear falls just before
+       the first edge
      - sample 0 (even) of a new block
    * - ``spi_cs_n``
      - first rising ``spi_sck`` edge 30 ns after the fall of ``spi_cs_n``
@@ -513,6 +530,8 @@ It clears restart-pending and ``CH_ERR`` for the channel.
 
 A channel with ``enable`` = 0 is skipped.
 It accumulates nothing and writes no dumps and no state.
+Its swap still reads and checks its words, so a bad word is reported and
+suspends the channel, with its ``CH_ERR`` bit set.
 
 A channel is suspended when its swap-in read finds an uncorrectable word among
 its SPI-owned words 0 to 2, or among its lane-owned words 3 to 8 when it is
@@ -521,6 +540,7 @@ The lane sets ``CH_ERR[ch]`` and ``ERR.STATE_UNCORR``, and from then on
 neither accumulates, writes dumps nor writes back for the channel.
 The lane keeps the suspension in a voted bit for each slot and reports it
 once, at the swap that finds the word.
+A suspended channel's later swaps report nothing until it restarts.
 A suspended channel restarts only through a ``SETUP`` write.
 The lane-owned words of a restarting channel are ignored, so errors in them
 are not reported.
@@ -530,6 +550,26 @@ would find nothing wrong.
 
 A pass processes all 512 samples of the block in order, and a restarted
 channel begins with sample 0 of a block.
+
+The first pass after a restart writes the new run's epoch count into word 4
+in cycle 537, if the channel is enabled, and until then word 4 holds the
+former run's count.
+While blocks arrive, the latest case is a ``SETUP`` write that reaches the
+state macro at cycle 9 of its own slot's pass, the first cycle after the
+swap window.
+It restarts the channel a block later, so word 4 is written
+3,328 - 9 + 538 = 3,857 cycles after the grant, and the frame's own command
+time adds up to 60 cycles.
+Run ``scrub-rate-1`` measured at most 3,877 cycles (29.2 us) from the end of
+the frame, so word 4 holds the new run's count from 30 us after it.
+At bring-up the channels are set up while ``SAMPLE_RESET`` holds, and they
+restart in the first whole block after it is cleared.
+That block needs its 512 samples (3,328 cycles) after the sample side's
+release, and slot 5 writes word 4 in its sixth pass,
+5 x 544 + 538 = 3,258 cycles after the block starts.
+Run ``scrub-rate-1`` measured 6,598 cycles (49.6 us) from the end of the
+frame that clears ``SAMPLE_RESET`` to that write, so word 4 of every channel
+holds the new run's count from 50 us after it.
 
 Error-correcting codes
 ======================
@@ -774,6 +814,16 @@ An upset in the scrubber's address between read and write-back puts a word
 with the wrong tag at another address, which then reads as uncorrectable.
 Clearing ``SCRUB_ENABLE`` lets a read, check and write-back in progress finish.
 The sample buffer is not scrubbed, since it is rewritten every two blocks.
+
+A clean word takes 8 cycles: the request, two cycles to the registered grant,
+two of read latency, the decode, the decision and the step to the next word.
+A sweep of the ``2 * LANES * 64`` words thus takes 3,072 cycles (23.1 us) with
+three lanes and 4,096 (30.8 us) with four while the lanes are idle.
+While they run, the swap windows of the state macros hold the scrubber back.
+With every channel running and SPI dump reads back to back, a sweep of clean
+words took at most 3,146 cycles (23.7 us) with three lanes and 4,193
+(31.5 us) with four (run ``scrub-rate-1``).
+A corrected word adds its write-back, which that run did not measure.
 
 Error injection
 ---------------

@@ -449,3 +449,12 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - 0
      - cells 1,274,425 um2 (unchanged)
+   * - scrub-rate-1
+     - RTL of 97998a3
+     - RTL simulation of both parts: scrubber sweep 3,146 cycles (three lanes) and 4,193 (four) with every channel running, word 4 of the new run 49.6 us after the frame that clears SAMPLE_RESET and at most 29.2 us after a SETUP frame, overrun refill from word 0
+     - not timed (simulation)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
