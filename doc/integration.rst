@@ -453,6 +453,12 @@ After a restart that is when word 4 shows a count above the bank number,
 about 2 ms at most at the nominal code rate.
 The host then clears the error registers as above.
 
+An uncorrectable word at an address that holds no word (ERR_LOG address 9,
+19, 29, 39, 49, 59 or 60 to 63 of a state macro, or 18 to 31 or 50 to 63 of a
+dump macro) needs only the clear.
+The scrubber writes the zero word there when it reports the word, so
+``err_uncorr`` stays low after the clear, provided ``SCRUB_ENABLE`` is 1.
+
 ``ERR.OVERRUN`` means the sample stream was broken, and the host discards the
 dumps closed in the blocks around it.
 A bad sample word is reported in every pass by every lane, so the error

@@ -864,6 +864,12 @@ swap.
 Word 9 of a slot and addresses 60 to 63 are read only by the scrubber and
 SPI reads, so with ``SCRUB_ENABLE`` at 0 a flip there stays unreported until
 the host reads the word.
+Such an address holds no word, as for bit a = 0 (word 8 to word 9 of the same
+slot) and for slot 2 with bit 5 or slot 5 with bit 2 (addresses 60 and 62).
+The scrubber reports the misplaced word there once (``ERR.SCRUB_UNCORR``,
+``ERR_LOG``, ``UNCORR_COUNT``) and then writes the address's zero word (tag
+equal to the address, payload 0), so later reads find it clean.
+An SPI read before the scrubber reaches it reports it each time.
 A host write of a word 0 to 2 before its next read replaces the misplaced
 word without a report.
 The intended address keeps the word of the channel's previous write-back,

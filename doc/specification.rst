@@ -805,8 +805,17 @@ For each word it reads, decodes and acts:
 * A clean word needs no action.
 * For a single-bit error it writes back the corrected codeword, counts it and
   sets ``ERR.SCRUB_CORR``.
-* For an uncorrectable word, including a tag mismatch, it logs and counts it,
-  sets ``ERR.SCRUB_UNCORR`` and writes nothing.
+* For an uncorrectable word, including a tag mismatch, it logs and counts it
+  and sets ``ERR.SCRUB_UNCORR``.
+  At an address that holds no word (word 9 of every slot and words 60 to 63
+  of a state macro, words 18 to 31 of each 32-word bank of a dump macro) it
+  then writes the zero word of that address, the word that the memory
+  initialization writes there.
+  At an address that holds a word it writes nothing.
+
+The scrubber thus reports a find at an unused address once, while a bad word
+at a used address stays until its owner rewrites it (see
+`Uncorrectable state`_).
 
 The corrected word is held in three copies, each with a Hsiao encoder,
 and the three codewords are voted bit by bit before the macro.
