@@ -806,12 +806,15 @@ For each word it reads, decodes and acts:
 * For a single-bit error it writes back the corrected codeword, counts it and
   sets ``ERR.SCRUB_CORR``.
 * For an uncorrectable word, including a tag mismatch, it logs and counts it
-  and sets ``ERR.SCRUB_UNCORR``.
-  At an address that holds no word (word 9 of every slot and words 60 to 63
-  of a state macro, words 18 to 31 of each 32-word bank of a dump macro) it
-  then writes the zero word of that address, the word that the memory
-  initialization writes there.
-  At an address that holds a word it writes nothing.
+  and sets ``ERR.SCRUB_UNCORR``, and writes nothing.
+
+An address that holds no word (word 9 of every slot and words 60 to 63 of a
+state macro, words 18 to 31 of each 32-word bank of a dump macro) is an
+exception.
+There the scrubber writes the zero word of the address, the word that the
+memory initialization writes there, for a single-bit error and for an
+uncorrectable word alike, since that is the only legal content of the address.
+It reports the find as above.
 
 The scrubber thus reports a find at an unused address once, while a bad word
 at a used address stays until its owner rewrites it (see
