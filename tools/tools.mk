@@ -106,7 +106,7 @@ tools-check:
 	@[ -f $(TECH_LEF) ] || { echo "missing technology LEF: $(TECH_LEF)"; exit 1; }
 
 # unit benches of the lane's own targets
-UNIT_BENCHES = state_latency vote_add
+UNIT_BENCHES = state_latency vote_add scrub_unused
 
 .PHONY: unit
 unit:
