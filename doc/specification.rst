@@ -1882,6 +1882,9 @@ part, and take under the sign-off command's 40 s on either part.
 The unit benches ``tests/cases/state_latency`` and ``tests/cases/vote_add``
 check the 5-cycle state word latency, the scrubber and SPI around the swap
 window, the one-cycle vote-and-add and upsets in held lane registers.
+The unit bench ``tests/cases/scrub_unused`` places bad words at unused and
+used addresses of the state and dump macros, on three and four lanes, and
+checks every report and every write of the scrubber over two sweeps.
 The project's scripts check the copy count (``scripts/copy_count.py``), the
 floorplan and scan rules (``scripts/check_floorplan.tcl``) and utilization.
 ``scripts/ir_em.py`` reads IR drop per rail and the supply current of every
