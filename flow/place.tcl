@@ -61,6 +61,19 @@ foreach pad [$block getInsts] {
   puts "enable of [$pad getName]: [$inverter getName] moved to ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
 }
 
+# buffers beside the input pads of ports held by case analysis
+# The timer gives a constant net no slew, so repair never sees the input pad's 1.2 ns limit there, and
+# bist_en's pad drove 2.3 mm of wire to its synchronizer at 1.22 ns. The buffer takes that wire.
+foreach port {bist_en test_mode} {
+  set pad_pin [[$block findInst pad_s_$port] findITerm p2c]
+  lassign [$pad_pin getAvgXY] _ pin_x pin_y
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax]) / 1000.0}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax]) / 1000.0}]
+  set net [get_nets -of_objects [get_pins pad_s_$port/p2c]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list $x $y] -buffer_name ${port}_pad_buffer]
+  puts "pad of $port: [get_full_name $buffer] at ($x, $y)"
+}
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
