@@ -449,6 +449,24 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - 0
      - cells 1,274,425 um2 (unchanged)
+   * - signoff-whole-11
+     - 97998a3
+     - clean checkout: release 1.2 rebuilt, metal-only change, whole sign-off run, project checks, SIGNOFF OPEN with the three items open since release 1.0; DEF and netlist checksums of signoff-whole-10
+     - +0.170 (func and bist, slow)
+     - 0.000
+     - +0.047
+     - 0 (routed)
+     - 0
+     - cells 1,274,425 um2 (unchanged)
+   * - layout-14-1
+     - 0983cd4
+     - three-lane part from the mended RTL (make final), sign-off slack, crossings, constraints and electrical: electrical fails on the bist_en pad's slew (1.222 ns at slow, limit 1.2 ns); make spi-reset passes
+     - +0.108 (sign-off, slow)
+     - 0.000
+     - +0.058
+     - 0 (routed)
+     - not run
+     - not reported
    * - scrub-rate-1
      - RTL of 97998a3
      - RTL simulation of both parts: scrubber sweep 3,146 cycles (three lanes) and 4,193 (four) with every channel running, word 4 of the new run 49.6 us after the frame that clears SAMPLE_RESET and at most 29.2 us after a SETUP frame, overrun refill from word 0
@@ -458,3 +476,12 @@ design area (cells and macros) as the layout tool reports it.
      - not run
      - not run
      - not measured
+   * - signoff-whole-12
+     - 2d3aa06
+     - clean checkout: release 1.4, the whole flow from the RTL, hand-off views, whole sign-off run, project checks (spi-reset among them); SIGNOFF OPEN with the three items open since release 1.0, faults 19 of 19
+     - +0.164 (func and bist, slow)
+     - 0.000
+     - +0.059
+     - 0 (routed)
+     - 0
+     - cells 1,275,579 um2
