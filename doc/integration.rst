@@ -12,10 +12,9 @@ It takes 3-bit I and Q samples of L1 and L5 from the RF front end and gives
 1 ms early, prompt and late I/Q dumps of each channel to a host over SPI.
 The pins, registers and word layouts are given in the Blanes-CORR interface,
 and the design behind them in the Blanes-CORR specification.
-The figures below come from the layout of release 1.2, made and judged in its
-closing run ``signoff-whole-8``, unless another run is named; release 1.3
-changes only the metal and via layers up to Metal5 of that layout (section
-Release 1.3).
+The figures below come from the layout of release 1.4, made from the RTL by
+the whole flow and judged in its closing run ``signoff-whole-12``, unless
+another run is named (section Release 1.4).
 
 Die and pad ring
 ================
@@ -102,7 +101,7 @@ ring by a strap as wide as its rail.
 The currents below come from the sign-off command's static drop analysis of
 the final layout at the peak workload (all channels tracking noise-like
 samples while the scrubber and dump reads run), read by ``make ir-em`` in run
-``signoff-whole-8``.
+``signoff-whole-12``.
 The pads of each rail carry the rail's whole current.
 
 .. list-table::
@@ -117,43 +116,43 @@ The pads of each rail carry the rail's whole current.
    * - 8
      - ``VSS``
      - west
-     - 11.5
-     - 14.4
+     - 11.7
+     - 14.7
    * - 9
      - ``VDD``
      - west
-     - 8.9
-     - 11.2
+     - 9.1
+     - 11.4
    * - 24
      - ``VDD``
      - south
-     - 13.1
-     - 16.4
+     - 13.7
+     - 17.1
    * - 25
      - ``VSS``
      - south
-     - 14.4
-     - 18.0
+     - 15.0
+     - 18.8
    * - 36
      - ``VDD``
      - east
-     - 10.3
-     - 12.9
+     - 10.7
+     - 13.3
    * - 37
      - ``VSS``
      - east
-     - 9.7
-     - 12.2
+     - 10.1
+     - 12.6
    * - 42
      - ``VDD``
      - east
-     - 11.6
-     - 14.5
+     - 11.8
+     - 14.7
    * - 43
      - ``VSS``
      - east
-     - 7.4
-     - 9.3
+     - 7.5
+     - 9.4
    * - 54
      - ``VSS``
      - north
@@ -163,27 +162,28 @@ The pads of each rail carry the rail's whole current.
      - ``VDD``
      - north
      - 8.6
-     - 10.7
+     - 10.8
    * - 59
      - ``VSS``
      - north
-     - 11.7
-     - 14.7
+     - 11.9
+     - 14.9
    * - 60
      - ``VDD``
      - north
-     - 10.1
-     - 12.6
+     - 10.3
+     - 12.9
 
-At 1.25 times the workload's power the worst static drop is 0.585% on
-``VDD`` and 0.600% on ``VSS``, against 2% per rail, and the worst strap,
-via array and pad connection carry 0.471, 0.332 and 0.110 of 70% of the
-technology LEF's DC limits (``signoff-whole-8``, report
+At 1.25 times the workload's power the worst static drop is 0.594% on
+``VDD`` and 0.622% on ``VSS``, against 2% per rail, and the worst strap,
+via array and pad connection carry 0.500 (a Metal1 rail), 0.345 and 0.112
+of 70% of the
+technology LEF's DC limits (``signoff-whole-12``, report
 ``blanes_corr_ir_em.rpt``).
 
 The power of the peak workload comes from the sign-off power check on the
 final netlist, with extracted wires and the workload's activity.
-The typical corner is that of ``signoff-whole-8``, and the slow and fast
+The typical corner is that of ``signoff-whole-12``, and the slow and fast
 corners are the same check run alone with its corner changed
 (``make power-corners``, in the same run).
 Glitch power is left out, because the activity comes from a simulation
@@ -201,33 +201,33 @@ without cell delays.
      - Leakage (mW)
      - Run
    * - slow (1.08 V, 125 C)
-     - 62.1
-     - 16.6
+     - 63.4
+     - 17.7
      - 1.7
-     - 0.3
+     - 0.1
      - 0.08
-     - ``signoff-whole-8``
+     - ``signoff-whole-12``
    * - typical (1.2 V, 25 C)
-     - 75.5
-     - 20.3
+     - 77.1
+     - 21.8
      - 1.9
-     - 0.3
+     - 0.2
      - 0.02
-     - ``signoff-whole-8``
+     - ``signoff-whole-12``
    * - fast (1.32 V, -40 C)
-     - 92.8
-     - 24.7
+     - 94.7
+     - 26.5
      - 3.4
-     - 0.4
+     - 0.2
      - 0.04
-     - ``signoff-whole-8``
+     - ``signoff-whole-12``
 
-The core rail carries 75.1 mW of the typical figure, and the pads' own
+The core rail carries 76.9 mW of the typical figure, and the pads' own
 power is the rest.
 The drop and the pad currents above are taken at 1.25 times the core rail's
-share, 93.9 mW.
-The pads' power reads 0.3 mW where release 1.0 read 1.6 mW; the cause was
-not examined.
+share, 96.1 mW.
+The pads' power reads 0.2 mW where release 1.0 read 1.6 mW, and the cause
+was not examined.
 
 Keep-out for the analog group
 =============================
@@ -483,7 +483,7 @@ Memory BIST
 
 ``bist_done`` rises 2,571 core cycles after the release of ``rst_n``, which is
 19.33 us at 132.99 MHz (simulation of the final netlist, run
-``signoff-whole-8``).
+``signoff-whole-12``).
 During BIST the registers can be read over SPI, and memory accesses are
 refused.
 Every response then has INIT set, and READY shows as usual.
@@ -537,7 +537,7 @@ and output delay against ``core_clk``.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 2,050
+     - 2,051
      - 2 (to the sample tree and back)
    * - 1
      - ``scan_in[1]``
@@ -547,15 +547,15 @@ and output delay against ``core_clk``.
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 2,049
+     - 2,050
      - none
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 2,049
+     - 2,050
      - 2 (to the SPI tree and back)
 
-One load takes 2,051 shifts, 102.5 us at 20 MHz (``signoff-whole-8``).
+One load takes 2,052 shifts, 102.6 us at 20 MHz (``signoff-whole-12``).
 The 84 spare flip-flops stand outside the chains with their scan enables
 tied low, and the scan report lists them apart.
 The order of every chain, its first and last flops and its lockup latches
@@ -583,9 +583,9 @@ own, with three empty rows (11.34 um) between bands of different copies.
 Below each copy's root, its clock gate or a root buffer, the clock tree, the
 scan enable tree and the core reset tree serve that copy alone, and their
 buffers stand in the copy's bands as its registers do.
-In the final layout every same-bit pair of registers, and every tree buffer
-against the other copies' tree buffers and registers, stands at least
-11.34 um apart (``signoff-whole-8``).
+In the final layout every same-bit pair of registers (6,702 pairs), and every
+tree buffer (3,319 below 96 roots) against the other copies' tree buffers and
+registers, stands at least 11.34 um apart (``signoff-whole-12``).
 The shared parts of the trees above the roots (the pads, the clock trunks,
 the upper scan enable tree and the ``rst_n`` net) and the cells that drive
 each copy's registers are not separated.
@@ -605,14 +605,14 @@ outputs open.
 The Blanes-CORR specification, section Spare cells, gives the grid and the
 contents.
 
-Release 1.3's change put 156 gates of 36 groups and one triple of the
-register file's spare flip-flops to use, and freed 18 cells of release 1.2
-whose outputs it left unread (their inputs tied low).
-Left for later changes are 1,944 gates (253 ``nand2``, 235 ``nor2``, 244
-``inv``, 259 ``mux2``, 122 ``nand3``, 131 ``a21oi``, 140 ``o21ai``, 280
-``xor2``, 140 ``xnor2``, 140 ``buf_4``), 27 triples of flip-flops (24 in the
-lanes, 3 in the register file) and the 18 freed cells
-(``signoff-whole-10``, ``blanes_corr_spares.txt``).
+In release 1.4 no spare cell is in use.
+Free for later changes are 2,100 gates (280 ``nand2``, 280 ``nor2``, 280
+``inv``, 280 ``mux2``, 140 ``nand3``, 140 ``a21oi``, 140 ``o21ai``, 280
+``xor2``, 140 ``xnor2``, 140 ``buf_4``), 868 ties and 28 triples of
+flip-flops (24 in the lanes, 4 in the register file), 3,052 cells and
+37,290 um2 in all, 3.01% of the design's cell area.
+The farthest standard cell lies 97.33 um from a gate group
+(``signoff-whole-12``, ``blanes_corr_spares.txt``).
 
 Hand-off views
 ==============
@@ -689,9 +689,7 @@ The slow and fast SPEF carry its capacitance scaled by 1.12 and 0.88 in their
 The 35 nets between a pad and its bond pad or port have no wire, and the
 SPEF, like sign-off's, leaves them out, since the pads' Liberty holds their
 pins' capacitance.
-The open outputs of the spare cells and one inverter output without a load
-left by repair (``rebuffer10174``, on the ``spi_miso`` enable net) have no
-parasitics either.
+The 2,324 open outputs of the spare cells have no parasitics either.
 The setup and hold arcs of the inputs and the clock pins' limits include
 the 5% derates of the constraints, but the clock-to-output arcs do not.
 The models also leave out the exceptions that end at ports (the two-cycle
@@ -739,7 +737,8 @@ Errata of release 1.2
 
 A functional review of release 1.2 found three faults that a host sees at
 the pins and one inconsistency (Blanes-CORR design review, rows X1 to X4).
-Release 1.3 fixes X1 to X3 as a metal-only change and keeps X4 as it was.
+Release 1.3 fixes X1 to X3 as a metal-only change, release 1.4 holds the
+same fixes in its RTL, and both keep X4 as it was.
 On a part of release 1.2 the host avoids them as the table says.
 
 .. list-table::
@@ -782,80 +781,90 @@ On a part of release 1.2 the host avoids them as the table says.
        corrected bit sets both ``STATE_CORR`` and ``STATE_UNCORR``.
      - Such a word needs an upset in a misplaced word and no register access
        can make it. The host treats ``STATE_CORR`` beside ``STATE_UNCORR`` as
-       part of the same event. Release 1.3 behaves the same.
+       part of the same event. Releases 1.3 and 1.4 behave the same.
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 is commit ``38533ce``, closed by the sign-off run
-``signoff-whole-10`` from a clean checkout.
-It is release 1.2's layout with the fixes of X1 to X3 made by spare
-cells and metal only: the base layers, the placement, the clock tree, the
-pins and the outline are those of release 1.2, and only Metal1 to Metal5 and
-Via1 to Via4 change.
-The register interface is unchanged, and the fixed behaviour is that of the
-Blanes-CORR interface (sections Error injection and Requests that meet).
+Release 1.4 is commit ``2d3aa06``, closed by the sign-off run
+``signoff-whole-12`` from a clean checkout.
+It is laid out again from the RTL by the whole flow, with the floorplan, pad
+ring, outline, regions, copy bands and spare-cell grid of release 1.2.
+The register interface is unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 92
+   :widths: 16 84
 
-   * - Row
+   * - Part
      - Change
-   * - X1
-     - A write to ``INJECT`` in the cycle of an applied injection, or in the
-       next, is kept and applied once at the unit's next target.
-   * - X2
-     - Restart-pending is taken at cycle 2 of a pass, after every setup write
-       that the pass's swap read saw has set it, so the channel restarts in
-       that pass.
-   * - X3
-     - A kind 4 injection is applied to the last word of the write-back
-       (word 8), which no later word of that write-back overwrites.
+   * - scrubber
+     - A word with an error at an address that holds no word (word 9 of
+       every slot and words 60 to 63 of a state macro, words 18 to 31 of
+       each bank of a dump macro) is replaced by that address's zero word.
+       A misplaced or twice-upset word there is therefore reported once, and
+       the host's clear ends the report (section Errors and interrupts).
+       Releases 1.2 and 1.3 leave such a word in place, and the scrubber
+       reports it again at every sweep until ``rst_n``.
+   * - constraints
+     - The SPI side's release from ``rst_n`` is timed as recovery at the
+       first ``spi_sck`` edge that the interface allows, 30 ns after
+       ``rst_n`` rises, with the ``spi_sck`` tree counted.
+       ``make spi-reset`` gives a worst slack of +23.62 ns at the slow
+       corner and +26.53 ns at the fast corner, in ``func`` and ``bist``.
+   * - layout
+     - A buffer stands beside the input pads of ``bist_en`` and
+       ``test_mode``, and no lockup latch follows a synchronizer's first
+       stage in the scan chains.
 
-The hand-off adds the list of changed masks
-(``blanes_corr_changed_masks.rpt``, the layers of the final GDS that differ
-from release 1.2's), the record of the change
-(``blanes_corr_eco_record.rst``: each cell put to use with its gate group,
-copy, output net, wire length and slack) and the spare list with each spare
-marked free, used or freed (``blanes_corr_spares.txt``).
-The Blanes-CORR specification, section Metal-only changes, gives the method.
-
-The closing run of release 1.3 (``signoff-whole-10``) gives these figures
-for its layout; the other figures of these notes are release 1.2's and hold
-for 1.3, since its cells, clock tree and supply grid are 1.2's.
+Release 1.3 (commit ``38533ce``, run ``signoff-whole-10``) was release 1.2's
+layout with the fixes of X1 to X3 made by spare cells and metal only
+(Blanes-CORR specification, section Metal-only changes).
+Release 1.4 holds those fixes in its RTL, with the behaviour given in the
+Blanes-CORR interface (sections Error injection and Requests that meet), and
+no spare cell is in use.
+The metal-only change (``eco/``) stays in the tree outside the build and
+builds at commit ``97998a3`` and before.
+The hand-off of release 1.4 has no list of changed masks and no record of a
+change.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Release 1.2 (``signoff-whole-8``)
      - Release 1.3 (``signoff-whole-10``)
+     - Release 1.4 (``signoff-whole-12``)
    * - Worst setup, every mode (slow corner)
      - +0.170 ns
-     - +0.170 ns
+     - +0.164 ns
    * - Worst hold, every mode (fast corner)
-     - +0.048 ns
      - +0.047 ns
+     - +0.059 ns
    * - Power of the peak workload: typical, slow, fast
-     - 75.48, 62.08, 92.79 mW
      - 75.68, 62.25, 93.01 mW
+     - 77.09, 63.38, 94.72 mW
+   * - Cell area, spares included
+     - 1,274,425 um2
+     - 1,275,579 um2
    * - Routed wire
-     - 5,886,973 um
      - 5,936,972 um
+     - 5,948,573 um
    * - Static drop at 1.25 x power, VDD and VSS
-     - 0.585%, 0.600%
      - 0.586%, 0.601%
+     - 0.594%, 0.622%
    * - Supply EM, worst against 70% of the LEF limit
-     - 0.471
      - 0.473
+     - 0.500
    * - Copy skew at slow: median, worst
-     - 61.1, 195.9 ps
      - 61.0, 194.0 ps
+     - 61.6, 234.6 ps
    * - Scan chains
-     - 2,050, 2,050, 2,049, 2,049 flops
      - 2,050, 2,050, 2,050, 2,051 flops
+     - 2,051, 2,050, 2,050, 2,050 flops
+   * - Spare cells in use
+     - 156 gates and one triple
+     - none
 
 Four-lane part
 ==============
@@ -866,13 +875,15 @@ same pins, pad cells, commands and register addresses.
 It has reached its first full pass (run ``signoff-24-1``), is not signed off
 and must not be taped out; this section lists what a chip team should
 expect to change.
+That pass predates the changes of release 1.4, which the four-lane part
+takes in its next run.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Item
-     - Three lanes (release 1.3)
+     - Three lanes (release 1.4)
      - Four lanes (first full pass)
    * - die
      - 2,476 um square
@@ -893,10 +904,10 @@ expect to change.
      - 54 words, 55 frames (226 us)
      - 72 words, 73 frames (299 us)
    * - typical power of the workload
-     - 75.7 mW
+     - 77.1 mW
      - 99.6 mW
    * - worst core pad current at 1.25 times that power
-     - 18.0 mA
+     - 18.8 mA
      - 28.0 mA
    * - hand-off views
      - ``blanes_corr*`` in ``build/handoff``
@@ -921,12 +932,12 @@ Known limits
      - The board's 10 pF and the pad's own pin give 10.25 pF, beyond the
        10 pF end of the tables of every tri-state pad in the kit.
        The kit's netlist of the pad, simulated into 10.25 pF, is 0.02 to
-       0.04 ns slower than into 10 pF, and ``spi_miso`` keeps +0.172 ns on
+       0.04 ns slower than into 10 pF, and ``spi_miso`` keeps +0.165 ns on
        its enable path at the slow corner with the table's delay plus that
-       increase (``signoff-whole-8``, ``make miso-pad``).
+       increase (``signoff-whole-12``, ``make miso-pad``).
    * - mutants
      - 14 of 30 mutants of the whole design and 8 of 20 of the control logic
-       are caught (``mutants-3``).
+       are caught (``mutants-3``, and again in ``signoff-whole-12``).
        Twenty survivors lie in one copy of triplicated logic, which the voters
        mask at every pin by design. Seven of the other eight are out of reach
        of the pins by reading of the RTL, and each has an assertion of the
@@ -939,20 +950,20 @@ Known limits
    * - copy skew
      - The copies' roots are balanced to one mean insertion delay after the
        clock tree and again on the extracted wires, but the spread inside
-       each root's tree remains. The three copies of a bit are clocked
-       61 ps apart at the median and 196 ps at worst at the slow corner
-       (25 and 79 ps at fast), which sign-off times on every path between
-       copies (``balance-1``).
+       each root's tree remains (``balance-1``). The three copies of a bit
+       are clocked 62 ps apart at the median and 235 ps at worst at the slow
+       corner (24 and 94 ps at fast), which sign-off times on every path
+       between copies (``signoff-whole-12``).
    * - shared tree parts
      - The clock trunks, the scan enable tree above the copy roots and the
        ``rst_n`` net reach all three copies, and the cells that drive each
        copy's registers are not separated.
    * - sign-off equivalence
-     - Sign-off's equivalence check passes, but 3,441 of its 26,576 compare
+     - Sign-off's equivalence check passes, but 3,441 of its 26,585 compare
        points (the first it names is ``A_DIN[57]`` of lane 2's state macro)
        rest on 20,000 random cycles rather than a proof
-       (``signoff-whole-8``; 3,446 in ``signoff-whole-6``; 3,444 of 26,585
-       in ``signoff-whole-10``). The project's own
+       (``signoff-whole-12``; 3,441 to 3,446 in the closing runs of
+       releases 1.1 to 1.3). The project's own
        equivalence runs on the placed and the handed-over netlists end in a
        full proof, with scan held off.
 
