@@ -1706,10 +1706,10 @@ the sample macros, the core ring and a strap as wide as its rail from each of
 the twelve core pads.
 Power grows with the lanes to about 100 mW at the typical corner, so at 1.25
 times that power each rail carries about 104 mA, 17.4 mA a pad on average.
-The three-lane part's pad currents spread to 1.38 times their average
-(18.0 mA on the south ``VSS`` pad against 13.1 mA), so the worst pad is taken
-as 24 mA.
-Scaled from the three-lane grid's figures by the current, the pad connection's
+In release 1.3 (run ``signoff-whole-10``) the three-lane part's pad currents
+spread to 1.38 times their average (18.0 mA on the south ``VSS`` pad against
+13.1 mA), so the worst pad is taken as 24 mA.
+Scaled from that grid's figures by the current, the pad connection's
 electromigration rises from 0.111 to about 0.15 of the bound, the worst strap
 from 0.473 to about 0.63, and the drop from 0.60% to about 0.8% of 1.2 V at
 1.25 times the power, against 2% and 1.0.
