@@ -41,6 +41,14 @@ tree's::
 A first attempt in a clone outside the project's folder ran without the lock
 (``lock`` not applicable) and was stopped during DRC; it gave no verdict.
 
+A later dry run (``make -n signoff``) in the same clone, meant only to list
+the steps, ran the whole sign-off run again at commit ``70c3550``, since make
+runs the lines that call make, and overwrote this run's sign-off folder. Its
+faults check failed 0 of 19 because the dry-run flag reached the faults'
+commands, which then printed their steps and built nothing. That run is not
+counted. The verdict below and the figures are this run's, from its log; the
+hand-off files of this run were kept.
+
 Verdict
 -------
 
@@ -120,6 +128,12 @@ paths within their required time) and spi-reset::
    bist slow 161 23.6183 30.000 1.760-1.782 u_control.u_spi_slave.bit_count[0]$_DFFE_PN0P_/RESET_B
    bist fast 161 26.5310 30.000 0.732-0.739 u_control.u_spi_slave.bit_count[0]$_DFFE_PN0P_/RESET_B
    SPI reset release: PASS
+
+The lane regions of the same layout, read by ``scripts/check_floorplan.tcl``
+on the working tree's final database (equal DEF checksum): every lane
+register inside its region, 99.2%, 99.5% and 99.0% of each lane's cell area
+inside, densities 60.5%, 60.1% and 57.4%; capture registers at most 33.9 um
+from their macro pins, synchronizer stages at most 16.8 um apart; clean.
 
 Against release 1.3
 -------------------

@@ -15,82 +15,67 @@ changes. `LANES` is 3, which gives 6 x 3 = 18 channels and eight SRAM macros.
 A four-lane part, `blanes_corr24` (24 channels, ten SRAM macros, a 2,684 um
 die), is built from the same RTL by `make PART=blanes_corr24` and stands at its
 first full pass (section Four-lane part).
-Release 1.3 fixes three faults of release 1.2 that a host sees (design review
-rows X1 to X3) as a metal-only change: spare cells of release 1.2's layout
-reconnected, and only the metal and via layers up to Metal5 changed.
+Release 1.4 is laid out again from the RTL by the whole flow. Its scrubber
+replaces a bad word at an address that holds no word with that address's
+zero word, its constraints time the SPI side's release from `rst_n` against
+the first `spi_sck` edge, and it keeps the fixes of release 1.3 (design
+review rows X1 to X3) in its RTL.
 
-<img src="runs/signoff-whole-10-eco.png" width="400" alt="blanes_corr release 1.3: the die dimmed, with the spare cells put to use and the nets that the metal-only change routed again in red for X1, green for X2 and light blue for X3">
+<img src="runs/signoff-whole-12-die.png" width="400" alt="blanes_corr release 1.4: the die by unit, lanes 0 to 2 over their columns with their macros, the shared band under the sample buffer and the keep-out in the northeast corner">
 
-The picture shows the die of release 1.3 (run signoff-whole-10, drawn by
-`flow/image_eco.py` as `make picture-eco` runs it) dimmed, with the cells that the metal-only change put to use and
-the nets that it routed again in the colours of their fixes: X1 in red (6
-cells in the register file, 32 nets, 3.74 mm of wire), X2 in green (81 cells,
-227 nets, 43.58 mm) and X3 in light blue (72 cells, 134 nets, 17.42 mm), and
-in white the 83 nets that serve two fixes or none (10.56 mm). Another 24
-changed nets have no wire, such as the output of the freed cell `_29897_`,
-which nothing reads. `runs/signoff-whole-8-die.png` shows the die of
-release 1.2 by unit and `runs/signoff-whole-8-copies.png` lane 1's three
-copies; release 1.3 keeps that placement.
+The picture shows the die of release 1.4 (run signoff-whole-12, drawn by
+`flow/image_copies.py` as `make picture-die` runs it) by unit: lanes 0, 1
+and 2 in orange, teal and purple over their columns, each beside its state
+and dump macros, the shared logic in grey in the band under the sample
+buffer's macros, and the keep-out in the northeast corner.
+`runs/signoff-whole-10-eco.png` shows release 1.3's metal-only change and
+`runs/signoff-whole-8-copies.png` lane 1's three copies in release 1.2.
 
 ## Status
 
-The design is **not signed off**, and the commits after 97998a3 have no
-release. They mend the scrubber, which now replaces a bad word at an unused
-state or dump address with that address's zero word so that the host's clear
-ends the report, time the SPI side's release from `rst_n` as recovery at the
-first `spi_sck` edge that the interface allows (`make spi-reset`), correct
-two crossing entries, and lay the three-lane part out from the RTL, since
-spare cells cannot carry the mend. On that layout (run layout-14-1) slack,
-crossings, constraints and `make spi-reset` pass, and electrical has a new
-miss: the `bist_en` input pad drives a 1.222 ns slew at slow (limit 1.2 ns),
-which needs a buffer after the pad. Its whole sign-off run has not been made.
-The metal-only change of release 1.3 (`eco/`, `FINAL_FROM=eco`) stays in the
-tree outside the build and CI, and builds at commit 97998a3 and before.
+The design is **not signed off**. Release 1.4 is commit 2d3aa06, whose
+closing run from a fresh clone (run signoff-whole-12, `make signoff
+THREADS=8 SIGNOFF_ARGS=--record LAYOUT_RUN=signoff-whole-12`) gives SIGNOFF
+OPEN with 28 checks passed and only the three open items of release 1.0:
+faults 19 of 19, DRC and LVS clean, slack +0.164 ns setup and +0.059 ns hold,
+crossings 15 of 15, and every project check after the run passed, among them
+`make spi-reset` (worst +23.62 ns at slow against the 30 ns that the
+interface allows after `rst_n`). Against release 1.3 it changes:
 
-Release 1.3 is commit 38533ce, whose
-closing run from a clean checkout (run signoff-whole-10, `make signoff
-THREADS=4 SIGNOFF_ARGS=--record`) gives SIGNOFF OPEN with the three open items
-of release 1.0 and no other. Later commits correct the wording of the
-mutants row of `signoff/pending`, which named one survivor wrongly (run
-mutants-4), and add the four-lane part: one RTL change (the lane count taken
-from the design file's define), part-aware flow scripts and checks, and a
-testbench that follows the lane count, all of which leave the three-lane
-layout as released (runs parts-1 and release-6). Release 1.3 passes `frozen` against release
-1.2's rebuilt
-final database (no cell added, removed, resized or moved; ports, clock tree,
-placement, base layers, pins, pin order and outline held) and `equiv`, `rtl`
-and `gatesim` against the new RTL, and the project's checks after it passed,
-the cross-copy check and the layer-by-layer GDS comparison among them. An earlier
-closing run of the same layout (signoff-whole-9) failed the faults check: the
-copies of the build lacked the placed and stitched databases, which the
-metal-only build had taken from the base only on demand, and one planted fault
-of the upset bench was not caught; its record gives the causes and fixes. The
-release run (`signoff run signoff/blanes_corr.toml --release`) has reached
-its verdict in run release-6, on release 1.3's layout rebuilt from a fresh
-clone of commit df15167 with an empty `build/` (final DEF and netlist with
-signoff-whole-10's checksums, the GDS equal on all 57 layers): SIGNOFF FAIL
-with 30 checks passed, among them drc, goals, faults (25 of 25) and record,
-and only the three open items failed, as they must at a release while they
-are open. Release-5, the first attempt, had stopped unfinished. Its closing
-run was repeated in a fresh clone of commit 97998a3 (run signoff-whole-11,
-`make signoff THREADS=4 SIGNOFF_ARGS=--record`): the same DEF and netlist
-checksums, SIGNOFF OPEN with the same three open items, and every final check
-passed. The two items
-that the sign-off command cannot serve were run again with it (signoff 1.6d)
-in signoff-whole-10 and release-6 and stay open.
+- the scrubber (commit 7a4e512): a word with an error at an unused state or
+  dump address is reported once and replaced by the address's zero word, so
+  that the host's clear ends the report; the bench run `scrub_unused` and the
+  unit bench `tests/cases/scrub_unused` fail on release 1.3's scrubber and
+  pass on this one;
+- the constraints (commit 2aa4b89): `rst_n` is timed as recovery at the SPI
+  side's flops against `spi_sck`, with its tree counted, and two crossing
+  entries give their sources' true schemes;
+- the layout: the whole flow from the RTL, since spare cells cannot carry the
+  scrubber's change, with no lockup latch after a synchronizer's first stage
+  (commit 5625269) and a buffer beside the `bist_en` and `test_mode` pads
+  (commit 2d3aa06), without which the `bist_en` pad drove its net at 1.222 ns
+  against its 1.2 ns limit (run layout-14-1).
+
+The release run of release 1.4 (`signoff run signoff/blanes_corr.toml
+--release`) had not reached its verdict when this README was written. The
+metal-only change of release 1.3 (`eco/`, `FINAL_FROM=eco`) stays in the tree
+outside the build and CI, and builds at commit 97998a3 and before. The two
+items that the sign-off command cannot serve were run again with it
+(signoff 1.6d) in signoff-whole-12 and stay open.
 
 | Open item | Figure | Cause | What was tried |
 |---|---|---|---|
-| mutants | 14 of 30 and 8 of 20 caught, against 26 and 14 | 20 survivors lie in one copy of triplicated logic, which the voters mask at every pin, and the command's proof of each stops at a fixed CPU limit; 7 of the other 8 are out of reach of the pins by reading and carry an RTL assertion of the reason; mutant 104 needs two adjacent dump word errors that error injection cannot set up | the proof's limit is fixed (no setting lengthens it); `tests/cases/vote_add` and `make upset` stand in for the survivors in the copies (runs mutants-3 and retry-1); drawn again on release 1.3's RTL with the same figures, one survivor in a copy exchanged for another (mutants-4, signoff-whole-10) |
-| routing `top_layer` | 35 nets above Metal5 | the check counts ports, and the chip's signal ports are the bond pads' pins, which the kit draws on TopMetal2 (a fault of the command for a padded die) | `make check-top-layer` stands in and finds no signal or clock wire, via or port above Metal5 besides those pins (signoff-whole-10) |
-| electrical `spi_miso` | 10.25 pF on the pad pin, tables end at 10 pF | the board's 10 pF plus the tri-state pad's own pin; the 4, 16 and 30 mA tri-state pads all add their own, and a push-pull pad cannot release the shared SPI bus | the kit's pad netlist simulated into 10.25 pF: 0.02 to 0.04 ns slower than into 10 pF, and `spi_miso` keeps +0.172 ns at slow with it (`make miso-pad`, runs miso-pad and signoff-whole-10) |
+| mutants | 14 of 30 and 8 of 20 caught, against 26 and 14 | 20 survivors lie in one copy of triplicated logic, which the voters mask at every pin, and the command's proof of each stops at a fixed CPU limit; 7 of the other 8 are out of reach of the pins by reading and carry an RTL assertion of the reason; mutant 104 needs two adjacent dump word errors that error injection cannot set up | the proof's limit is fixed (no setting lengthens it); `tests/cases/vote_add` and `make upset` stand in for the survivors in the copies (runs mutants-3 and retry-1); drawn again on release 1.3's RTL with the same figures, one survivor in a copy exchanged for another (mutants-4, signoff-whole-10), and on release 1.4's RTL with the same figures and the same eight survivors outside the copies (signoff-whole-12) |
+| routing `top_layer` | 35 nets above Metal5 | the check counts ports, and the chip's signal ports are the bond pads' pins, which the kit draws on TopMetal2 (a fault of the command for a padded die) | `make check-top-layer` stands in and finds no signal or clock wire, via or port above Metal5 besides those pins (signoff-whole-10, signoff-whole-12) |
+| electrical `spi_miso` | 10.25 pF on the pad pin, tables end at 10 pF | the board's 10 pF plus the tri-state pad's own pin; the 4, 16 and 30 mA tri-state pads all add their own, and a push-pull pad cannot release the shared SPI bus | the kit's pad netlist simulated into 10.25 pF: 0.02 to 0.04 ns slower than into 10 pF, and `spi_miso` keeps +0.172 ns at slow with it in release 1.3 and +0.165 ns in release 1.4 (`make miso-pad`, runs miso-pad, signoff-whole-10 and signoff-whole-12) |
 
 RTL freeze was declared at commit f5e0774, and releases 1.1 and 1.2 change
 only the layout, the flow and its checks. Release 1.3 changes the RTL of the
 register file copy, the lane sequencer and the block writer for review rows
 X1 to X3 (commits 635bc75 and 686f0fc), each change found by a directed bench
 run that fails on release 1.2 (run bench-x), and makes the change in metal
-only. The outline is fixed: core 1,747.68 x 1,750.14 um and die 2,476 x
+only. Release 1.4 changes the RTL of the scrubber (commit 7a4e512), found by
+the bench run `scrub_unused`, which fails on release 1.3. The outline is fixed: core 1,747.68 x 1,750.14 um and die 2,476 x
 2,476 um (6,130,576 um2, a goal of the sign-off limits; Blanes-CORR
 specification, section Outline).
 
@@ -102,7 +87,7 @@ square die in the same 64-pad ring and CQFP-64 pinout. It has its own build
 folder (`build/blanes_corr24/`), sign-off configuration
 (`signoff/blanes_corr24.toml`), pinout table (`doc/pinout_blanes_corr24.rst`)
 and hand-off names, and the three-lane part's stay as released: after a
-four-lane build in the same tree, the three-lane `make final` gives release
+four-lane build in the same tree, the three-lane `make final` gave release
 1.3's final DEF and netlist checksums and GDS (run parts-1). Its first
 synthesis (run synth-24) gave 83,754 logic cells, against the planned 84,000,
 and 10,303 registers, and set the outline by the specification's Outline rule
@@ -115,7 +100,9 @@ the whole sign-off run on that layout (run signoff-24-1) gives SIGNOFF FAIL
 with 27 checks passed, faults 19 of 19, DRC, LVS and antenna clean among them.
 Each of its four failing classes has a row of `signoff/pending`, written
 after the run, and the run's record gives each one's cause and the fix
-planned for the closure:
+planned for the closure. That pass predates release 1.4's scrubber,
+constraint and pad buffer changes, which the four-lane part takes in its
+next run:
 
 | Class | Figure | Cause | Planned fix |
 |---|---|---|---|
@@ -124,25 +111,25 @@ planned for the closure:
 | routing `top_layer` | 35 nets above Metal5 | the bond pads' pins, as in the three-lane part (`tool:`) | `make check-top-layer PART=blanes_corr24` stands in and passes |
 | mutants | 14 of 30 and 8 of 20 | 20 survivors in one copy of triplicated logic, masked by the voters, and the command's fixed proof limit (`tool:`) | as for the three-lane part; the eight other survivors are still to be read |
 
-| Target | Specification | Four lanes, first pass (signoff-24-1) | Release 1.3 |
+| Target | Specification | Four lanes, first pass (signoff-24-1) | Release 1.4 (signoff-whole-12) |
 |---|---|---|---|
 | Channels | 6 x `LANES` | 24 | 18 |
-| Size | about 84,000 logic cells | 83,754 at synthesis (synth-24) | 65,719 |
-| Setup, every mode and corner | met | -0.001 ns (`func`, `bist`, slow; one endpoint) | +0.170 ns |
-| Hold, every mode and corner | met | +0.077 ns (fast) | +0.047 ns |
+| Size | about 84,000 logic cells | 83,754 at synthesis (synth-24) | 65,239 |
+| Setup, every mode and corner | met | -0.001 ns (`func`, `bist`, slow; one endpoint) | +0.164 ns |
+| Hold, every mode and corner | met | +0.077 ns (fast) | +0.059 ns |
 | Pass length | at most 550 cycles | 542 | 542 |
-| Lane regions | each lane's registers and 95% of its cell area inside | every register inside, 99.0 to 99.6%; lanes at 61.4 to 63.3% density | 57.3 to 60.4% |
+| Lane regions | each lane's registers and 95% of its cell area inside | every register inside, 99.0 to 99.6%; lanes at 61.4 to 63.3% density | 57.4 to 60.5% |
 | Copy separation | 10 um | 11.34 um at least | 11.34 um |
-| Copy skew, slow | one mean insertion delay | median 62.1 ps, worst 319.2 ps | 61.0, 194.0 ps |
-| Spare cells | every cell within 100 um of a group | 193 groups, 36 triples, farthest cell 95.46 um | 140 groups, 28 triples |
-| Power of the peak workload, typical | measured | 99.6 mW | 75.7 mW |
-| Static IR drop at 1.25 x | at most 2% per rail | 0.819% `VDD`, 1.082% `VSS` | 0.586%, 0.601% |
-| Electromigration at 1.25 x | under 70% of the DC limits | 0.564 of that bound | 0.473 |
-| Worst core pad at 1.25 x | about 24 mA (plan) | 28.0 mA (south `VSS` pad) | 18.0 mA |
+| Copy skew, slow | one mean insertion delay | median 62.1 ps, worst 319.2 ps | 61.6, 234.6 ps |
+| Spare cells | every cell within 100 um of a group | 193 groups, 36 triples, farthest cell 95.46 um | 140 groups, 28 triples, farthest cell 97.33 um |
+| Power of the peak workload, typical | measured | 99.6 mW | 77.1 mW |
+| Static IR drop at 1.25 x | at most 2% per rail | 0.819% `VDD`, 1.082% `VSS` | 0.594%, 0.622% |
+| Electromigration at 1.25 x | under 70% of the DC limits | 0.564 of that bound | 0.500 |
+| Worst core pad at 1.25 x | about 24 mA (plan) | 28.0 mA (south `VSS` pad) | 18.8 mA |
 | Scan | four chains balanced to one flop | 2,576, 2,576, 2,576, 2,575 | 2,050 to 2,051 |
-| Routed wire | | 8,365,899 um | 5,936,972 um |
+| Routed wire | | 8,365,899 um | 5,948,573 um |
 | DRC, LVS | clean | clean, 24 of 24 | clean, 24 of 24 |
-| Testbench | every run passes within 40 s, 90% coverage | 17 of 17 items, 35.6 s, 99.79% of lines (bench-24, signoff-24-1) | 17 of 17, 26.7 s |
+| Testbench | every run passes within 40 s, 90% coverage | 17 of 17 items, 35.6 s, 99.79% of lines (bench-24, signoff-24-1) | 17 of 17, 99.79% of lines |
 
 <img src="runs/signoff-24-1-die.png" width="300" alt="blanes_corr24 first full pass: the die by unit, lanes 0 to 3 over their columns, the shared band under the sample buffer and the keep-out in the northeast corner">
 
@@ -168,63 +155,62 @@ sees and how software avoids each on a 1.2 part.
 | 1.1 | e196aab | signoff-whole-6, at commit e196aab | lanes in regions over their columns, clock, scan enable and reset trees per copy, spare cells, an ECO stage on extracted wires, hand-off views timed within 10 ps of sign-off |
 | 1.2 | a536508 | signoff-whole-8, at commit a536508 | the copies' clock roots balanced to one mean insertion delay in the clock tree and ECO stages, SRAM antenna gates counted on Metal2, the handed-over netlists proved equal to the RTL, copy skew in `func` and `shift`, four more planted faults |
 | 1.3 | 38533ce | signoff-whole-10, at commit 38533ce; release run release-6 on the same layout rebuilt at commit df15167; signoff-whole-11 at commit 97998a3 | fixes of review rows X1 to X3 as a metal-only change on release 1.2's rebuilt layout: 156 spare gates and one spare flip-flop triple put to use, only Metal1 to Metal5 and Via1 to Via4 changed; directed bench runs for X1 to X4, the ECO's equivalence, cross-copy, upset and GDS comparison checks, a `[frozen]` sign-off against release 1.2 |
+| 1.4 | 2d3aa06 | signoff-whole-12, at commit 2d3aa06 | the whole flow from the RTL again; the scrubber writes the zero word at an address that holds no word, the SPI side's release from `rst_n` timed as recovery at `spi_sck`, crossing entries true of their sources, no lockup latch after a synchronizer's first stage, a buffer beside the `bist_en` and `test_mode` pads; bench run and unit bench `scrub_unused`, `make spi-reset` |
 
 Each release stays buildable from its commit: in a clone checked out at the
 commit, with `build/` linked to an empty scratch folder, `make signoff
 SIGNOFF_ARGS=--record` rebuilds its layout, hand-off views and closing run,
-with `THREADS=4` for releases 1.1, 1.2 and 1.3 and `THREADS=8` for release
-1.0, the counts at which they were closed (the layout repeats exactly at a
+with `THREADS=4` for releases 1.1, 1.2 and 1.3 and `THREADS=8` for releases
+1.0 and 1.4, the counts at which they were closed (the layout repeats exactly at a
 fixed count). Release 1.3's build (at its commit, or at 97998a3 and before) first rebuilds release 1.2's final layout
 from commit a536508 (`make base`) and fails unless it is release 1.2's, so a
 clone of release 1.3 needs that commit in its history. The specification's
 limits now include the four-lane part's, which commits before 9ea0ec5 lack,
-so the sign-off command's lock check fails at a release's own commit; the
-layout still rebuilds there, and release 1.3's layout, rebuilt at commit
+so the sign-off command's lock check fails at the own commits of releases 1.0
+to 1.3; the layout still rebuilds there, and release 1.3's layout, rebuilt at commit
 df15167 with the same checksums, was judged there instead (run release-6).
 
 ## Targets and results
 
-Figures are those of run signoff-whole-10, release 1.3's closing run, unless another run is named.
+Figures are those of run signoff-whole-12, release 1.4's closing run, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Channels | 6 x `LANES` | 18 at `LANES` 3 | synth-lanes |
-| Size | about 66,000 logic cells (first synthesis at `LANES` 3) | 65,581 logic cells, 68,437 in all at the first synthesis; 65,719 and 68,646 for release 1.3's RTL; spares apart: 3,052 cells, 37,290 um2 | synth-lanes, spares-1, signoff-whole-10 |
-| Setup with extracted parasitics, every mode and corner | met, 0.23 ns uncertainty, 5% OCV | +0.170 ns (func and bist, slow, the `spi_miso` output) | signoff-whole-10 |
-| Hold, every mode and corner | met, 50 ps, 5% OCV | +0.047 ns (every mode, fast) | signoff-whole-10 |
-| Pass length, swap included | at most 550 cycles | 542 | signoff-whole-10, bench run workload |
+| Size | about 66,000 logic cells (first synthesis at `LANES` 3) | 65,581 logic cells, 68,437 in all at the first synthesis; 65,239 and 68,588 for release 1.4's RTL; spares apart: 3,052 cells, 37,290 um2 | synth-lanes, spares-1, signoff-whole-12 |
+| Setup with extracted parasitics, every mode and corner | met, 0.23 ns uncertainty, 5% OCV | +0.164 ns (func and bist, slow, the `spi_miso` output) | signoff-whole-12 |
+| Hold, every mode and corner | met, 50 ps, 5% OCV | +0.059 ns (every mode, fast) | signoff-whole-12 |
+| Pass length, swap included | at most 550 cycles | 542 | signoff-whole-12, bench run workload |
 | State word to all three copies | within 5 cycles | 3 cycles, all 972 loads | tests/cases/state_latency |
 | Accumulator vote-and-add | one cycle | one product a cycle, 55,260 steps | tests/cases/vote_add |
-| Utilization at RTL freeze | 53% | 52.9% at the floorplan; 57.4% in release 1.2's final layout, 58.7% with spares, which release 1.3 keeps | route-regions, make check-floorplan |
-| Lane regions | each lane's registers and 95% of its cell area in its region | every register inside; 99.2%, 99.5% and 99.1% of the cell area; regions at 57.3 to 60.4% density | make check-floorplan on release 1.2's final layout |
-| Copy separation | same-bit registers of different copies at least 10 um apart | 11.34 um at least over 6,699 registers, spares included | signoff-whole-10, make copy-distance-final |
-| Copy trees | clock, scan enable and reset trees below each copy's root serve that copy alone, 10 um from the other copies | 102 roots and 3,481 tree cells, no shared net, closest 11.34 um | trees-1, signoff-whole-10, make copy-trees-final |
-| Copy skew | one insertion delay for the copies | roots balanced to one mean insertion delay; spread over a bit's three copies 61.0 ps median, 194.0 ps worst at slow (25.0 and 80.1 ps at fast), in `func` and `shift`; hold at the copies' data and scan inputs +0.047 ns | balance-1, signoff-whole-10, make copy-skew-final |
-| Spare cells | every cell within 100 um of a gate group, triples in the copies | 140 groups and 28 triples; farthest cell 96.65 um; release 1.3 put 156 gates of 36 groups and one triple to use and freed 18 cells, which leaves 1,944 gates and 27 triples | spares-1, signoff-whole-10, make spares-final |
-| Metal-only change | fixes X1 to X3 in spare cells and metal only | `frozen` 11 of 11: 0 cells added, removed, resized or moved, 666 nets routed again; only Metal1 to Metal5 and Via1 to Via4 differ from release 1.2's GDS (14 of 57 layers) | signoff-whole-10, make eco-compare |
-| Base | release 1.2's layout rebuilt from its commit | DEF and netlist checksums equal to signoff-whole-8's, GDS equal on every layer | base-1, signoff-whole-10 (make base) |
-| New nets within one copy | no new or rewired net joins two copies other than at a voter's inputs | pass | cross-copy-1, signoff-whole-10 |
-| Fixes at the pins | a directed run for each of X1 to X4 fails on release 1.2 and passes on release 1.3, at RTL and on the final netlist | X1 to X3 fail on 1.2 and pass on 1.3 in both; X4 not reproduced on 1.2 | bench-x, signoff-whole-10 (bench 17 of 17, gatesim 24 of 24) |
-| New gates in one copy never reach the pins | every new gate of one copy forced, its used flip-flop flipped | pins unchanged for each copy; two copies reach the pins | upset-eco-1, signoff-whole-10 |
+| Bad word at an unused address | reported once, then the host's clear ends the report | the scrubber writes the address's zero word; bench run `scrub_unused` (state addresses 39 and 60) and `tests/cases/scrub_unused` (20,683 checks at three and four lanes) pass, and fail on release 1.3's scrubber | signoff-whole-12 (bench 17 of 17), make unit, layout-14-1 |
+| SPI access after `rst_n` | a frame whose first `spi_sck` edge comes 30 ns after `rst_n` rises is performed | recovery at the 161 SPI-side flops met by +23.62 ns at slow and +26.53 ns at fast, `spi_sck` tree counted, in `func` and `bist`; 644 findings with release 1.3's constraints | signoff-whole-12, make spi-reset, layout-14-1 |
+| Utilization at RTL freeze | 53% | 52.9% at the floorplan; in release 1.4's final layout the cells and macros cover 54.8% of the core | route-regions, signoff-whole-12 (placement) |
+| Lane regions | each lane's registers and 95% of its cell area in its region | every register inside; 99.2%, 99.5% and 99.0% of the cell area; regions at 57.4 to 60.5% density | `scripts/check_floorplan.tcl` on release 1.4's final database (signoff-whole-12) |
+| Copy separation | same-bit registers of different copies at least 10 um apart | 11.34 um at least over 6,702 registers, spares included | signoff-whole-12, make copy-distance-final |
+| Copy trees | clock, scan enable and reset trees below each copy's root serve that copy alone, 10 um from the other copies | 96 roots and 3,319 tree cells, no shared net, closest 11.34 um | trees-1, signoff-whole-12, make copy-trees-final |
+| Copy skew | one insertion delay for the copies | roots balanced to one mean insertion delay; spread over a bit's three copies 61.6 ps median, 234.6 ps worst at slow (23.8 and 94.1 ps at fast), in `func` and `shift`; hold at the copies' data and scan inputs +0.059 ns | balance-1, signoff-whole-12, make copy-skew-final |
+| Spare cells | every cell within 100 um of a gate group, triples in the copies | 140 groups and 28 triples, none in use; farthest cell 97.33 um | spares-1, signoff-whole-12, make spares-final |
+| Fixes at the pins | a directed run for each of X1 to X4 fails on release 1.2 and passes from release 1.3 on | X1 to X3 fail on 1.2 and pass on 1.3 and 1.4, at RTL and on the final netlist; X4 not reproduced on 1.2 | bench-x, signoff-whole-12 (bench 17 of 17, gatesim 24 of 24) |
 | Three copies kept as three | equal register counts | equal in every triplicated unit | make copy-count |
-| One upset copy never reaches the pins | reset synchronizers and FIFO pointers | 0 of 14 upsets reach the pins; the same upsets in two copies do | upset-1, make upset |
-| Netlist equal to the RTL | proved | placed netlist (CI), the ECO's patched netlist before routing (`make eco-equiv`), routed netlist (sign-off equiv), handed-over final and scan-inserted netlists | make equiv-placed, signoff-whole-10, make equiv-handoff |
-| Port budgets and exceptions | specification's limits | pass | signoff-whole-10 |
-| Clock-domain crossings | every crossing listed with its scheme | 14 of 14 | signoff-whole-10 |
-| No control output unknown after reset | four-state simulation | RTL and final netlist pass | signoff-whole-10, make reset-x |
-| Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the final netlist; a March C- run takes 2,571 cycles (19.33 us) | signoff-whole-10 |
-| Scan | four chains balanced to one flop | 2,050, 2,050, 2,050, 2,051 with release 1.3's three used spare flip-flops (2,050, 2,050, 2,049, 2,049 in release 1.2); shift simulation passes on the final netlist | signoff-whole-10 |
-| Coverage | 90% of lines and branches | 99.79% of lines, 98.71% of branches | signoff-whole-10 |
-| Mutants | 26 of 30 and 14 of 20 caught | 14 of 30 and 8 of 20 (open, see Status) | mutants-3, retry-1, mutants-4, signoff-whole-10 |
-| Power of the peak workload | measured at 7.519 ns | 75.7 mW at the typical corner (62.2 slow, 93.0 fast) | signoff-whole-10 |
-| Static IR drop | at most 2% per rail at 1.25 x peak power | 0.586% VDD, 0.601% VSS | signoff-whole-10, make ir-em |
-| Supply electromigration | under 70% of the LEF DC limits at 1.25 x | worst 0.473 of that bound (a Metal5 strap) | signoff-whole-10, make ir-em |
-| Current per core pad | about 12 mA (estimate) | 7.5 to 14.4 mA at the workload's power | signoff-whole-10, make ir-em |
-| Signal layers | Metal1 to Metal5 | none above Metal5 but the bond pads' pins | signoff-whole-10, make check-top-layer |
-| LVS | clean | 24 of 24 items | signoff-whole-10 |
-| DRC | clean | clean, density rules included, with the kit's extra rules not run (over 10,000 cells) | signoff-whole-10 |
-| Hand-off views against sign-off | within 10 ps | 0.0 ps in every mode and corner | handoff-4, signoff-whole-10 |
-| MISO load | 10 pF | 10.25 pF with the pad's own pin, beyond the 10 pF end of every tri-state pad table in the kit (open) | signoff-whole-10, miso-pad |
+| One upset copy never reaches the pins | reset synchronizers and FIFO pointers | 0 of 14 upsets reach the pins; the same upsets in two copies do | upset-1, signoff-whole-12 (make upset) |
+| Netlist equal to the RTL | proved | placed netlist (CI), routed netlist (sign-off equiv), handed-over final and scan-inserted netlists | make equiv-placed, signoff-whole-12, make equiv-handoff |
+| Port budgets and exceptions | specification's limits | pass | signoff-whole-12 |
+| Clock-domain crossings | every crossing listed with its scheme | 15 of 15 | signoff-whole-12 |
+| No control output unknown after reset | four-state simulation | RTL and final netlist pass | signoff-whole-12, make reset-x |
+| Memory BIST on the netlist | passes clean, fails a stuck bit | both, on the final netlist; a March C- run takes 2,571 cycles (19.33 us) | signoff-whole-12 |
+| Scan | four chains balanced to one flop | 2,051, 2,050, 2,050, 2,050; shift simulation passes on the final netlist | signoff-whole-12 |
+| Coverage | 90% of lines and branches | 99.79% of lines, 98.72% of branches | signoff-whole-12 |
+| Mutants | 26 of 30 and 14 of 20 caught | 14 of 30 and 8 of 20 (open, see Status) | mutants-3, retry-1, mutants-4, signoff-whole-12 |
+| Power of the peak workload | measured at 7.519 ns | 77.1 mW at the typical corner (63.4 slow, 94.7 fast) | signoff-whole-12 |
+| Static IR drop | at most 2% per rail at 1.25 x peak power | 0.594% VDD, 0.622% VSS | signoff-whole-12, make ir-em |
+| Supply electromigration | under 70% of the LEF DC limits at 1.25 x | worst 0.500 of that bound (a Metal1 rail) | signoff-whole-12, make ir-em |
+| Current per core pad | about 12 mA (estimate) | 7.5 to 15.0 mA at the workload's power | signoff-whole-12, make ir-em |
+| Signal layers | Metal1 to Metal5 | none above Metal5 but the bond pads' pins | signoff-whole-12, make check-top-layer |
+| LVS | clean | 24 of 24 items | signoff-whole-12 |
+| DRC | clean | clean, density rules included, with the kit's extra rules not run (over 10,000 cells) | signoff-whole-12 |
+| Hand-off views against sign-off | within 10 ps | 0.1 ps at most in every mode and corner | handoff-4, signoff-whole-12 |
+| MISO load | 10 pF | 10.25 pF with the pad's own pin, beyond the 10 pF end of every tri-state pad table in the kit (open) | signoff-whole-12, miso-pad |
 
 Against release 1.0 the routed wire is 16.0% longer (5,886,973 against
 5,076,537 um): each lane's cells stand in a tall region over its column, the
@@ -233,16 +219,14 @@ shared logic across a band 1,085 um wide, and the SPI slave by its pads,
 3.05 mW (4.2%) higher, 3.03 mW of it in the clock: the copy trees, with 342
 more clock buffers held in their copies' bands, and the spare flip-flops on
 the clocks (signoff-whole-6, signoff-whole-8). Release 1.2 keeps the
-placement of 1.1 up to the clock tree. Its balance narrowed clock tree cells
-29 times in the clock tree stage and 21 times in the ECO stage, which took
-0.26 mW off the clock and 614 um2 off the clock cells, and its ECO stage
-needed no setup repair, so setup at slow is +0.170 ns against +0.076 ns in
-1.1 (signoff-whole-8). Release 1.3 keeps every cell of 1.2 where it stands
-and routes 666 nets again, the 476 that its change made or rewired and 190
-that the router moved around them: the routed wire grows by 50,000 um (0.85%)
-to 5,936,972 um and the typical power by 0.19 mW to 75.68 mW, while the
-worst setup (+0.170 ns, the `spi_miso` output at slow) is unchanged and the
-worst hold falls by 1 ps to +0.047 ns (signoff-whole-10).
+placement of 1.1 up to the clock tree, and its ECO stage needed no setup
+repair, so setup at slow is +0.170 ns against +0.076 ns in 1.1
+(signoff-whole-8). Release 1.3 keeps every cell of 1.2 where it stands and
+routes 666 nets again (signoff-whole-10). Release 1.4 is placed and routed
+anew on the same floorplan: against release 1.3 the routed wire grows by
+11,600 um (0.2%) to 5,948,573 um, the typical power by 1.42 mW to 77.09 mW,
+the worst setup falls by 6 ps to +0.164 ns and the worst hold rises by 12 ps
+to +0.059 ns (signoff-whole-12).
 
 Each run above has a record in `runs/`, and `runs/table.rst` lists them.
 `runs/signoff.csv` holds the closing run's figures, written by the sign-off
@@ -267,12 +251,12 @@ ran out of space there with about 36 GB free).
 | `make bench` | the sign-off command's lock, design and testbench checks |
 | `make unit` | the unit benches in `tests/cases/` |
 | `make vectors` | the testbench vectors from the reference model (`model/`) |
-| `make base` | release 1.2's final layout rebuilt from its commit in `build/base/`, checked against its DEF and netlist checksums and its GDS layer by layer |
-| `make eco-patch` | the metal-only change of `eco/` on the base in `build/eco/`, its netlist proved equal to the RTL (`make eco-equiv`) and no new net joining two copies (`make cross-copy`) |
-| `make eco-route` | the changed nets routed again, timed on extracted wires, then seal ring and fill again to `build/eco/7_final.gds` |
-| `make final` | the final layout in `build/flow/`: the metal-only change on the base (`FINAL_FROM=eco`, the default), or with `FINAL_FROM=rtl` the whole flow from the RTL through clock tree (with the copy tree balance), routing, the ECO on extracted wires (balance again, repair), seal ring and fill |
-| `make eco-compare` | the final GDS against the base layer by layer: only Metal1 to Metal5 and Via1 to Via4 may differ, and the report lists the changed masks |
-| `make upset-eco` | the final netlist with the new gates of one copy forced and its spare flip-flop flipped, against a clean run, then two copies, which must reach the pins |
+| `make base` | release 1.2's final layout rebuilt from its commit in `build/base/`, checked against its DEF and netlist checksums and its GDS layer by layer (at commit 97998a3 and before) |
+| `make eco-patch` | the metal-only change of `eco/` on the base in `build/eco/`, its netlist proved equal to the RTL (`make eco-equiv`) and no new net joining two copies (`make cross-copy`) (at commit 97998a3 and before) |
+| `make eco-route` | the changed nets routed again, timed on extracted wires, then seal ring and fill again to `build/eco/7_final.gds` (at commit 97998a3 and before) |
+| `make final` | the final layout in `build/flow/`: the whole flow from the RTL through clock tree (with the copy tree balance), routing, the ECO on extracted wires (balance again, repair), seal ring and fill; `FINAL_FROM=eco` builds release 1.3's metal-only change on the base instead, at commit 97998a3 and before |
+| `make eco-compare` | the final GDS against the base layer by layer: only Metal1 to Metal5 and Via1 to Via4 may differ, and the report lists the changed masks (at commit 97998a3 and before) |
+| `make upset-eco` | the final netlist with the new gates of one copy forced and its spare flip-flop flipped, against a clean run, then two copies, which must reach the pins (at commit 97998a3 and before) |
 | `make signoff` | the layout, the hand-off views, the whole sign-off run, then the project's checks of the final layout and `make handoff` |
 | `make handoff` | the hand-off views and reports in `build/handoff/` (Blanes-CORR integration notes, section Hand-off views) |
 | `make copy-distance` | the copy separation of the stitched database (`COPY_DISTANCE_DESIGN` names another) |
@@ -282,7 +266,8 @@ ran out of space there with about 36 GB free).
 | `make registers sample-bus` | flip-flops by unit, and the sample bus's worst slack into every lane copy at placement |
 | `make upset` | the upset bench and its two-copy variants that must fail |
 | `make miso-pad` | the `spi_miso` pad's kit netlist simulated into 10.25 pF and the output budget with it |
-| `make picture-die picture-copies picture-eco` | the pictures of the die, of one lane's three copies and of the metal-only change's cells and nets |
+| `make picture-die picture-copies` | the pictures of the die and of one lane's three copies; `make picture-eco` draws the metal-only change's cells and nets at commit 97998a3 and before |
+| `make spi-reset` | the SPI side's release from `rst_n` timed as recovery at the first `spi_sck` edge that the interface allows, on the last whole sign-off run's layout and parasitics |
 
 ## Contents
 
@@ -291,7 +276,7 @@ ran out of space there with about 36 GB free).
 | `doc/` | specification, interface, integration notes, pinout, design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `designs/` | the four-lane part's design file; the three-lane part's is `design.json`, and `part.mk` chooses between them |
-| `eco/` | the metal-only change of release 1.3, one script a fault, with release 1.2's checksums and layer digest |
+| `eco/` | the metal-only change of release 1.3, one script a fault, with release 1.2's checksums and layer digest; outside the build and CI, it builds at commit 97998a3 and before |
 | `model/` | bit-exact reference model and vector generator |
 | `tb/` | chip-level testbench and its generated vectors |
 | `tests/cases/` | unit benches, netlist benches and the upset bench |
