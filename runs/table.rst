@@ -485,3 +485,12 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - 0
      - cells 1,275,579 um2
+   * - release-7
+     - 70c3550 (layout of 2d3aa06)
+     - release run on release 1.4's layout (checksums of signoff-whole-12): SIGNOFF FAIL with only the three open items failed, faults 19 of 19, record 17 of 17
+     - +0.164 (func and bist, slow)
+     - 0.000
+     - +0.059
+     - 0 (routed)
+     - 0
+     - cells 1,275,579 um2

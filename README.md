@@ -57,7 +57,10 @@ interface allows after `rst_n`). Against release 1.3 it changes:
   against its 1.2 ns limit (run layout-14-1).
 
 The release run of release 1.4 (`signoff run signoff/blanes_corr.toml
---release`) had not reached its verdict when this README was written. The
+--release`, run release-7) on the closing run's layout gives SIGNOFF FAIL
+with 29 checks passed, among them faults (19 of 19) and record (17 of 17),
+and only the three open items failed, as they must at a release while they
+are open. The
 metal-only change of release 1.3 (`eco/`, `FINAL_FROM=eco`) stays in the tree
 outside the build and CI, and builds at commit 97998a3 and before. The two
 items that the sign-off command cannot serve were run again with it
@@ -155,7 +158,7 @@ sees and how software avoids each on a 1.2 part.
 | 1.1 | e196aab | signoff-whole-6, at commit e196aab | lanes in regions over their columns, clock, scan enable and reset trees per copy, spare cells, an ECO stage on extracted wires, hand-off views timed within 10 ps of sign-off |
 | 1.2 | a536508 | signoff-whole-8, at commit a536508 | the copies' clock roots balanced to one mean insertion delay in the clock tree and ECO stages, SRAM antenna gates counted on Metal2, the handed-over netlists proved equal to the RTL, copy skew in `func` and `shift`, four more planted faults |
 | 1.3 | 38533ce | signoff-whole-10, at commit 38533ce; release run release-6 on the same layout rebuilt at commit df15167; signoff-whole-11 at commit 97998a3 | fixes of review rows X1 to X3 as a metal-only change on release 1.2's rebuilt layout: 156 spare gates and one spare flip-flop triple put to use, only Metal1 to Metal5 and Via1 to Via4 changed; directed bench runs for X1 to X4, the ECO's equivalence, cross-copy, upset and GDS comparison checks, a `[frozen]` sign-off against release 1.2 |
-| 1.4 | 2d3aa06 | signoff-whole-12, at commit 2d3aa06 | the whole flow from the RTL again; the scrubber writes the zero word at an address that holds no word, the SPI side's release from `rst_n` timed as recovery at `spi_sck`, crossing entries true of their sources, no lockup latch after a synchronizer's first stage, a buffer beside the `bist_en` and `test_mode` pads; bench run and unit bench `scrub_unused`, `make spi-reset` |
+| 1.4 | 2d3aa06 | signoff-whole-12, at commit 2d3aa06; release run release-7 on the same layout at commit 70c3550 | the whole flow from the RTL again; the scrubber writes the zero word at an address that holds no word, the SPI side's release from `rst_n` timed as recovery at `spi_sck`, crossing entries true of their sources, no lockup latch after a synchronizer's first stage, a buffer beside the `bist_en` and `test_mode` pads; bench run and unit bench `scrub_unused`, `make spi-reset` |
 
 Each release stays buildable from its commit: in a clone checked out at the
 commit, with `build/` linked to an empty scratch folder, `make signoff
