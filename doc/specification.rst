@@ -1885,6 +1885,13 @@ window, the one-cycle vote-and-add and upsets in held lane registers.
 The unit bench ``tests/cases/scrub_unused`` places bad words at unused and
 used addresses of the state and dump macros, on three and four lanes, and
 checks every report and every write of the scrubber over two sweeps.
+Its port model stands in for the lane's macro port with a 97-cycle pass and
+read-only lane traffic, so it leaves out lane and SPI writes that meet a
+scrubber write-back, the 544-cycle schedule, clearing ``SCRUB_ENABLE`` or a
+reset in mid-sweep, and the ``ERR`` bits, which the top-level testbench
+checks.
+Only its two cases with a payload under one flipped bit tell the zero word
+from the corrected word for a single-bit error at an unused address.
 The project's scripts check the copy count (``scripts/copy_count.py``), the
 floorplan and scan rules (``scripts/check_floorplan.tcl``) and utilization.
 ``scripts/ir_em.py`` reads IR drop per rail and the supply current of every
