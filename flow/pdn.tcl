@@ -60,9 +60,10 @@ add_pdn_connect -grid sample_macros -layers {Metal5 TopMetal1}
 pdngen
 
 # supply pad straps
-# The ring is fed by the twelve core supply pads alone, each by a strap as wide as its rail. A strap to the
-# outer ring stays on TopMetal1. One to the inner ring runs on TopMetal2 over the outer ring, and on the north
-# and south edges drops to TopMetal1 before the outer ring, which is TopMetal2 there.
+# The ring is fed by the twelve core supply pads alone, each by a strap across its rail, drawn as fingers
+# (proc fingers below). A strap to the outer ring stays on TopMetal1. One to the inner ring runs on TopMetal2
+# over the outer ring, and on the north and south edges drops to TopMetal1 before the outer ring, which is
+# TopMetal2 there.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -195,6 +196,31 @@ proc via_array {swire rect} {
   }
 }
 
+# TopMetal1 and TopMetal2 wider than 30 um need slits (the kit's rule Slt.c), which the database can't
+# hold: a strap is drawn as fingers of at most 20 um, 5 um apart (TM2.bR asks 5 um beside a line wider
+# than 5 um over a parallel run of 50 um). Each finger has its own via arrays.
+proc fingers {pieces} {
+  global dbu
+  set widest [expr {round(20.0 * $dbu)}]
+  set gap [expr {round(5.0 * $dbu)}]
+  set grid [expr {round(0.01 * $dbu)}]
+  set result {}
+  foreach piece $pieces {
+    lassign $piece a0 a1
+    set count [expr {int(ceil(double($a1 - $a0 + $gap) / ($widest + $gap)))}]
+    set width [expr {(($a1 - $a0 - ($count - 1) * $gap) / $count / $grid) * $grid}]
+    for {set i 0} {$i < $count} {incr i} {
+      set start [expr {$a0 + $i * ($width + $gap)}]
+      set end [expr {$i == $count - 1 ? $a1 : $start + $width}]
+      if {$end - $start > $widest + $count * $grid} {
+        error "pad straps: a finger of [expr {($end - $start) / double($dbu)}] um"
+      }
+      lappend result [list $start $end]
+    }
+  }
+  return $result
+}
+
 proc strap {swire layer rect} {
   lassign $rect x0 y0 x1 y1
   odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
@@ -305,8 +331,10 @@ foreach inst [$block getInsts] {
   }
 
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  foreach piece $pieces {
+  set fingers 0
+  foreach piece [fingers $pieces] {
     lassign $piece a0 a1
+    incr fingers
     foreach segment $segments {
       lassign $segment layer depth0 depth1
       strap $swire $layer [side_rect $side $depth0 $depth1 $a0 $a1]
@@ -319,7 +347,7 @@ foreach inst [$block getInsts] {
   if {![llength $pieces]} {
     error "pad straps: no room for a strap at [$inst getName]"
   }
-  puts "pad straps: [$inst getName] in [llength $pieces] pieces"
+  puts "pad straps: [$inst getName] in [llength $pieces] pieces, $fingers fingers"
   incr straps
 }
 puts "pad straps: $straps core supply pads joined to the ring"
