@@ -97,7 +97,9 @@ Supplies and power
 ==================
 
 The core grid is fed from the twelve core pads alone, each joined to the core
-ring by a strap as wide as its rail.
+ring by a strap across its rail, drawn as three fingers of 16.49 to
+18.34 um, 5 um apart, since the kit asks for slits in TopMetal1 and
+TopMetal2 wider than 30 um.
 The currents below come from the sign-off command's static drop analysis of
 the final layout at the peak workload (all channels tracking noise-like
 samples while the scrubber and dump reads run), read by ``make ir-em`` in run

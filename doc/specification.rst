@@ -1277,8 +1277,10 @@ Power grid
 The Metal1 rails are tied to horizontal Metal5 straps, vertical TopMetal1
 straps and horizontal TopMetal2 straps.
 A core ring on TopMetal1 and TopMetal2 is fed by the twelve core pads (six
-``VDD``, six ``VSS``), each joined to its ring by a strap as wide as its rail
-(about 60 um).
+``VDD``, six ``VSS``), each joined to its ring by a strap across its rail.
+The kit asks for slits in TopMetal1 and TopMetal2 wider than 30 um (its rule
+Slt.c), so each strap is drawn as fingers of at most 20 um, 5 um apart: three
+of 16.49 to 18.34 um across each 65 um rail, each with its own via arrays.
 The ``VSS`` ring is the outer one, so a ``VSS`` strap stays on TopMetal1.
 A ``VDD`` strap crosses the ``VSS`` ring on the other top metal, and on the
 north and south edges changes from TopMetal2 to TopMetal1 between the pad's
@@ -1702,8 +1704,10 @@ Four-lane power grid
 The grid is the three-lane part's: Metal1 rails, 2 um Metal5 straps at a
 75.6 um pitch, 4 um TopMetal1 and TopMetal2 straps at 100.8 um, the
 TopMetal1 straps over the rotated lane macros and the short Metal5 straps over
-the sample macros, the core ring and a strap as wide as its rail from each of
-the twelve core pads.
+the sample macros, the core ring and a strap of fingers across its rail from
+each of the twelve core pads.
+The first full pass below was built before the straps were split into
+fingers, with each strap as wide as its rail.
 Power grows with the lanes to about 100 mW at the typical corner, so at 1.25
 times that power each rail carries about 104 mA, 17.4 mA a pad on average.
 In release 1.3 (run ``signoff-whole-10``) the three-lane part's pad currents
