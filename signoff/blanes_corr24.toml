@@ -1,5 +1,7 @@
 include = "signoff/blanes_corr24.limits.toml"
 design = "designs/blanes_corr24.json"
+# the extra rules alone take over an hour: every tool gets three times its time-out
+patience = 3
 
 # the layout's folder; -D layout=FOLDER judges another build of it
 [vars]
@@ -215,9 +217,10 @@ lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 lib = { slow = "signoff/views/bondpad_70x70.lib", typical = "signoff/views/bondpad_70x70.lib", fast = "signoff/views/bondpad_70x70.lib" }
 model = ["signoff/views/bondpad_70x70.v"]
 
-# the extra rules run on one core and take over an hour at this size; a release leaves them out too
+# the kit's extra rules (slits in wide metal among them) run in every whole run, on one core, for over an
+# hour at this size; a release of over 10,000 cells leaves them out
 [decks]
-extra_rules = false
+extra_rules = true
 
 # faults in the project's own checks of the layout, each planted in a built file of the copy
 # The checks take their inputs as built (make -o), so that a stamp that differs in the copy cannot
