@@ -198,27 +198,65 @@ proc via_array {swire rect} {
 
 # TopMetal1 and TopMetal2 wider than 30 um need slits (the kit's rule Slt.c), which the database can't
 # hold: a strap is drawn as fingers of at most 20 um, 5 um apart (TM2.bR asks 5 um beside a line wider
-# than 5 um over a parallel run of 50 um). Each finger has its own via arrays.
-proc fingers {pieces} {
+# than 5 um over a parallel run of 50 um). Each finger has its own via arrays. The fingers of one piece,
+# from a0 to a1 along the edge:
+proc fingers {a0 a1} {
   global dbu
   set widest [expr {round(20.0 * $dbu)}]
   set gap [expr {round(5.0 * $dbu)}]
   set grid [expr {round(0.01 * $dbu)}]
+  set count [expr {int(ceil(double($a1 - $a0 + $gap) / ($widest + $gap)))}]
+  set width [expr {(($a1 - $a0 - ($count - 1) * $gap) / $count / $grid) * $grid}]
   set result {}
-  foreach piece $pieces {
-    lassign $piece a0 a1
-    set count [expr {int(ceil(double($a1 - $a0 + $gap) / ($widest + $gap)))}]
-    set width [expr {(($a1 - $a0 - ($count - 1) * $gap) / $count / $grid) * $grid}]
-    for {set i 0} {$i < $count} {incr i} {
-      set start [expr {$a0 + $i * ($width + $gap)}]
-      set end [expr {$i == $count - 1 ? $a1 : $start + $width}]
-      if {$end - $start > $widest + $count * $grid} {
-        error "pad straps: a finger of [expr {($end - $start) / double($dbu)}] um"
-      }
-      lappend result [list $start $end]
+  for {set i 0} {$i < $count} {incr i} {
+    set start [expr {$a0 + $i * ($width + $gap)}]
+    set end [expr {$i == $count - 1 ? $a1 : $start + $width}]
+    if {$end - $start > $widest + $count * $grid} {
+      error "pad straps: a finger of [expr {($end - $start) / double($dbu)}] um"
     }
+    lappend result [list $start $end]
   }
   return $result
+}
+
+# A core strap or ring of the strap's own net on the same layer that reaches into a gap between two
+# fingers would stand closer than the layer's spacing to a finger (TM1.b 1.64 um, TM2.b 2 um). The gap is
+# closed over the depth where that shape lies within the strap; a bridge deeper than 25 um would make the
+# fingers one wide plate again, and stops the stage.
+proc bridge_gaps {swire net side layer depth0 depth1 gaps} {
+  global block dbu
+  set clear [expr {round(2.5 * $dbu)}]
+  set bridges 0
+  foreach gap $gaps {
+    lassign $gap g0 g1
+    foreach other [[$block findNet $net] getSWires] {
+      if {[$other getId] == [$swire getId]} {
+        continue
+      }
+      foreach shape [$other getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+          continue
+        }
+        lassign [depth_range $side $shape] s0 s1
+        if {$side in {S N}} {
+          lassign [list [$shape xMin] [$shape xMax]] along0 along1
+        } else {
+          lassign [list [$shape yMin] [$shape yMax]] along0 along1
+        }
+        if {$s1 <= $depth0 || $s0 >= $depth1 || $along1 <= $g0 - $clear || $along0 >= $g1 + $clear} {
+          continue
+        }
+        set b0 [expr {max($depth0, $s0)}]
+        set b1 [expr {min($depth1, $s1)}]
+        if {$b1 - $b0 > 25 * $dbu} {
+          error "pad straps: a bridge of [expr {($b1 - $b0) / double($dbu)}] um between fingers"
+        }
+        strap $swire $layer [side_rect $side $b0 $b1 $g0 $g1]
+        incr bridges
+      }
+    }
+  }
+  return $bridges
 }
 
 proc strap {swire layer rect} {
@@ -332,22 +370,35 @@ foreach inst [$block getInsts] {
 
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set fingers 0
-  foreach piece [fingers $pieces] {
-    lassign $piece a0 a1
-    incr fingers
-    foreach segment $segments {
-      lassign $segment layer depth0 depth1
-      strap $swire $layer [side_rect $side $depth0 $depth1 $a0 $a1]
+  set gaps {}
+  foreach piece $pieces {
+    set previous {}
+    foreach finger [fingers {*}$piece] {
+      lassign $finger a0 a1
+      incr fingers
+      foreach segment $segments {
+        lassign $segment layer depth0 depth1
+        strap $swire $layer [side_rect $side $depth0 $depth1 $a0 $a1]
+      }
+      foreach range $vias {
+        lassign $range depth0 depth1
+        via_array $swire [side_rect $side $depth0 $depth1 $a0 $a1]
+      }
+      if {$previous ne ""} {
+        lappend gaps [list $previous $a0]
+      }
+      set previous $a1
     }
-    foreach range $vias {
-      lassign $range depth0 depth1
-      via_array $swire [side_rect $side $depth0 $depth1 $a0 $a1]
-    }
+  }
+  set bridges 0
+  foreach segment $segments {
+    lassign $segment layer depth0 depth1
+    incr bridges [bridge_gaps $swire $net $side $layer $depth0 $depth1 $gaps]
   }
   if {![llength $pieces]} {
     error "pad straps: no room for a strap at [$inst getName]"
   }
-  puts "pad straps: [$inst getName] in [llength $pieces] pieces, $fingers fingers"
+  puts "pad straps: [$inst getName] in [llength $pieces] pieces, $fingers fingers, $bridges bridges"
   incr straps
 }
 puts "pad straps: $straps core supply pads joined to the ring"
