@@ -1281,6 +1281,10 @@ A core ring on TopMetal1 and TopMetal2 is fed by the twelve core pads (six
 The kit asks for slits in TopMetal1 and TopMetal2 wider than 30 um (its rule
 Slt.c), so each strap is drawn as fingers of at most 20 um, 5 um apart: three
 of 16.49 to 18.34 um across each 65 um rail, each with its own via arrays.
+Where a core strap or ring of the same net on the same layer reaches into a
+gap between two fingers, the gap is closed over the depth where that shape
+lies within the strap (at most 25 um), so that no finger stands closer than
+the layer's spacing to it.
 The ``VSS`` ring is the outer one, so a ``VSS`` strap stays on TopMetal1.
 A ``VDD`` strap crosses the ``VSS`` ring on the other top metal, and on the
 north and south edges changes from TopMetal2 to TopMetal1 between the pad's
