@@ -33,7 +33,25 @@ buffer's macros, and the keep-out in the northeast corner.
 
 ## Status
 
-The design is **not signed off**. Release 1.4 is commit 2d3aa06, whose
+The design is **not signed off**. Release 1.5 is commit 936df97. It is release
+1.4 with the core supply pads' straps drawn as fingers of at most 20 um on
+TopMetal1 and TopMetal2, below the kit's 30 um bound for metal without slits
+(rules Slt.c.TM1 and Slt.c.TM2, which the release 1.4 straps broke), and with
+the kit's extra rules in every whole sign-off run. Its closing run from a
+fresh clone (run signoff-whole-13, `make signoff THREADS=8
+SIGNOFF_ARGS=--record LAYOUT_RUN=signoff-whole-13`) gives SIGNOFF OPEN with
+28 checks passed and only the three open items below: DRC clean with the
+extra rules, LVS clean, faults 19 of 19, slack +0.164 ns setup and +0.043 ns
+hold, and every project check after the run passed (runs slits-1 and
+signoff-whole-13). The core is placed again by the flow, so the figures below
+from signoff-whole-12 are release 1.4's; signoff-whole-13 lists release 1.5's.
+Release 1.5 has had no release run (`--release`), which leaves the extra rules
+out at this size. The kit's bond pad, used unchanged, has 144 TopVia2 cuts
+under its passivation opening, against the kit's recommended rule Pad.kR;
+sign-off counts no marker inside it, and the project has no bond pad of its
+own (run slits-1).
+
+Release 1.4 was commit 2d3aa06. Release 1.4 is commit 2d3aa06, whose
 closing run from a fresh clone (run signoff-whole-12, `make signoff
 THREADS=8 SIGNOFF_ARGS=--record LAYOUT_RUN=signoff-whole-12`) gives SIGNOFF
 OPEN with 28 checks passed and only the three open items of release 1.0:
@@ -159,12 +177,13 @@ sees and how software avoids each on a 1.2 part.
 | 1.2 | a536508 | signoff-whole-8, at commit a536508 | the copies' clock roots balanced to one mean insertion delay in the clock tree and ECO stages, SRAM antenna gates counted on Metal2, the handed-over netlists proved equal to the RTL, copy skew in `func` and `shift`, four more planted faults |
 | 1.3 | 38533ce | signoff-whole-10, at commit 38533ce; release run release-6 on the same layout rebuilt at commit df15167; signoff-whole-11 at commit 97998a3 | fixes of review rows X1 to X3 as a metal-only change on release 1.2's rebuilt layout: 156 spare gates and one spare flip-flop triple put to use, only Metal1 to Metal5 and Via1 to Via4 changed; directed bench runs for X1 to X4, the ECO's equivalence, cross-copy, upset and GDS comparison checks, a `[frozen]` sign-off against release 1.2 |
 | 1.4 | 2d3aa06 | signoff-whole-12, at commit 2d3aa06; release run release-7 on the same layout at commit 70c3550 | the whole flow from the RTL again; the scrubber writes the zero word at an address that holds no word, the SPI side's release from `rst_n` timed as recovery at `spi_sck`, crossing entries true of their sources, no lockup latch after a synchronizer's first stage, a buffer beside the `bist_en` and `test_mode` pads; bench run and unit bench `scrub_unused`, `make spi-reset` |
+| 1.5 | 936df97 | signoff-whole-13, at commit 936df97 | the core supply pads' straps as fingers of at most 20 um under the kit's slit rules, with gaps closed where a core strap of the same net reaches in; the kit's extra rules in every whole sign-off run |
 
 Each release stays buildable from its commit: in a clone checked out at the
 commit, with `build/` linked to an empty scratch folder, `make signoff
 SIGNOFF_ARGS=--record` rebuilds its layout, hand-off views and closing run,
 with `THREADS=4` for releases 1.1, 1.2 and 1.3 and `THREADS=8` for releases
-1.0 and 1.4, the counts at which they were closed (the layout repeats exactly at a
+1.0, 1.4 and 1.5, the counts at which they were closed (the layout repeats exactly at a
 fixed count). Release 1.3's build (at its commit, or at 97998a3 and before) first rebuilds release 1.2's final layout
 from commit a536508 (`make base`) and fails unless it is release 1.2's, so a
 clone of release 1.3 needs that commit in its history. The specification's
@@ -211,7 +230,7 @@ Figures are those of run signoff-whole-12, release 1.4's closing run, unless ano
 | Current per core pad | about 12 mA (estimate) | 7.5 to 15.0 mA at the workload's power | signoff-whole-12, make ir-em |
 | Signal layers | Metal1 to Metal5 | none above Metal5 but the bond pads' pins | signoff-whole-12, make check-top-layer |
 | LVS | clean | 24 of 24 items | signoff-whole-12 |
-| DRC | clean | clean, density rules included, with the kit's extra rules not run (over 10,000 cells) | signoff-whole-12 |
+| DRC | clean | release 1.4: clean, density rules included, with the kit's extra rules not run, which its pad straps broke (Slt.c.TM1, Slt.c.TM2); release 1.5: clean with the extra rules | signoff-whole-12, slits-1, signoff-whole-13 |
 | Hand-off views against sign-off | within 10 ps | 0.1 ps at most in every mode and corner | handoff-4, signoff-whole-12 |
 | MISO load | 10 pF | 10.25 pF with the pad's own pin, beyond the 10 pF end of every tri-state pad table in the kit (open) | signoff-whole-12, miso-pad |
 
