@@ -60,9 +60,11 @@ The TM2.b marker lay between a finger of the upper east ``VDD`` pad's strap
 (from y = 1424.16 um) and a ``VDD`` core strap on TopMetal2 that ends over
 the east ring (to y = 1422.88 um), 1.28 um apart inside the gap between two
 fingers. Commit 936df97 closes such a gap over the depth where a shape of
-the strap's own net on the same layer lies within the strap: 12 bridges on
-the twelve straps, each over a ring's 10 um, none deeper than 25 um, so no
-plate wider than 30 um comes back.
+the strap's own net on the same layer lies within the strap. Its power grid
+stage prints 10 bridges on seven straps: ``pad_e_vdd_0`` 1, ``pad_e_vdd_1``
+1, ``pad_e_vss_0`` 2, ``pad_e_vss_1`` 2, ``pad_n_vdd_1`` 1, ``pad_s_vdd_0`` 1
+and ``pad_w_vss_0`` 2; the other five straps have none. The stage stops on a
+bridge deeper than 25 um, so no plate wider than 30 um comes back.
 
 Power after the fingers (commit 497c866, ``signoff run --only power,ir`` and
 ``scripts/ir_em.py`` at 1.25 times the workload's power): drop 0.602% on
