@@ -494,3 +494,30 @@ design area (cells and macros) as the layout tool reports it.
      - 0 (routed)
      - 0
      - cells 1,275,579 um2
+   * - slits-1
+     - 5a64593, 497c866, 936df97
+     - the kit's extra rule deck on the final GDS's top metal layers, then ``signoff run --only drc`` with the extra rules on the layout of 497c866: release 1.4's straps give Slt.c.TM1 9 and Slt.c.TM2 6; straps as fingers (497c866) give no slit marker and one TM2.b marker; fingers with bridges (936df97) give no marker on the straps
+     - not timed (layout rules)
+     - not timed
+     - not timed
+     - 0 (routed)
+     - release 1.4: 15 slit markers; 497c866: 1 (TM2.b); 936df97: 0 on the straps
+     - not reported
+   * - signoff-whole-13
+     - 936df97
+     - clean checkout: release 1.5, the whole flow from the RTL, hand-off views, whole sign-off run with the kit's extra rules, project checks; SIGNOFF OPEN with the three items open since release 1.0, faults 19 of 19
+     - +0.164 (func and bist, slow)
+     - 0.000
+     - +0.043
+     - 0 (routed)
+     - 0, extra rules included
+     - cells 1,277,880 um2
+   * - figures-15
+     - b534ff8 (layout of 936df97)
+     - release 1.5's layout rebuilt (make final, final DEF equal to signoff-whole-13's), hand-off views and project checks, sign-off checks alone (slack, power, ir, placement, equiv, rtl, size, coverage, bench, gatesim, crossings, routing, electrical) for the figures of the documents; no whole run, DRC, LVS, faults or mutants
+     - +0.164 (func and bist, slow)
+     - 0.000
+     - +0.043
+     - 0 (routed)
+     - not run
+     - cells 1.2779e6 um2 (placement check)
