@@ -12,9 +12,11 @@ It takes 3-bit I and Q samples of L1 and L5 from the RF front end and gives
 1 ms early, prompt and late I/Q dumps of each channel to a host over SPI.
 The pins, registers and word layouts are given in the Blanes-CORR interface,
 and the design behind them in the Blanes-CORR specification.
-The figures below come from the layout of release 1.4, made from the RTL by
-the whole flow and judged in its closing run ``signoff-whole-12``, unless
-another run is named (section Release 1.4).
+The figures below come from the layout of release 1.5, made from the RTL by
+the whole flow and judged in its closing run ``signoff-whole-13``, and from
+run ``figures-15``, which rebuilt the same layout (equal final DEF checksum)
+and ran the checks whose figures the closing run's record does not give.
+Each figure names its run (section Release 1.5).
 
 Die and pad ring
 ================
@@ -98,13 +100,18 @@ Supplies and power
 
 The core grid is fed from the twelve core pads alone, each joined to the core
 ring by a strap across its rail, drawn as three fingers of 16.49 to
-18.34 um, 5 um apart, since the kit asks for slits in TopMetal1 and
-TopMetal2 wider than 30 um.
+18.34 um, 5 um apart, each with its own via arrays, since the kit asks for
+slits in TopMetal1 and TopMetal2 wider than 30 um.
+Where a core strap of the pad's net on the same layer reaches into the gap
+between two fingers, the gap is closed over that depth alone, at most 25 um
+(ten such bridges on seven straps).
 The currents below come from the sign-off command's static drop analysis of
 the final layout at the peak workload (all channels tracking noise-like
 samples while the scrubber and dump reads run), read by ``make ir-em`` in run
-``signoff-whole-12``.
+``figures-15``.
 The pads of each rail carry the rail's whole current.
+The analysis solves the grid at 1.25 times the workload's power, and the
+workload column is its current divided by 1.25.
 
 .. list-table::
    :header-rows: 1
@@ -118,76 +125,78 @@ The pads of each rail carry the rail's whole current.
    * - 8
      - ``VSS``
      - west
-     - 11.7
-     - 14.7
+     - 12.2
+     - 15.25
    * - 9
      - ``VDD``
      - west
-     - 9.1
-     - 11.4
+     - 9.0
+     - 11.26
    * - 24
      - ``VDD``
      - south
-     - 13.7
-     - 17.1
+     - 14.1
+     - 17.62
    * - 25
      - ``VSS``
      - south
-     - 15.0
-     - 18.8
+     - 14.7
+     - 18.41
    * - 36
      - ``VDD``
      - east
-     - 10.7
-     - 13.3
+     - 10.4
+     - 13.06
    * - 37
      - ``VSS``
      - east
-     - 10.1
-     - 12.6
+     - 10.2
+     - 12.73
    * - 42
      - ``VDD``
      - east
-     - 11.8
-     - 14.7
+     - 11.4
+     - 14.20
    * - 43
      - ``VSS``
      - east
      - 7.5
-     - 9.4
+     - 9.36
    * - 54
      - ``VSS``
      - north
-     - 7.8
-     - 9.8
+     - 7.9
+     - 9.93
    * - 55
      - ``VDD``
      - north
-     - 8.6
-     - 10.8
+     - 9.0
+     - 11.26
    * - 59
      - ``VSS``
      - north
-     - 11.9
-     - 14.9
+     - 11.5
+     - 14.34
    * - 60
      - ``VDD``
      - north
-     - 10.3
-     - 12.9
+     - 10.1
+     - 12.61
 
-At 1.25 times the workload's power the worst static drop is 0.594% on
-``VDD`` and 0.622% on ``VSS``, against 2% per rail, and the worst strap,
-via array and pad connection carry 0.500 (a Metal1 rail), 0.345 and 0.112
-of 70% of the
-technology LEF's DC limits (``signoff-whole-12``, report
-``blanes_corr_ir_em.rpt``).
+At 1.25 times the workload's power the worst static drop is 0.586% on
+``VDD`` and 0.621% on ``VSS``, against 2% per rail, and the worst strap,
+via and pad connection carry 0.497 (a Metal1 rail), 0.379 (a TopVia2 cut of
+a pad strap) and 0.059 (a pad strap's finger) of 70% of the technology LEF's
+DC limits (``signoff-whole-13``; report ``blanes_corr_ir_em.rpt`` of
+``figures-15``).
 
 The power of the peak workload comes from the sign-off power check on the
 final netlist, with extracted wires and the workload's activity.
-The typical corner is that of ``signoff-whole-12``, and the slow and fast
-corners are the same check run alone with its corner changed
-(``make power-corners``, in the same run).
+The totals are those of ``signoff-whole-13``: the typical corner from its
+power check, the slow and fast corners from the same check run alone with
+its corner changed (``make power-corners``, in the same run).
+The parts come from the same checks in ``figures-15``, whose totals are the
+same.
 Glitch power is left out, because the activity comes from a simulation
 without cell delays.
 
@@ -203,31 +212,31 @@ without cell delays.
      - Leakage (mW)
      - Run
    * - slow (1.08 V, 125 C)
-     - 63.4
-     - 17.7
+     - 63.28
+     - 17.5
      - 1.7
      - 0.1
      - 0.08
-     - ``signoff-whole-12``
+     - ``signoff-whole-13``, ``figures-15``
    * - typical (1.2 V, 25 C)
-     - 77.1
-     - 21.8
+     - 76.98
+     - 21.5
      - 1.9
      - 0.2
      - 0.02
-     - ``signoff-whole-12``
+     - ``signoff-whole-13``, ``figures-15``
    * - fast (1.32 V, -40 C)
-     - 94.7
-     - 26.5
+     - 94.59
+     - 26.2
      - 3.4
      - 0.2
      - 0.04
-     - ``signoff-whole-12``
+     - ``signoff-whole-13``, ``figures-15``
 
-The core rail carries 76.9 mW of the typical figure, and the pads' own
+The core rail carries 76.8 mW of the typical figure, and the pads' own
 power is the rest.
 The drop and the pad currents above are taken at 1.25 times the core rail's
-share, 96.1 mW.
+share, 96.0 mW.
 The pads' power reads 0.2 mW where release 1.0 read 1.6 mW, and the cause
 was not examined.
 
@@ -485,7 +494,7 @@ Memory BIST
 
 ``bist_done`` rises 2,571 core cycles after the release of ``rst_n``, which is
 19.33 us at 132.99 MHz (simulation of the final netlist, run
-``signoff-whole-12``).
+``signoff-whole-13``).
 During BIST the registers can be read over SPI, and memory accesses are
 refused.
 Every response then has INIT set, and READY shows as usual.
@@ -557,7 +566,7 @@ and output delay against ``core_clk``.
      - 2,050
      - 2 (to the SPI tree and back)
 
-One load takes 2,052 shifts, 102.6 us at 20 MHz (``signoff-whole-12``).
+One load takes 2,052 shifts, 102.6 us at 20 MHz (``figures-15``, scan report).
 The 84 spare flip-flops stand outside the chains with their scan enables
 tied low, and the scan report lists them apart.
 The order of every chain, its first and last flops and its lockup latches
@@ -587,7 +596,8 @@ scan enable tree and the core reset tree serve that copy alone, and their
 buffers stand in the copy's bands as its registers do.
 In the final layout every same-bit pair of registers (6,702 pairs), and every
 tree buffer (3,319 below 96 roots) against the other copies' tree buffers and
-registers, stands at least 11.34 um apart (``signoff-whole-12``).
+registers, stands at least 11.34 um apart (``signoff-whole-13``; pair and
+buffer counts from ``figures-15``).
 The shared parts of the trees above the roots (the pads, the clock trunks,
 the upper scan enable tree and the ``rst_n`` net) and the cells that drive
 each copy's registers are not separated.
@@ -607,14 +617,14 @@ outputs open.
 The Blanes-CORR specification, section Spare cells, gives the grid and the
 contents.
 
-In release 1.4 no spare cell is in use.
+In release 1.5 no spare cell is in use.
 Free for later changes are 2,100 gates (280 ``nand2``, 280 ``nor2``, 280
 ``inv``, 280 ``mux2``, 140 ``nand3``, 140 ``a21oi``, 140 ``o21ai``, 280
 ``xor2``, 140 ``xnor2``, 140 ``buf_4``), 868 ties and 28 triples of
 flip-flops (24 in the lanes, 4 in the register file), 3,052 cells and
 37,290 um2 in all, 3.01% of the design's cell area.
 The farthest standard cell lies 97.33 um from a gate group
-(``signoff-whole-12``, ``blanes_corr_spares.txt``).
+(``figures-15``, ``blanes_corr_spares.txt``).
 
 Hand-off views
 ==============
@@ -739,8 +749,8 @@ Errata of release 1.2
 
 A functional review of release 1.2 found three faults that a host sees at
 the pins and one inconsistency (Blanes-CORR design review, rows X1 to X4).
-Release 1.3 fixes X1 to X3 as a metal-only change, release 1.4 holds the
-same fixes in its RTL, and both keep X4 as it was.
+Release 1.3 fixes X1 to X3 as a metal-only change, releases 1.4 and 1.5
+hold the same fixes in their RTL, and all three keep X4 as it was.
 On a part of release 1.2 the host avoids them as the table says.
 
 .. list-table::
@@ -783,7 +793,81 @@ On a part of release 1.2 the host avoids them as the table says.
        corrected bit sets both ``STATE_CORR`` and ``STATE_UNCORR``.
      - Such a word needs an upset in a misplaced word and no register access
        can make it. The host treats ``STATE_CORR`` beside ``STATE_UNCORR`` as
-       part of the same event. Releases 1.3 and 1.4 behave the same.
+       part of the same event. Releases 1.3 to 1.5 behave the same.
+
+Release 1.5
+===========
+
+Release 1.5 is commit ``936df97``, closed by the sign-off run
+``signoff-whole-13`` from a clean checkout, with the kit's extra rule deck
+in the DRC.
+It keeps the RTL, constraints, floorplan, pad ring, outline, regions, copy
+bands and spare-cell grid of release 1.4, and the register interface is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Part
+     - Change
+   * - pad straps
+     - Each core supply pad's strap to the core ring is drawn as fingers on
+       TopMetal1 and TopMetal2 (section Supplies and power), where release
+       1.4 drew one strap as wide as the pad's rail (65 um), beyond the
+       kit's 30 um bound for metal without slits.
+   * - layout
+     - The flow places and routes the core again from the RTL, so every
+       layer differs from release 1.4's: 41,646 of the 83,610 standard cell
+       instances stand where an instance of the same cell stood in release
+       1.4, with the same orientation (``slits-1``).
+
+The hand-off of release 1.5 has no list of changed masks and no record of a
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 (``signoff-whole-12``)
+     - Release 1.5 (``signoff-whole-13``)
+   * - Worst setup, every mode (slow corner)
+     - +0.164 ns
+     - +0.164 ns
+   * - Worst hold, every mode (fast corner)
+     - +0.059 ns
+     - +0.043 ns
+   * - Power of the peak workload: typical, slow, fast
+     - 77.09, 63.38, 94.72 mW
+     - 76.98, 63.28, 94.59 mW
+   * - Cell area, spares included
+     - 1,275,579 um2
+     - 1,277,880 um2
+   * - Routed wire
+     - 5,948,573 um
+     - 5,953,270 um
+   * - Static drop at 1.25 x power, VDD and VSS
+     - 0.594%, 0.622%
+     - 0.586%, 0.621%
+   * - Supply EM, worst against 70% of the LEF limit
+     - 0.500
+     - 0.497
+   * - Worst core pad current at 1.25 x power
+     - 18.8 mA
+     - 18.4 mA
+   * - Copy skew at slow: median, worst
+     - 61.6, 234.6 ps
+     - 55.5, 214.4 ps
+   * - SPI side's release from ``rst_n``: slow, fast
+     - +23.62, +26.53 ns
+     - +24.06, +26.70 ns
+   * - Scan chains
+     - 2,051, 2,050, 2,050, 2,050 flops
+     - 2,051, 2,050, 2,050, 2,050 flops
+   * - Spare cells in use
+     - none
+     - none
 
 Release 1.4
 ===========
@@ -877,15 +961,15 @@ same pins, pad cells, commands and register addresses.
 It has reached its first full pass (run ``signoff-24-1``), is not signed off
 and must not be taped out; this section lists what a chip team should
 expect to change.
-That pass predates the changes of release 1.4, which the four-lane part
-takes in its next run.
+That pass predates the changes of releases 1.4 and 1.5, which the four-lane
+part takes in its next run.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Item
-     - Three lanes (release 1.4)
+     - Three lanes (release 1.5)
      - Four lanes (first full pass)
    * - die
      - 2,476 um square
@@ -906,10 +990,10 @@ takes in its next run.
      - 54 words, 55 frames (226 us)
      - 72 words, 73 frames (299 us)
    * - typical power of the workload
-     - 77.1 mW
+     - 77.0 mW
      - 99.6 mW
    * - worst core pad current at 1.25 times that power
-     - 18.8 mA
+     - 18.4 mA
      - 28.0 mA
    * - hand-off views
      - ``blanes_corr*`` in ``build/handoff``
@@ -936,10 +1020,11 @@ Known limits
        The kit's netlist of the pad, simulated into 10.25 pF, is 0.02 to
        0.04 ns slower than into 10 pF, and ``spi_miso`` keeps +0.165 ns on
        its enable path at the slow corner with the table's delay plus that
-       increase (``signoff-whole-12``, ``make miso-pad``).
+       increase (``figures-15``, ``make miso-pad``).
    * - mutants
      - 14 of 30 mutants of the whole design and 8 of 20 of the control logic
-       are caught (``mutants-3``, and again in ``signoff-whole-12``).
+       are caught (``mutants-3``, and again in ``signoff-whole-12`` on release
+       1.4's RTL and testbench, which release 1.5 keeps).
        Twenty survivors lie in one copy of triplicated logic, which the voters
        mask at every pin by design. Seven of the other eight are out of reach
        of the pins by reading of the RTL, and each has an assertion of the
@@ -953,9 +1038,10 @@ Known limits
      - The copies' roots are balanced to one mean insertion delay after the
        clock tree and again on the extracted wires, but the spread inside
        each root's tree remains (``balance-1``). The three copies of a bit
-       are clocked 62 ps apart at the median and 235 ps at worst at the slow
-       corner (24 and 94 ps at fast), which sign-off times on every path
-       between copies (``signoff-whole-12``).
+       are clocked 55.5 ps apart at the median and 214.4 ps at worst at the
+       slow corner (``signoff-whole-13``; 22.8 and 94.4 ps at fast,
+       ``figures-15``), which sign-off times on every path between
+       copies.
    * - shared tree parts
      - The clock trunks, the scan enable tree above the copy roots and the
        ``rst_n`` net reach all three copies, and the cells that drive each
@@ -964,8 +1050,8 @@ Known limits
      - Sign-off's equivalence check passes, but 3,441 of its 26,585 compare
        points (the first it names is ``A_DIN[57]`` of lane 2's state macro)
        rest on 20,000 random cycles rather than a proof
-       (``signoff-whole-12``; 3,441 to 3,446 in the closing runs of
-       releases 1.1 to 1.3). The project's own
+       (``figures-15``; 3,441 in ``signoff-whole-12`` and 3,441 to 3,446
+       in the closing runs of releases 1.1 to 1.3). The project's own
        equivalence runs on the placed and the handed-over netlists end in a
        full proof, with scan held off.
 
