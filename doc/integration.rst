@@ -16,7 +16,7 @@ The figures below come from the layout of release 1.5, made from the RTL by
 the whole flow and judged in its closing run ``signoff-whole-13``, and from
 run ``figures-15``, which rebuilt the same layout (equal final DEF checksum)
 and ran the checks whose figures the closing run's record does not give.
-Each figure names its run (section Release 1.5).
+Each measured figure names its run (section Release 1.5).
 
 Die and pad ring
 ================
